@@ -11,8 +11,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # BUMP GRID
 # VDD and VSS bumps alternate on a square grid, one bump at the centre of each pitch
-# square that tiles the die. Each bump row and column carries a VDD and a VSS strap on M8
-# and M9, so every bump lands on its own net.
+# square that tiles the die. M8 and M9 carry nothing but power, so their straps
+# alternate VDD and VSS every few microns over the whole die, and one pair is centred on
+# each bump row and column, so that every bump lands on a strap of its own net.
 set die_width [expr {double([$die dx]) / $dbu}]
 set die_height [expr {double([$die dy]) / $dbu}]
 set core_llx [expr {double([$core xMin]) / $dbu}]
@@ -22,6 +23,8 @@ set rows [expr {round($die_height / $bump_pitch)}]
 set bump_x0 [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
 set bump_y0 [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
 set pair_offset [expr {($mesh_width + $mesh_spacing) / 2}]
+set mesh_offset_x [expr {fmod($bump_x0 - $core_llx - $pair_offset, $mesh_pitch)}]
+set mesh_offset_y [expr {fmod($bump_y0 - $core_lly - $pair_offset, $mesh_pitch)}]
 
 # CORE GRID
 # Rails, M5 and M6 serve the band's cells and stop at the partitions, whose own grid ends on
@@ -32,10 +35,10 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 {*}[dict_options $m5_strap]
 add_pdn_stripe -grid core -layer M6 {*}[dict_options $m6_strap]
 add_pdn_stripe -grid core -layer M7 {*}[dict_options $m7_strap]
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
-  -offset [expr {$bump_y0 - $core_lly - $pair_offset}]
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
-  -offset [expr {$bump_x0 - $core_llx - $pair_offset}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset $mesh_offset_y
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset $mesh_offset_x
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -44,7 +44,8 @@ set supply_volts 0.70               ;# typical corner, where the analysis prices
 set bump_pitch 50.0
 set bump_pad 16.0                   ;# landing pad on M9
 set mesh_width 1.6                  ;# M8 and M9 straps
-set mesh_spacing 2.0
+set mesh_spacing 3.4                ;# VDD and VSS alternate every 5 um
+set mesh_pitch 10.0                 ;# five pairs a bump pitch
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
