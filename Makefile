@@ -14,8 +14,8 @@ ci:
 
 # SIGN-OFF GROUPS USED BY CI
 signoff-function:
-	$(SIGNOFF) run signoff/rglru_top.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top_function
-	$(SIGNOFF) run signoff/rglru_part.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_part_function
+	$(SIGNOFF) run signoff/rglru_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top_function
+	$(SIGNOFF) run signoff/rglru_part.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_part_function
 
 signoff-early: $(PART_PLACE)/6_placed.def $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/rglru_part.toml -j $(THREADS) --early $(PART_PLACE)/6_placed.def --out $(BUILD)/signoff/ci_part_early
@@ -59,11 +59,14 @@ doc/layout.png: $(TOP_PLACE)/6_placed.def
 	  openroad -no_splash -exit $(FLOW_DIR)/common/picture.tcl > $(BUILD)/readme_picture.log 2>&1
 
 # SIGN-OFF OF EVERY LEVEL
-# The partition runs first, because the top's levels check reads its verdict.
+# The partition runs first, because the top's levels check reads its verdict. The top's
+# feed points are written again from the floorplan's bumps, so a changed grid shows up
+# as a change of signoff/rglru_top.sources.toml.
 .PHONY: signoff
 signoff: gds-part abstract-part gds-top
 	@status=0; \
 	$(SIGNOFF) run signoff/rglru_part.toml -j $(THREADS) --out $(BUILD)/signoff/rglru_part || status=1; \
+	python3 scripts/bump_sources.py $(BUILD)/rglru_top/floorplan signoff/rglru_top.sources.toml || status=1; \
 	$(SIGNOFF) run signoff/rglru_top.toml -j $(THREADS) --out $(BUILD)/signoff/rglru_top || status=1; \
 	$(MAKE) -k chain-balance scan-sim capture-sim reset-sim || status=1; \
 	exit $$status
