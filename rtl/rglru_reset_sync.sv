@@ -16,7 +16,12 @@ module rglru_reset_sync (
   end
 
   // BYPASS
-  assign rst_early_n = test_mode ? rst_pin_n : stage[1];
-  assign rst_n = test_mode ? rst_pin_n : stage[2];
+  // The pin's term is kept as a net of its own, so that synthesis cannot fold
+  // the pin into a consensus term beside the stages. With test_mode at 0 the
+  // pin then reaches only the first stage, also in the netlist's structure.
+  (* keep *) logic pin_term;
+  assign pin_term = test_mode & rst_pin_n;
+  assign rst_early_n = pin_term | (!test_mode & stage[1]);
+  assign rst_n = pin_term | (!test_mode & stage[2]);
 
 endmodule
