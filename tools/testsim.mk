@@ -26,3 +26,18 @@ reset-sim:
 	$(TESTSIM_RUN) reset rtl || status=1; \
 	$(TESTSIM_RUN) reset netlist || status=1; \
 	exit $$status
+
+# MEMORY BIST THROUGH THE TAP
+# bist-sim-fault forces a read bit of two macros and passes when BIST reports exactly them.
+BIST_PART_NETLIST ?= $(BUILD)/rglru_part/final/rglru_part.v
+BIST_TOP_NETLIST ?= $(BUILD)/rglru_top/final/rglru_top.v
+BIST_VCD ?= 1
+BIST_RUN = env SIMULATOR='$(TESTSIM_SIMULATOR)' TESTSIM_DIR=$(TESTSIM_DIR) VCD=$(BIST_VCD) \
+  PART_NETLIST=$(BIST_PART_NETLIST) TOP_NETLIST=$(BIST_TOP_NETLIST) sh scripts/bist_sim/run.sh
+
+.PHONY: bist-sim bist-sim-fault
+bist-sim:
+	@$(BIST_RUN) pass
+
+bist-sim-fault:
+	@$(BIST_RUN) fault
