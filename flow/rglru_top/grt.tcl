@@ -41,9 +41,12 @@ set_case_analysis 0 [get_ports $parked_ports]
 report_worst_slack -max
 
 # REPAIR ON ROUTED WIRES
-# As after the tree, setup is repaired with the scan controls parked, and hold with them
-# free and with the tester's hold checks.
+# Slew and load are repaired again on the routed lengths, with a margin, because the
+# extracted wires of the final layout are slower than global route's estimate. As after
+# the tree, setup is repaired with the scan controls parked, and hold with them free and
+# with the tester's hold checks.
 global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports $parked_ports]
 unset_path_exceptions -hold -from [get_ports $tester_reset_ports]

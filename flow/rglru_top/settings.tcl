@@ -93,6 +93,8 @@ set clock_routing_layers M4-M7
 set routing_adjustment 0.25
 set layer_adjustments {M6 0.15}    ;# horizontal over the ring macros, under the M7 straps
 set setup_slack_to_route -30        ;# ps, least setup slack at which detailed routing starts
+set slew_margin 10                  ;# percent, on routed wires
+set cap_margin 10                   ;# percent, on routed wires
 
 # DETAILED ROUTE
 set route_effort_iterations 64
