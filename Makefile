@@ -7,6 +7,7 @@ SIGNOFF ?= signoff
 all: place-part
 
 include tools/synth.mk tools/equiv.mk tools/pnr.mk tools/sim.mk flow/flow.mk
+include flow/checks.mk
 
 # CONTINUOUS INTEGRATION
 ci:
@@ -42,14 +43,42 @@ bench:
 TESTSIM_DIR := $(BUILD)/testsim
 SCAN_PART_CHAINS ?= $(BUILD)/rglru_part/place/chains.txt
 SCAN_TOP_CHAINS ?= $(BUILD)/rglru_top/place/chains.txt
-SCAN_PART_NETLIST ?= $(BUILD)/rglru_part/place/6_placed.v
-SCAN_TOP_NETLIST ?= $(BUILD)/rglru_top/place/6_placed.v
+SCAN_PART_NETLIST ?= $(BUILD)/rglru_part/final/rglru_part.v
+SCAN_TOP_NETLIST ?= $(BUILD)/rglru_top/final/rglru_top.v
 
 .PHONY: chain-balance
 chain-balance:
 	python3 scripts/scan_sim/scan_chains.py balance --level top --top $(SCAN_TOP_CHAINS) --part $(SCAN_PART_CHAINS)
 
 include tools/testsim.mk
+
+# DROP SUMMED OVER THE LEVELS
+# BIST's logic power comes from the BIST run's activity on the routed netlists. The sum
+# reads the drops and powers of both levels' last whole sign-off runs.
+BIST_POWER := $(BUILD)/bist_power
+BIST_VCD_FILE := $(TESTSIM_DIR)/bist/bist.vcd
+PART_FINAL_DIR := $(BUILD)/rglru_part/final
+TOP_FINAL_DIR := $(BUILD)/rglru_top/final
+
+.PHONY: bist-power ir-sum
+bist-power:
+	@test -f $(BIST_VCD_FILE) || { echo "$(BIST_VCD_FILE) is missing: make bist-sim first"; exit 1; }
+	mkdir -p $(BIST_POWER)
+	env FLOW_DIR=$(FLOW_DIR) THREADS=2 LEVEL=rglru_part DEF=$(PART_FINAL_DIR)/rglru_part.def \
+	  SPEF=$(PART_FINAL_DIR)/rglru_part.spef SDC=constraints/rglru_part/bist.sdc \
+	  SCOPE=bist_tb/dut/u_part0 VCD=$(BIST_VCD_FILE) OUT=$(BIST_POWER)/rglru_part.txt \
+	  openroad -no_splash -exit scripts/bist_power.tcl > $(BIST_POWER)/rglru_part.log 2>&1 & \
+	env FLOW_DIR=$(FLOW_DIR) THREADS=2 LEVEL=rglru_top DEF=$(TOP_FINAL_DIR)/rglru_top.def \
+	  SPEF=$(TOP_FINAL_DIR)/rglru_top.spef SDC=constraints/rglru_top/bist.sdc \
+	  PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) \
+	  SCOPE=bist_tb/dut VCD=$(BIST_VCD_FILE) OUT=$(BIST_POWER)/rglru_top.txt \
+	  openroad -no_splash -exit scripts/bist_power.tcl > $(BIST_POWER)/rglru_top.log 2>&1; \
+	status=$$?; wait $$! || status=1; exit $$status
+	cat $(BIST_POWER)/rglru_part.txt $(BIST_POWER)/rglru_top.txt > $(BIST_POWER)/bist.txt
+
+ir-sum: bist-power
+	python3 scripts/ir_sum.py --part $(BUILD)/signoff/rglru_part/report.json \
+	  --top $(BUILD)/signoff/rglru_top/report.json --bist $(BIST_POWER)/bist.txt
 
 # README PICTURE
 # doc/layout.png is generated from the placed top by this rule and committed.
@@ -68,5 +97,7 @@ signoff: gds-part abstract-part gds-top
 	$(SIGNOFF) run signoff/rglru_part.toml -j $(THREADS) --out $(BUILD)/signoff/rglru_part || status=1; \
 	python3 scripts/bump_sources.py $(BUILD)/rglru_top/floorplan signoff/rglru_top.sources.toml || status=1; \
 	$(SIGNOFF) run signoff/rglru_top.toml -j $(THREADS) --out $(BUILD)/signoff/rglru_top || status=1; \
-	$(MAKE) -k chain-balance scan-sim capture-sim reset-sim || status=1; \
+	$(MAKE) -k chain-balance scan-sim capture-sim reset-sim bist-sim bist-sim-fault || status=1; \
+	$(MAKE) ir-sum || status=1; \
+	$(MAKE) -k -j 4 flat-timing design-figures || status=1; \
 	exit $$status

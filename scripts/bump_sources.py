@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the top's supply feed points for sign-off from the floorplan's bump files."""
 import sys
 
 floorplan, out = sys.argv[1], sys.argv[2]
