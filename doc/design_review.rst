@@ -60,8 +60,7 @@ in tb/README.rst, and make targets are the project's own scripts. A cover marked
        of the top's cell area against 10%.
      - serious
      - Ring macros are clocked about 40 ps ahead of the registers that drive them.
-     - the flow's hold-buffer share on the routed top (runs/top_route.rst); a project
-       script for every mode is planned
+     - ``make design-figures``: hold-buffer area of the routed top in every mode
    * - R7
      - With one feed point a bump and bumps of one rail 71 um apart, the top's drop is about
        2.9% against its 2.0% share.
@@ -69,7 +68,7 @@ in tb/README.rst, and make targets are the project's own scripts. A cover marked
      - M8 and M9 straps through every bump, feed points spread over each landing pad, and
        an early drop analysis of the floorplan's grid.
      - early drop run in runs/; sign-off ``ir`` at both levels and the 1.25 x peak script
-       (planned)
+       (``make ir-sum``)
    * - R8
      - The ring alone fills the planned band to 56% before any top cell.
      - moderate
@@ -135,7 +134,8 @@ in tb/README.rst, and make targets are the project's own scripts. A cover marked
      - serious
      - The top's analysis must load each partition's supply pins with its full power for
        prefill and for BIST, and fail when a partition draws nothing.
-     - top drop run with partition currents (planned)
+     - sign-off ``ir`` of the top, which loads each partition with its own run's power,
+       and ``make ir-sum``, which takes the higher of the prefill and BIST powers
    * - S2
      - A sweep request between the chunks of a token either streams a mixed token or
        blocks the rest of the token behind it.

@@ -131,19 +131,26 @@ The top repeats the rails, M5 and M6 over the band and adds:
 
 * M7 straps of 0.544 um on a 10.8 um pitch across the whole die, landing on the
   partitions' M6 pins (M6 to M7 cuts at a 0.078 um pitch).
-* An M8 and M9 mesh of 1.6 um straps, one VDD and one VSS strap through every bump row and
-  column (M8 to M9 cuts at a 0.114 um pitch). Bumps alternate VDD and VSS on a 50 um
-  grid, one at the centre of each 50 um square that tiles the die, so a rail's nearest
-  bumps are about 71 um apart.
-* Feed points every 2 um along each bump's own M9 strap across a 16 um landing pad,
-  written to ``build/rglru_top/floorplan/bumps_VDD.loc`` and ``bumps_VSS.loc``.
+* An M8 and M9 mesh of 1.6 um straps that alternate VDD and VSS every 5 um over the whole
+  die, so each rail has one strap every 10 um on both layers (M8 to M9 cuts at a
+  0.114 um pitch). M8 and M9 carry no signals, so the mesh costs no routing. One pair is
+  centred on every bump row and column. Bumps alternate VDD and VSS on a 50 um grid, one
+  at the centre of each 50 um square that tiles the die, so a rail's nearest bumps are
+  about 71 um apart.
+* Feed points every 2 um along the bump's own M9 strap under its 16 um landing pad,
+  written to ``build/rglru_top/floorplan/bumps_VDD.loc`` and ``bumps_VSS.loc`` and turned
+  into sign-off's ``power.sources`` by ``scripts/bump_sources.py``.
+
+M9 is thin (0.4 ohm a square at sign-off). With only one pair through each bump row and
+column, the mesh itself spread each bump's current, and sign-off read 2.70% on VDD and
+3.10% on VSS, worst at the north edge between bump rows. Five pairs a bump pitch cut the
+mesh's sheet resistance by five, and sign-off then read 1.35% and 1.59% on the same
+layout otherwise (runs/top_signoff.rst).
 
 The early drop analysis (``make ir-early``) prices the ring at 6 mW a macro, each
 partition at 9.5 mW of macros plus its cells, and the top's cells at an activity of 0.2,
-all at 1.25 times, and feeds each rail at its bumps' pads. On the stand-in netlists it read
-2.55% on VDD and 2.67% on VSS, worst over ring pair 1. That is above the top's 2.0% share,
-so the grid above M6 must be strengthened before the outline is frozen. With the bump grid
-centred and not tiling the die, the same grid had read 3.92% and 5.45%.
+all at 1.25 times, and feeds each rail at its bumps' pads. It is an estimate and was run
+before the grid change (runs/ir_early.rst).
 
 Scan
 ----

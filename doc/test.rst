@@ -125,10 +125,10 @@ after BIST the decay stores must be loaded again and every sequence must start w
 Checks
 ------
 
-We run four checks of our own beside the sign-off command. The shift and capture checks
-run the placed netlists in four states from X with no timing, using cell models that
+We run six checks of our own beside the sign-off command. The shift, capture and BIST
+checks run the routed netlists in four states from X with no timing, using cell models that
 ``scripts/scan_sim/cell_models.sh`` writes from the kit's slow-corner Liberty files at run
-time. The top runs flat, with all four partitions as their placed netlists. The macros
+time. The top runs flat, with all four partitions as their routed netlists. The macros
 use the models in ``model/macros``.
 
 =================  ==================================================================
@@ -157,11 +157,24 @@ Target             What it checks
                    6 ``hclk`` cycles, ``tdo`` from 2 ``tck`` cycles, and ``ce_in`` and
                    ``we_in`` of all 20 macros in every ``clk`` cycle from the same point
                    as the core outputs. Any unknown value fails the run.
+``bist-sim``       Runs the routed netlists of ``rglru_top`` and its four partitions
+                   from X, with every reset at its minimum length and ``test_mode`` and
+                   ``scan_en`` low. Through the TAP pins alone it reads IDCODE, writes 1
+                   to MBIST_CTRL and reads MBIST_STAT until done, for at most 26,000
+                   ``clk`` cycles. It passes when IDCODE is 0x1A1F_1001, every
+                   Capture-IR gives 0001, busy is 0, done is 1, all 20 fail flags are 0
+                   and no sampled ``tdo`` bit is unknown. It also writes ``bist.vcd``
+                   over the BIST window for power analysis (``BIST_VCD=0`` leaves it
+                   out).
+``bist-sim-fault`` Repeats the run with bit 200 of ring macro 5 and bit 77 of the state
+                   macro of lane 2 held at 1 in their read data. It passes only when
+                   BIST fails with exactly flags 5 and 10 set and nothing else wrong.
 =================  ==================================================================
 
-The chain files and netlists default to the placement outputs under ``build/LEVEL/place``
-and can be pointed elsewhere with ``SCAN_PART_CHAINS``, ``SCAN_TOP_CHAINS``,
-``SCAN_PART_NETLIST`` and ``SCAN_TOP_NETLIST``. A run also fails when the simulator
+The chain files default to the placement outputs under ``build/LEVEL/place`` and the
+netlists to the routed ones under ``build/LEVEL/final``. They can be pointed elsewhere
+with ``SCAN_PART_CHAINS``, ``SCAN_TOP_CHAINS``, ``SCAN_PART_NETLIST``,
+``SCAN_TOP_NETLIST``, ``BIST_PART_NETLIST`` and ``BIST_TOP_NETLIST``. A run also fails when the simulator
 exits with an error, which includes an assertion of the design that fires.
 
 Each check was seen to fail on a bad input that is not kept in the repository:
@@ -172,6 +185,8 @@ Each check was seen to fail on a bad input that is not kept in the repository:
 * ``capture-sim`` with a register inserted on the ``scan_en`` pin of ``u_part0`` (2,277
   unload mismatches)
 * ``reset-sim`` with an RTL copy in which the ``kv_ready`` register is never reset
+* ``bist-sim`` with ``tdo`` forced unknown for 400 ns, and with ``rst_n`` held low so
+  that the start is ignored and the time-out ends the run
 
 Results
 -------
@@ -210,4 +225,6 @@ What these checks leave out:
 * Capture values. The capture check takes the expected value from each flop's own D pin,
   so it shows that every flop captured on the one edge and unloaded intact, not that the
   logic computed the right value.
-* BIST through the TAP on the final netlist is a separate test.
+* BIST timing, a start in the first cycles after reset, BIST with traffic in flight and
+  the AHB view of the BIST status. The bench's ``bist`` run starts BIST with traffic in
+  flight and reads the status over AHB, on the RTL and in sign-off's gate simulation.
