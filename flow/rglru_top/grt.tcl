@@ -41,6 +41,9 @@ set_case_analysis 0 [get_ports $parked_ports]
 report_worst_slack -max
 
 # REPAIR ON ROUTED WIRES
+# The clk and hclk crossings into the synchronizers have almost no logic, and flat timing
+# of the final layout read them up to 5 ps worse than this estimate, so they are repaired
+# with a larger margin.
 # Slew and load are repaired again on the routed lengths, with a margin, because the
 # extracted wires of the final layout are slower than global route's estimate. As after
 # the tree, setup is repaired with the scan controls parked, and hold with them free and
@@ -54,6 +57,8 @@ foreach from $tester_waveform_clocks {
   foreach to $tester_waveform_clocks {
     if {$from ne $to} {
       unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
+      set_clock_uncertainty -hold [expr {$hold_uncertainty + $crossing_hold_margin}] \
+        -from [get_clocks $from] -to [get_clocks $to]
     }
   }
 }

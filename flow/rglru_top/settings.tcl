@@ -83,6 +83,8 @@ set root_delay_buffer BUFx4_ASAP7_75t_L
 # REPAIR AFTER THE TREE
 set setup_margin 0                  ;# ps
 set hold_margin 5                   ;# ps
+set hold_uncertainty 10             ;# ps, as in the constraints
+set crossing_hold_margin 10         ;# ps, more on the tester-waveform crossings
 set hold_buffer_percent 10          ;# cap on hold buffers, share of instances
 set parked_ports {scan_en test_mode} ;# held at 0 for setup repair
 set tester_reset_ports {rst_n hresetn} ;# hold timed as in the test modes
