@@ -77,3 +77,34 @@ between bump rows, farther from a bump than any point of the partitions. The gri
 denser M7 and M8 and M9 straps between the bump rows, which is not tried yet. Why the reset
 check takes the BIST flag registers for a synchronizer's first stage of ``rst_n`` is not yet
 diagnosed.
+
+Fifth run
+---------
+
+Two changes went in before this run, each judged first by a sign-off run of its own
+group on the new layout:
+
+* Grid. M8 and M9 carried one VDD and one VSS strap through each bump row and column, 50 um
+  apart, so the thin M9 (0.4 ohm a square) spread each bump's current alone. The straps
+  now alternate VDD and VSS every 5 um over the whole die, five pairs a bump pitch. M8 and
+  M9 carry no signals, so this costs no routing. ``signoff --only ir`` gave 1.35% on VDD
+  and 1.59% on VSS, against 2.70% and 3.10% before.
+* Reset crossing. The synthesized bypass multiplexer of the reset synchronizer was an
+  OA222 with a consensus term, so ``rst_n`` reached every register on the core reset
+  through a pin that ``test_mode`` at 0 does not block. The sign-off check took those
+  registers for first stages of a synchronizer. The pin's AND term is now a kept net of
+  its own, and ``signoff --only crossings`` passed 13 of 13 scheme items.
+
+The whole run (``--record``) then gave SIGNOFF FAIL with 27 checks passed::
+
+   FAIL  electrical   21 of 25 items passed
+           fail slew/func/SS: 2 pins over; worst _23010_/A1 0.3298 ns (at most 0.32), _23009_/Y 0.3202 ns (at most 0.32)
+   FAIL  levels       0 of 1 items passed
+           fail rglru_part: build/signoff/rglru_part/report.json says PASS, but changed since: rtl/rglru_reset_sync.sv
+
+The slew miss is an ``INVx1`` driving a long routed wire that only placement's repair had
+seen. Global route now repairs slew and load again on the routed lengths with a 10%
+margin, which resized 1,102 cells and added 1,351 buffers (+0.1% of area), and
+``signoff --only electrical,slack`` passed 25 of 25 and 84 of 84 items on that layout. The
+partition was signed off again on the changed RTL (SIGNOFF PASS, 28 checks, the same
+layout and figures).
