@@ -148,7 +148,7 @@ Target             What it checks
                    counts the partition flops whose D and SI differed at the edge, and
                    fails if there are none, since only those show that the partitions
                    captured on the same edge as the top.
-``reset-sim``      Runs ``rglru_top`` from X, first as RTL and then as the flat placed
+``reset-sim``      Runs ``rglru_top`` from X, first as RTL and then as the flat routed
                    netlist, with ``tck`` running while ``trst_n`` is low, ``rst_n`` low
                    for 16 ``clk`` cycles and ``hresetn`` for 8 ``hclk`` cycles, both
                    from time 0. It then repeats each reset alone. ``op_ready``,
@@ -191,28 +191,26 @@ Each check was seen to fail on a bad input that is not kept in the repository:
 Results
 -------
 
-On the current placed netlists:
+On the routed netlists of both levels (the layouts of the last whole sign-off runs):
 
 =================================  ===========================================================
 Run                                Result
 =================================  ===========================================================
 chain balance                      pass, 1,032 to 1,037 flops, 0.48%
-shift, partition (24 chains)       pass, 4,791 elements and 5,169 ``scan_out`` bits compared
-shift, flat top (24 chains)        pass, 24,972 elements and 25,309 ``scan_out`` bits compared
-capture, partition                 pass, 4,767 bits compared, 2,375 flops with D and SI
-                                   different at the edge
-capture, flat top                  pass, 24,523 bits compared, 9,663 partition and 2,694
-                                   top flops with D and SI different, 328 flops captured
-                                   X and were not compared
-reset, RTL                         fail, no unknown output or macro pin, but assertions in
-                                   ``rglru_lane``, ``rglru_part`` and ``res_merge`` fire in
-                                   the first five ``clk`` edges
-reset, placed netlists             pass
+shift, partition (24 chains)       pass, 4,791 elements compared in 8 snapshots, no
+                                   ``scan_out`` mismatch
+shift, flat top (24 chains)        pass, 24,972 elements compared in 8 snapshots, no
+                                   ``scan_out`` mismatch
+capture, partition                 pass, 4,767 flops, 2,406 with D and SI different at the
+                                   edge, 128 captured X and were not compared
+capture, flat top                  pass, 24,851 flops, 9,617 partition and 2,558 top flops
+                                   with D and SI different, 929 captured X and were not
+                                   compared
+reset, RTL                         pass
+reset, routed netlists             pass
+BIST through the TAP, routed       pass, all 20 flags 0, done 3,980 ns after the start
+BIST fault run, routed             pass, BIST failed with exactly flags 5 and 10
 =================================  ===========================================================
-
-The assertions that fire in the RTL reset run use ``disable iff (!rst_q)`` or
-``disable iff (!rst_n)``, and their reset is still unknown in the first cycles from X, so
-they are not disabled. They stop firing once the synchronized reset arrives.
 
 Note that an RTL ``if (!rst_n)`` with an unknown reset takes the else branch, so the RTL
 run can be optimistic. The netlist run does not have that weakness, which is why both are
