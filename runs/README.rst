@@ -140,3 +140,36 @@ not sign-off figures. Records of the runs are in the files named in the last col
      - 28,344 placed instances
      - 382.32 x 297.0 die
      - top_route.rst
+   * - top-route-8
+     - rglru_top
+     - GDS, SIGNOFF FAIL (electrical, levels)
+     - +140.2 (sign-off, SS)
+     - 0
+     - +0.5 (sign-off, FF)
+     - not read
+     - 0
+     - not kept
+     - drop 1.35% VDD, 1.59% VSS
+     - top_signoff.rst
+   * - top-route-9
+     - rglru_top
+     - GDS, electrical and slack only
+     - +125.6 (sign-off, SS)
+     - 0
+     - +0.7 (sign-off, FF)
+     - not read
+     - not run
+     - 28,994 placed instances
+     - 382.32 x 297.0 die
+     - top_signoff.rst
+   * - top-route-10
+     - rglru_top
+     - GDS, SIGNOFF PASS
+     - +113.9 (sign-off, SS)
+     - 0
+     - +7.2 (sign-off, FF)
+     - 54 edges over the reserve
+     - 0
+     - 29,044 placed instances
+     - drop 1.46% VDD, 1.60% VSS
+     - top_signoff.rst, project_checks.rst

@@ -108,3 +108,40 @@ margin, which resized 1,102 cells and added 1,351 buffers (+0.1% of area), and
 ``signoff --only electrical,slack`` passed 25 of 25 and 84 of 84 items on that layout. The
 partition was signed off again on the changed RTL (SIGNOFF PASS, 28 checks, the same
 layout and figures).
+
+Sixth and seventh runs
+----------------------
+
+The sixth run, on the layout with the slew repair, was stopped when flat timing of that
+layout read two ``clk`` to ``hclk`` synchronizer inputs at -4.2 and -3.8 ps of hold in
+shift and capture at FF (sign-off read the worst of them at +0.7 ps). Global route now
+repairs hold on the ``clk`` and ``hclk`` crossings with 10 ps more margin, and flat timing
+then read +4.7 ps there.
+
+The seventh run (``--record``, commit ``a67eefc``) gave SIGNOFF PASS::
+
+   PASS  electrical   25 of 25 items passed
+   PASS  slack        84 of 84 items passed
+   PASS  ir           2 of 2 items passed
+           1.4567 % (at most 2), 10.2 mV at u_kv_ring.g_pair[1].u_pair.g_macro[1].u_ram.u_mem_clock_buffer (176.418, 295.65)
+           1.6004 % (at most 2), 11.2 mV at u_kv_ring.g_pair[1].u_pair.g_macro[1].u_ram.u_mem_clock_buffer (176.418, 295.38)
+   PASS  mutants      2 of 2 items passed
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PASS rglru_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==============================  =============  =============  =============
+Figure                          Fourth run     Fifth run      Seventh run
+==============================  =============  =============  =============
+checks passed                   27             27             29
+setup slack, every mode, SS     +134.9 ps      +140.2 ps      +113.9 ps
+hold slack, every mode, FF      +6.9 ps        +0.5 ps        +7.2 ps
+static drop, VDD / VSS          2.70 / 3.10%   1.35 / 1.59%   1.46 / 1.60%
+placed instances                28,344         not kept       29,044
+hold buffers, share of cells    9.99%          8.80%          8.75%
+==============================  =============  =============  =============
+
+The slew repair alone (sixth layout, ``--only electrical,slack``) gave setup +125.6 ps and
+hold +0.7 ps, both at the clk to hclk synchronizer inputs in shift, which the larger hold
+margin of the seventh layout then raised. Four mutants survive at the top (three BIST-related, one partition
+decay address bit), which the pins cannot tell apart (tb/README.rst). The run took 46
+minutes on six threads, most of it in ``drc`` and ``mutants``.
