@@ -119,6 +119,26 @@ With the stand-in partition and the top's RTL as synthesized at the time (19,738
 5,891 flops swapped), the core came to 374.76 x 289.44 um with a band of 124.2 um, and the
 die to 376.92 x 291.6 um (1.29:1), against the first estimate of 372 x 286 um.
 
+Outline at RTL freeze
+---------------------
+
+The outlines were fixed at RTL freeze from the measured placed areas (cells and taps after
+scan and placement repair, before the clock tree), so that 56% utilization holds at
+placement. Routing adds the tree, hold and slew repair, about 1.4 points at either level.
+
+=========================  ===========================  ===========================
+Figure                     rglru_part                   rglru_top (band)
+=========================  ===========================  ===========================
+cells and taps, placed     4,854.5 um2 (35,007 inst.)   3,829.1 um2 (28,549 inst.)
+macros                     3,160.1 um2                  22,344.0 um2
+area at 56%                14,312 um2                   46,738 um2
+core                       85.32 x 169.56 um            380.16 x 294.84 um
+                           (14,467 um2, 55.4%)          (band 380.16 x 122.04 um,
+                                                        46,395 um2, 56.4%)
+die                        87.48 x 171.72 um            382.32 x 297.0 um
+                           (15,022 um2, 1.96:1)         (113,550 um2, 1.29:1)
+=========================  ===========================  ===========================
+
 Power grid
 ----------
 
