@@ -124,7 +124,7 @@ Outline at RTL freeze
 
 The outlines were fixed at RTL freeze from the measured placed areas (cells and taps after
 scan and placement repair, before the clock tree), so that 56% utilization holds at
-placement. Routing adds the tree, hold and slew repair, about 1.4 points at either level.
+placement. Routing adds the tree and the hold and slew repair, 1.0 to 1.4 points of utilization.
 
 =========================  ===========================  ===========================
 Figure                     rglru_part                   rglru_top (band)
