@@ -81,9 +81,9 @@ ir-sum: bist-power
 	  --top $(BUILD)/signoff/rglru_top/report.json --bist $(BIST_POWER)/bist.txt
 
 # README PICTURE
-# doc/layout.png is generated from the placed top by this rule and committed.
-doc/layout.png: $(TOP_PLACE)/6_placed.def
-	env FLOW_DIR=$(FLOW_DIR) THREADS=4 LEVEL=rglru_top DEF=$< IMAGE=$@ SUPPLY=0 RESOLUTION=0.5 \
+# doc/layout.png is generated from the routed top by this rule and committed.
+doc/layout.png: $(BUILD)/rglru_top/final/rglru_top.def
+	env FLOW_DIR=$(FLOW_DIR) THREADS=4 LEVEL=rglru_top DEF=$< IMAGE=$@ SUPPLY=0 RESOLUTION=0.45 \
 	  PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit $(FLOW_DIR)/common/picture.tcl > $(BUILD)/readme_picture.log 2>&1
 

@@ -11,9 +11,9 @@ controller and an IEEE 1149.1 TAP, and places four identical hardened partitions
 
 ![Placed top level](doc/layout.png)
 
-The picture is the placed top (`make doc/layout.png`): the ring's four macro pairs along
-the north edge, the top's logic in the band below them, and the four partitions as
-abstracts in a row along the south edge.
+The picture is the routed top without its supply nets (`make doc/layout.png`): the ring's
+four macro pairs along the north edge with the signal routing of the band around them, and
+the four partitions as abstracts in a row along the south edge.
 
 **Status: signed off at both levels.** `rglru_part` and `rglru_top` each gave SIGNOFF PASS
 in a whole sign-off run, and the project's own checks pass on the same routed layouts.
