@@ -173,3 +173,14 @@ not sign-off figures. Records of the runs are in the files named in the last col
      - 29,044 placed instances
      - drop 1.46% VDD, 1.60% VSS
      - top_signoff.rst, project_checks.rst
+   * - release-1
+     - both levels
+     - make signoff from a clean checkout (8e38c89), SIGNOFF PASS at both levels
+     - +54.9 partition, +113.9 top (sign-off, SS)
+     - 0
+     - +5.9 partition, +7.2 top (sign-off, FF)
+     - 54 edges over the reserve (top)
+     - 0
+     - 4 x 34,904 + 29,044
+     - summed drop 2.29% VSS at 1.25 x peak
+     - project_checks.rst

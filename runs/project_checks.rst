@@ -2,8 +2,10 @@ Project checks on the routed layouts
 ====================================
 
 We ran the project's own checks on the routed layouts that gave SIGNOFF PASS (the
-partition's layout, unchanged since the last session, and the top's seventh run). Each
-one is a target of ``make signoff``.
+partition's layout and the top's seventh run). Each one is a target of ``make signoff``.
+``make signoff`` on a clean checkout of commit ``8e38c89`` then rebuilt the same layouts
+(identical DEF and netlists), gave SIGNOFF PASS at both levels and the same figures from
+every check below.
 
 Flat timing
 -----------

@@ -15,8 +15,10 @@ The picture is the routed top without its supply nets (`make doc/layout.png`): t
 four macro pairs along the north edge with the signal routing of the band around them, and
 the four partitions as abstracts in a row along the south edge.
 
-**Status: signed off at both levels.** `rglru_part` and `rglru_top` each gave SIGNOFF PASS
-in a whole sign-off run, and the project's own checks pass on the same routed layouts.
+**Status: signed off at both levels.** `make signoff` on a clean checkout of commit
+`8e38c89` rebuilt both levels to GDS, gave SIGNOFF PASS for `rglru_part` (28 checks) and
+`rglru_top` (30 checks), and passed every project check, in 78 minutes on six threads.
+Its layouts are identical to those of the runs named below.
 The one target still missed is the instance count (about 169,000 against about 119,000),
 listed in `signoff/pending`. The RTL is frozen at commit `ee09732`.
 
