@@ -9,7 +9,7 @@ the last 256 tokens for local attention and streams them 256 bits a cycle. The t
 controller and an IEEE 1149.1 TAP, and places four identical hardened partitions
 `rglru_part` of two lanes each. There are 20 SRAMs in all.
 
-![Placed top level](doc/layout.png)
+![Routed top level](doc/layout.png)
 
 The picture is the routed top without its supply nets (`make doc/layout.png`): the ring's
 four macro pairs along the north edge with the signal routing of the band around them, and
@@ -24,9 +24,10 @@ listed in `signoff/pending`. The RTL is frozen at commit `ee09732`.
 
 ## Targets and measured results
 
-Figures come from the runs named in the last column (records in `runs/`). The partition's
-sign-off run was made at commit `ee09732` and the top's at commit `a67eefc`, the commit
-that last changed the top's layout scripts; the project's checks ran on those layouts.
+Figures come from `make signoff` on a clean checkout of commit `8e38c89`, which
+reproduced the runs named in the last column (records in `runs/`): the partition's whole
+run on the frozen RTL and the top's seventh run, made at commit `a67eefc`, the last change
+to the top's layout scripts.
 Sign-off figures are the `signoff` command's. The macros have typical-only timing views,
 so paths and power through them are estimates.
 
@@ -73,6 +74,15 @@ Open (listed in `signoff/pending`):
 
 - Instance count: about 169,000 against about 119,000. The lane front end is about twice
   its planned size, and the top holds about 29,000 instances against 15,000 estimated.
+
+Known weaknesses, not limits:
+
+- Two partition mutants and four top mutants survive. They change BIST logic or the decay
+  store address on both its read and write side, which the testbench cannot see from the
+  pins while every macro is good (tb/README.rst). A bench run that corrupts a macro, as
+  `make bist-sim-fault` does on the netlist, is the better test and is not written yet.
+- Hold margins at FF are small: +5.9 ps inside the partition and +4.7 ps flat on the
+  clk to hclk synchronizer inputs in shift and capture.
 
 ## Using it
 
