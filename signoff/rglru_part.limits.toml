@@ -24,3 +24,9 @@ name = "clk"
 modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+# OUTLINE AT RTL FREEZE
+# 56% utilization of the frozen netlist's placed cells, taps and macros, about 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 15100

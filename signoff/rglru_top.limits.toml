@@ -91,3 +91,9 @@ max = 256
 [[goal]]
 figure = "bench_window_cycles_per_token"
 max = 8
+
+# OUTLINE AT RTL FREEZE
+# 56% utilization of the band over the partition row, about 1.3:1
+[[goal]]
+figure = "die_area_um2"
+max = 114100
