@@ -1,0 +1,417 @@
+Chip integration
+================
+
+The chip places eight copies of ``rglru_top``, one beside each matrix-engine cluster. Each
+copy is a hard block of 382.32 x 297.0 um that holds the four hardened partitions, the
+window ring of eight macros and the top logic, and is fed from the chip's bumps through an
+M8 and M9 mesh of its own. Operands and ring writes enter on the west edge, results and the
+window stream leave on the east edge, and the clocks, resets, AHB-Lite port, TAP and scan
+pins stand on the north edge. The south edge has no pins.
+
+The figures come from the seventh whole sign-off run of ``rglru_top`` (commit ``a67eefc``,
+SIGNOFF PASS), the partition's sign-off on the frozen RTL and the project checks on those
+layouts. ``make signoff`` on a clean checkout of commit ``8e38c89`` rebuilt the same layouts
+and gave the same figures. Each table names its source, so a later layout changes only the
+tables. The views the chip reads (GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode
+and the scan chain description) are written by ``make handoff`` into ``build/handoff/`` and
+are listed in the hand-off notes.
+
+Instantiation
+-------------
+
+The module is ``rglru_top`` and it has no parameters. The partitions' ``LANES`` stays at its
+default of 2 and is built into the hardened views, so the chip overrides nothing. The ports
+and their protocols are given in the Interface document. By group:
+
+=====================  ======  =====  ===============================================
+Group                  Clock   Edge   Ports
+=====================  ======  =====  ===============================================
+operands               clk     west   ``op_*``
+ring commands          clk     west   ``kv_*``
+results                clk     east   ``res_*``
+window stream          clk     east   ``win_*``
+AHB-Lite registers     hclk    north  ``hsel`` to ``hresp``
+TAP                    tck     north  ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
+clocks and resets              north  ``clk``, ``rst_n``, ``hclk``, ``hresetn``
+scan                   clk     north  ``scan_in``, ``scan_out``, ``scan_en``,
+                                      ``test_mode``
+=====================  ======  =====  ===============================================
+
+Each copy needs its own ``hsel`` and decodes a 4 KiB window of its own (12-bit ``haddr``).
+The netlist has no supply ports. VDD and VSS are the M9 pins of the LEF and the GDS.
+
+Outline and orientation
+-----------------------
+
+The die is 382.32 x 297.0 um (113,549 um2, sign-off ``placement``, seventh run). The block's
+origin is the lower-left corner of its die in orientation N, and every position in this note
+is measured from it in N. The partitions stand in a row along the south edge and the band
+with the ring and the top logic lies above them, from y = 173.88 um to the north edge.
+
+The block was laid out and signed off in N. It must not be rotated by 90 degrees, which
+would turn the M4 and M5 pins and the M8 and M9 straps across their layers' directions. The
+three mirrored orientations keep every layer's direction and were not checked.
+
+===========  ==========================  ==================  ===========================
+Orientation  Origin x                    Origin y            Bump sites
+===========  ==========================  ==================  ===========================
+N            on the 0.048 um grid        on the 0.048 um     as in the bump table
+                                         grid
+FS           on the 0.048 um grid        on the 0.048 um     VDD and VSS exchanged
+                                         grid
+FN           0.024 um off the grid       on the 0.048 um     VDD and VSS exchanged
+                                         grid
+S            0.024 um off the grid       on the 0.048 um     as in the bump table
+                                         grid
+===========  ==========================  ==================  ===========================
+
+The origin grid keeps the pins on the kit's M4 and M5 tracks (0.048 um pitch, 0.012 um
+offset from the chip's origin). The width is exactly 7,965 track pitches and the height
+6,187.5, which is why only a mirror about the vertical axis moves the origin by half a
+pitch. The bump sites are symmetric in the outline, so every orientation keeps them on one
+50 um grid. A single mirror puts a VSS bump where an N copy has a VDD bump, and a mirror about
+the vertical axis puts each bump's own strap on the other side of its centre.
+
+Pins
+----
+
+Every signal pin is a 0.024 x 0.288 um rectangle on the die edge, centred on a track of its
+layer and at least two tracks from the next pin. West and east pins are on M4 and north pins
+on M5, so the chip reaches them from outside the outline along the layer's direction. Each
+bus is spread in bit order between its first and last position. ``scan_in[i]`` and
+``scan_out[i]`` stand side by side at (i + 0.5)/24 of the width, between the other north
+pins.
+
+The tables of pins, straps and bump sites are generated from the final DEF and the
+floorplan's bump files of the seventh run::
+
+   python3 scripts/pin_map.py build/rglru_top/final/rglru_top.def \
+     --bumps build/rglru_top/floorplan --update doc/integration.rst
+
+The script stops on an unparsed line, a pin off every edge and straps of uneven pitch or
+width. It was seen to stop on a copy of the DEF with ``clk`` moved 1 um into the die, and on
+a bump file with a line in the wrong format.
+
+.. generated by scripts/pin_map.py: pins
+
+West edge, 659 pins, positions in y (um):
+
+============  ===  ====  =====  =======  =======  =====
+Port          Dir  Pins  Layer  First    Last     Pitch
+============  ===  ====  =====  =======  =======  =====
+``op_chan``   in   8     M4     173.964  175.260  0.185
+``op_clear``  in   1     M4     175.452  175.452
+``op_first``  in   1     M4     175.644  175.644
+``op_gi``     in   128   M4     175.836  199.356  0.185
+``op_gr``     in   128   M4     199.548  223.068  0.185
+``op_last``   in   1     M4     223.212  223.212
+``op_ready``  out  1     M4     223.404  223.404
+``op_seq``    in   2     M4     223.596  223.788  0.192
+``op_valid``  in   1     M4     223.980  223.980
+``op_x``      in   128   M4     224.172  247.692  0.185
+``kv_cmd``    in   2     M4     247.884  248.028  0.144
+``kv_data``   in   256   M4     248.220  295.452  0.185
+``kv_ready``  out  1     M4     295.644  295.644
+``kv_valid``  in   1     M4     295.836  295.836
+============  ===  ====  =====  =======  =======  =====
+
+East edge, 398 pins, positions in y (um):
+
+=============  ===  ====  =====  =======  =======  =====
+Port           Dir  Pins  Layer  First    Last     Pitch
+=============  ===  ====  =====  =======  =======  =====
+``res_chan``   out  8     M4     174.012  176.172  0.309
+``res_seq``    out  2     M4     176.508  176.796  0.288
+``res_valid``  out  1     M4     177.084  177.084
+``res_y``      out  128   M4     177.420  216.348  0.307
+``win_data``   out  256   M4     216.636  294.828  0.307
+``win_first``  out  1     M4     295.164  295.164
+``win_last``   out  1     M4     295.452  295.452
+``win_valid``  out  1     M4     295.788  295.788
+=============  ===  ====  =====  =======  =======  =====
+
+North edge, 145 pins, positions in x (um):
+
+=============  ===  ====  =====  =======  =======  ======
+Port           Dir  Pins  Layer  First    Last     Pitch
+=============  ===  ====  =====  =======  =======  ======
+``hclk``       in   1     M5     1.308    1.308
+``hresetn``    in   1     M5     1.740    1.740
+``hsel``       in   1     M5     2.220    2.220
+``haddr``      in   12    M5     2.652    7.692    0.458
+``scan_in``    in   24    M5     7.788    374.172  15.930
+``htrans``     in   2     M5     8.124    8.556    0.432
+``scan_out``   out  24    M5     8.220    374.556  15.928
+``hwrite``     in   1     M5     9.036    9.036
+``hsize``      in   3     M5     9.468    10.380   0.456
+``hready``     in   1     M5     10.860   10.860
+``hwdata``     in   32    M5     11.292   25.404   0.455
+``hrdata``     out  32    M5     25.836   39.948   0.455
+``hreadyout``  out  1     M5     40.380   40.380
+``hresp``      out  1     M5     40.860   40.860
+``tck``        in   1     M5     41.580   41.580
+``tms``        in   1     M5     42.588   42.588
+``tdi``        in   1     M5     43.596   43.596
+``tdo``        out  1     M5     44.556   44.556
+``trst_n``     in   1     M5     45.564   45.564
+``rst_n``      in   1     M5     46.572   46.572
+``scan_en``    in   1     M5     47.580   47.580
+``test_mode``  in   1     M5     48.588   48.588
+``clk``        in   1     M5     191.148  191.148
+=============  ===  ====  =====  =======  =======  ======
+
+.. end of generated pins
+
+Power
+-----
+
+The block owns its grid from the M9 straps down. M8 and M9 carry straps of 1.6 um that
+alternate VDD and VSS every 5 um over the whole die, so each rail has one strap every 10 um
+on both layers, and the two layers are cut to each other at a 0.114 um pitch. M7 straps land
+on the partitions' M6 supply pins, and the rails, M5 and M6 feed the band's cells. The
+derivation and the drop analysis are in the Floorplan and placement document, section Power
+grid.
+
+.. generated by scripts/pin_map.py: supply
+
+===  =====  ==========  ======  =====  ===================  ======  ==================
+Net  Layer  Direction   Straps  Width  Centres (um)         Pitch   Extent (um)
+===  =====  ==========  ======  =====  ===================  ======  ==================
+VDD  M8     horizontal  28      1.600  y 16.000 to 286.000  10.000  x 3.552 to 379.460
+VDD  M9     vertical    38      1.600  x 8.660 to 378.660   10.000  y 1.071 to 295.929
+VSS  M8     horizontal  29      1.600  y 11.000 to 291.000  10.000  x 2.808 to 381.352
+VSS  M9     vertical    38      1.600  x 3.660 to 373.660   10.000  y 1.071 to 295.929
+===  =====  ==========  ======  =====  ===================  ======  ==================
+
+.. end of generated supply
+
+The chip's bumps alternate VDD and VSS on a 50 um grid, one at the centre of each 50 um
+square that tiles the die, which gives eight columns and six rows over each copy. A pair of
+straps is centred on every bump row and column. A VDD bump must connect to the strap 2.5 um
+east of its centre and a VSS bump to the strap 2.5 um west of it, and to nothing else. The
+drop analysis fed each bump at points every 2 um along 16 um of that strap, centred on the
+bump row.
+
+.. generated by scripts/pin_map.py: bumps
+
+===============  =================================  =================================
+Bump row y (um)  VDD straps at x (um)               VSS straps at x (um)
+===============  =================================  =================================
+23.500           18.660, 118.660, 218.660, 318.660  63.660, 163.660, 263.660, 363.660
+73.500           68.660, 168.660, 268.660, 368.660  13.660, 113.660, 213.660, 313.660
+123.500          18.660, 118.660, 218.660, 318.660  63.660, 163.660, 263.660, 363.660
+173.500          68.660, 168.660, 268.660, 368.660  13.660, 113.660, 213.660, 313.660
+223.500          18.660, 118.660, 218.660, 318.660  63.660, 163.660, 263.660, 363.660
+273.500          68.660, 168.660, 268.660, 368.660  13.660, 113.660, 213.660, 313.660
+===============  =================================  =================================
+
+48 bumps, each fed over 16.000 um of its strap.
+
+.. end of generated bumps
+
+The current per rail is the power over 0.70 V, the supply at which sign-off prices the power
+and runs the drop analysis (typical corner). The higher peak is the prefill with the ring
+streaming, which sign-off's workload runs. BIST on all 20 macros draws less. The current per
+bump is the even share of the 24 bumps of a rail, not a figure of the analysis.
+
+======================================  ========  ==========  ========  =======================
+Load                                    Power     Per rail    Per bump  Source
+======================================  ========  ==========  ========  =======================
+prefill with the ring streaming         189.8 mW  271.1 mA    11.3 mA   sign-off ``power``,
+(workload, 800 MHz)                                                     seventh run
+BIST on all 20 macros                   169.5 mW  242.2 mA    10.1 mA   ``make ir-sum`` on the
+                                                                        seventh layout
+1.25 x the higher peak                  237.2 mW  338.9 mA    14.1 mA   1.25 x the workload
+======================================  ========  ==========  ========  =======================
+
+The workload figure holds each partition at the 27.5 mW of its own sign-off. Eight copies
+draw 2.17 A per rail at the workload and 2.71 A at 1.25 x peak.
+
+The specification's drop limit is 3% per rail at 1.25 x the higher peak. It gives the
+partition 0.4% and the top 2.0% at peak, 2.4% in all, which is 3% / 1.25. At 1.25 x peak the
+block's two shares therefore fill the whole 3%, and the chip's side of the bump (package,
+bumps and their vias to M9) gets no share by allocation. The block's analyses start at the
+bump feed points with ideal supplies there, so what it leaves for the chip is the difference
+between 3% and its measured drop:
+
+==================================  =============  ============  ============
+Drop at 1.25 x peak                 Share          VDD           VSS
+==================================  =============  ============  ============
+partition                           0.5%           0.199%        0.289%
+top                                 2.5%           1.821%        2.001%
+block                               3.0%           2.020%        2.289%
+left for the chip's side            0              0.980%        0.711%
+                                                   (6.9 mV)      (5.0 mV)
+==================================  =============  ============  ============
+
+The measured drops are sign-off ``ir`` of the partition (0.160% and 0.231% at its workload)
+and of the top's seventh run (1.457% and 1.600%), summed and scaled by ``make ir-sum``. The
+chip's drop up to the bump must stay within 0.71% (5.0 mV) on either rail for this layout. A
+later layout may leave less, and none if it uses its full shares.
+
+Clocks
+------
+
+====== ============ ============== ====== ====== ====== ============
+Clock  func, bist   shift,         SS     TT     FF     Spread at SS
+                    capture
+====== ============ ============== ====== ====== ====== ============
+clk    1.25 ns      10 ns          339 ps 255 ps 207 ps 11.3 ps
+hclk   2.5 ns       10 ns          355 ps 264 ps 209 ps 1.1 ps
+tck    20 ns        20 ns          109 ps 79 ps  62 ps  3.2 ps
+====== ============ ============== ====== ====== ====== ============
+
+The SS, TT and FF columns are the latency from the clock pin to the block's port registers,
+the mean clock arrival at the registers that touch a pin, and the spread is the largest
+distance of one of them from that mean (sign-off ``clocks``, seventh run, the same in every
+mode). The port budgets count from that mean arrival, so the chip's tree must take each
+clock pin as a sink with this latency behind it and bring the registers at the chip's end of
+every port to the same arrival.
+
+In func and bist the three clocks are asynchronous to each other. Every crossing inside the
+block ends in a synchronizer or a held handshake word, so the chip needs no phase relation
+between them. ``tck`` stays asynchronous in every mode.
+
+In shift and capture ``clk`` and ``hclk`` come from one 100 MHz tester waveform (rising edge
+at 0, falling at 5 ns), and the block times their crossings as synchronous. Sign-off timed
+those modes with both pins on the same edge. The least hold slack there is +4.7 ps (flat
+timing at FF, project checks on the seventh layout), on top of 10 ps of hold uncertainty, and
+any skew between the two pins comes off it. ``hclk`` has the longer latency because a delay
+chain at its root brings its registers to the arrival of the ``clk`` registers.
+
+Resets
+------
+
+``rst_n`` and ``hresetn`` may be asserted and released at any time. Each passes through a
+three-stage synchronizer in its own domain for assertion as well as release, so its clock
+must run for the whole minimum length. No order between the resets is required.
+
+========  ==============  ==================================================================
+Reset     Minimum         At the block
+========  ==============  ==================================================================
+rst_n     16 clk cycles   top's core logic in reset within three ``clk`` cycles and the
+                          partitions through a registered reset after it, ``op_ready``
+                          and ``kv_ready`` low one cycle before, memory contents kept
+hresetn   8 hclk cycles   AHB registers in reset within three ``hclk`` cycles,
+                          ``hreadyout`` high while the pin is low and low for three cycles
+                          after the release
+trst_n    1 tck cycle     TAP controller and instruction register reset directly, with no
+                          synchronizer
+========  ==============  ==================================================================
+
+The minimum lengths and what each reset does alone are given in the Interface document,
+section Resets. ``make reset-sim`` ran the routed netlists from X with exactly these lengths,
+together and each alone, and saw no unknown output.
+
+* At power-up ``tck`` must run while ``trst_n`` is low, because the TAP's BIST start toggle
+  is cleared on a ``tck`` edge. ``tck`` must then be parked while ``trst_n`` rises, because
+  that release is not timed against ``tck``.
+* A BIST start made while ``rst_n`` is asserted, or in the first three ``clk`` cycles after
+  the core leaves reset, is not taken.
+* With ``test_mode`` high the synchronizers are bypassed and ``rst_n`` and ``hresetn`` reset
+  the logic directly, as the tester uses them in shift and capture.
+
+Port budgets
+------------
+
+The budgets below stand in the hand-off SDC and are derived in the Constraints document,
+section Top budgets. Each is the time outside the block within one cycle, counted from the
+mean clock arrival at the block's port registers. For an input it is the latest arrival at
+the pin, and for an output the time the chip needs from the pin to its next edge. Every
+minimum is 0, so an input must not change before the edge reaches the block's port
+registers.
+
+================================  ======  ===================  ===================
+Ports                             Clock   func, bist (ps)      shift, capture (ps)
+================================  ======  ===================  ===================
+``op_*``, ``kv_*``                clk     500                  5000
+``res_*``                         clk     560                  5000
+``win_*``                         clk     625                  5000
+AHB-Lite                          hclk    1125                 5000
+``scan_*``, ``test_mode``         clk     625                  5000
+``tms``, ``tdi``, ``tdo``         tck     10000                10000
+``rst_n``                         clk     1250, asynchronous   5000
+``hresetn``                       hclk    2500, asynchronous   5000
+``trst_n``                        tck     10000, asynchronous  10000, asynchronous
+================================  ======  ===================  ===================
+
+``tdo`` counts from the falling edge of ``tck``. In func and bist the resets are bounded
+from the pin to the first synchronizer stage, with no hold check.
+
+Sign-off drove every input, clock pins included, from a ``BUFx2_ASAP7_75t_L`` at the pin and
+loaded every output with 5 fF. The chip must drive each input from a cell at least that
+strong close to the pin. 5 fF is one such buffer's input (0.52 fF at SS) and about 26 um of
+wire at 0.17 fF/um (the wire estimate of the Constraints document), so each output needs its
+first register or buffer within about 25 um of the pin. A weaker driver or a heavier load was
+not timed.
+
+Test
+----
+
+The block has 24 scan chains of 1,032 to 1,037 flops (``make chain-balance``). Chain i runs
+from ``scan_in[i]`` to ``scan_out[i]``. ``scan_in`` is changed in the low phase of ``clk``,
+and ``scan_out`` changes after the rising edge of ``clk``. How the chip joins the 192 chains
+of its eight copies is its own choice. Chain order, inversions and the pin levels in shift
+and capture are given in the Scan chains and memory BIST document.
+
+``scan_en`` and ``test_mode`` are not registered. They reach every scan flop and clock gate
+of the block and its partitions through buffer trees, so the whole block shifts and captures
+on the same edges. Both must be 0 in func and bist. ``test_mode`` is 1 in shift and capture,
+and ``scan_en`` is 1 in shift and falls for exactly one capture pulse.
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, and every copy returns the
+same IDCODE (0x1A1F_1001). ``tdi`` and ``tms`` are sampled on the rising edge of ``tck``,
+and ``tdo`` changes on the falling edge. ``tdo`` is always driven (0 outside Shift-IR and
+Shift-DR) and has no enable, so copies can be chained ``tdo`` to ``tdi`` but their ``tdo``
+pins must never share a wire. ``trst_n`` is held low in shift and capture, since the TAP's
+flops are off the chains.
+
+Memory BIST runs March C- on the block's 20 macros at the core clock of 800 MHz, with
+``test_mode`` and ``scan_en`` at 0 and ``rst_n`` high.
+
+* Start. Load MBIST_CTRL (1000) into the instruction register, shift a 1 into its data
+  register and pass Update-DR. BIST can only be started through the TAP.
+* Status. MBIST_STAT (1001) gives busy, done and the 20 fail flags in 22 bits, and the AHB
+  register at offset 0x020 gives the same (bit 0 busy, bit 1 done, bits 27:8 fail flags).
+* Duration. About 2,600 ``clk`` cycles, and done came 3,980 ns after the start in
+  ``make bist-sim`` on the routed netlists.
+* After BIST every macro word is 0, so the decay stores must be loaded again and every
+  sequence must start with ``op_clear``.
+
+Keep-outs
+---------
+
+* Signals route on M2 to M7 inside the block (sign-off ``routing``, no net above M7). M7 also
+  carries the block's straps of 0.544 um on a 10.8 um pitch, and M8 and M9 carry its mesh
+  over the whole die (table above).
+* The chip routes nothing over the block on M1 to M9. Above M9 its bump layer may cross the
+  block, and connects down only at the bump sites, each onto the M9 strap of its own net.
+* We ask for a halo of 1.08 um around the die with no chip rows in it, the same halo that the
+  top keeps around its partitions. That arrangement passed DRC in the top's sign-off.
+
+What was not checked at the chip's level
+----------------------------------------
+
+* Eight copies side by side. The drop of each copy was analysed alone, with ideal sources at
+  its own 48 bump sites. Nothing between copies was analysed, neither the package current
+  of all eight nor coupling across the gaps nor heat.
+* The chip's own bumps, their vias to M9 and the package. The analysis is static and ends
+  at the feed points. Dynamic drop and electromigration of the mesh and the bump vias were
+  not checked against any limit.
+* Coupling from chip wires. No chip wire was in the block's extraction, so wires that run
+  along the edges into the pins are not in its timing.
+* The chip's clock tree. The latencies above are the block's own. Skew between copies, jitter
+  beyond the uncertainty of 35 ps for setup and 10 ps for hold, and the skew between ``clk``
+  and ``hclk`` in shift and capture are the chip's to check.
+* The SRAM views. The kit's macros have typical-only timing views, so every path through a
+  macro is an estimate, timed with 10% derates in place of 5%. The macros' power is an
+  estimate too, and so are the currents above.
+* Corners. Power and drop were analysed at the typical corner only, so neither the leakage at
+  FF nor the current at SS is known.
+* Antenna. The kit has no antenna rules, so sign-off ran no antenna check, and chip wires
+  that end on the block's input pins are unchecked.
+* Whole-die DRC. The block's DRC ran on 234 of its 1,170 windows, with the ring macros as
+  their abstracts. The chip's DRC of the merged GDS will be the first complete one.
+* The switch of ``scan_en``. Every mode fixes it by case analysis, so its buffer tree was
+  checked for transition and fan-out only, and the tester must allow it time to settle.
+* The mirrored orientations, and the chip's connection of eight TAPs with one IDCODE.
