@@ -8,6 +8,7 @@ all: place-part
 
 include tools/synth.mk tools/equiv.mk tools/pnr.mk tools/sim.mk flow/flow.mk
 include flow/checks.mk
+include flow/size.mk
 
 # CONTINUOUS INTEGRATION
 ci:
