@@ -539,14 +539,11 @@ def rst_table(header, body, text_columns=2):
 
 def unit_table(rows, totals):
     body = []
-    previous = None
     groups = Counter(group for group, _ in rows)
     for (group, part), row in rows.items():
         if row["cells"] == 0:
             continue
-        label = group if group != previous else ""
-        previous = group
-        body.append([label, part, f"{row['cells']:,}", f"{row['registers']:,}", f"{row['logic']:,}",
+        body.append([group, part, f"{row['cells']:,}", f"{row['registers']:,}", f"{row['logic']:,}",
                      f"{row['shared']:,}", f"{row['area']:,.1f}", f"{100 * row['cells'] / totals['cells']:.1f}%"])
         last_part = [key for key in rows if key[0] == group and rows[key]["cells"]][-1]
         if groups[group] > 1 and (group, part) == last_part:
@@ -555,7 +552,7 @@ def unit_table(rows, totals):
             registers = sum(rows[key]["registers"] for key in rows if key[0] == group)
             logic = sum(rows[key]["logic"] for key in rows if key[0] == group)
             shared = sum(rows[key]["shared"] for key in rows if key[0] == group)
-            body.append(["", "all", f"{cells:,}", f"{registers:,}", f"{logic:,}", f"{shared:,}",
+            body.append([group, "all", f"{cells:,}", f"{registers:,}", f"{logic:,}", f"{shared:,}",
                          f"{group_area:,.1f}", f"{100 * cells / totals['cells']:.1f}%"])
     logic = sum(row["logic"] for row in rows.values())
     shared = sum(row["shared"] for row in rows.values())
