@@ -52,6 +52,7 @@ chain-balance:
 	python3 scripts/scan_sim/scan_chains.py balance --level top --top $(SCAN_TOP_CHAINS) --part $(SCAN_PART_CHAINS)
 
 include tools/testsim.mk
+include flow/handoff.mk
 
 # DROP SUMMED OVER THE LEVELS
 # BIST's logic power comes from the BIST run's activity on the routed netlists. The sum

@@ -1,0 +1,146 @@
+# HAND-OFF VIEWS
+# Views of both levels for chip integration and the test floor, written from the final
+# layouts. Nothing here starts the layout flow: a missing final file stops the build, and
+# a change in the content of the final files writes the views again.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_SCRIPTS := $(FLOW_DIR)/handoff
+HANDOFF_MODES := func bist shift capture
+HANDOFF_LEVELS := rglru_part rglru_top
+# Setup is signed off at slow and hold at fast, and the flattened SDC takes each bound there.
+HANDOFF_SDC_CORNERS := slow fast
+
+.PHONY: handoff handoff-check
+
+# $(1) level
+handoff_finals = $(BUILD)/$(1)/route/10_final.odb $(addprefix $(BUILD)/$(1)/final/$(1).,def v spef gds)
+
+# $(1) checksum file, $(2) inputs. As content_sum, with a temporary file of each run's own,
+# since the scan checks may read the same sums from another make at the same time.
+handoff_sum = mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).$$$$ && { cmp -s $(1).$$$$ $(1) || mv $(1).$$$$ $(1); } && rm -f $(1).$$$$
+
+# $(1) files, $(2) what makes them
+define require_files
+for file in $(1); do \
+  test -f $$file || { echo "handoff: $$file is missing, $(2)"; exit 1; }; \
+done
+endef
+
+# FINAL FILES
+# The partition's views must come from its final database, and the top's final layout
+# from those views. The recorded checksums say whether they did.
+$(HANDOFF_WORK)/rglru_part/final.sum: FORCE
+	@$(call require_files,$(call handoff_finals,rglru_part) $(PART_ABSTRACT_FILES),make route-part gds-part abstract-part first)
+	@grep ' $(PART_ROUTE)/10_final.odb$$' $(PART_ABSTRACT)/abstract.sum | sha256sum --quiet --check - 2> /dev/null \
+	  || { echo "handoff: $(PART_ABSTRACT) was not written from the current $(PART_ROUTE)/10_final.odb"; exit 1; }
+	@$(call handoff_sum,$@,$(call handoff_finals,rglru_part) $(PART_ABSTRACT_FILES))
+
+$(HANDOFF_WORK)/rglru_top/final.sum: FORCE
+	@$(call require_files,$(call handoff_finals,rglru_top) $(PART_ABSTRACT_FILES),make route-top gds-top first)
+	@grep -E ' $(PART_ABSTRACT)/rglru_part(\.lef|_[a-z]+\.lib)$$' $(TOP_ROUTE)/10_final.sum | sha256sum --quiet --check - 2> /dev/null \
+	  || { echo "handoff: the top's final layout was not made with the current $(PART_ABSTRACT)"; exit 1; }
+	@$(call handoff_sum,$@,$(call handoff_finals,rglru_top) $(PART_ABSTRACT_FILES))
+
+# $(1) level, $(2) environment for the chain trace, $(3) inputs of the chain trace
+define handoff_level
+$(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).spef &: $(HANDOFF_WORK)/$(1)/final.sum
+	@mkdir -p $(HANDOFF)/$(1)
+	cp $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).spef $(HANDOFF)/$(1)/
+
+$(HANDOFF)/$(1)/$(1)_pins.txt: $(HANDOFF)/$(1)/$(1).lef $(HANDOFF_SCRIPTS)/lef_pins.py
+	$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/lef_pins.py $$< --out $$@
+
+# SCAN CHAINS
+$(HANDOFF)/$(1)/$(1)_chains.txt: $(HANDOFF_WORK)/$(1)/final.sum $(HANDOFF_SCRIPTS)/chains.tcl $(3)
+	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
+	env FLOW_DIR=$(FLOW_DIR) THREADS=1 LEVEL=$(1) DB=$(abspath $(BUILD))/$(1)/route/10_final.odb \
+	  OUT=$(abspath $$@) $(2) \
+	  $$(call run_pnr,$(HANDOFF_SCRIPTS)/chains.tcl,$(HANDOFF_WORK)/$(1)/chains.log)
+	@tail -n 1 $(HANDOFF_WORK)/$(1)/chains.log
+
+# FLATTENED CONSTRAINTS
+# Each mode is read at each corner in a session of its own, as sign-off reads it, and the
+# two sessions are merged into one file.
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),
+$(HANDOFF_WORK)/$(1)/sdc_$(mode)_$(corner).json: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).spef \
+  $(HANDOFF_WORK)/$(1)/final.sum $(HANDOFF_SCRIPTS)/sdc_resolve.tcl $(wildcard constraints/$(1)/*.sdc)
+	env FLOW_DIR=$(FLOW_DIR) THREADS=1 LEVEL=$(1) CORNER=$(corner) PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) \
+	  NETLIST=$(HANDOFF)/$(1)/$(1).v SPEF=$(HANDOFF)/$(1)/$(1).spef SDC=constraints/$(1)/$(mode).sdc OUT=$$@ \
+	  openroad -no_splash -exit $(HANDOFF_SCRIPTS)/sdc_resolve.tcl > $$(basename $$@).log 2>&1 \
+	  || { tail -n 20 $$(basename $$@).log; exit 1; }
+))
+
+$(foreach mode,$(HANDOFF_MODES),
+$(HANDOFF)/$(1)/$(1)_$(mode).sdc: $(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_WORK)/$(1)/sdc_$(mode)_$(corner).json) \
+  $(HANDOFF_SCRIPTS)/sdc_flatten.py
+	$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/sdc_flatten.py --level $(1) --mode $(mode) --root $(CURDIR) \
+	  --late $(HANDOFF_WORK)/$(1)/sdc_$(mode)_slow.json --early $(HANDOFF_WORK)/$(1)/sdc_$(mode)_fast.json --out $$@
+)
+
+# FLATTENED CONSTRAINTS IN OPENSTA
+# Each file is read in a plain OpenSTA session with the hand-off netlist and SPEF, and its
+# worst slacks must equal those of the original constraints at the same corner.
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),
+$(HANDOFF_WORK)/$(1)/check_$(mode)_$(corner).json: $(HANDOFF)/$(1)/$(1)_$(mode).sdc $(HANDOFF_SCRIPTS)/sdc_check.tcl
+	env FLOW_DIR=$(FLOW_DIR) THREADS=1 LEVEL=$(1) CORNER=$(corner) PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) \
+	  NETLIST=$(HANDOFF)/$(1)/$(1).v SPEF=$(HANDOFF)/$(1)/$(1).spef SDC=$$< OUT=$$@ \
+	  sta -no_splash -exit $(HANDOFF_SCRIPTS)/sdc_check.tcl > $$(basename $$@).log 2>&1 \
+	  || { tail -n 20 $$(basename $$@).log; exit 1; }
+))
+
+HANDOFF_CHECKS += $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_WORK)/$(1)/check_$(mode)_$(corner).json))
+HANDOFF_FILES += $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _lvs.v .spef _pins.txt _chains.txt \
+  $(foreach corner,$(CORNERS),_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+endef
+
+# PARTITION VIEWS
+# The partition's LEF and Liberty are its abstract, which the top was laid out and signed
+# off with. They are copied, and only the netlists are written here.
+PART_HANDOFF := $(HANDOFF)/rglru_part
+PART_HANDOFF_VIEWS := $(PART_HANDOFF)/rglru_part.lef $(foreach corner,$(CORNERS),$(PART_HANDOFF)/rglru_part_$(corner).lib)
+
+$(PART_HANDOFF_VIEWS) $(PART_HANDOFF)/rglru_part.v $(PART_HANDOFF)/rglru_part_lvs.v &: \
+  $(HANDOFF_WORK)/rglru_part/final.sum $(HANDOFF_SCRIPTS)/views.tcl
+	@mkdir -p $(PART_HANDOFF) $(HANDOFF_WORK)/rglru_part
+	cp $(PART_ABSTRACT_FILES) $(PART_HANDOFF)/
+	cd $(HANDOFF_WORK)/rglru_part && env FLOW_DIR=$(FLOW_DIR) THREADS=1 LEVEL=rglru_part CORNER=slow \
+	  SDC_FOR_VIEWS=1 SDC=$(abspath $(PART_SDC)) DB=$(abspath $(PART_ROUTE))/10_final.odb \
+	  SPEF=$(abspath $(PART_FINAL))/rglru_part.spef OUT_DIR=$(abspath $(PART_HANDOFF)) \
+	  WRITE_MODEL=0 WRITE_LEF=0 WRITE_NETLISTS=1 \
+	  $(call run_pnr,$(HANDOFF_SCRIPTS)/views.tcl,views_slow.log)
+	mv $(PART_HANDOFF)/rglru_part_slow.sram_ports $(HANDOFF_WORK)/rglru_part/
+
+# TOP VIEWS
+# Each corner's timing model is written in a session of its own.
+TOP_HANDOFF := $(HANDOFF)/rglru_top
+TOP_HANDOFF_VIEWS := $(TOP_HANDOFF)/rglru_top.lef $(foreach corner,$(CORNERS),$(TOP_HANDOFF)/rglru_top_$(corner).lib)
+
+$(TOP_HANDOFF_VIEWS) $(TOP_HANDOFF)/rglru_top.v $(TOP_HANDOFF)/rglru_top_lvs.v &: \
+  $(HANDOFF_WORK)/rglru_top/final.sum $(HANDOFF_SCRIPTS)/views.tcl
+	@mkdir -p $(TOP_HANDOFF) $(HANDOFF_WORK)/rglru_top
+	for corner in $(CORNERS); do \
+	  first=$$([ $$corner = slow ] && echo 1 || echo 0); \
+	  ( cd $(HANDOFF_WORK)/rglru_top && env FLOW_DIR=$(FLOW_DIR) THREADS=1 LEVEL=rglru_top CORNER=$$corner \
+	    SDC_FOR_VIEWS=1 SDC=$(abspath $(TOP_SDC)) DB=$(abspath $(TOP_ROUTE))/10_final.odb \
+	    SPEF=$(abspath $(TOP_FINAL))/rglru_top.spef OUT_DIR=$(abspath $(TOP_HANDOFF)) \
+	    PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) WRITE_MODEL=1 WRITE_LEF=$$first WRITE_NETLISTS=$$first \
+	    $(call run_pnr,$(HANDOFF_SCRIPTS)/views.tcl,views_$$corner.log) ) || exit 1; \
+	  mv $(TOP_HANDOFF)/rglru_top_$$corner.sram_ports $(HANDOFF_WORK)/rglru_top/; \
+	done
+
+$(eval $(call handoff_level,rglru_part,,))
+$(eval $(call handoff_level,rglru_top,PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) PART_CHAINS=$(abspath $(PART_HANDOFF))/rglru_part_chains.txt,$(PART_HANDOFF)/rglru_part_chains.txt))
+
+# CHECK AND MANIFEST
+$(HANDOFF)/sdc_check.txt: $(HANDOFF_CHECKS) $(HANDOFF_SCRIPTS)/sdc_compare.py
+	$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/sdc_compare.py --work $(HANDOFF_WORK) --levels $(HANDOFF_LEVELS) \
+	  --modes $(HANDOFF_MODES) --out $@
+
+$(HANDOFF)/manifest.txt: $(HANDOFF_FILES) $(HANDOFF)/sdc_check.txt $(HANDOFF_SCRIPTS)/manifest.py
+	$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/manifest.py --handoff $(HANDOFF) --work $(HANDOFF_WORK) --out $@
+
+handoff: $(HANDOFF)/manifest.txt
+handoff-check: $(HANDOFF)/sdc_check.txt
+
+# The scan checks read the traced chain files.
+chain-balance scan-sim capture-sim: $(SCAN_PART_CHAINS) $(SCAN_TOP_CHAINS)
