@@ -42,8 +42,8 @@ bench:
 
 # SCAN AND RESET CHECKS
 TESTSIM_DIR := $(BUILD)/testsim
-SCAN_PART_CHAINS ?= $(BUILD)/rglru_part/place/chains.txt
-SCAN_TOP_CHAINS ?= $(BUILD)/rglru_top/place/chains.txt
+SCAN_PART_CHAINS ?= $(BUILD)/handoff/rglru_part/rglru_part_chains.txt
+SCAN_TOP_CHAINS ?= $(BUILD)/handoff/rglru_top/rglru_top_chains.txt
 SCAN_PART_NETLIST ?= $(BUILD)/rglru_part/final/rglru_part.v
 SCAN_TOP_NETLIST ?= $(BUILD)/rglru_top/final/rglru_top.v
 

@@ -13,6 +13,7 @@ module scan_capture_tb;
   logic              captured [FLOPS];
   logic              shifted [FLOPS];
   bit                in_partition [FLOPS];
+  bit                unload_inverts [FLOPS];
   int                compared [CHAINS];
   int                errors;
   int                unknown;
@@ -43,14 +44,17 @@ module scan_capture_tb;
   endtask
 
   // UNLOAD CHECK
-  // After the capture edge and j shift edges, scan_out shows flop L-1-j inverted j+1 times.
+  // After the capture edge and j shift edges, scan_out shows flop L-1-j, inverted as the
+  // chain file's elements from that flop on say.
   task automatic check_out(int shift);
     for (int chain = 0; chain < CHAINS; chain++) begin
       logic expected;
+      int   index;
       if (shift >= CHAIN_FLOPS[chain]) begin
         continue;
       end
-      expected = captured[CHAIN_START[chain] + CHAIN_FLOPS[chain] - 1 - shift] ^ ((shift + 1) % 2);
+      index = CHAIN_START[chain] + CHAIN_FLOPS[chain] - 1 - shift;
+      expected = captured[index] ^ unload_inverts[index];
       if ($isunknown(expected)) begin
         continue;
       end

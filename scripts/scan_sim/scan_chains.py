@@ -10,39 +10,57 @@ BALANCE_LIMIT = 0.02
 
 
 # CHAIN FILES
+# One header line a chain (chain N SCAN_IN SCAN_OUT length FLOPS latches LATCHES inverts
+# yes|no) and one line an element in shift order from scan_in (chain, position, kind,
+# instance, cell, clock, edge, inverts). Hierarchy in an instance path is written with '/'.
 def read_chains(path):
     chains = {}
-    for line in Path(path).read_text().splitlines():
-        if not line.strip() or line.startswith("#"):
+    headers = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split()
+        if not fields or line.startswith("#"):
             continue
-        chain, position, kind, instance, clock = line.split()
-        chains.setdefault(int(chain), []).append((int(position), kind, instance, clock))
+        if fields[0] == "chain":
+            if len(fields) != 10 or fields[4::2] != ["length", "latches", "inverts"]:
+                sys.exit(f"{path}:{number}: unreadable chain line")
+            headers[int(fields[1])] = {"length": int(fields[5]), "latches": int(fields[7]), "inverts": fields[9] == "yes"}
+            continue
+        if len(fields) != 8 or fields[2] not in ("flop", "latch") or fields[7] not in ("yes", "no"):
+            sys.exit(f"{path}:{number}: unreadable element line")
+        chain, position, kind, instance, cell, clock, edge, inverts = fields
+        chains.setdefault(int(chain), []).append((int(position), kind, instance.split("/"), clock, inverts == "yes"))
+    if sorted(chains) != sorted(headers):
+        sys.exit(f"{path}: chain lines and element lines name different chains")
     for chain, elements in chains.items():
-        elements.sort()
+        elements.sort(key=lambda element: element[0])
         positions = [element[0] for element in elements]
         if positions != list(range(len(elements))):
             sys.exit(f"{path}: chain {chain} has gaps or repeats in its positions")
+        header = headers[chain]
+        flops = sum(1 for element in elements if element[1] == "flop")
+        latches = len(elements) - flops
+        parity = sum(1 for element in elements if element[4]) % 2 == 1
+        if (flops, latches, parity) != (header["length"], header["latches"], header["inverts"]):
+            sys.exit(f"{path}: chain {chain} header does not match its elements")
     return {chain: [element[1:] for element in elements] for chain, elements in chains.items()}
 
 
 def flatten(top_path, part_path, level):
-    """Elements of every chain in shift order, as (kind, path, clock), with block lines expanded."""
+    """Elements of every chain in shift order, as (kind, path, clock, inverts)."""
     part = read_chains(part_path)
-    if level == "part":
-        levels = {chain: [(kind, [name], clock) for kind, name, clock in elements] for chain, elements in part.items()}
-    else:
-        top = read_chains(top_path)
-        levels = {}
-        for chain, elements in top.items():
-            expanded = []
-            for kind, name, clock in elements:
-                if kind == "block":
-                    if chain not in part:
-                        sys.exit(f"{part_path}: no chain {chain} for block {name}")
-                    expanded += [(inner_kind, [name, inner_name], inner_clock) for inner_kind, inner_name, inner_clock in part[chain]]
-                else:
-                    expanded.append((kind, [name], clock))
-            levels[chain] = expanded
+    levels = part
+    if level == "top":
+        levels = read_chains(top_path)
+        # Each partition's run inside a top chain must be that partition's own chain.
+        for chain, elements in levels.items():
+            runs = {}
+            for kind, names, clock, inverts in elements:
+                if len(names) > 1:
+                    runs.setdefault(names[0], []).append((kind, names[1:], inverts))
+            for block, run in runs.items():
+                own = [(kind, names, inverts) for kind, names, clock, inverts in part.get(chain, [])]
+                if run != own:
+                    sys.exit(f"{top_path}: chain {chain} in {block} differs from chain {chain} of {part_path}")
     if sorted(levels) != list(range(CHAINS)):
         sys.exit(f"expected chains 0 to {CHAINS - 1}, found {sorted(levels)}")
     return [levels[chain] for chain in range(CHAINS)]
@@ -54,14 +72,18 @@ def sv_path(names, pin):
 
 
 def flop_counts(chains):
-    return [sum(1 for kind, _, _ in chain if kind == "flop") for chain in chains]
+    return [sum(1 for kind, *_ in chain if kind == "flop") for chain in chains]
+
+
+def chain_inverts(chain):
+    return sum(1 for *_, inverts in chain if inverts) % 2
 
 
 # BALANCE
 def balance(args):
     chains = flatten(args.top, args.part, args.level)
     counts = flop_counts(chains)
-    latches = [sum(1 for kind, _, _ in chain if kind == "latch") for chain in chains]
+    latches = [sum(1 for kind, *_ in chain if kind == "latch") for chain in chains]
     for chain in range(CHAINS):
         print(f"chain {chain:2d}  flops {counts[chain]:5d}  latches {latches[chain]:2d}")
     longest = max(counts)
@@ -74,9 +96,11 @@ def balance(args):
 
 
 # SHIFT PATTERNS
-# Flop n of a chain (n flops before it) holds QN = b[t-1-n] ^ ((n+1) & 1) after t shift
-# edges, where b[t] is the bit applied before edge t. A transparent lockup latch shows
-# the output of the flop before it. scan_out after t edges is b[t-L] ^ (L & 1).
+# After t shift edges, flop n of a chain (n flops before it) shows b[t-1-n] at its output
+# and a transparent lockup latch with n flops before it shows b[t-n], where b[t] is the bit
+# applied before edge t. Either is inverted once for every element up to and including
+# itself that the chain file marks as inverting. scan_out after t edges is b[t-L],
+# inverted as the chain line says.
 def shift(args):
     chains = flatten(args.top, args.part, args.level)
     counts = flop_counts(chains)
@@ -96,20 +120,22 @@ def shift(args):
             word = []
             for chain in reversed(range(CHAINS)):
                 length = counts[chain]
-                word.append("x" if cycle < length else str(bits[chain][cycle - length] ^ (length & 1)))
+                word.append("x" if cycle < length else str(bits[chain][cycle - length] ^ chain_inverts(chains[chain])))
             file.write("".join(word) + "\n")
 
     snapshots = sorted(generator.sample(range(longest, cycles), SNAPSHOTS))
     probes = []
     for chain, elements in enumerate(chains):
         before = 0
-        for position, (kind, names, clock) in enumerate(elements):
+        parity = 0
+        for position, (kind, names, clock, inverts) in enumerate(elements):
+            parity ^= inverts
             if kind == "flop":
-                expect = [bits[chain][t - 1 - before] ^ ((before + 1) & 1) for t in snapshots]
+                expect = [bits[chain][t - 1 - before] ^ parity for t in snapshots]
                 probes.append((chain, position, kind, names, sv_path(names, "QN"), expect))
                 before += 1
             else:
-                expect = [bits[chain][t - before] ^ (before & 1) for t in snapshots]
+                expect = [bits[chain][t - before] ^ parity for t in snapshots]
                 probes.append((chain, position, kind, names, sv_path(names, "Q"), expect))
 
     write_probes(out, probes, snapshots, cycles, counts)
@@ -139,7 +165,8 @@ def write_probes(out, probes, snapshots, cycles, counts):
 
 # CAPTURE
 # The bench samples D of every flop in chain order just before the capture edge and
-# predicts the unload from it, so only the chain order comes from here.
+# predicts the unload from it. The chain order and the inversion on the way from each
+# flop to scan_out come from here.
 def capture(args):
     chains = flatten(args.top, args.part, args.level)
     counts = flop_counts(chains)
@@ -157,13 +184,17 @@ def capture(args):
     with open(out / "capture_list.txt", "w") as names_file, open(out / "capture_sample.svh", "w") as sample_file:
         for chain, elements in enumerate(chains):
             starts.append(index)
-            for position, (kind, names, clock) in enumerate(elements):
+            rest = [0] * (len(elements) + 1)
+            for position in reversed(range(len(elements))):
+                rest[position] = rest[position + 1] ^ elements[position][3]
+            for position, (kind, names, clock, inverts) in enumerate(elements):
                 if kind != "flop":
                     continue
                 names_file.write(f"{chain} {position} {'/'.join(names)}\n")
                 sample_file.write(f"captured[{index}] = {sv_path(names, 'D')};\n")
                 sample_file.write(f"shifted[{index}] = {sv_path(names, 'SI')};\n")
                 sample_file.write(f"in_partition[{index}] = {int(len(names) > 1 or args.level == 'part')};\n")
+                sample_file.write(f"unload_inverts[{index}] = {rest[position]};\n")
                 index += 1
 
     with open(out / "chains.svh", "w") as file:
@@ -180,7 +211,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("mode", choices=["balance", "shift", "capture"])
     parser.add_argument("--level", choices=["part", "top"], required=True)
-    parser.add_argument("--top", help="chain file of rglru_top")
+    parser.add_argument("--top", help="chain file of rglru_top, flat through the partitions")
     parser.add_argument("--part", required=True, help="chain file of rglru_part")
     parser.add_argument("--out", default="build/testsim")
     parser.add_argument("--seed", type=int, default=1)
