@@ -185,7 +185,8 @@ endef
 $(eval $(call top_route_stage,7_cts,cts.tcl,$(TOP_PLACE)/6_placed.odb))
 $(eval $(call top_route_stage,8_grt,grt.tcl,$(TOP_ROUTE)/7_cts.odb))
 $(eval $(call top_route_stage,9_route,drt.tcl,$(TOP_ROUTE)/8_grt.odb))
-$(eval $(call top_route_stage,10_final,finish.tcl,$(TOP_ROUTE)/9_route.odb))
+$(eval $(call top_route_stage,9_eco,eco_hold.tcl,$(TOP_ROUTE)/9_route.odb))
+$(eval $(call top_route_stage,10_final,finish.tcl,$(TOP_ROUTE)/9_eco.odb))
 
 # TOP GDS
 # The partition's own GDS fills its cell, and the ring macros stand as empty cells.

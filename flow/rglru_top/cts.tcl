@@ -278,7 +278,12 @@ foreach from $tester_waveform_clocks {
     }
   }
 }
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+# Only the ends that miss the margin are mended, because padding the ends that meet it
+# narrowly took over 2,000 buffers. The delay cells, which the dont_use list bars
+# elsewhere, give twice the delay of a BUFx2 for the same area.
+unset_dont_use [get_lib_cells */$hold_delay_cells]
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent
+set_dont_use $dont_use
 
 # LEGALIZE
 detailed_placement

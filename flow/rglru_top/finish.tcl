@@ -16,7 +16,7 @@ foreach corner $timing_corners {
   }
 }
 
-read_db $::env(ROUTE_DIR)/9_route.odb
+read_db $::env(ROUTE_DIR)/9_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

@@ -62,7 +62,18 @@ foreach from $tester_waveform_clocks {
     }
   }
 }
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+# INPUT PORTS
+# Port delays count from the register nearest the mean clock arrival, and an input path
+# shares no clock path with it. Sign-off's extraction put the pin registers' clock up to
+# 7 ps later against that register than the flow's did, so the inputs are repaired for
+# hold against an edge input_hold_margin earlier.
+foreach {clock ports} $hold_input_ports {
+  set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$input_hold_margin}] [get_ports $ports]
+}
+unset_dont_use [get_lib_cells */$hold_delay_cells]
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent
+set_dont_use $dont_use
 detailed_placement
 global_route -end_incremental
 check_placement

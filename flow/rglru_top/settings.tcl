@@ -82,7 +82,15 @@ set root_delay_buffer BUFx4_ASAP7_75t_L
 
 # REPAIR AFTER THE TREE
 set setup_margin 0                  ;# ps
-set hold_margin 5                   ;# ps
+set hold_margin 5                   ;# ps, aimed at by the ends that miss it
+set eco_hold_margin 10              ;# ps, on the routed wires
+set input_hold_margin 6             ;# ps, more on the input ports
+set hold_delay_cells {HB*xp67_ASAP7_75t_L} ;# hold repair only
+set hold_input_ports {
+  clk {op_valid op_seq* op_chan* op_first op_last op_clear op_x* op_gr* op_gi* kv_valid kv_cmd* kv_data* scan_in*}
+  hclk {hsel haddr* htrans* hwrite hsize* hready hwdata*}
+  tck {tms tdi}
+}
 set hold_uncertainty 10             ;# ps, as in the constraints
 set crossing_hold_margin 10         ;# ps, more on the tester-waveform crossings
 set hold_buffer_percent 10          ;# cap on hold buffers, share of instances
