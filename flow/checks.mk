@@ -55,6 +55,8 @@ flat-timing: $(FLAT_RUNS)
 # The limits can be given lower to see the check fail.
 FIGURES_SLVT_LIMIT ?= 32
 FIGURES_HOLD_LIMIT ?= 10
+# Skew across the partitions' pins that their port budgets allow (constraints/README.rst).
+FIGURES_PORT_SKEW_LIMIT ?= 45
 FIGURE_PARTS := $(FIGURES_DIR)/parts
 FIGURE_ENV = FLOW_DIR=$(FLOW_DIR) THREADS=1 PART_ABSTRACT=$(abspath $(CHECK_PART_ABSTRACT)) \
   SLVT_LIMIT=$(FIGURES_SLVT_LIMIT) HOLD_LIMIT=$(FIGURES_HOLD_LIMIT)
@@ -84,7 +86,7 @@ $(FIGURE_PARTS)/rglru_top_ports_%.txt: FORCE | $(FLAT_INPUTS)
 	@mkdir -p $(@D)
 	@rm -f $@
 	@echo "design figures: port registers at the $* corner"
-	-@env $(FLAT_ENV) LEVEL=rglru_top FIGURE=ports CORNER=$* \
+	-@env $(FLAT_ENV) LEVEL=rglru_top FIGURE=ports CORNER=$* PORT_SKEW_LIMIT=$(FIGURES_PORT_SKEW_LIMIT) \
 	  SDC=$(CURDIR)/constraints/rglru_top/func.sdc OUT=$@ \
 	  $(STA) scripts/design_figures.tcl > $(@:.txt=.log) 2>&1
 
@@ -98,3 +100,26 @@ design-figures: $(PART_FIGURES) $(TOP_FIGURES)
 	@$(call result_table,$(FIGURES_DIR)/rglru_part.txt,$(PART_FIGURES))
 	@$(call result_table,$(FIGURES_DIR)/rglru_top.txt,$(TOP_FIGURES))
 	@! grep -q -e FAIL -e 'no result' $(FIGURES_DIR)/rglru_part.txt $(FIGURES_DIR)/rglru_top.txt
+
+# HOLD BUFFERS BY CLASS
+# Each chain of hold buffers in the routed top goes to the class of the pin it serves
+# (scan shift, ring macro, partition pins, input ports, crossings, register to register),
+# with the buffers that lie on hold-timed paths of each mode at each corner.
+HOLD_CLASS_DIR := $(FIGURES_DIR)/hold_classes
+HOLD_CLASS_RUNS := $(foreach mode,$(CHECK_MODES),$(HOLD_CLASS_DIR)/$(mode)_fast.txt $(HOLD_CLASS_DIR)/$(mode)_slow.txt)
+
+$(HOLD_CLASS_DIR)/%.txt: FORCE | $(CHECK_TOP_ROUTE)/10_final.odb $(CHECK_TOP_FINAL)/rglru_top.spef
+	@mkdir -p $(@D)
+	@rm -f $@
+	@echo "hold buffers by class: $*"
+	-@env FLOW_DIR=$(FLOW_DIR) THREADS=1 PART_ABSTRACT=$(abspath $(CHECK_PART_ABSTRACT)) LEVEL=rglru_top \
+	  MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) \
+	  SDC=$(CURDIR)/constraints/rglru_top/$(firstword $(subst _, ,$*)).sdc \
+	  DB=$(CHECK_TOP_ROUTE)/10_final.odb SPEF=$(CHECK_TOP_FINAL)/rglru_top.spef OUT=$@ \
+	  $(call run_pnr,scripts/hold_classes.tcl,$(@:.txt=.log))
+
+.PHONY: hold-classes
+hold-classes: $(HOLD_CLASS_RUNS)
+	@rm -f $(FIGURES_DIR)/hold_classes.txt
+	@$(call result_table,$(FIGURES_DIR)/hold_classes.txt,$(HOLD_CLASS_RUNS))
+	@! grep -q 'no result' $(FIGURES_DIR)/hold_classes.txt

@@ -247,10 +247,17 @@ if {$figure eq "area"} {
     row "insertion $corner, $label" [format "%.1f ps (%.1f to %.1f, %d)" $mean \
       [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
   }
-  row "skew $corner, capture less launch, into partitions" [format "%.1f to %.1f ps (%d paths)" \
-    [tcl::mathfunc::min {*}$skew(into)] [tcl::mathfunc::max {*}$skew(into)] [llength $skew(into)]]
-  row "skew $corner, capture less launch, out of partitions" [format "%.1f to %.1f ps (%d paths)" \
-    [tcl::mathfunc::min {*}$skew(out)] [tcl::mathfunc::max {*}$skew(out)] [llength $skew(out)]]
+  # The partition's port budgets allow PORT_SKEW_LIMIT of skew either way across the
+  # wire (constraints/README.rst).
+  set limit $::env(PORT_SKEW_LIMIT)
+  foreach {direction label} {into "into partitions" out "out of partitions"} {
+    set least [tcl::mathfunc::min {*}$skew($direction)]
+    set most [tcl::mathfunc::max {*}$skew($direction)]
+    set over [expr {max(abs($least), abs($most)) > $limit}]
+    row "skew $corner, capture less launch, $label" \
+      [format "%.1f to %.1f ps (%d paths)" $least $most [llength $skew($direction)]] \
+      "$limit ps" [expr {$over ? "FAIL" : "pass"}]
+  }
   row "spread $corner, all port registers" [format "%.1f ps" \
     [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
   row "unread partition pins" [llength $unloaded]
