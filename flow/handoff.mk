@@ -88,6 +88,19 @@ $(HANDOFF_WORK)/$(1)/check_$(mode)_$(corner).json: $(HANDOFF)/$(1)/$(1)_$(mode).
 	  || { tail -n 20 $$(basename $$@).log; exit 1; }
 ))
 
+# VIEWS READ BACK
+# The cells' Liberty is left out of this session, so the warning that a cell has none is
+# expected on every cell of the LVS netlist. Any other warning fails.
+$(HANDOFF_WORK)/$(1)/views_check.txt: $(addprefix $(HANDOFF)/$(1)/$(1),.lef _lvs.v $(foreach corner,$(CORNERS),_$(corner).lib)) \
+  $(HANDOFF_SCRIPTS)/views_check.tcl
+	env FLOW_DIR=$(FLOW_DIR) THREADS=1 LEVEL=$(1) PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) HANDOFF=$(HANDOFF) OUT=$$@.new \
+	  openroad -no_splash -exit $(HANDOFF_SCRIPTS)/views_check.tcl > $$(basename $$@).log 2>&1 \
+	  || { tail -n 20 $$(basename $$@).log; exit 1; }
+	@! sed -n '/HANDOFF READ BEGIN/,/HANDOFF READ END/p' $$(basename $$@).log | grep -iE 'warning|error' | grep -v ORD-2011 \
+	  || { echo "handoff: the $(1) views read with the messages above"; exit 1; }
+	mv $$@.new $$@
+
+HANDOFF_VIEW_CHECKS += $(HANDOFF_WORK)/$(1)/views_check.txt
 HANDOFF_CHECKS += $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_WORK)/$(1)/check_$(mode)_$(corner).json))
 HANDOFF_FILES += $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _lvs.v .spef _pins.txt _chains.txt \
   $(foreach corner,$(CORNERS),_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
@@ -131,16 +144,21 @@ $(TOP_HANDOFF_VIEWS) $(TOP_HANDOFF)/rglru_top.v $(TOP_HANDOFF)/rglru_top_lvs.v &
 $(eval $(call handoff_level,rglru_part,,))
 $(eval $(call handoff_level,rglru_top,PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) PART_CHAINS=$(abspath $(PART_HANDOFF))/rglru_part_chains.txt,$(PART_HANDOFF)/rglru_part_chains.txt))
 
-# CHECK AND MANIFEST
+$(HANDOFF_WORK)/rglru_top/views_check.txt: $(PART_HANDOFF)/rglru_part.lef
+
+# CHECKS AND MANIFEST
+$(HANDOFF)/views_check.txt: $(HANDOFF_VIEW_CHECKS)
+	cat $^ > $@
+
 $(HANDOFF)/sdc_check.txt: $(HANDOFF_CHECKS) $(HANDOFF_SCRIPTS)/sdc_compare.py
 	$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/sdc_compare.py --work $(HANDOFF_WORK) --levels $(HANDOFF_LEVELS) \
 	  --modes $(HANDOFF_MODES) --out $@
 
-$(HANDOFF)/manifest.txt: $(HANDOFF_FILES) $(HANDOFF)/sdc_check.txt $(HANDOFF_SCRIPTS)/manifest.py
+$(HANDOFF)/manifest.txt: $(HANDOFF_FILES) $(HANDOFF)/sdc_check.txt $(HANDOFF)/views_check.txt $(HANDOFF_SCRIPTS)/manifest.py
 	$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/manifest.py --handoff $(HANDOFF) --work $(HANDOFF_WORK) --out $@
 
 handoff: $(HANDOFF)/manifest.txt
-handoff-check: $(HANDOFF)/sdc_check.txt
+handoff-check: $(HANDOFF)/sdc_check.txt $(HANDOFF)/views_check.txt
 
 # The scan checks read the traced chain files.
 chain-balance scan-sim capture-sim: $(SCAN_PART_CHAINS) $(SCAN_TOP_CHAINS)

@@ -34,6 +34,7 @@ KINDS = [
 ]
 TOP_FILES = {
     "sdc_check.txt": ("flattened SDC against the original: worst slacks in OpenSTA", "make handoff-check"),
+    "views_check.txt": ("LEF, Liberty and LVS netlist read back in OpenROAD, pins compared", "make handoff-check"),
 }
 
 
