@@ -145,7 +145,10 @@ ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
 PART_GDS := $(PART_FINAL)/rglru_part.gds
 
-$(PART_GDS): $(PART_ROUTE)/10_final.odb $(FLOW_DIR)/common/gds.py
+$(PART_FINAL)/gds.sum: FORCE | $(PART_ROUTE)/10_final.odb
+	@$(call content_sum,$@,$(PART_FINAL)/rglru_part.def $(FLOW_DIR)/common/gds.py)
+
+$(PART_GDS): $(PART_FINAL)/gds.sum
 	$(PYTHON_EXE) $(FLOW_DIR)/common/gds.py \
 	  --tech $(ASAP7_DIR)/KLayout/asap7.lyt \
 	  --def $(PART_FINAL)/rglru_part.def \
@@ -192,7 +195,10 @@ $(eval $(call top_route_stage,10_final,finish.tcl,$(TOP_ROUTE)/9_eco.odb))
 # The partition's own GDS fills its cell, and the ring macros stand as empty cells.
 TOP_GDS := $(TOP_FINAL)/rglru_top.gds
 
-$(TOP_GDS): $(TOP_ROUTE)/10_final.odb $(PART_GDS) $(FLOW_DIR)/common/gds.py
+$(TOP_FINAL)/gds.sum: FORCE | $(TOP_ROUTE)/10_final.odb $(PART_GDS) $(PART_ABSTRACT_FILES)
+	@$(call content_sum,$@,$(TOP_FINAL)/rglru_top.def $(PART_GDS) $(PART_ABSTRACT)/rglru_part.lef $(FLOW_DIR)/common/gds.py)
+
+$(TOP_GDS): $(TOP_FINAL)/gds.sum
 	$(PYTHON_EXE) $(FLOW_DIR)/common/gds.py \
 	  --tech $(ASAP7_DIR)/KLayout/asap7.lyt \
 	  --def $(TOP_FINAL)/rglru_top.def \

@@ -67,5 +67,8 @@ for cell in list(layout.each_cell()):
     if cell.cell_index() != top.cell_index() and cell.parent_cells() == 0:
         cell.delete()
 
-layout.write(args.out)
+# No time stamps, so that the same layout gives the same file.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(args.out, options)
 print(f"wrote {args.out}: top {top.name}, {layout.cells()} cells")
