@@ -21,8 +21,9 @@ CORNERS := slow fast typical
 .PHONY: FORCE place-part place-top abstract-part check-floorplan check-floorplan-top ir-early
 FORCE:
 
-# $(1) checksum file, $(2) inputs
-content_sum = mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).new && { cmp -s $(1).new $(1) || mv $(1).new $(1); } && rm -f $(1).new
+# $(1) checksum file, $(2) inputs. Paths are kept relative to the checkout, so that
+# another checkout of the same files finds its stages done.
+content_sum = mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).new && sed -i 's|  $(CURDIR)/|  |' $(1).new && { cmp -s $(1).new $(1) || mv $(1).new $(1); } && rm -f $(1).new
 
 # $(1) level, $(2) stage, $(3) scripts, $(4) inputs, $(5) environment
 define place_stage
