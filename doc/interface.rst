@@ -39,6 +39,7 @@ win_first          out    1       clk     first beat of a sweep
 win_last           out    1       clk     last beat of a sweep
 win_data           out    256     clk     chunk m of the current token in beat m
 hsel .. hresp      AHB-Lite       hclk    register port, 32-bit data, 12-bit address
+-----------------  -------------  ------  ---------------------------------------------------
 tck                in     1               TAP clock, 50 MHz
 tms, tdi           in     1       tck     sampled on the rising edge
 tdo                out    1       tck     changes on the falling edge

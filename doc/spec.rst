@@ -15,13 +15,13 @@ doc/arithmetic.rst, and the floorplan's sizes in doc/floorplan.rst.
 Levels
 ------
 
-========  ==============  ======  =====================================================  ========
-Level     Module          Copies  Contents                                               Estimate
-========  ==============  ======  =====================================================  ========
-top       ``rglru_top``   1       operand scheduler, result merge, window ring, AHB-Lite   15,000
-                                  registers, MBIST controller, TAP
-partition ``rglru_part``  4       two state lanes, decay store, three BIST collars        26,000
-========  ==============  ======  =====================================================  ========
+=========  ==============  ======  ======================================================  ========
+Level      Module          Copies  Contents                                                Estimate
+=========  ==============  ======  ======================================================  ========
+top        ``rglru_top``   1       operand scheduler, result merge, window ring, AHB-Lite    15,000
+                                   registers, MBIST controller, TAP
+partition  ``rglru_part``  4       two state lanes, decay store, three BIST collars          26,000
+=========  ==============  ======  ======================================================  ========
 
 ``LANES`` is a parameter of ``rglru_part`` with a default of 2, which no instance
 overrides. Global lane k is lane l of partition p, with k = 2p + l. At two lanes the unit
@@ -49,16 +49,16 @@ the last pair in order, one chunk a cycle.
 Lane pipeline
 -------------
 
-=========  ================================================================================
-Unit       Work
-=========  ================================================================================
-input      partition pins registered, decay store read (one read for both lanes)
-front end  two sigmoids, log a, exp and expm1, square root, i x and s (i x); fixed latency
-           ``FRONT_LATENCY``, stage by stage in doc/arithmetic.rst
-state loop four stages: Booth partial products and compression, product carry-propagate
-           and exponent compare, alignment and addition, normalization and rounding
-output     BF16 rounding and the output register
-=========  ================================================================================
+==========  ================================================================================
+Unit        Work
+==========  ================================================================================
+input       partition pins registered, decay store read (one read for both lanes)
+front end   two sigmoids, log a, exp and expm1, square root, i x and s (i x); fixed latency
+            ``FRONT_LATENCY``, stage by stage in doc/arithmetic.rst
+state loop  four stages: Booth partial products and compression, product carry-propagate
+            and exponent compare, alignment and addition, normalization and rounding
+output      BF16 rounding and the output register
+==========  ================================================================================
 
 The state loop is a ring of four stages with one slot for each channel position. A beat
 enters only in the cycle whose phase (cycle count modulo 4) equals its channel position, so
