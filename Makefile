@@ -89,6 +89,22 @@ doc/layout.png: $(BUILD)/rglru_top/final/rglru_top.def
 	  PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit $(FLOW_DIR)/common/picture.tcl > $(BUILD)/readme_picture.log 2>&1
 
+# FLOORPLAN PICTURES
+# doc/floorplan_*.png show each level's cells and macros without wires or fill. They are
+# generated from the final DEF by these rules and committed. Cells are drawn only at a
+# fine resolution, so the picture is drawn large and then reduced.
+doc/floorplan_part.png: $(BUILD)/rglru_part/final/rglru_part.def
+	env FLOW_DIR=$(FLOW_DIR) THREADS=4 LEVEL=rglru_part DEF=$< IMAGE=$(BUILD)/floorplan_part_full.png \
+	  SUPPLY=0 CELLS=1 RESOLUTION=0.15 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit $(FLOW_DIR)/common/picture.tcl > $(BUILD)/floorplan_part_picture.log 2>&1
+	convert $(BUILD)/floorplan_part_full.png -resize 50% -colors 64 $@
+
+doc/floorplan_top.png: $(BUILD)/rglru_top/final/rglru_top.def
+	env FLOW_DIR=$(FLOW_DIR) THREADS=4 LEVEL=rglru_top DEF=$< IMAGE=$(BUILD)/floorplan_top_full.png \
+	  SUPPLY=0 CELLS=1 RESOLUTION=0.2 PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit $(FLOW_DIR)/common/picture.tcl > $(BUILD)/floorplan_top_picture.log 2>&1
+	convert $(BUILD)/floorplan_top_full.png -resize 50% -colors 64 $@
+
 # SIGN-OFF OF EVERY LEVEL
 # The partition runs first, because the top's levels check reads its verdict. The top's
 # feed points are written again from the floorplan's bumps, so a changed grid shows up
