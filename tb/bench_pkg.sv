@@ -61,6 +61,7 @@ package bench_pkg;
     logic [2:0] fixed_lane;
     logic [15:0] fixed_value;
     logic tiny;
+    logic near_max;    // x at BF16 exponent field 251 in every lane, both gates open
   } beat_t;
 
   typedef struct packed {
@@ -69,6 +70,7 @@ package bench_pkg;
     logic [127:0] y;
     logic [127:0] alt;
     logic [7:0] alt_mask;
+    logic [7:0] fault_mask;  // lanes whose value shows a stuck macro bit
     logic [31:0] cycle;
   } result_t;
 
@@ -171,6 +173,236 @@ package bench_pkg;
       4: return bf16_inf(0);
       default: return bf16_inf(1);
     endcase
+  endfunction
+
+  // MACRO FAULTS
+  // The macro models take a stuck read bit from +stuck_macro, +stuck_addr, +stuck_bit and
+  // +stuck_value, comma-separated lists with one entry a fault. The bench reads the same
+  // plusargs and names each entry's macro by its fail flag.
+  localparam int MACROS = 20;
+
+  typedef struct {
+    int flag;
+    int addr;
+    int bit_index;
+    bit value;
+  } stuck_t;
+
+  stuck_t stuck_faults [$];
+
+  // Instance of each fail flag's macro, from the floorplan
+  function automatic string macro_path(input int flag);
+    if (flag < 8)
+      return $sformatf("rglru_tb.dut.u_kv_ring.g_pair[%0d].u_pair.g_macro[%0d].u_ram.u_mem", flag / 2, flag % 2);
+    if (flag < 16)
+      return $sformatf("rglru_tb.dut.u_part%0d.g_lane[%0d].u_lane.u_sram.u_mem", (flag - 8) / 2, flag % 2);
+    return $sformatf("rglru_tb.dut.u_part%0d.u_decay.u_mem", flag - 16);
+  endfunction
+
+  function automatic string macro_text(input int flag);
+    if (flag < 8)
+      return $sformatf("ring macro %0d", flag);
+    if (flag < 16)
+      return $sformatf("state macro of lane %0d", flag - 8);
+    return $sformatf("decay macro of partition %0d", flag - 16);
+  endfunction
+
+  function automatic void split(input string text, input byte separator, ref string words [$]);
+    int start;
+    words.delete();
+    start = 0;
+    for (int position = 0; position <= text.len(); position++)
+      if (position == text.len() || text.getc(position) == separator) begin
+        if (position > start)
+          words.push_back(text.substr(start, position - 1));
+        start = position + 1;
+      end
+  endfunction
+
+  function automatic bit contains(input string text, input string part);
+    if (part.len() == 0)
+      return 0;
+    for (int start = 0; start + part.len() <= text.len(); start++)
+      if (text.substr(start, start + part.len() - 1) == part)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void read_stuck_faults();
+    string names;
+    string addrs;
+    string bits;
+    string values;
+    string name_list [$];
+    string addr_list [$];
+    string bit_list [$];
+    string value_list [$];
+    stuck_t fault;
+    int named;
+    stuck_faults.delete();
+    if (!$value$plusargs("stuck_macro=%s", names))
+      return;
+    if (!$value$plusargs("stuck_addr=%s", addrs) || !$value$plusargs("stuck_bit=%s", bits)
+        || !$value$plusargs("stuck_value=%s", values))
+      fail("+stuck_macro needs +stuck_addr, +stuck_bit and +stuck_value");
+    split(names, ",", name_list);
+    split(addrs, ",", addr_list);
+    split(bits, ",", bit_list);
+    split(values, ",", value_list);
+    if (addr_list.size() != name_list.size() || bit_list.size() != name_list.size()
+        || value_list.size() != name_list.size())
+      fail("the +stuck_ lists differ in length");
+    foreach (name_list[entry]) begin
+      named = 0;
+      for (int flag = 0; flag < MACROS; flag++)
+        if (contains(macro_path(flag), name_list[entry])) begin
+          named++;
+          fault.flag = flag;
+        end
+      if (named != 1)
+        fail($sformatf("+stuck_macro entry %s names %0d macros, not one", name_list[entry], named));
+      foreach (stuck_faults[other])
+        if (stuck_faults[other].flag == fault.flag)
+          fail($sformatf("two stuck bits in the %s", macro_text(fault.flag)));
+      fault.addr = addr_list[entry].atoi();
+      fault.bit_index = bit_list[entry].atoi();
+      fault.value = value_list[entry].atoi() != 0;
+      stuck_faults.push_back(fault);
+      $display("fault: %s, read bit %0d of word %0d stuck at %0d", macro_text(fault.flag),
+               fault.bit_index, fault.addr, fault.value);
+    end
+  endfunction
+
+  // The word that a read of the macro at this physical address returns
+  function automatic logic [255:0] stuck_read(input int flag, input int addr, input logic [255:0] word);
+    foreach (stuck_faults[entry])
+      if (stuck_faults[entry].flag == flag && stuck_faults[entry].addr == addr)
+        word[stuck_faults[entry].bit_index] = stuck_faults[entry].value;
+    return word;
+  endfunction
+
+  function automatic logic [MACROS-1:0] stuck_flags();
+    logic [MACROS-1:0] flags;
+    flags = '0;
+    foreach (stuck_faults[entry])
+      flags[stuck_faults[entry].flag] = 1'b1;
+    return flags;
+  endfunction
+
+  // BIST PROCEDURE
+  // The tester's TAP sequence, read from the file that +procedure names (format in the
+  // test document).
+  typedef struct {
+    string kind;
+    string name;
+    int length;
+    logic [63:0] data_in;
+    logic [63:0] data_out;
+    logic [63:0] mask;
+  } procedure_step_t;
+
+  procedure_step_t procedure_steps [$];
+  int              procedure_ir_length;
+  logic [63:0]     procedure_capture;
+  int              procedure_flag_bit [MACROS];
+
+  function automatic logic [63:0] hex_field(input string text, input string line);
+    logic [63:0] value;
+    if ($sscanf(text, "%h", value) != 1)
+      fail($sformatf("BIST procedure: no hexadecimal number in '%s'", line));
+    return value;
+  endfunction
+
+  function automatic logic [63:0] binary_field(input string text, input string line);
+    logic [63:0] value;
+    if ($sscanf(text, "%b", value) != 1)
+      fail($sformatf("BIST procedure: no binary code in '%s'", line));
+    return value;
+  endfunction
+
+  function automatic void read_procedure(input string path);
+    int file;
+    int comment;
+    string line;
+    string words [$];
+    procedure_step_t step;
+    procedure_steps.delete();
+    procedure_ir_length = 0;
+    for (int flag = 0; flag < MACROS; flag++)
+      procedure_flag_bit[flag] = -1;
+    file = $fopen(path, "r");
+    if (file == 0)
+      fail($sformatf("BIST procedure %s cannot be read", path));
+    forever begin
+      line = "";
+      if ($fgets(line, file) == 0)
+        break;
+      comment = line.len();
+      for (int position = line.len() - 1; position >= 0; position--)
+        if (line.getc(position) == "#")
+          comment = position;
+      line = comment > 0 ? line.substr(0, comment - 1) : "";
+      for (int position = 0; position < line.len(); position++)
+        if (line.getc(position) == "\t" || line.getc(position) == "\n" || line.getc(position) == 8'd13)
+          line.putc(position, " ");
+      split(line, " ", words);
+      if (words.size() == 0)
+        continue;
+      step.kind = words[0];
+      step.name = "";
+      step.length = 0;
+      step.data_in = '0;
+      step.data_out = '0;
+      step.mask = '0;
+      case (words[0])
+        "ir_length": begin
+          if (words.size() != 3)
+            fail($sformatf("BIST procedure: ir_length takes two fields: '%s'", line));
+          procedure_ir_length = words[1].atoi();
+          procedure_capture = binary_field(words[2], line);
+        end
+        "reset", "wait": begin
+          if (words.size() != 2)
+            fail($sformatf("BIST procedure: %s takes one field: '%s'", words[0], line));
+          step.length = words[1].atoi();
+          procedure_steps.push_back(step);
+        end
+        "ir": begin
+          if (words.size() != 3 || words[2].len() != procedure_ir_length)
+            fail($sformatf("BIST procedure: ir takes a name and a code of ir_length bits: '%s'", line));
+          step.name = words[1];
+          step.length = procedure_ir_length;
+          step.data_in = binary_field(words[2], line);
+          step.data_out = procedure_capture;
+          step.mask = (64'h1 << procedure_ir_length) - 1;
+          procedure_steps.push_back(step);
+        end
+        "dr", "result": begin
+          if (words.size() != 5)
+            fail($sformatf("BIST procedure: %s takes four fields: '%s'", words[0], line));
+          step.length = words[1].atoi();
+          if (step.length < 1 || step.length > 64)
+            fail($sformatf("BIST procedure: a data register of 1 to 64 bits: '%s'", line));
+          step.data_in = hex_field(words[2], line);
+          step.data_out = hex_field(words[3], line);
+          step.mask = hex_field(words[4], line);
+          procedure_steps.push_back(step);
+        end
+        "flag": begin
+          if (words.size() < 3 || words[1].atoi() < 0 || words[1].atoi() >= MACROS)
+            fail($sformatf("BIST procedure: flag takes a macro from 0 to 19 and a bit: '%s'", line));
+          procedure_flag_bit[words[1].atoi()] = words[2].atoi();
+        end
+        default:
+          fail($sformatf("BIST procedure: unknown step '%s'", line));
+      endcase
+    end
+    $fclose(file);
+    if (procedure_ir_length == 0)
+      fail("BIST procedure: no ir_length");
+    for (int flag = 0; flag < MACROS; flag++)
+      if (procedure_flag_bit[flag] < 0)
+        fail($sformatf("BIST procedure: no bit for flag %0d", flag));
   endfunction
 
 endpackage

@@ -21,6 +21,7 @@ module kv_agent
     logic [255:0] data;
     logic first;
     logic last;
+    logic faulty;  // shows a stuck macro bit
   } window_beat_t;
 
   // CONTROL
@@ -53,6 +54,7 @@ module kv_agent
   int unsigned  rst_low_cycles;
   int unsigned  current_wait;
   int unsigned  longest_wait;       // of any accepted command since clear_counts
+  int unsigned  fault_beats;        // window beats that show a stuck macro bit
 
   // DRIVER STATE
   kv_beat_t     command_q [$];
@@ -83,6 +85,7 @@ module kv_agent
     rst_low_cycles = 0;
     current_wait = 0;
     longest_wait = 0;
+    fault_beats = 0;
     presenting = 0;
     pending = 0;
     taken = 0;
@@ -202,8 +205,10 @@ module kv_agent
           sweeps_accepted++;
           for (int token = 0; token < fill; token++) begin
             slot = (head - fill + token + RING_TOKENS) % RING_TOKENS;
+            // Chunk m of the token in slot s is word s of ring macro m
             for (int m = 0; m < 8; m++) begin
-              window_beat.data = ring[slot][m];
+              window_beat.data = stuck_read(m, slot, ring[slot][m]);
+              window_beat.faulty = window_beat.data != ring[slot][m];
               window_beat.first = (token == 0 && m == 0);
               window_beat.last = (token == fill - 1 && m == 7);
               window_q.push_back(window_beat);
@@ -280,6 +285,8 @@ module kv_agent
       fail($sformatf("window stream paused inside sweep %0d at beat %0d", sweeps_done, beat_in_sweep));
     last_beat_cycle = cycle;
     beat_in_sweep++;
+    if (expected.faulty)
+      fault_beats++;
     if (expected.last) begin
       if (beat_in_sweep / 8 >= figure_min_tokens) begin
         stream_cycles += cycle - sweep_start_cycle + 1;

@@ -48,6 +48,10 @@ module op_agent
   bit          run_other;     // the run depends on an open decay candidate
   logic [31:0] work [LANES][4];
   logic [31:0] work_other [LANES][4];
+  logic [31:0] work_clean [LANES][4];  // as if no macro had a stuck bit
+  bit          last_closed;   // the previous accepted beat closed a run
+  logic [1:0]  last_seq;
+  logic [5:0]  last_group;
 
   // EXPECTATIONS AND STATUS
   result_t     expect_q [$];
@@ -65,6 +69,7 @@ module op_agent
   int unsigned other_hits [LANES];
   int unsigned rst_low_cycles;
   int unsigned low_exponent_hits [LANES][9];  // results by FP32 exponent field 1 to 8
+  int unsigned fault_results [LANES];         // results that show a stuck macro bit
 
   // DRIVER STATE
   beat_t       beat_q [$];
@@ -82,6 +87,7 @@ module op_agent
     flush_request = 0;
     cycle = 0;
     run_open = 0;
+    last_closed = 0;
     op_err_seen = 0;
     fp_seen = 0;
     latency = -1;
@@ -109,6 +115,7 @@ module op_agent
     for (int lane = 0; lane < LANES; lane++) begin
       main_hits[lane] = 0;
       other_hits[lane] = 0;
+      fault_results[lane] = 0;
       for (int field = 0; field < 9; field++)
         low_exponent_hits[lane][field] = 0;
     end
@@ -194,6 +201,12 @@ module op_agent
         current_x[16*lane +: 16] = tiny_operand();
         current_gi[16*lane +: 16] = open_gate();
       end
+    if (beat.near_max)
+      for (int lane = 0; lane < LANES; lane++) begin
+        current_x[16*lane +: 16] = {$urandom_range(1) == 1, 8'hFB, 1'b1, 6'($urandom)};
+        current_gr[16*lane +: 16] = open_gate();
+        current_gi[16*lane +: 16] = open_gate();
+      end
     case (beat.fixed_kind)
       2'd1: current_x[16*beat.fixed_lane +: 16] = beat.fixed_value;
       2'd2: current_gr[16*beat.fixed_lane +: 16] = beat.fixed_value;
@@ -253,6 +266,7 @@ module op_agent
     beat.fixed_lane = 0;
     beat.fixed_value = 0;
     beat.tiny = 0;
+    beat.near_max = 0;
     return beat;
   endfunction
 
@@ -301,10 +315,23 @@ module op_agent
   endfunction
 
   // ACCEPTANCE
-  function automatic logic [15:0] lane_decay(input int lane, input logic [7:0] chan, input bit other);
+  // Every beat reads its channel's word from the decay macro of the lane's partition
+  function automatic logic [15:0] lane_decay(input int lane, input logic [7:0] chan, input bit other,
+                                             input bit clean = 0);
     logic [31:0] word;
     word = other && decay_open[lane / 2][chan] ? decay_other[lane / 2][chan] : decay[lane / 2][chan];
+    if (!clean)
+      word = 32'(stuck_read(16 + lane / 2, int'(chan), 256'(word)));
     return lane % 2 == 1 ? word[31:16] : word[15:0];
+  endfunction
+
+  // A run that does not continue from the state loop reads its word from each lane's macro
+  function automatic logic [31:0] state_read(input int lane, input int seq, input int group, input int position);
+    logic [127:0] word;
+    for (int k = 0; k < 4; k++)
+      word[32*k +: 32] = stored[lane][seq][4 * group + k];
+    word = 128'(stuck_read(8 + lane, 64 * seq + group, 256'(word)));
+    return word[32*position +: 32];
   endfunction
 
   function automatic bit lane_open(input int lane, input logic [7:0] chan);
@@ -334,10 +361,12 @@ module op_agent
     logic [31:0] h_old;
     logic [31:0] h_new;
     logic [31:0] h_other;
+    logic [31:0] h_clean;
     logic [15:0] x;
     logic [15:0] gr;
     logic [15:0] gi;
     bit clear_token;
+    bit continues;
 
     k = beat.chan[1:0];
     group = beat.chan[7:2];
@@ -345,6 +374,8 @@ module op_agent
     if (accepted == mark_accepted + 1)
       first_accept_cycle = cycle;
     last_accept_cycle = cycle;
+    continues = last_closed && beat.seq == last_seq && group == last_group;
+    last_closed = 0;
 
     if (rule_broken(beat)) begin
       discarded++;
@@ -365,7 +396,9 @@ module op_agent
         fail($sformatf("bench error: run loads seq %0d group %0d whose state is unknown", beat.seq, group));
       for (int lane = 0; lane < LANES; lane++)
         for (int position = 0; position < 4; position++) begin
-          work[lane][position] = stored[lane][beat.seq][4 * group + position];
+          work_clean[lane][position] = stored[lane][beat.seq][4 * group + position];
+          work[lane][position] = beat.clear || continues ? work_clean[lane][position]
+                                                         : state_read(lane, int'(beat.seq), int'(group), position);
           work_other[lane][position] = work[lane][position];
         end
     end
@@ -375,6 +408,7 @@ module op_agent
     expected.seq = beat.seq;
     expected.chan = beat.chan;
     expected.alt_mask = 0;
+    expected.fault_mask = 0;
     expected.cycle = cycle;
     for (int lane = 0; lane < LANES; lane++) begin
       x = current_x[16*lane +: 16];
@@ -390,6 +424,13 @@ module op_agent
       h_other = rglru_model_pkg::update(x, gr, gi, lane_decay(lane, beat.chan, 1), clear_token, h_old);
       work[lane][k] = h_new;
       work_other[lane][k] = h_other;
+      if (stuck_faults.size() > 0) begin
+        h_old = clear_token ? 32'h0 : work_clean[lane][k];
+        h_clean = rglru_model_pkg::update(x, gr, gi, lane_decay(lane, beat.chan, 0, 1), clear_token, h_old);
+        work_clean[lane][k] = h_clean;
+        if (rglru_model_pkg::bf16(h_clean) != rglru_model_pkg::bf16(h_new))
+          expected.fault_mask[lane] = 1;
+      end
       if (h_new[30:23] >= 8'd1 && h_new[30:23] <= 8'd8)
         low_exponent_hits[lane][h_new[30:23]]++;
       expected.y[16*lane +: 16] = rglru_model_pkg::bf16(h_new);
@@ -412,6 +453,9 @@ module op_agent
       word_known[beat.seq][group] = !run_other;
       commit_cycle[beat.seq][group] = cycle;
       run_open = 0;
+      last_closed = 1;
+      last_seq = beat.seq;
+      last_group = group;
     end
   endfunction
 
@@ -461,6 +505,8 @@ module op_agent
       if (seen === expected.y[16*lane +: 16]) begin
         if (expected.alt_mask[lane])
           main_hits[lane]++;
+        if (expected.fault_mask[lane])
+          fault_results[lane]++;
       end
       else if (expected.alt_mask[lane] && seen === expected.alt[16*lane +: 16])
         other_hits[lane]++;
@@ -523,6 +569,7 @@ module op_agent
       for (int c = 0; c < CHANS; c++)
         set_decay(p, c, 32'h0);
     run_open = 0;
+    last_closed = 0;
   endfunction
 
   // Called a few cycles after rst_n falls: beats in flight are lost and
@@ -530,6 +577,7 @@ module op_agent
   task automatic core_reset_flush();
     expect_q.delete();
     run_open = 0;
+    last_closed = 0;
     op_err_seen = 0;
     fp_seen = 0;
     for (int s = 0; s < SEQS; s++)

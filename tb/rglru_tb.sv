@@ -1033,6 +1033,21 @@ module rglru_tb;
       end
   endfunction
 
+  // Large x with both gates open, so that u keeps the exponent of x
+  function automatic void near_max_run(input int seq, input int group, input int tokens);
+    beat_t one;
+    for (int t = 0; t < tokens; t++)
+      for (int k = 0; k < 4; k++) begin
+        one = u_op.make_beat(seq, group, k);
+        one.first = (t == 0 && k == 0);
+        one.last = (t == tokens - 1 && k == 3);
+        if (one.first)
+          one.clear = 1;
+        one.near_max = 1;
+        u_op.push(one);
+      end
+  endfunction
+
   // One special value in the third beat of a one-token run
   function automatic void single_special(input int seq, input int group, input int kind, input logic [15:0] value);
     beat_t one;
@@ -1102,6 +1117,16 @@ module rglru_tb;
         if (u_op.low_exponent_hits[lane][field] == 0)
           fail($sformatf("bench error: no result in lane %0d with FP32 exponent field %0d", lane, field));
     check_status("after tiny results");
+
+    // An addend at exponent field 251 differs from the special field 255 in one bit. With
+    // L = -2, a is near 0 and s near 1, so u takes the exponent of x.
+    for (int part = 0; part < PARTS; part++)
+      for (int chan = 20; chan < 24; chan++)
+        write_decay(part, chan, 32'hC000_C000);
+    for (int seq = 0; seq < SEQS; seq++)
+      near_max_run(seq, 5, 3);
+    u_op.drain(4000);
+    check_status("after large addends");
 
     // Special decay words
     write_decay(2, 12, {bf16_nan(), bf16_inf(1)});
@@ -1564,6 +1589,137 @@ module rglru_tb;
     check_status("at the end");
   endtask
 
+  // MACRO FAULTS
+  // BIST runs as the tester runs it, from the procedure file, and must flag exactly the
+  // macros with a stuck bit. Each fault must then show in the results or the window.
+  task automatic macro_fault_bist();
+    string path;
+    logic [63:0] status;
+    logic [63:0] expected;
+    logic [63:0] mask;
+    logic [31:0] rdata;
+    logic [MACROS-1:0] flags;
+    if (!$value$plusargs("procedure=%s", path))
+      path = "tests/cases/bist/procedure.txt";
+    read_procedure(path);
+    expected = 'x;
+    mask = '0;
+    foreach (procedure_steps[index])
+      if (procedure_steps[index].kind == "result") begin
+        expected = procedure_steps[index].data_out;
+        mask = procedure_steps[index].mask;
+      end
+    if (mask == 0)
+      fail("BIST procedure: no result step");
+    flags = stuck_flags();
+    for (int flag = 0; flag < MACROS; flag++)
+      if (flags[flag])
+        expected[procedure_flag_bit[flag]] = 1'b1;
+    u_tap.run_procedure(status);
+    $display("macro_fault: MBIST_STAT %h, expected %h under mask %h", status, expected, mask);
+    if (((status ^ expected) & mask) !== 64'h0)
+      fail($sformatf("MBIST_STAT %h after the BIST procedure, expected %h", status, expected));
+    u_ahb.read_ok(ADDR_BIST, rdata);
+    if (rdata[1:0] !== 2'b10 || rdata[27:8] !== flags)
+      fail($sformatf("BIST register %h, expected done and fail flags %b", rdata, flags));
+    wait_ready(100);
+    u_op.after_bist();
+    u_kv.after_bist();
+  endtask
+
+  task automatic ring_fault(input stuck_t fault);
+    for (int attempt = 0; attempt < 6 && u_kv.fault_beats == 0; attempt++) begin
+      u_kv.push(KV_RESTART);
+      for (int token = 0; token < RING_TOKENS; token++)
+        u_kv.write_token();
+      u_kv.push(KV_SWEEP);
+      u_kv.drain(10000);
+    end
+    $display("macro_fault: %s, %0d window beats with the stuck bit", macro_text(fault.flag), u_kv.fault_beats);
+    if (u_kv.fault_beats == 0)
+      fail($sformatf("bench error: the %s was never written with the opposite bit", macro_text(fault.flag)));
+  endtask
+
+  // The stored word must hold the opposite of the stuck value before a run loads it. A
+  // small log decay (a near 1) keeps the loaded state visible in the results.
+  task automatic state_fault(input stuck_t fault);
+    int lane;
+    int seq;
+    int group;
+    int chan;
+    int seen;
+    lane = fault.flag - 8;
+    seq = fault.addr / GROUPS;
+    group = fault.addr % GROUPS;
+    chan = 4 * group + fault.bit_index / 32;
+    write_decay(lane / 2, chan, 32'hBC80_BC80);
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      u_op.run(seq, group, 2, 1);
+      u_op.run(seq, (group + 1) % GROUPS, 1, 1);
+      u_op.drain(4000);
+      if (u_op.stored[lane][seq][chan][fault.bit_index % 32] != fault.value)
+        break;
+    end
+    if (u_op.stored[lane][seq][chan][fault.bit_index % 32] == fault.value)
+      fail($sformatf("bench error: bit %0d of the state of lane %0d, channel %0d never differed from the stuck value",
+                     fault.bit_index % 32, lane, chan));
+    seen = u_op.fault_results[lane];
+    u_op.run(seq, group, 2, 0);
+    u_op.run(seq, (group + 1) % GROUPS, 1, 0);
+    u_op.drain(4000);
+    seen = u_op.fault_results[lane] - seen;
+    $display("macro_fault: %s, %0d results with the stuck bit", macro_text(fault.flag), seen);
+    if (seen == 0)
+      fail($sformatf("bench error: no result of lane %0d showed the stuck bit", lane));
+  endtask
+
+  // Channels whose address differs from the faulty word's in one bit are run as well, with
+  // the same bit opposite to the stuck value, so an inverted address bit shows.
+  task automatic decay_fault(input stuck_t fault);
+    int part;
+    int lane;
+    int chan;
+    int seen;
+    logic [31:0] word;
+    part = fault.flag - 16;
+    lane = 2 * part + fault.bit_index / 16;
+    load_decay(0, CHANS - 1);
+    for (int neighbour = -1; neighbour < 8; neighbour++) begin
+      chan = neighbour < 0 ? fault.addr : fault.addr ^ (1 << neighbour);
+      word = u_op.decay[part][chan];
+      word[fault.bit_index] = !fault.value;
+      write_decay(part, chan, word);
+    end
+    seen = u_op.fault_results[lane];
+    for (int neighbour = -1; neighbour < 8; neighbour++) begin
+      chan = neighbour < 0 ? fault.addr : fault.addr ^ (1 << neighbour);
+      u_op.run(neighbour < 0 ? 0 : 1, chan / 4, 3, 1);
+    end
+    u_op.drain(4000);
+    seen = u_op.fault_results[lane] - seen;
+    $display("macro_fault: %s, %0d results with the stuck bit", macro_text(fault.flag), seen);
+    if (seen == 0)
+      fail($sformatf("bench error: no result of lane %0d showed the stuck bit", lane));
+  endtask
+
+  task automatic test_macro_fault();
+    if (stuck_faults.size() == 0)
+      fail("macro_fault needs a stuck bit: +stuck_macro, +stuck_addr, +stuck_bit, +stuck_value");
+    power_on(0);
+    macro_fault_bist();
+    u_kv.push(KV_RESTART);
+    load_decay(0, CHANS - 1);
+    foreach (stuck_faults[entry])
+      if (stuck_faults[entry].flag < 8)
+        ring_fault(stuck_faults[entry]);
+      else if (stuck_faults[entry].flag < 16)
+        state_fault(stuck_faults[entry]);
+      else
+        decay_fault(stuck_faults[entry]);
+    drain_all();
+    check_status("at the end");
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -1577,6 +1733,7 @@ module rglru_tb;
       "protocol": test_protocol();
       "resets": test_resets();
       "reset_len": test_reset_len();
+      "macro_fault": test_macro_fault();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -1593,6 +1750,7 @@ module rglru_tb;
     tap_background_busy = 0;
     decay_special_seen = 0;
     test_mode = 0;
+    read_stuck_faults();
     #1ps;
     run_test(test_name);
     #0.05ns;

@@ -151,4 +151,47 @@ module tap_driver
     busy = 0;
   endfunction
 
+  // BIST PROCEDURE
+  // Runs the steps read by read_procedure and returns what the result step read, which
+  // the caller judges against the faults it expects.
+  task automatic run_procedure(output logic [63:0] status);
+    logic [3:0] captured;
+    logic [63:0] data_out;
+    if (procedure_ir_length != 4)
+      fail($sformatf("BIST procedure: instruction register of %0d bits, the TAP has 4", procedure_ir_length));
+    status = 'x;
+    foreach (procedure_steps[index]) begin
+      case (procedure_steps[index].kind)
+        "reset": begin
+          lock();
+          cut = 0;
+          repeat (procedure_steps[index].length)
+            move(1);
+          move(0);
+          busy = 0;
+        end
+        "wait": begin
+          lock();
+          repeat (procedure_steps[index].length)
+            move(0);
+          busy = 0;
+        end
+        "ir": begin
+          scan_ir(procedure_steps[index].data_in[3:0], captured);
+          if (captured !== procedure_steps[index].data_out[3:0])
+            fail($sformatf("BIST procedure, %s: Capture-IR gave %b, expected %b", procedure_steps[index].name,
+                           captured, procedure_steps[index].data_out[3:0]));
+        end
+        default: begin
+          scan_dr(procedure_steps[index].length, procedure_steps[index].data_in, data_out);
+          if (procedure_steps[index].kind == "result")
+            status = data_out;
+          else if (((data_out ^ procedure_steps[index].data_out) & procedure_steps[index].mask) !== 64'h0)
+            fail($sformatf("BIST procedure, step %0d: read %h, expected %h under mask %h", index + 1,
+                           data_out, procedure_steps[index].data_out, procedure_steps[index].mask));
+        end
+      endcase
+    end
+  endtask
+
 endmodule
