@@ -11,14 +11,7 @@ module bist_tb;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int FABRIC_RESET_CYCLES = 8;
   localparam int TAP_RESET_CYCLES = 1;
-  localparam int BIST_TIMEOUT_CYCLES = 26000;  // ten times a run of about 2,600 clk cycles
 
-  localparam logic [31:0] IDCODE_VALUE = 32'h1A1F_1001;
-  localparam logic [3:0] IR_CAPTURE = 4'b0001;
-  localparam logic [3:0] IR_IDCODE = 4'b0001;
-  localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
-  localparam logic [3:0] IR_MBIST_STAT = 4'b1001;
-  localparam int STATUS_LENGTH = 22;
   localparam int MACROS = 20;
 
   // DUT PORTS
@@ -83,17 +76,6 @@ module bist_tb;
     forever #(TCK_PERIOD / 2) tck = !tck;
   end
 
-  // FAULT INJECTION
-  // With +fault, bit 200 of ring macro 5 (flag 5) and bit 77 of the state macro of lane 2
-  // (flag 10) read as 1. rd_out is a variable in the macro model, and a force on one bit
-  // of a variable needs a simulator that accepts it.
-  initial begin
-    if ($test$plusargs("fault")) begin
-      force dut.\u_kv_ring.g_pair[2].u_pair.g_macro[1].u_ram.u_mem .rd_out[200] = 1'b1;
-      force dut.u_part1.\g_lane[0].u_lane.u_sram.u_mem .rd_out[77] = 1'b1;
-    end
-  end
-
   // TAP ACCESS
   int errors;  // everything that fails besides the fail flags
 
@@ -119,7 +101,8 @@ module bist_tb;
   endtask
 
   // Both scans start and end in Run-Test/Idle and shift the least significant bit first.
-  task automatic scan_ir(input logic [3:0] code, output logic [3:0] captured);
+  task automatic scan_ir(input string name, input logic [3:0] code, input logic [3:0] capture);
+    logic [3:0] captured;
     tap_move(1'b1);
     tap_move(1'b1);
     tap_move(1'b0);
@@ -130,14 +113,14 @@ module bist_tb;
     end
     tap_move(1'b1);
     tap_move(1'b0);
-    if (captured !== IR_CAPTURE) begin
+    if (captured !== capture) begin
       errors++;
-      $display("Capture-IR gave %b, expected %b", captured, IR_CAPTURE);
+      $display("Capture-IR gave %b, expected %b, loading %s", captured, capture, name);
     end
   endtask
 
-  task automatic scan_dr(input string name, input int length, input logic [31:0] data_in,
-                         output logic [31:0] data_out);
+  task automatic scan_dr(input string name, input int length, input logic [63:0] data_in,
+                         output logic [63:0] data_out);
     data_out = '0;
     tap_move(1'b1);
     tap_move(1'b0);
@@ -150,32 +133,148 @@ module bist_tb;
     tap_move(1'b0);
   endtask
 
-  // MACRO NAMES
-  function automatic string macro_name(int flag);
-    if (flag < 8) begin
-      return $sformatf("ring macro %0d", flag);
-    end
-    if (flag < 16) begin
-      return $sformatf("state macro, lane %0d (u_part%0d)", flag - 8, (flag - 8) / 2);
-    end
-    return $sformatf("decay macro (u_part%0d)", flag - 16);
+  // BIST PROCEDURE
+  // The tester's sequence, read from the file that +procedure names (format in the test
+  // document). Each step is kept as its line.
+  string steps [$];
+  int    ir_length;
+  logic [3:0] ir_capture;
+  int    flag_bit [MACROS];
+  string flag_text [MACROS];
+
+  function automatic void split(input string text, ref string words [$]);
+    int start;
+    words.delete();
+    start = 0;
+    for (int position = 0; position <= text.len(); position++)
+      if (position == text.len() || text.getc(position) == " ") begin
+        if (position > start)
+          words.push_back(text.substr(start, position - 1));
+        start = position + 1;
+      end
   endfunction
 
-  // SEQUENCE
-  logic [3:0]  captured_ir;
-  logic [31:0] idcode;
-  logic [31:0] unused_dr;
-  logic [31:0] status;
-  logic [19:0] flags;
-  realtime     start_time;
-  realtime     done_time;
-  int          status_reads;
-  int          busy_reads;
-  bit          timed_out;
-  string       vcd_file;
-  string       failing;
+  function automatic logic [63:0] hex(input string text);
+    logic [63:0] value;
+    if ($sscanf(text, "%h", value) != 1)
+      $fatal(1, "BIST procedure: %s is not hexadecimal", text);
+    return value;
+  endfunction
+
+  function automatic logic [63:0] binary(input string text);
+    logic [63:0] value;
+    if ($sscanf(text, "%b", value) != 1)
+      $fatal(1, "BIST procedure: %s is not binary", text);
+    return value;
+  endfunction
+
+  function automatic void read_procedure(input string path);
+    int file;
+    int comment;
+    string line;
+    string words [$];
+    for (int flag = 0; flag < MACROS; flag++)
+      flag_bit[flag] = -1;
+    ir_length = 0;
+    file = $fopen(path, "r");
+    if (file == 0)
+      $fatal(1, "BIST procedure %s cannot be read", path);
+    forever begin
+      line = "";
+      if ($fgets(line, file) == 0)
+        break;
+      comment = line.len();
+      for (int position = line.len() - 1; position >= 0; position--)
+        if (line.getc(position) == "#")
+          comment = position;
+      line = comment > 0 ? line.substr(0, comment - 1) : "";
+      for (int position = 0; position < line.len(); position++)
+        if (line.getc(position) == "\t" || line.getc(position) == "\n" || line.getc(position) == 8'd13)
+          line.putc(position, " ");
+      split(line, words);
+      if (words.size() == 0)
+        continue;
+      case (words[0])
+        "ir_length": begin
+          if (words.size() != 3)
+            $fatal(1, "BIST procedure: %s", line);
+          ir_length = words[1].atoi();
+          ir_capture = 4'(binary(words[2]));
+        end
+        "flag": begin
+          if (words.size() < 3 || words[1].atoi() < 0 || words[1].atoi() >= MACROS)
+            $fatal(1, "BIST procedure: %s", line);
+          flag_bit[words[1].atoi()] = words[2].atoi();
+          flag_text[words[1].atoi()] = "";
+          for (int word = 3; word < words.size(); word++)
+            flag_text[words[1].atoi()] = {flag_text[words[1].atoi()], word > 3 ? " " : "", words[word]};
+        end
+        "reset", "wait":
+          if (words.size() != 2)
+            $fatal(1, "BIST procedure: %s", line);
+          else
+            steps.push_back(line);
+        "ir":
+          if (words.size() != 3 || words[2].len() != ir_length)
+            $fatal(1, "BIST procedure: %s", line);
+          else
+            steps.push_back(line);
+        "dr", "result":
+          if (words.size() != 5 || words[1].atoi() < 1 || words[1].atoi() > 64)
+            $fatal(1, "BIST procedure: %s", line);
+          else
+            steps.push_back(line);
+        default:
+          $fatal(1, "BIST procedure: unknown step in %s", line);
+      endcase
+    end
+    $fclose(file);
+    if (ir_length != 4)
+      $fatal(1, "BIST procedure: instruction register of %0d bits, the TAP has 4", ir_length);
+    for (int flag = 0; flag < MACROS; flag++)
+      if (flag_bit[flag] < 0)
+        $fatal(1, "BIST procedure: no bit for flag %0d", flag);
+  endfunction
+
+  // DONE FROM THE PORTS
+  // Both ready signals are low from the start until BIST ends, which closes the activity
+  // window of the dump.
+  realtime start_time;
+  realtime done_time;
+  bit      started;
+  string   vcd_file;
 
   initial begin
+    wait (started);
+    wait (op_ready === 1'b0);
+    wait (op_ready === 1'b1 && kv_ready === 1'b1);
+    done_time = $realtime;
+    if (vcd_file.len() > 0) begin
+      $dumpoff;
+      $display("VCD %s from %.1f ns to %.1f ns, %0d clk cycles", vcd_file, start_time, done_time,
+               int'((done_time - start_time) / CLK_PERIOD));
+    end
+  end
+
+  // SEQUENCE
+  string       path;
+  string       words [$];
+  string       ir_name;
+  logic [63:0] data_out;
+  logic [63:0] status;
+  logic [63:0] expected;
+  logic [63:0] mask;
+  logic [63:0] flag_mask;
+  logic [MACROS-1:0] flags;
+  string       failing;
+  bit          status_read;
+
+  initial begin
+    if (!$value$plusargs("procedure=%s", path))
+      path = "tests/cases/bist/procedure.txt";
+    read_procedure(path);
+    void'($value$plusargs("vcd=%s", vcd_file));
+
     // All three resets at their minimum length, with every clock running
     fork
       begin
@@ -193,61 +292,74 @@ module bist_tb;
       end
     join
 
-    // Test-Logic-Reset to Run-Test/Idle, then IDCODE
-    tap_move(1'b0);
-    scan_ir(IR_IDCODE, captured_ir);
-    scan_dr("IDCODE", 32, '0, idcode);
-    $display("IDCODE %h, expected %h", idcode, IDCODE_VALUE);
-    if (idcode !== IDCODE_VALUE) begin
-      errors++;
+    // Steps of the procedure. The dump starts with the Update-DR of MBIST_CTRL.
+    flag_mask = '0;
+    for (int flag = 0; flag < MACROS; flag++)
+      flag_mask[flag_bit[flag]] = 1'b1;
+    foreach (steps[index]) begin
+      split(steps[index], words);
+      case (words[0])
+        "reset": begin
+          repeat (words[1].atoi())
+            tap_move(1'b1);
+          tap_move(1'b0);
+        end
+        "wait":
+          repeat (words[1].atoi())
+            tap_move(1'b0);
+        "ir": begin
+          ir_name = words[1];
+          scan_ir(ir_name, 4'(binary(words[2])), ir_capture);
+        end
+        default: begin
+          scan_dr(ir_name, words[1].atoi(), hex(words[2]), data_out);
+          expected = hex(words[3]);
+          mask = hex(words[4]);
+          if (ir_name == "MBIST_CTRL") begin
+            start_time = $realtime;
+            started = 1;
+            if (vcd_file.len() > 0) begin
+              $dumpfile(vcd_file);
+              $dumpvars(0, dut);
+            end
+          end
+          if (words[0] == "result") begin
+            status = data_out;
+            status_read = 1;
+            if (((status ^ expected) & mask & ~flag_mask) !== 64'h0) begin
+              errors++;
+              $display("status bits besides the fail flags read %h, expected %h", status & ~flag_mask,
+                       expected & ~flag_mask);
+            end
+          end
+          else if (mask != 0) begin
+            $display("%s %0h, expected %0h", ir_name, data_out & mask, expected & mask);
+            if (((data_out ^ expected) & mask) !== 64'h0)
+              errors++;
+          end
+        end
+      endcase
     end
 
-    // Start and open the activity window. The dump runs until $finish, which comes right
-    // after the status read that sees done.
-    scan_ir(IR_MBIST_CTRL, captured_ir);
-    scan_dr("MBIST_CTRL", 1, 32'h1, unused_dr);
-    start_time = $realtime;
-    if ($value$plusargs("vcd=%s", vcd_file)) begin
-      $dumpfile(vcd_file);
-      $dumpvars(0, dut);
-    end
-
-    // Poll MBIST_STAT until done
-    scan_ir(IR_MBIST_STAT, captured_ir);
-    do begin
-      scan_dr("MBIST_STAT", STATUS_LENGTH, '0, status);
-      status_reads++;
-      if (status[0] === 1'b1) begin
-        busy_reads++;
-      end
-      timed_out = ($realtime - start_time) > BIST_TIMEOUT_CYCLES * CLK_PERIOD;
-    end while (status[1] !== 1'b1 && !timed_out);
-    done_time = $realtime;
-
-    if (status[1] !== 1'b1) begin
-      errors++;
-      $display("done not seen within %0d clk cycles of the start, %0d status reads, last %b",
-               BIST_TIMEOUT_CYCLES, status_reads, status[STATUS_LENGTH-1:0]);
+    if (started && done_time > 0) begin
+      $display("done seen %.1f ns after the start, status read %.1f ns after the start", done_time - start_time,
+               $realtime - start_time);
     end else begin
-      $display("done seen %.1f ns after the start, at read %0d of MBIST_STAT (%0d reads busy)",
-               done_time - start_time, status_reads, busy_reads);
-    end
-    if (status[0] !== 1'b0) begin
       errors++;
-      $display("busy is %b with done", status[0]);
+      $display("done not seen on the ready signals before the status read");
     end
-    if (vcd_file.len() > 0) begin
-      $display("VCD %s from %.1f ns to %.1f ns, %0d clk cycles", vcd_file, start_time, done_time,
-               int'((done_time - start_time) / CLK_PERIOD));
+    if (!status_read) begin
+      errors++;
+      $display("the procedure has no result step");
     end
 
     // RESULTS
-    flags = status[21:2];
     failing = "";
     for (int flag = 0; flag < MACROS; flag++) begin
+      flags[flag] = status[flag_bit[flag]];
       $display("flag %2d  %s  %s", flag,
                flags[flag] === 1'b0 ? "pass" : flags[flag] === 1'b1 ? "fail" : "unknown",
-               macro_name(flag));
+               flag_text[flag]);
       if (flags[flag] !== 1'b0) begin
         failing = {failing, $sformatf(" %0d", flag)};
       end

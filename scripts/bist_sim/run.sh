@@ -7,8 +7,12 @@ here=$(cd "$(dirname "$0")" && pwd)
 : "${PART_NETLIST:?PART_NETLIST is not set}"
 : "${TOP_NETLIST:?TOP_NETLIST is not set}"
 
-# The fault run forces a read bit of the macros behind these flags (see bist_tb.sv).
+# The fault run gives ring macro 5 and the state macro of lane 2 a stuck read bit each,
+# through the macro models, and expects exactly their flags.
+procedure=${BIST_PROCEDURE:-$(pwd)/tests/cases/bist/procedure.txt}
 fault_flags="5 10"
+fault_plusargs="+stuck_macro=u_kv_ring.g_pair[2].u_pair.g_macro[1],u_part1.g_lane[0] \
+  +stuck_addr=200,130 +stuck_bit=200,77 +stuck_value=1,1"
 
 case $mode in
   pass) out=$(pwd)/${TESTSIM_DIR:-build/testsim}/bist ;;
@@ -38,21 +42,29 @@ files=$out/files.f
 } > "$files"
 
 top=bist_tb
-plusargs=""
+plusargs=+procedure=$procedure
 if [ "$mode" = fault ]; then
-  plusargs=+fault
+  plusargs="$plusargs $fault_plusargs"
 elif [ "${VCD:-0}" = 1 ]; then
-  plusargs=+vcd=$out/bist.vcd
+  plusargs="$plusargs +vcd=$out/bist.vcd"
 fi
 
 # RUN
 # SIMULATOR is the simulator's command line with $files, $top and $plusargs left for this
 # script to fill in.
+# Globbing is off, because the plusargs hold brackets.
 status=0
 start=$(date +%s)
+set -f
 eval "$SIMULATOR" > "$out/sim.log" 2>&1 || status=$?
 seconds=$(( $(date +%s) - start ))
-grep -E '^(IDCODE|done |VCD |flag |failing flags|errors besides|tdo is|Capture-IR|busy is)' "$out/sim.log" || true
+grep -E '^(IDCODE|done |VCD |flag |failing flags|errors besides|tdo is|Capture-IR|status bits)' "$out/sim.log" || true
+
+# The dump stops when BIST ends. Cut the unknown values that the simulator writes there, so
+# that the activity window ends at the last known values.
+if [ -f "$out/bist.vcd" ]; then
+  sed -i '/^\$dumpoff/,$d' "$out/bist.vcd"
+fi
 verdict=$(grep -E '^BIST (PASS|FAIL)$' "$out/sim.log" | tail -n 1)
 echo "bist $mode: ${verdict:-no verdict}, simulator exit status $status, $seconds s, log $out/sim.log"
 
