@@ -28,12 +28,15 @@ reset-sim:
 	exit $$status
 
 # MEMORY BIST THROUGH THE TAP
-# bist-sim-fault forces a read bit of two macros and passes when BIST reports exactly them.
+# Both runs follow the tester's procedure file. bist-sim-fault gives two macros a stuck read
+# bit through their models and passes when BIST reports exactly them.
 BIST_PART_NETLIST ?= $(BUILD)/rglru_part/final/rglru_part.v
 BIST_TOP_NETLIST ?= $(BUILD)/rglru_top/final/rglru_top.v
+BIST_PROCEDURE ?= $(CURDIR)/tests/cases/bist/procedure.txt
 BIST_VCD ?= 1
 BIST_RUN = env SIMULATOR='$(TESTSIM_SIMULATOR)' TESTSIM_DIR=$(TESTSIM_DIR) VCD=$(BIST_VCD) \
-  PART_NETLIST=$(BIST_PART_NETLIST) TOP_NETLIST=$(BIST_TOP_NETLIST) sh scripts/bist_sim/run.sh
+  BIST_PROCEDURE=$(BIST_PROCEDURE) PART_NETLIST=$(BIST_PART_NETLIST) TOP_NETLIST=$(BIST_TOP_NETLIST) \
+  sh scripts/bist_sim/run.sh
 
 .PHONY: bist-sim bist-sim-fault
 bist-sim:
