@@ -19,6 +19,13 @@ handoff_finals = $(BUILD)/$(1)/route/10_final.odb $(addprefix $(BUILD)/$(1)/fina
 # since the scan checks may read the same sums from another make at the same time.
 handoff_sum = mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).$$$$ && { cmp -s $(1).$$$$ $(1) || mv $(1).$$$$ $(1); } && rm -f $(1).$$$$
 
+# $(1) level, $(2) its GDS target. The flow's gds.sum records the content of the DEF and
+# the other inputs that the GDS was merged from, and they must all be current.
+define require_gds
+sha256sum --quiet --check $(BUILD)/$(1)/final/gds.sum > /dev/null 2>&1 \
+  || { echo "handoff: $(BUILD)/$(1)/final/$(1).gds was not merged from the current final DEF, make $(2) first"; exit 1; }
+endef
+
 # $(1) files, $(2) what makes them
 define require_files
 for file in $(1); do \
@@ -31,12 +38,14 @@ endef
 # from those views. The recorded checksums say whether they did.
 $(HANDOFF_WORK)/rglru_part/final.sum: FORCE
 	@$(call require_files,$(call handoff_finals,rglru_part) $(PART_ABSTRACT_FILES),make route-part gds-part abstract-part first)
+	@$(call require_gds,rglru_part,gds-part)
 	@grep ' $(PART_ROUTE)/10_final.odb$$' $(PART_ABSTRACT)/abstract.sum | sha256sum --quiet --check - 2> /dev/null \
 	  || { echo "handoff: $(PART_ABSTRACT) was not written from the current $(PART_ROUTE)/10_final.odb"; exit 1; }
 	@$(call handoff_sum,$@,$(call handoff_finals,rglru_part) $(PART_ABSTRACT_FILES))
 
 $(HANDOFF_WORK)/rglru_top/final.sum: FORCE
 	@$(call require_files,$(call handoff_finals,rglru_top) $(PART_ABSTRACT_FILES),make route-top gds-top first)
+	@$(call require_gds,rglru_top,gds-top)
 	@grep -E ' $(PART_ABSTRACT)/rglru_part(\.lef|_[a-z]+\.lib)$$' $(TOP_ROUTE)/10_final.sum | sha256sum --quiet --check - 2> /dev/null \
 	  || { echo "handoff: the top's final layout was not made with the current $(PART_ABSTRACT)"; exit 1; }
 	@$(call handoff_sum,$@,$(call handoff_finals,rglru_top) $(PART_ABSTRACT_FILES))
