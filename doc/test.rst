@@ -18,9 +18,9 @@ Chain i runs as follows:
 * into one top flop on ``clk`` next to the north pins, which drives ``scan_out[i]``
 
 Within each segment the flops are ordered by placement. The order therefore changes with
-every layout run, and the placement flow writes it to ``place/chains.txt`` of each level,
-one line per element (chain, position, kind, instance, clock). A ``block`` line in the
-top's file stands for that partition's own segment of the same chain.
+every layout run. The placement flow records it in ``place/chains.txt`` of each level, and
+``make handoff`` traces the chains as built from the final layouts into the chain files
+described below, which the checks read.
 
 The scan flops have a QN output only, and each flop feeds the next one's SI from QN, so
 the chain inverts once per flop. A lockup latch does not invert. A chain with an odd
@@ -59,6 +59,47 @@ the top and each partition have their own clock trees. A latch is placed:
   from ``clk`` to ``hclk``)
 
 No latch follows the end flop, so ``scan_out`` changes on the rising edge of ``clk``.
+
+Chain file
+----------
+
+``make handoff`` writes ``build/handoff/LEVEL/LEVEL_chains.txt`` for each level from its
+final database. The trace starts at ``scan_in[i]`` and follows the net, through any
+buffers, to the one SI pin of a scan flop, D pin of a lockup latch or ``scan_in`` pin of a
+partition that it feeds. It goes on from the flop's QN or the latch's Q until it reaches
+``scan_out[i]``. It stops with an error on a net that feeds no such pin or more than one, on
+an inverter in a link, and when a scan flop of the level is on no chain. The top's file is
+flat, and each partition's segment in it is taken from the partition's file with
+``u_partN/`` before every instance.
+
+Lines that start with ``#`` are comments. Each chain has a header line, followed by its
+elements in shift order from ``scan_in``::
+
+   chain 0 scan_in[0] scan_out[0] length 1032 latches 5 inverts no
+   0 0 flop u_op_sched.pin_x[4]$_DFFE_PP_ SDFHx1_ASAP7_75t_L clk rise yes
+
+The header names the scan pins and gives the length in flops (the shift cycles of a full
+load), the number of lockup latches and whether ``scan_out`` returns ``scan_in`` inverted.
+An element line has eight fields:
+
+=========  ============================================================================
+Field      Meaning
+=========  ============================================================================
+chain      0 to 23
+position   place in shift order, 0 at ``scan_in``
+kind       ``flop``, or ``latch`` for a lockup latch
+instance   instance path, with ``/`` between levels
+cell       library cell
+clock      clock port of the file's level that reaches the clock pin
+edge       ``rise`` for a flop that captures on the rising edge, ``low`` for a latch
+           that is transparent while its clock is low
+inverts    ``yes`` where the element's output is the complement of its scan input
+           (QN of every ``SDFH``), ``no`` for a latch
+=========  ============================================================================
+
+``scripts/scan_sim/scan_chains.py`` refuses a file whose header does not match its
+elements, and a top file whose partition segments differ from the partition's file. The
+shift check takes each element's expected value from the ``inverts`` column.
 
 Shift and capture
 -----------------
@@ -134,8 +175,8 @@ use the models in ``model/macros``.
 =================  ==================================================================
 Target             What it checks
 =================  ==================================================================
-``chain-balance``  Expands the top's chain file with the partition's and fails when the
-                   longest chain has more than 2% more flops than the shortest.
+``chain-balance``  Reads the top's chain file and fails when the longest chain has more
+                   than 2% more flops than the shortest.
 ``scan-sim``       Shifts a random pattern of twice the longest chain through every
                    chain, on the partition alone and on the flat top. Every ``scan_out``
                    bit is compared after each edge, and at eight random points every
@@ -171,8 +212,9 @@ Target             What it checks
                    BIST fails with exactly flags 5 and 10 set and nothing else wrong.
 =================  ==================================================================
 
-The chain files default to the placement outputs under ``build/LEVEL/place`` and the
-netlists to the routed ones under ``build/LEVEL/final``. They can be pointed elsewhere
+The chain files default to the traced ones under ``build/handoff/LEVEL``, which these
+targets bring up to date first, and the netlists to the routed ones under
+``build/LEVEL/final``. They can be pointed elsewhere
 with ``SCAN_PART_CHAINS``, ``SCAN_TOP_CHAINS``, ``SCAN_PART_NETLIST``,
 ``SCAN_TOP_NETLIST``, ``BIST_PART_NETLIST`` and ``BIST_TOP_NETLIST``. A run also fails when the simulator
 exits with an error, which includes an assertion of the design that fires.
@@ -182,6 +224,11 @@ Each check was seen to fail on a bad input that is not kept in the repository:
 * ``chain-balance`` with 26 flops taken out of chain 7 (spread 2.57%)
 * ``scan-sim`` with two neighbouring flops of partition chain 5 swapped in the chain file,
   and with the SI pin of the first flop of partition chain 0 tied low
+* ``scan-sim`` on the traced files, with the top flops at positions 10 and 11 of chain 5
+  swapped in a copy of the top's file (``SCAN_TOP_CHAINS`` pointed at it): the flat top run
+  failed with 12 element mismatches in 8 snapshots, and the partition run passed
+* the chain trace on the partition's database before stitching (chain break after
+  ``scan_in[0]``)
 * ``capture-sim`` with a register inserted on the ``scan_en`` pin of ``u_part0`` (2,277
   unload mismatches)
 * ``reset-sim`` with an RTL copy in which the ``kv_ready`` register is never reset
@@ -211,6 +258,10 @@ reset, routed netlists             pass
 BIST through the TAP, routed       pass, all 20 flags 0, done 3,980 ns after the start
 BIST fault run, routed             pass, BIST failed with exactly flags 5 and 10
 =================================  ===========================================================
+
+The chain files traced by ``make handoff`` (commit ``4769187``) gave exactly these results
+in chain balance, shift and capture on the same layouts, and again on the top's layout after
+its hold ECO (commit ``8679d04``).
 
 Note that an RTL ``if (!rst_n)`` with an unknown reset takes the else branch, so the RTL
 run can be optimistic. The netlist run does not have that weakness, which is why both are
