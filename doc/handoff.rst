@@ -146,11 +146,11 @@ on a copy of the partition's LEF without the pin ``bist_clear``.
 Constraints
 -----------
 
-The project's SDC files source shared files per level and the sign-off command's helper,
-whose ``at_mean_arrival`` makes every port delay count from the mean clock arrival at the
-registers (Constraints, section Top budgets). A flattened file keeps every command of the
-mode in source order, each with the comment above it in the source, and resolves variables,
-conditions and helper calls. The helper's reference register is replaced by numbers
+The project's SDC files source the common files of their level and the sign-off command's
+helper, whose ``at_mean_arrival`` makes every port delay count from the mean clock arrival at
+the registers (Constraints document). A flattened file keeps every command of the
+mode in source order, each with the comment above it in the source (less the sentences about
+the source files themselves), and resolves variables, conditions and helper calls. The helper's reference register is replaced by numbers
 measured on the final layout:
 
 * an input delay adds the reference register's clock arrival, and an output delay subtracts
