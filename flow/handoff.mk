@@ -9,6 +9,8 @@ HANDOFF_MODES := func bist shift capture
 HANDOFF_LEVELS := rglru_part rglru_top
 # Setup is signed off at slow and hold at fast, and the flattened SDC takes each bound there.
 HANDOFF_SDC_CORNERS := slow fast
+# Every mode's SDC sources the sign-off command's helper for its port delays.
+SDC_HELPER := /opt/signoff/sdc.tcl
 
 .PHONY: handoff handoff-check
 
@@ -72,7 +74,7 @@ $(HANDOFF)/$(1)/$(1)_chains.txt: $(HANDOFF_WORK)/$(1)/final.sum $(HANDOFF_SCRIPT
 # two sessions are merged into one file.
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),
 $(HANDOFF_WORK)/$(1)/sdc_$(mode)_$(corner).json: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).spef \
-  $(HANDOFF_WORK)/$(1)/final.sum $(HANDOFF_SCRIPTS)/sdc_resolve.tcl $(wildcard constraints/$(1)/*.sdc)
+  $(HANDOFF_WORK)/$(1)/final.sum $(HANDOFF_SCRIPTS)/sdc_resolve.tcl $(wildcard constraints/$(1)/*.sdc) $(SDC_HELPER)
 	env FLOW_DIR=$(FLOW_DIR) THREADS=1 LEVEL=$(1) CORNER=$(corner) PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) \
 	  NETLIST=$(HANDOFF)/$(1)/$(1).v SPEF=$(HANDOFF)/$(1)/$(1).spef SDC=constraints/$(1)/$(mode).sdc OUT=$$@ \
 	  openroad -no_splash -exit $(HANDOFF_SCRIPTS)/sdc_resolve.tcl > $$(basename $$@).log 2>&1 \
