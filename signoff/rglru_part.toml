@@ -72,3 +72,13 @@ reason = "the partition has no clock gate or reset bypass of its own; the port k
 [[retimed]]
 registers = ["g_lane*", "res_*"]
 reason = "synthesis joins the two lanes' equal control pipelines and numbers the unpacked control arrays differently from the RTL reader; the placed netlist is proved equal to the RTL by the equivalence step (make equiv)"
+
+# FAULTS OF THE PROJECT'S OWN CHECKS
+# A bad input planted in a copy, with the check that must catch it, at a release only.
+[[fault]]
+name = "swapped_partition_scan_flops"
+build = "python3 tests/faults/chain_file.py swap build/handoff/rglru_part/rglru_part_chains.txt 5 10"
+command = "make scan-sim"
+says = "shift part: SCAN SHIFT FAIL"
+needs = ["build/handoff/rglru_top/rglru_top_chains.txt", "build/handoff/rglru_part/rglru_part_chains.txt", "build/rglru_part/final/rglru_part.v", "build/rglru_top/final/rglru_top.v"]
+release = true
