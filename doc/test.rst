@@ -153,8 +153,8 @@ macros at once at the core clock of 800 MHz. The procedure is:
 3. Load MBIST_CTRL (1000) into the instruction register, shift a 1 into its data
    register and pass Update-DR. The unit stops accepting operands and ring commands,
    lets the traffic in flight finish, and then starts.
-4. Load MBIST_STAT (1001) and read its 22 bits until done (bit 1) is set and busy (bit 0)
-   is clear.
+4. Wait at least 2,600 ``clk`` cycles in Run-Test/Idle, then load MBIST_STAT (1001) and
+   read its 22 bits. Done (bit 1) must be set and busy (bit 0) clear.
 5. The macros pass when every fail flag is 0. Flags 0 to 7 are the ring macros 0 to 7,
    flags 8 to 15 the state macros of lanes 0 to 7, and flags 16 to 19 the decay macros of
    partitions 0 to 3.
@@ -162,6 +162,42 @@ macros at once at the core clock of 800 MHz. The procedure is:
 The same status can be read over AHB at offset 0x020. March C- leaves every word at 0, so
 after BIST the decay stores must be loaded again and every sequence must start with
 ``op_clear``.
+
+BIST procedure file
+-------------------
+
+The tester's sequence is kept in ``tests/cases/bist/procedure.txt``. The bench's
+``macro_fault`` run and ``bist-sim`` on the routed netlists both read this file and follow it
+step by step, so the file is exactly the sequence that passed.
+
+The file is plain text with one step a line. Fields are separated by blanks, ``#`` starts a
+comment, and blank lines are ignored. Codes are binary, most significant bit first. Data are
+hexadecimal and are shifted in and out least significant bit first. Every step starts and
+ends in Run-Test/Idle, except ``reset``, which may start in any state.
+
+===========  ====================  ==========================================================
+Step         Fields                Action
+===========  ====================  ==========================================================
+ir_length    BITS CAPTURE          length of the instruction register and the value that
+                                   Capture-IR must give
+reset        CYCLES                CYCLES ``tck`` cycles with ``tms`` high, then one with
+                                   ``tms`` low into Run-Test/Idle
+ir           NAME CODE             Shift-IR of CODE; NAME is the instruction's name
+dr           BITS IN OUT MASK      Shift-DR of BITS bits with IN; the bits set in MASK must
+                                   read as in OUT
+wait         CYCLES                CYCLES ``tck`` cycles in Run-Test/Idle
+result       BITS IN OUT MASK      Shift-DR of the BIST status; OUT is the value of a good
+                                   part under MASK
+flag         NUMBER BIT TEXT       a failing macro NUMBER sets BIT of the result as well;
+                                   TEXT names the macro
+===========  ====================  ==========================================================
+
+The committed file resets the TAP with five ``tck`` cycles, checks IDCODE, writes 1 to
+MBIST_CTRL, waits 250 ``tck`` cycles (5 us) and reads MBIST_STAT once. A good part reads
+0x000002, which is done with no fail flag. Failing macro n adds bit 2 + n. On the routed
+netlists BIST ends 2,585 ``clk`` cycles (3.23 us) after the Update-DR of MBIST_CTRL, and the
+status is read 5.74 us after it, so the wait leaves a margin of about 1.5 times the BIST run
+at 800 MHz.
 
 Checks
 ------
@@ -200,23 +236,25 @@ Target             What it checks
                    as the core outputs. Any unknown value fails the run.
 ``bist-sim``       Runs the routed netlists of ``rglru_top`` and its four partitions
                    from X, with every reset at its minimum length and ``test_mode`` and
-                   ``scan_en`` low. Through the TAP pins alone it reads IDCODE, writes 1
-                   to MBIST_CTRL and reads MBIST_STAT until done, for at most 26,000
-                   ``clk`` cycles. It passes when IDCODE is 0x1A1F_1001, every
-                   Capture-IR gives 0001, busy is 0, done is 1, all 20 fail flags are 0
-                   and no sampled ``tdo`` bit is unknown. It also writes ``bist.vcd``
-                   over the BIST window for power analysis (``BIST_VCD=0`` leaves it
-                   out).
-``bist-sim-fault`` Repeats the run with bit 200 of ring macro 5 and bit 77 of the state
-                   macro of lane 2 held at 1 in their read data. It passes only when
-                   BIST fails with exactly flags 5 and 10 set and nothing else wrong.
+                   ``scan_en`` low. Through the TAP pins alone it runs the steps of the
+                   BIST procedure file. It passes when IDCODE is 0x1A1F_1001, every
+                   Capture-IR gives 0001, the status read after the wait shows done, not
+                   busy and all 20 fail flags 0, and no sampled ``tdo`` bit is unknown.
+                   The end of BIST is also taken from the pins, where both ready signals
+                   rise again, and closes ``bist.vcd``, which covers the BIST run for
+                   power analysis (``BIST_VCD=0`` leaves it out).
+``bist-sim-fault`` Repeats the run with bit 200 of word 200 of ring macro 5 and bit 77 of
+                   word 130 of the state macro of lane 2 stuck at 1 in the macro models.
+                   It passes only when BIST fails with exactly flags 5 and 10 set and
+                   nothing else wrong.
 =================  ==================================================================
 
 The chain files default to the traced ones under ``build/handoff/LEVEL``, which these
 targets bring up to date first, and the netlists to the routed ones under
 ``build/LEVEL/final``. They can be pointed elsewhere
 with ``SCAN_PART_CHAINS``, ``SCAN_TOP_CHAINS``, ``SCAN_PART_NETLIST``,
-``SCAN_TOP_NETLIST``, ``BIST_PART_NETLIST`` and ``BIST_TOP_NETLIST``. A run also fails when the simulator
+``SCAN_TOP_NETLIST``, ``BIST_PART_NETLIST`` and ``BIST_TOP_NETLIST``, and the BIST runs
+to another procedure file with ``BIST_PROCEDURE``. A run also fails when the simulator
 exits with an error, which includes an assertion of the design that fires.
 
 Each check was seen to fail on a bad input that is not kept in the repository:
@@ -233,7 +271,9 @@ Each check was seen to fail on a bad input that is not kept in the repository:
   unload mismatches)
 * ``reset-sim`` with an RTL copy in which the ``kv_ready`` register is never reset
 * ``bist-sim`` with ``tdo`` forced unknown for 400 ns, and with ``rst_n`` held low so
-  that the start is ignored and the time-out ends the run
+  that the start is ignored and the time-out ends the run (both with the earlier polling
+  sequence), and with a procedure file whose wait is 100 ``tck`` cycles, where the status
+  is read while BIST is still busy
 
 Results
 -------
@@ -255,7 +295,7 @@ capture, flat top                  pass, 24,851 flops, 9,617 partition and 2,558
                                    compared
 reset, RTL                         pass
 reset, routed netlists             pass
-BIST through the TAP, routed       pass, all 20 flags 0, done 3,980 ns after the start
+BIST through the TAP, routed       pass, all 20 flags 0, done 3,231 ns after the start
 BIST fault run, routed             pass, BIST failed with exactly flags 5 and 10
 =================================  ===========================================================
 
@@ -276,4 +316,5 @@ What these checks leave out:
   logic computed the right value.
 * BIST timing, a start in the first cycles after reset, BIST with traffic in flight and
   the AHB view of the BIST status. The bench's ``bist`` run starts BIST with traffic in
-  flight and reads the status over AHB, on the RTL and in sign-off's gate simulation.
+  flight and reads the status over AHB, on the RTL and in sign-off's gate simulation. Its
+  ``macro_fault`` run follows the procedure file with stuck bits in the RTL's macros.
