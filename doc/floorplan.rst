@@ -124,7 +124,9 @@ Outline at RTL freeze
 
 The outlines were fixed at RTL freeze from the measured placed areas (cells and taps after
 scan and placement repair, before the clock tree), so that 56% utilization holds at
-placement. Routing adds the tree and the hold and slew repair, 1.0 to 1.4 points of utilization.
+placement. Routing adds the tree and the hold and slew repair: 1.4 points in the
+partition (56.8% routed) and 0.4 points in the top's band (56.8% routed, top run 8,
+``make design-figures``).
 
 =========================  ===========================  ===========================
 Figure                     rglru_part                   rglru_top (band)
@@ -138,6 +140,22 @@ core                       85.32 x 169.56 um            380.16 x 294.84 um
 die                        87.48 x 171.72 um            382.32 x 297.0 um
                            (15,022 um2, 1.96:1)         (113,550 um2, 1.29:1)
 =========================  ===========================  ===========================
+
+Placed layouts
+--------------
+
+The pictures show each level's cells and macros from its final DEF, with wires and fill
+left out (``make doc/floorplan_part.png doc/floorplan_top.png``). In the partition the two
+state macros stand in the south corners and the decay macro north of the middle, with
+the lanes' logic around them. In the top the ring's four pairs stand along the north
+edge, the top's logic fills the band under them and the channels between the pairs,
+and the partitions stand as their abstracts in the row below.
+
+.. image:: floorplan_part.png
+   :alt: rglru_part, cells and macros
+
+.. image:: floorplan_top.png
+   :alt: rglru_top, cells, ring macros and partition abstracts
 
 Power grid
 ----------
