@@ -35,8 +35,9 @@ boundary already has (+111.9 ps at SS in flat timing). Hold across the boundary 
 closed at the top and checked by flat timing, where the real skew is seen.
 
 ``make design-figures`` now reports both directions against the 45 ps allowance at each
-corner and fails above it. Seen to fail: with ``FIGURES_PORT_SKEW_LIMIT=25`` the row for
-the slow corner out of the partitions reads FAIL and the target exits 2.
+corner and fails above it. Seen to fail: with ``FIGURES_PORT_SKEW_LIMIT=25`` on the run 8
+layout the row for the slow corner out of the partitions reads ``-27.8 to -2.8 ps ...
+25 ps FAIL``, and ``design-figures`` fails on any row that reads FAIL.
 
 Figures
 -------
