@@ -1628,15 +1628,18 @@ module rglru_tb;
   endtask
 
   task automatic ring_fault(input stuck_t fault);
-    for (int attempt = 0; attempt < 6 && u_kv.fault_beats == 0; attempt++) begin
+    int seen;
+    seen = u_kv.fault_beats;
+    for (int attempt = 0; attempt < 6 && u_kv.fault_beats == seen; attempt++) begin
       u_kv.push(KV_RESTART);
       for (int token = 0; token < RING_TOKENS; token++)
         u_kv.write_token();
       u_kv.push(KV_SWEEP);
       u_kv.drain(10000);
     end
-    $display("macro_fault: %s, %0d window beats with the stuck bit", macro_text(fault.flag), u_kv.fault_beats);
-    if (u_kv.fault_beats == 0)
+    seen = u_kv.fault_beats - seen;
+    $display("macro_fault: %s, %0d window beats with the stuck bit", macro_text(fault.flag), seen);
+    if (seen == 0)
       fail($sformatf("bench error: the %s was never written with the opposite bit", macro_text(fault.flag)));
   endtask
 
