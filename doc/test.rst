@@ -208,46 +208,46 @@ checks run the routed netlists in four states from X with no timing, using cell 
 time. The top runs flat, with all four partitions as their routed netlists. The macros
 use the models in ``model/macros``.
 
-=================  ==================================================================
-Target             What it checks
-=================  ==================================================================
-``chain-balance``  Reads the top's chain file and fails when the longest chain has more
-                   than 2% more flops than the shortest.
-``scan-sim``       Shifts a random pattern of twice the longest chain through every
-                   chain, on the partition alone and on the flat top. Every ``scan_out``
-                   bit is compared after each edge, and at eight random points every
-                   flop and lockup latch is read and compared with the value that the
-                   chain file's order predicts. A chain file that does not match the
-                   netlist therefore fails as well as a broken link.
-``capture-sim``    Loads every chain, drops ``scan_en`` for one capture edge, samples
-                   the D pin of every flop just before that edge, and unloads. Each
-                   unloaded bit must equal the sampled D of its flop. The run also
-                   counts the partition flops whose D and SI differed at the edge, and
-                   fails if there are none, since only those show that the partitions
-                   captured on the same edge as the top.
-``reset-sim``      Runs ``rglru_top`` from X, first as RTL and then as the flat routed
-                   netlist, with ``tck`` running while ``trst_n`` is low, ``rst_n`` low
-                   for 16 ``clk`` cycles and ``hresetn`` for 8 ``hclk`` cycles, both
-                   from time 0. It then repeats each reset alone. ``op_ready``,
-                   ``kv_ready``, ``res_valid`` and ``win_valid`` are checked from 8
-                   ``clk`` cycles after ``rst_n`` falls, ``hreadyout`` and ``hresp`` from
-                   6 ``hclk`` cycles, ``tdo`` from 2 ``tck`` cycles, and ``ce_in`` and
-                   ``we_in`` of all 20 macros in every ``clk`` cycle from the same point
-                   as the core outputs. Any unknown value fails the run.
-``bist-sim``       Runs the routed netlists of ``rglru_top`` and its four partitions
-                   from X, with every reset at its minimum length and ``test_mode`` and
-                   ``scan_en`` low. Through the TAP pins alone it runs the steps of the
-                   BIST procedure file. It passes when IDCODE is 0x1A1F_1001, every
-                   Capture-IR gives 0001, the status read after the wait shows done, not
-                   busy and all 20 fail flags 0, and no sampled ``tdo`` bit is unknown.
-                   The end of BIST is also taken from the pins, where both ready signals
-                   rise again, and closes ``bist.vcd``, which covers the BIST run for
-                   power analysis (``BIST_VCD=0`` leaves it out).
-``bist-sim-fault`` Repeats the run with bit 200 of word 200 of ring macro 5 and bit 77 of
-                   word 130 of the state macro of lane 2 stuck at 1 in the macro models.
-                   It passes only when BIST fails with exactly flags 5 and 10 set and
-                   nothing else wrong.
-=================  ==================================================================
+===================  ==================================================================
+Target               What it checks
+===================  ==================================================================
+``chain-balance``    Reads the top's chain file and fails when the longest chain has more
+                     than 2% more flops than the shortest.
+``scan-sim``         Shifts a random pattern of twice the longest chain through every
+                     chain, on the partition alone and on the flat top. Every ``scan_out``
+                     bit is compared after each edge, and at eight random points every
+                     flop and lockup latch is read and compared with the value that the
+                     chain file's order predicts. A chain file that does not match the
+                     netlist therefore fails as well as a broken link.
+``capture-sim``      Loads every chain, drops ``scan_en`` for one capture edge, samples
+                     the D pin of every flop just before that edge, and unloads. Each
+                     unloaded bit must equal the sampled D of its flop. The run also
+                     counts the partition flops whose D and SI differed at the edge, and
+                     fails if there are none, since only those show that the partitions
+                     captured on the same edge as the top.
+``reset-sim``        Runs ``rglru_top`` from X, first as RTL and then as the flat routed
+                     netlist, with ``tck`` running while ``trst_n`` is low, ``rst_n`` low
+                     for 16 ``clk`` cycles and ``hresetn`` for 8 ``hclk`` cycles, both
+                     from time 0. It then repeats each reset alone. ``op_ready``,
+                     ``kv_ready``, ``res_valid`` and ``win_valid`` are checked from 8
+                     ``clk`` cycles after ``rst_n`` falls, ``hreadyout`` and ``hresp`` from
+                     6 ``hclk`` cycles, ``tdo`` from 2 ``tck`` cycles, and ``ce_in`` and
+                     ``we_in`` of all 20 macros in every ``clk`` cycle from the same point
+                     as the core outputs. Any unknown value fails the run.
+``bist-sim``         Runs the routed netlists of ``rglru_top`` and its four partitions
+                     from X, with every reset at its minimum length and ``test_mode`` and
+                     ``scan_en`` low. Through the TAP pins alone it runs the steps of the
+                     BIST procedure file. It passes when IDCODE is 0x1A1F_1001, every
+                     Capture-IR gives 0001, the status read after the wait shows done, not
+                     busy and all 20 fail flags 0, and no sampled ``tdo`` bit is unknown.
+                     The end of BIST is also taken from the pins, where both ready signals
+                     rise again, and closes ``bist.vcd``, which covers the BIST run for
+                     power analysis (``BIST_VCD=0`` leaves it out).
+``bist-sim-fault``   Repeats the run with bit 200 of word 200 of ring macro 5 and bit 77 of
+                     word 130 of the state macro of lane 2 stuck at 1 in the macro models.
+                     It passes only when BIST fails with exactly flags 5 and 10 set and
+                     nothing else wrong.
+===================  ==================================================================
 
 The chain files default to the traced ones under ``build/handoff/LEVEL``, which these
 targets bring up to date first, and the netlists to the routed ones under
