@@ -65,16 +65,16 @@ unset_dont_use [get_lib_cells */$hold_delay_cells]
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves \
   -skip_placing_again -max_buffer_percent $hold_buffer_percent
 set_dont_use $dont_use
+set status {}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]]} {
+    dict set status [$inst getName] [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
-    $inst setPlacementStatus PLACED
-  }
+dict for {name placement} $status {
+  [$block findInst $name] setPlacementStatus $placement
 }
 check_placement
 connect_supplies
