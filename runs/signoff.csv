@@ -17,16 +17,16 @@ rglru_part,wire_length_um,135329
 rglru_top,bench_cycles_per_token,256
 rglru_top,bench_decode_cycles_per_token,256
 rglru_top,bench_window_cycles_per_token,8
-rglru_top,cell_area_um2,4132.16
+rglru_top,cell_area_um2,3894.87
 rglru_top,core_area_um2,46394.7
 rglru_top,die_area_um2,113549
 rglru_top,excepted_endpoints,564
 rglru_top,exceptions,22
-rglru_top,hold_slack_ns,0.007181
+rglru_top,hold_slack_ns,0.008375
 rglru_top,max_delays_ns,13.75
 rglru_top,period_ns,1.25
-rglru_top,power_mw,189.791
-rglru_top,setup_slack_ns,0.113868
+rglru_top,power_mw,189.396
+rglru_top,setup_slack_ns,0.106579
 rglru_top,synth_cells,19401
 rglru_top,timed_endpoints,60132
-rglru_top,wire_length_um,540986
+rglru_top,wire_length_um,537444
