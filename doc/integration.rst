@@ -8,10 +8,9 @@ M8 and M9 mesh of its own. Operands and ring writes enter on the west edge, resu
 window stream leave on the east edge, and the clocks, resets, AHB-Lite port, TAP and scan
 pins stand on the north edge. The south edge has no pins.
 
-The figures come from the seventh whole sign-off run of ``rglru_top`` (commit ``a67eefc``,
-SIGNOFF PASS), the partition's sign-off on the frozen RTL and the project checks on those
-layouts. ``make signoff`` on a clean checkout of commit ``8e38c89`` rebuilt the same layouts
-and gave the same figures. Each table names its source, so a later layout changes only the
+The figures come from the eighth layout of ``rglru_top`` (top run 8, with the hold ECO)
+and its sign-off, the partition's sign-off on the frozen RTL and the project checks on
+those layouts (runs/top_signoff.rst, runs/project_checks.rst). Each table names its source, so a later layout changes only the
 tables. The views the chip reads (GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode
 and the scan chain description) are written by ``make handoff`` into ``build/handoff/`` and
 are listed in the hand-off notes.
@@ -43,7 +42,7 @@ The netlist has no supply ports. VDD and VSS are the M9 pins of the LEF and the 
 Outline and orientation
 -----------------------
 
-The die is 382.32 x 297.0 um (113,549 um2, sign-off ``placement``, seventh run). The block's
+The die is 382.32 x 297.0 um (113,549 um2, sign-off ``placement``, run 8). The block's
 origin is the lower-left corner of its die in orientation N, and every position in this note
 is measured from it in N. The partitions stand in a row along the south edge and the band
 with the ring and the top logic lies above them, from y = 173.88 um to the north edge.
@@ -83,7 +82,7 @@ bus is spread in bit order between its first and last position. ``scan_in[i]`` a
 pins.
 
 The tables of pins, straps and bump sites are generated from the final DEF and the
-floorplan's bump files of the seventh run::
+floorplan's bump files of run 8::
 
    python3 scripts/pin_map.py build/rglru_top/final/rglru_top.def \
      --bumps build/rglru_top/floorplan --update doc/integration.rst
@@ -217,15 +216,15 @@ bump is the even share of the 24 bumps of a rail, not a figure of the analysis.
 ======================================  ========  ==========  ========  =======================
 Load                                    Power     Per rail    Per bump  Source
 ======================================  ========  ==========  ========  =======================
-prefill with the ring streaming         189.8 mW  271.1 mA    11.3 mA   sign-off ``power``,
-(workload, 800 MHz)                                                     seventh run
-BIST on all 20 macros                   169.5 mW  242.2 mA    10.1 mA   ``make ir-sum`` on the
-                                                                        seventh layout
-1.25 x the higher peak                  237.2 mW  338.9 mA    14.1 mA   1.25 x the workload
+prefill with the ring streaming         189.4 mW  270.6 mA    11.3 mA   sign-off ``power``,
+(workload, 800 MHz)                                                     run 8
+BIST on all 20 macros                   170.6 mW  243.7 mA    10.2 mA   ``make ir-sum`` on the
+                                                                        run 8 layout
+1.25 x the higher peak                  236.8 mW  338.2 mA    14.1 mA   1.25 x the workload
 ======================================  ========  ==========  ========  =======================
 
 The workload figure holds each partition at the 27.5 mW of its own sign-off. Eight copies
-draw 2.17 A per rail at the workload and 2.71 A at 1.25 x peak.
+draw 2.16 A per rail at the workload and 2.71 A at 1.25 x peak.
 
 The specification's drop limit is 3% per rail at 1.25 x the higher peak. It gives the
 partition 0.4% and the top 2.0% at peak, 2.4% in all, which is 3% / 1.25. At 1.25 x peak the
@@ -238,15 +237,15 @@ between 3% and its measured drop:
 Drop at 1.25 x peak                 Share          VDD           VSS
 ==================================  =============  ============  ============
 partition                           0.5%           0.199%        0.289%
-top                                 2.5%           1.821%        2.001%
-block                               3.0%           2.020%        2.289%
-left for the chip's side            0              0.980%        0.711%
-                                                   (6.9 mV)      (5.0 mV)
+top                                 2.5%           1.783%        1.975%
+block                               3.0%           1.982%        2.263%
+left for the chip's side            0              1.018%        0.737%
+                                                   (7.1 mV)      (5.2 mV)
 ==================================  =============  ============  ============
 
 The measured drops are sign-off ``ir`` of the partition (0.160% and 0.231% at its workload)
-and of the top's seventh run (1.457% and 1.600%), summed and scaled by ``make ir-sum``. The
-chip's drop up to the bump must stay within 0.71% (5.0 mV) on either rail for this layout. A
+and of the top's run 8 (1.426% and 1.580%), summed and scaled by ``make ir-sum``. The
+chip's drop up to the bump must stay within 0.73% (5.2 mV) on either rail for this layout. A
 later layout may leave less, and none if it uses its full shares.
 
 Clocks
@@ -256,14 +255,14 @@ Clocks
 Clock  func, bist   shift,         SS     TT     FF     Spread at SS
                     capture
 ====== ============ ============== ====== ====== ====== ============
-clk    1.25 ns      10 ns          339 ps 255 ps 207 ps 11.3 ps
-hclk   2.5 ns       10 ns          355 ps 264 ps 209 ps 1.1 ps
-tck    20 ns        20 ns          109 ps 79 ps  62 ps  3.2 ps
+clk    1.25 ns      10 ns          340 ps 256 ps 208 ps 11.6 ps
+hclk   2.5 ns       10 ns          355 ps 263 ps 209 ps 1.2 ps
+tck    20 ns        20 ns          109 ps 80 ps  62 ps  3.0 ps
 ====== ============ ============== ====== ====== ====== ============
 
 The SS, TT and FF columns are the latency from the clock pin to the block's port registers,
 the mean clock arrival at the registers that touch a pin, and the spread is the largest
-distance of one of them from that mean (sign-off ``clocks``, seventh run, the same in every
+distance of one of them from that mean (sign-off ``clocks``, run 8, the same in every
 mode). The port budgets count from that mean arrival, so the chip's tree must take each
 clock pin as a sink with this latency behind it and bring the registers at the chip's end of
 every port to the same arrival.
@@ -274,8 +273,8 @@ between them. ``tck`` stays asynchronous in every mode.
 
 In shift and capture ``clk`` and ``hclk`` come from one 100 MHz tester waveform (rising edge
 at 0, falling at 5 ns), and the block times their crossings as synchronous. Sign-off timed
-those modes with both pins on the same edge. The least hold slack there is +4.7 ps (flat
-timing at FF, project checks on the seventh layout), on top of 10 ps of hold uncertainty, and
+those modes with both pins on the same edge. The least hold slack there is +6.1 ps (flat
+timing at FF, project checks on the run 8 layout), on top of 10 ps of hold uncertainty, and
 any skew between the two pins comes off it. ``hclk`` has the longer latency because a delay
 chain at its root brings its registers to the arrival of the ``clk`` registers.
 
