@@ -145,3 +145,47 @@ hold +0.7 ps, both at the clk to hclk synchronizer inputs in shift, which the la
 margin of the seventh layout then raised. Four mutants survive at the top (three BIST-related, one partition
 decay address bit), which the pins cannot tell apart (tb/README.rst). The run took 46
 minutes on six threads, most of it in ``drc`` and ``mutants``.
+
+Eighth run
+----------
+
+Run 8 is the layout of runs/top_hold.rst: hold repair only at the ends that miss, the
+delay cells for hold, the input ports with 6 ps more margin and the hold ECO on the routed
+wires. Its whole sign-off (``--record``, commit ``5c48105``) passed 28 checks and failed one::
+
+   FAIL  placement    3 of 4 items passed
+           fail legal: check_placement: padding (4): u_part0, u_part1 and 2 more
+
+The ECO locked every placed cell around its legalization and then set them all to
+PLACED, so the partitions, the ring macros and the taps lost their FIXED status, and the
+placement check took the partitions for movable cells beside their halo. The ECO now
+restores each cell's own status. The rebuilt DEF differs from the failing one only in
+those status words, and ``--only placement`` then passed 4 of 4 items (commit
+``40628a8``). The other figures of the run stand for the same geometry::
+
+   PASS  electrical   25 of 25 items passed
+   PASS  slack        84 of 84 items passed
+   PASS  ir           2 of 2 items passed
+           1.4257 % (at most 2), 9.98 mV at _24153_ (92.07, 295.65)
+           1.5797 % (at most 2), 11.1 mV at _23235_ (176.499, 295.38)
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        3 of 3 items passed
+
+==============================  =============  =============
+Figure                          Seventh run    Eighth run
+==============================  =============  =============
+checks passed                   29             28 + placement
+setup slack, every mode, SS     +113.9 ps      +106.6 ps
+hold slack, every mode, FF      +7.2 ps        +8.4 ps
+static drop, VDD / VSS          1.46 / 1.60%   1.43 / 1.58%
+placed instances                29,044         26,566
+cell area                       4,132.2 um2    3,894.9 um2
+hold buffers, share of cells    8.75%          3.39%
+mutants, all / control          90.0 / 95.0%   100 / 95.0%
+coverage, lines / branches      98.6 / 95.6%   98.6 / 95.6%
+die area (goal 114,100 um2)     113,549 um2    113,549 um2
+==============================  =============  =============
+
+The mutant score rose with the bench's faulty-macro run (tb/README.rst). One control
+mutant survives, ``bist_we_q`` reset to 1 in a partition, which only acts while BIST is
+enabled and the same reset holds BIST off. The run took 44 minutes on six threads.
