@@ -184,3 +184,25 @@ not sign-off figures. Records of the runs are in the files named in the last col
      - 4 x 34,904 + 29,044
      - summed drop 2.29% VSS at 1.25 x peak
      - project_checks.rst
+   * - top-hold-A to F
+     - rglru_top
+     - GDS, sign-off ``slack`` only
+     - +106.6 to +122.9 (sign-off, SS)
+     - 0
+     - -5.6 to +8.4 (sign-off, FF)
+     - not read
+     - 0
+     - 1,704 to 2,795 hold buffers
+     - 3.18 to 5.74% hold-buffer share
+     - top_hold.rst
+   * - top-route-11
+     - rglru_top
+     - GDS, SIGNOFF FAIL (placement, status of FIXED cells), then ``placement`` PASS
+     - +106.6 (sign-off, SS)
+     - 0
+     - +8.4 (sign-off, FF)
+     - 83 edges over the reserve, all with free tracks
+     - 0
+     - 26,566 placed instances
+     - hold buffers 3.39%, drop 1.43% VDD, 1.58% VSS
+     - top_signoff.rst, top_hold.rst, port_skew.rst
