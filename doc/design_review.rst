@@ -60,7 +60,8 @@ in tb/README.rst, and make targets are the project's own scripts. A cover marked
        of the top's cell area against 10%.
      - serious
      - Ring macros are clocked about 40 ps ahead of the registers that drive them.
-     - ``make design-figures``: hold-buffer area of the routed top in every mode
+     - ``make design-figures``: hold-buffer area of the routed top in every mode (3.38% at
+       most, top run 8); ``make hold-classes``: no hold buffer on a ring macro input
    * - R7
      - With one feed point a bump and bumps of one rail 71 um apart, the top's drop is about
        2.9% against its 2.0% share.

@@ -1,0 +1,95 @@
+Release 1.0
+===========
+
+Release 1.0 is the first hand-off of Cootehill-RGLRU to chip integration and the test floor.
+It is the frozen RTL (commit ``ee09732``) taken to GDS at both levels, with SIGNOFF PASS at
+the release bars for ``rglru_part`` and ``rglru_top``, every project check passing, and the
+hand-off views built from the signed-off databases. RELEASE_RUN
+
+Contents
+--------
+
+==============================  =============================================================
+Item                            Where
+==============================  =============================================================
+RTL, one module per file        ``rtl/``, frozen at ``ee09732``
+reference model, macro models   ``model/``, with the stuck-bit fault of the macro models
+testbench, 13 runs              ``tb/`` (tb/README.rst), one run with faulty macros
+constraints, four modes         ``constraints/`` (constraints/README.rst)
+layout scripts                  ``flow/``, synthesis to GDS, with the top's hold ECO
+sign-off configurations         ``signoff/``, with the locked limits and the release faults
+hand-off views                  ``make handoff`` into ``build/handoff/`` (doc/handoff.rst):
+                                GDS, LEF, Liberty SS TT FF, netlists, SPEF, SDC per mode,
+                                chain files and pin lists of both levels
+test floor                      chain files from ``make handoff``, BIST procedure in
+                                ``tests/cases/bist/procedure.txt`` (doc/test.rst)
+integration notes               doc/integration.rst
+==============================  =============================================================
+
+None of the views, netlists, GDS or SPEF is committed. ``make signoff`` builds them from a
+clean checkout.
+
+Figures
+-------
+
+=================================  ==============================  ===============================
+Figure                             Value                           Run
+=================================  ==============================  ===============================
+setup, every mode, SS              +54.9 ps partition,             partition sign-off;
+                                   +106.6 ps top                   top run 8 (runs/top_signoff.rst)
+hold, every mode, FF               +5.9 ps partition, +8.4 ps top  the same
+flat timing, every mode            setup +45.3 ps, hold +6.1 ps    ``make flat-timing``, run 8
+hold buffers, worst mode           3.30% partition, 3.38% top      ``make design-figures``, run 8
+static drop at 1.25 x peak         1.98% VDD, 2.26% VSS (3%)       ``make ir-sum``, run 8
+placed instances                   166,182 (4 x 34,904 + 26,566)   sign-off ``placement``
+die                                15,022 and 113,549 um2          sign-off ``goals``
+coverage, lines and branches       98.0 / 97.2% partition,         sign-off ``coverage``
+                                   98.6 / 95.6% top
+mutants, all and control           RELEASE_MUTANTS_ROW             sign-off ``mutants``
+scan                               24 of 24 chains, 0.48% spread   ``make scan-sim chain-balance``
+BIST through the TAP               20 of 20 macros pass            ``make bist-sim``
+=================================  ==============================  ===============================
+
+Known weaknesses
+----------------
+
+* Hold margins at FF are small: +5.9 ps inside the partition at sign-off and +6.1 ps in
+  flat timing, where hold inside a partition reads a little worse than alone.
+* The macros have typical-only timing views, so every path through a macro and the macros'
+  power are estimates. One set of RC rules serves the slow and the fast corner.
+* The top's hold repair now stops at the ends that miss. What remains is real: 731 buffers
+  on the west input pins (minimum input delay 0) and 914 on scan shift paths
+  (runs/top_hold.rst).
+* Skew at the partitions' port registers reaches -27.8 ps against the 45 ps that the
+  re-derived budgets allow, more than the 30 ps first assumed (runs/port_skew.rst).
+* One partition mutant and one top mutant survive, both BIST controls that no pin can see
+  (tb/README.rst).
+* The hand-off SDC files are exact for setup at SS and hold at FF, pessimistic for inputs
+  and optimistic for outputs elsewhere, and not resolved at TT. The timing models leave out
+  the clock-crossing bounds and carry no power. No chip-level tool has read the views, and
+  the LVS netlist was read back but not compared with a layout (doc/handoff.rst).
+* ASAP7 has no LVS deck here: sign-off traces the GDS's metal and vias to the cells' pins.
+  Its DRC deck ran on a sample of the die's windows.
+* Global route leaves 83 gcell edges one track over the reserve, all with free tracks;
+  detailed route is clean.
+* Only the N orientation of the block was signed off. The integration notes derive what
+  the mirrored ones need.
+
+Not run
+-------
+
+Any check at the chip's level (eight copies side by side, the chip's bumps, package and
+clock tree, coupling from chip wires), a dynamic drop analysis, electromigration, and
+timing in the scan and BIST simulations.
+
+Next release
+------------
+
+* Area recovery toward the requirements' estimate: the lane front end is 9,487 cells a
+  lane against 5,000 planned (doc/spec.rst, section Size).
+* A partition tree that brings its port registers to the top's arrival, and views that
+  carry their latency, so that the skew allowance can return to 30 ps.
+* More hold margin inside the partition, and corner-specific extraction once the kit gives
+  it.
+* Timing views of the macros at SS and FF, which would turn the macro paths' estimates
+  into sign-off figures.
