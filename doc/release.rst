@@ -4,7 +4,7 @@ Release 1.0
 Release 1.0 is the first hand-off of Cootehill-RGLRU to chip integration and the test floor.
 It is the frozen RTL (commit ``ee09732``) taken to GDS at both levels, with SIGNOFF PASS at
 the release bars for ``rglru_part`` and ``rglru_top``, every project check passing, and the
-hand-off views built from the signed-off databases. RELEASE_RUN
+hand-off views built from the signed-off databases.
 
 Contents
 --------
@@ -45,7 +45,7 @@ placed instances                   166,182 (4 x 34,904 + 26,566)   sign-off ``pl
 die                                15,022 and 113,549 um2          sign-off ``goals``
 coverage, lines and branches       98.0 / 97.2% partition,         sign-off ``coverage``
                                    98.6 / 95.6% top
-mutants, all and control           RELEASE_MUTANTS_ROW             sign-off ``mutants``
+mutants, all and control           96.7 / 100% partition, 100 / 95% top             sign-off ``mutants``
 scan                               24 of 24 chains, 0.48% spread   ``make scan-sim chain-balance``
 BIST through the TAP               20 of 20 macros pass            ``make bist-sim``
 =================================  ==============================  ===============================
