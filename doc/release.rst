@@ -4,7 +4,10 @@ Release 1.0
 Release 1.0 is the first hand-off of Cootehill-RGLRU to chip integration and the test floor.
 It is the frozen RTL (commit ``ee09732``) taken to GDS at both levels, with SIGNOFF PASS at
 the release bars for ``rglru_part`` and ``rglru_top``, every project check passing, and the
-hand-off views built from the signed-off databases.
+hand-off views built from the signed-off databases. The release run was ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout of commit ``1e70b69`` (runs/release.rst):
+SIGNOFF PASS for ``rglru_part`` (30 checks) and ``rglru_top`` (31 checks), every project
+check passing, in 94 minutes.
 
 Contents
 --------

@@ -206,3 +206,14 @@ not sign-off figures. Records of the runs are in the files named in the last col
      - 26,566 placed instances
      - hold buffers 3.39%, drop 1.43% VDD, 1.58% VSS
      - top_signoff.rst, top_hold.rst, port_skew.rst
+   * - release-2
+     - both levels
+     - make signoff with the release bars from a clean checkout (1e70b69), SIGNOFF PASS at both levels
+     - +54.9 partition, +106.6 top (sign-off, SS)
+     - 0
+     - +5.9 partition, +8.4 top (sign-off, FF)
+     - 83 edges over the reserve (top)
+     - 0
+     - 4 x 34,904 + 26,566
+     - summed drop 2.26% VSS at 1.25 x peak
+     - release.rst

@@ -61,3 +61,24 @@ on 36 of the die's 162 windows, as the command draws them.
 The two surviving mutants are a BIST write enable stuck high in a collar's chip enable,
 which no functional run can see, and one exponent bit stuck in the addend's infinity test,
 which only an addend near 2^124 would show.
+
+Outline goal and release
+------------------------
+
+The lock added the outline at RTL freeze as a goal (``die_area_um2`` at most 15,100 um2).
+The partition's layout did not change, and its whole run (``--record``) passed with the
+goal at 15,022 um2. The exponent-bit mutant above is now caught by a case of the ``fp``
+run (addends with exponent field 251), so 29 of 30 mutants are caught; the collar's BIST
+write enable is the one survivor (tb/README.rst).
+
+The release run (``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout, commit
+``1e70b69``) rebuilt the same layout and gave::
+
+   PASS  faults       1 of 1 items passed
+   PASS  goals        1 of 1 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS rglru_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every recorded figure equalled runs/signoff.csv. The planted fault (two neighbouring flops
+swapped in the partition's chain file) made ``make scan-sim`` print ``shift part: SCAN
+SHIFT FAIL``.

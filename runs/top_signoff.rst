@@ -189,3 +189,15 @@ die area (goal 114,100 um2)     113,549 um2    113,549 um2
 The mutant score rose with the bench's faulty-macro run (tb/README.rst). One control
 mutant survives, ``bist_we_q`` reset to 1 in a partition, which only acts while BIST is
 enabled and the same reset holds BIST off. The run took 44 minutes on six threads.
+
+Release run
+-----------
+
+The release run on a clean checkout of commit ``1e70b69`` (runs/release.rst) rebuilt the
+same DEF and GDS and gave, at the release bars::
+
+   PASS  placement    4 of 4 items passed
+   PASS  goals        3 of 3 items passed
+   PASS  faults       4 of 4 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS rglru_top: 31 passed; not applicable: frozen, antenna, rebuilt

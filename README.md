@@ -16,16 +16,18 @@ four macro pairs along the north edge with the signal routing of the band around
 the four partitions as abstracts in a row along the south edge. doc/floorplan.rst shows
 both levels' placed cells.
 
-**Release 1.0.** `rglru_part` gave SIGNOFF PASS on its whole run (28 checks). Top run 8
-passed 28 of 29 checks on its whole run, and `placement` passed after the hold ECO kept the
-FIXED status of the partitions, macros and taps (runs/top_signoff.rst). The release run of
-`make signoff` with the release bars on a clean checkout is not recorded yet.
+**Release 1.0: signed off at both levels.** `make signoff SIGNOFF_FLAGS=--release` on a
+clean checkout of commit `1e70b69` rebuilt both levels to GDS, built the hand-off views,
+gave SIGNOFF PASS at the release bars for `rglru_part` (30 checks) and `rglru_top` (31
+checks, with the planted faults and the record), and passed every project check, in 94
+minutes on six threads (runs/release.rst). Nothing is open in `signoff/pending`. The RTL is
+frozen at commit `ee09732`. Later commits change only documents and run records.
 
 ## Targets and measured results
 
-Figures come from the release run named above, which rebuilt the layouts of the partition's
-sign-off on the frozen RTL and of top run 8 (commit `40628a8`, the last change to the
-layout scripts). Records are in `runs/`. Sign-off figures are the `signoff` command's. The
+Figures come from the release run named above, which rebuilt byte for byte the layouts of
+the partition's sign-off on the frozen RTL and of top run 8 (commit `40628a8`, the last
+change to the layout scripts). Records are in `runs/`. Sign-off figures are the `signoff` command's. The
 macros have typical-only timing views, so paths and power through them are estimates.
 
 | Target | Required | Measured | Run |
@@ -48,7 +50,7 @@ macros have typical-only timing views, so paths and power through them are estim
 | Static IR drop | 0.4% partition, 2.0% top, 3% summed at 1.25 x peak | partition 0.16% VDD, 0.23% VSS; top 1.43% VDD, 1.58% VSS; summed at 1.25 x peak 1.98% VDD, 2.26% VSS | sign-off `ir`, `make ir-sum` |
 | BIST through the TAP on the final netlist | 20 macros pass | 20 of 20 pass on the routed netlists of the whole unit | `make bist-sim` |
 | Coverage | 90% lines and branches | partition 98.0% and 97.2%; top 98.6% and 95.6% | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 control | partition 96.7% and 100%; top 100% and 95.0% (one survivor at each level) | sign-off `mutants` |
+| Mutants | 85% of 30, 70% of 20 control | partition 96.7% and 100%; top 100% and 95.0%, one survivor at each level | sign-off `mutants` |
 
 ## What is closed and what is open
 
