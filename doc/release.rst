@@ -48,7 +48,8 @@ placed instances                   166,182 (4 x 34,904 + 26,566)   sign-off ``pl
 die                                15,022 and 113,549 um2          sign-off ``goals``
 coverage, lines and branches       98.0 / 97.2% partition,         sign-off ``coverage``
                                    98.6 / 95.6% top
-mutants, all and control           96.7 / 100% partition, 100 / 95% top             sign-off ``mutants``
+mutants, all and control           96.7 / 100% partition,          sign-off ``mutants``
+                                   100 / 95% top
 scan                               24 of 24 chains, 0.48% spread   ``make scan-sim chain-balance``
 BIST through the TAP               20 of 20 macros pass            ``make bist-sim``
 =================================  ==============================  ===============================

@@ -83,14 +83,14 @@ Trial  Change                                      Buffers  Share   Setup SS    
 =====  ==========================================  =======  ======  ==========  ==========
 run 7  as signed off                               4,255    8.75%   +113.9      +7.2
 A      missed ends only, 5 ps                      1,977    4.28%   +116.4      -5.6
-B      missed ends only, 12 ps                     stopped at the 10% buffer cap after the tree
+B      missed ends only, 12 ps                     none     none    not run     not run
 C      as B, with delay cells                      2,631    4.59%   +122.9      -2.0
 D      as A, with a 10 ps ECO on routed wires      2,795    5.74%   +116.4      +4.7
 E      as D, with delay cells throughout           1,704    3.18%   +108.3      +2.9
 F      as E, inputs 6 ps more                      1,815    3.39%   +106.6      +8.4
 =====  ==========================================  =======  ======  ==========  ==========
 
-A and C failed at sign-off on input ports and on ``clk`` to ``hclk`` synchronizer inputs
+B stopped at the 10% cap on hold buffers after the tree. A and C failed at sign-off on input ports and on ``clk`` to ``hclk`` synchronizer inputs
 in shift and capture, which is what led to the ECO and the input margin. F is run 8:
 the whole flow rebuilt from the committed scripts gave the same DEF.
 

@@ -62,15 +62,15 @@ and three open items, each in ``signoff/pending``::
            fail drop/VSS: 3.1047 % (at most 2), 21.7 mV at _23236_ (251.667, 295.38)
    SIGNOFF OPEN rglru_top (not signed off): 27 passed; open: crossings, ir, record
 
-==============================  =============  =============
-Figure                          Second run     Fourth run
-==============================  =============  =============
-checks passed                   24             27
-setup slack, every mode, SS     +134.9 ps      +134.9 ps
-hold slack, every mode, FF      +6.9 ps       +6.9 ps
-static drop, worst rail         2.06% (straps) 3.10% (bumps)
-power (workload)                189.5 mW       189.5 mW
-==============================  =============  =============
+==============================  ===============  ===============
+Figure                          Second run       Fourth run
+==============================  ===============  ===============
+checks passed                   24               27
+setup slack, every mode, SS     +134.9 ps        +134.9 ps
+hold slack, every mode, FF      +6.9 ps          +6.9 ps
+static drop, worst rail         2.06% (straps)   3.10% (bumps)
+power (workload)                189.5 mW         189.5 mW
+==============================  ===============  ===============
 
 With the bumps as sources, the drop rises from 2.06% to 3.10%, worst at the north edge
 between bump rows, farther from a bump than any point of the partitions. The grid needs a
