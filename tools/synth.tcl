@@ -45,7 +45,7 @@ if {[llength $gates]} {
 
 # BUILD
 file mkdir $out_dir
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 
 # REPORTS
 report_results > $out_dir/results.txt
