@@ -14,7 +14,7 @@ PART_PLACE := $(BUILD)/rglru_part/place
 PART_ROUTE := $(BUILD)/rglru_part/route
 PART_ABSTRACT := $(BUILD)/rglru_part/abstract
 TOP_PLACE := $(BUILD)/rglru_top/place
-COMMON_TCL := $(wildcard $(FLOW_DIR)/common/*.tcl)
+COMMON_TCL := $(wildcard $(FLOW_DIR)/common/*.tcl) $(PNR_HOOK)
 STAGES := 1_floorplan 2_pdn 3_scan_swap 4_gpl 5_scan_stitch 6_placed
 CORNERS := slow fast typical
 

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common/platform.tcl
 source $::env(FLOW_DIR)/rglru_part/settings.tcl
+source $::env(FLOW_DIR)/common/macro_clock.tcl
 
 # LIBRARIES OF BOTH CORNERS
 define_corners {*}$timing_corners
@@ -25,7 +26,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # MACRO CLOCK PINS OFF THE TREE
 # The builder would give the macros a tree of their own. They are taken off and hung on
-# the register tree once it stands, to keep hold repair at their inputs small.
+# the register tree once it stands.
 set clock_net [[$block findBTerm $clock_port] getNet]
 set macro_clocks {}
 foreach iterm [$clock_net getITerms] {
@@ -42,75 +43,28 @@ clock_tree_synthesis \
   -sink_clustering_size $clock_leaf_fanout \
   -sink_clustering_max_diameter $clock_leaf_diameter
 
-# MACRO CLOCK PINS ON THE REGISTER TREE
-# Each macro gets a buffer of its own beside its clock pin, fed from the net that drives
-# the leaf buffer nearest the pin. A leaf net alone would reach the pin late, since the
-# pin stands far from the registers of that leaf.
-set leaf_drivers {}
-set pending [list $clock_net]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  set driver {}
-  set feeds_registers 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal]} {
-      set driver $inst
-    } elseif {[[$inst getMaster] isSequential]} {
-      set feeds_registers 1
-    } elseif {[string match {BUF*} [[$inst getMaster] getName]]} {
-      lappend pending [[$inst findITerm Y] getNet]
-    }
-  }
-  if {$feeds_registers && $driver ne ""} {
-    lappend leaf_drivers $driver
-  }
-}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
-set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
-set gap [expr {round(($macro_halo + 0.5) * $dbu)}]
-foreach iterm $macro_clocks {
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best {}
-  set best_distance {}
-  foreach driver $leaf_drivers {
-    lassign [$driver getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $driver
-      set best_distance $distance
-    }
-  }
-  set macro [$iterm getInst]
-  set name "[$macro getName]_clock"
-  set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] ${name}_buffer]
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  set bbox [$macro getBBox]
-  if {abs($pin_x - [$bbox xMin]) < abs($pin_x - [$bbox xMax])} {
-    set x [expr {[$bbox xMin] - $gap - [[$buffer getMaster] getWidth]}]
-  } else {
-    set x [expr {[$bbox xMax] + $gap}]
-  }
-  $buffer setLocation $x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts "macro clock: [$macro getName] behind [$best getName]"
-}
-detailed_placement
+# MACRO CLOCKS AHEAD OF THEIR DRIVERS
+set corner [lindex $timing_corners 0]
+set macro_targets [hang_macro_clocks $macro_clocks $clock_net $corner $macro_clock_advance \
+  $macro_clock_delay $macro_clock_reach $macro_clock_buffer $macro_halo]
+connect_supplies
 
 # PORT BUDGETS FOLLOW THE TREE
-set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
 report_clock_skew -hold
 
+dict for {iterm target} $macro_targets {
+  set pin [get_pins [[$iterm getInst] getName]/clk]
+  puts [format "macro clock: %s at %.1f ps, aim %.1f ps" [[$iterm getInst] getName] [clock_arrival $pin $corner] $target]
+}
 report_worst_slack -max
 report_worst_slack -min
 
@@ -118,7 +72,11 @@ report_worst_slack -min
 repair_timing -setup -setup_margin $setup_margin
 
 # HOLD REPAIR
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+# Only the ends that miss the margin are mended. The delay cells, which the dont_use list
+# bars elsewhere, give twice the delay of a BUFx2 for the same area.
+unset_dont_use [get_lib_cells */$hold_delay_cells]
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent
+set_dont_use $dont_use
 
 # LEGALIZE
 detailed_placement

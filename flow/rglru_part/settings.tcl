@@ -55,11 +55,15 @@ set clock_wire_layer M5
 set clock_leaf_fanout 40            ;# keeps the routed clock slew under 60 ps at typical
 set clock_leaf_diameter 40          ;# um
 set macro_clock_buffer BUFx12_ASAP7_75t_L   ;# a macro clock pin is 25 fF
+set macro_clock_advance 40          ;# ps, macro clock pins ahead of their drivers
+set macro_clock_delay 60            ;# ps, buffer, wire and pin load, slow corner, first guess
+set macro_clock_reach 60            ;# um, from the macro clock pin to the tree net it hangs on
 
 # REPAIR AFTER THE TREE
 set setup_margin 0                  ;# ps
 set hold_margin 5                   ;# ps
 set hold_buffer_percent 10         ;# cap on hold buffers, share of instances
+set hold_delay_cells {HB*xp67_ASAP7_75t_L} ;# hold repair only
 
 # GLOBAL ROUTE
 set clock_routing_layers M4-M6

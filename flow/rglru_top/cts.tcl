@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common/platform.tcl
 source $::env(FLOW_DIR)/rglru_top/settings.tcl
+source $::env(FLOW_DIR)/common/macro_clock.tcl
 
 # LIBRARIES OF BOTH CORNERS
 define_corners {*}$timing_corners
@@ -22,7 +23,6 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set block [ord::get_db_block]
 set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
 
 # The platform's clock wire values are those of a thin layer. The tree's long wires run
 # on M5, so it is estimated with that layer.
@@ -53,130 +53,12 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Arrival of the rising clock edge at a pin, midway between early and late (ps).
-proc clock_arrival {pin corner {clock clk}} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-    return [expr {($early + $late) / 2.0}]
-  }
-  error "no $clock arrival at [get_full_name $pin]"
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
-# TREE NETS OF CLK
-set tree_drivers {}
-set pending [list $clock_net]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match {BUF*} [[$inst getMaster] getName]]} {
-      lappend tree_drivers $inst
-      lappend pending [[$inst findITerm Y] getNet]
-    }
-  }
-}
-
 # RING CLOCKS AHEAD OF THEIR DRIVERS
-# Each ring macro gets its own buffer beside its clock pin, fed from the tree net whose
-# arrival puts the pin macro_clock_advance ahead of the registers that drive the macro's
-# inputs. The 50 ps hold checks at those 2,128 pins then take few hold buffers, and the
-# read paths give up that time from their setup margin.
+# The 2,128 ring macro inputs have 50 ps hold checks, and the read paths have the setup
+# margin to give.
 set corner [lindex $timing_corners 0]
-set driver_arrival {}
-foreach driver $tree_drivers {
-  dict set driver_arrival $driver [clock_arrival [get_pins [$driver getName]/Y] $corner]
-}
-
-# Only tree nets within macro_clock_reach are taken, since a long branch slows the tree
-# net that it hangs on.
-proc nearest_in_time {pin_x pin_y target delay} {
-  set best {}
-  set best_cost {}
-  dict for {driver arrival} $::driver_arrival {
-    lassign [$driver getLocation] x y
-    set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $::dbu}]
-    if {$distance > $::macro_clock_reach} {
-      continue
-    }
-    set cost [expr {abs($arrival + $delay - $target)}]
-    if {$best eq "" || $cost < $best_cost} {
-      set best $driver
-      set best_cost $cost
-    }
-  }
-  return $best
-}
-
-set gap [expr {round(($macro_halo + 0.5) * $dbu)}]
-set ring_targets {}
-set ring_buffers {}
-foreach iterm $ring_clocks {
-  set macro [$iterm getInst]
-  set inputs [get_pins -of_objects [get_cells [$macro getName]] -filter "direction == input"]
-  set arrivals {}
-  foreach pin [get_fanin -to $inputs -startpoints_only] {
-    if {[sta::is_clock $pin]} {
-      lappend arrivals [clock_arrival $pin $corner]
-    }
-  }
-  set target [expr {[mean $arrivals] - $macro_clock_advance}]
-  dict set ring_targets $iterm $target
-
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set driver [nearest_in_time $pin_x $pin_y $target $macro_clock_delay]
-  set name "[$macro getName]_clock"
-  set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] ${name}_buffer]
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$driver findITerm Y] getNet]
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  set bbox [$macro getBBox]
-  if {abs($pin_x - [$bbox xMin]) < abs($pin_x - [$bbox xMax])} {
-    set x [expr {[$bbox xMin] - $gap - [[$buffer getMaster] getWidth]}]
-  } else {
-    set x [expr {[$bbox xMax] + $gap}]
-  }
-  $buffer setLocation $x $pin_y
-  $buffer setPlacementStatus PLACED
-  dict set ring_buffers $iterm [list $buffer $driver]
-}
-detailed_placement
-estimate_parasitics -placement
-
-# The buffer and its wire take longer than the first guess, so each macro is hung again
-# with the delay measured behind the first choice. A second choice that lands further
-# from the aim is taken back.
-set first_errors {}
-dict for {iterm pair} $ring_buffers {
-  lassign $pair buffer driver
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set arrival [clock_arrival [get_pins [[$iterm getInst] getName]/clk] $corner]
-  dict set first_errors $iterm [expr {abs($arrival - [dict get $ring_targets $iterm])}]
-  set delay [expr {$arrival - [dict get $driver_arrival $driver]}]
-  set better [nearest_in_time $pin_x $pin_y [dict get $ring_targets $iterm] $delay]
-  if {$better ne $driver} {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [[$better findITerm Y] getNet]
-  }
-}
-detailed_placement
-estimate_parasitics -placement
-
-dict for {iterm pair} $ring_buffers {
-  lassign $pair buffer driver
-  set arrival [clock_arrival [get_pins [[$iterm getInst] getName]/clk] $corner]
-  if {abs($arrival - [dict get $ring_targets $iterm]) > [dict get $first_errors $iterm]} {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [[$driver findITerm Y] getNet]
-  }
-}
-detailed_placement
+set ring_targets [hang_macro_clocks $ring_clocks $clock_net $corner $macro_clock_advance \
+  $macro_clock_delay $macro_clock_reach $macro_clock_buffer $macro_halo]
 connect_supplies
 
 # HCLK BALANCED TO CLK
