@@ -45,7 +45,7 @@ module rglru_bist_collar #(
     compare_data <= bist_data;
   end
 
-  assign mismatch = compare_pending & (|(mem_rdata ^ {WIDTH{compare_data}}));
+  assign mismatch = compare_pending & (compare_data ? !(&mem_rdata) : |mem_rdata);
 
   // STICKY FLAG
   always_ff @(posedge clk) begin
