@@ -34,6 +34,16 @@ module kv_ring_pair #(
 );
 
   // COMMAND REGISTERS
+  // Odd pairs store addresses and data inverted. The flip-flops have only an
+  // inverted output, so each pair then loads the next one's registers without
+  // inverters. The selects keep their polarity, so that they read low from
+  // power-up until reset.
+  localparam bit FLIP = PAIR % 2 == 1;
+
+  logic [7:0]   rd_addr_q;
+  logic [7:0]   wr_addr_q;
+  logic [255:0] wr_data_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_sel_out <= 8'd0;
@@ -45,10 +55,14 @@ module kv_ring_pair #(
   end
 
   always_ff @(posedge clk) begin
-    rd_addr_out <= rd_addr_in;
-    wr_addr_out <= wr_addr_in;
-    wr_data_out <= wr_data_in;
+    rd_addr_q <= rd_addr_in ^ {8{FLIP}};
+    wr_addr_q <= wr_addr_in ^ {8{FLIP}};
+    wr_data_q <= wr_data_in ^ {256{FLIP}};
   end
+
+  assign rd_addr_out = rd_addr_q ^ {8{FLIP}};
+  assign wr_addr_out = wr_addr_q ^ {8{FLIP}};
+  assign wr_data_out = wr_data_q ^ {256{FLIP}};
 
   // MACROS
   logic [1:0]   read_hit;
