@@ -59,8 +59,20 @@ module op_sched
   localparam int DRAIN_BITS = 8;
 
   // PIN REGISTER
+  // The pin register and both skid entries store the beat inverted. Each then
+  // holds its value through an inverting select, and its flip-flops' inverted
+  // outputs give the true beat to the next stage.
   logic         ready_q;
+  logic         ready_pin;      // copy of ready_q for the pin
   logic         pin_valid;
+  logic [1:0]   pin_seq_n;
+  logic [7:0]   pin_chan_n;
+  logic         pin_first_n;
+  logic         pin_last_n;
+  logic         pin_clear_n;
+  logic [127:0] pin_x_n;
+  logic [127:0] pin_gr_n;
+  logic [127:0] pin_gi_n;
   logic [1:0]   pin_seq;
   logic [7:0]   pin_chan;
   logic         pin_first;
@@ -83,18 +95,27 @@ module op_sched
 
   always_ff @(posedge clk) begin
     if (ready_q) begin
-      pin_seq <= op_seq;
-      pin_chan <= op_chan;
-      pin_first <= op_first;
-      pin_last <= op_last;
-      pin_clear <= op_clear;
-      pin_x <= op_x;
-      pin_gr <= op_gr;
-      pin_gi <= op_gi;
+      pin_seq_n <= ~op_seq;
+      pin_chan_n <= ~op_chan;
+      pin_first_n <= !op_first;
+      pin_last_n <= !op_last;
+      pin_clear_n <= !op_clear;
+      pin_x_n <= ~op_x;
+      pin_gr_n <= ~op_gr;
+      pin_gi_n <= ~op_gi;
     end
   end
 
-  assign op_ready = ready_q;
+  assign pin_seq = ~pin_seq_n;
+  assign pin_chan = ~pin_chan_n;
+  assign pin_first = !pin_first_n;
+  assign pin_last = !pin_last_n;
+  assign pin_clear = !pin_clear_n;
+  assign pin_x = ~pin_x_n;
+  assign pin_gr = ~pin_gr_n;
+  assign pin_gi = ~pin_gi_n;
+
+  assign op_ready = ready_pin;
 
   // FLOATING-POINT SPECIALS
   logic [23:0] field_special;
@@ -166,6 +187,22 @@ module op_sched
   // SKID BUFFER (entry 0 is the head)
   logic         head_valid;
   logic         tail_valid;
+  logic [1:0]   head_seq_n;
+  logic [7:0]   head_chan_n;
+  logic         head_first_n;
+  logic         head_last_n;
+  logic         head_clear_n;
+  logic [127:0] head_x_n;
+  logic [127:0] head_gr_n;
+  logic [127:0] head_gi_n;
+  logic [1:0]   tail_seq_n;
+  logic [7:0]   tail_chan_n;
+  logic         tail_first_n;
+  logic         tail_last_n;
+  logic         tail_clear_n;
+  logic [127:0] tail_x_n;
+  logic [127:0] tail_gr_n;
+  logic [127:0] tail_gi_n;
   logic [1:0]   head_seq;
   logic [7:0]   head_chan;
   logic         head_first;
@@ -174,14 +211,6 @@ module op_sched
   logic [127:0] head_x;
   logic [127:0] head_gr;
   logic [127:0] head_gi;
-  logic [1:0]   tail_seq;
-  logic [7:0]   tail_chan;
-  logic         tail_first;
-  logic         tail_last;
-  logic         tail_clear;
-  logic [127:0] tail_x;
-  logic [127:0] tail_gr;
-  logic [127:0] tail_gi;
   logic         pop;
   logic         push;
   logic         load_head_from_pin;
@@ -209,39 +238,39 @@ module op_sched
   end
 
   always_ff @(posedge clk) begin
-    if (load_head_from_tail) begin
-      head_seq <= tail_seq;
-      head_chan <= tail_chan;
-      head_first <= tail_first;
-      head_last <= tail_last;
-      head_clear <= tail_clear;
-      head_x <= tail_x;
-      head_gr <= tail_gr;
-      head_gi <= tail_gi;
-    end else if (load_head_from_pin) begin
-      head_seq <= pin_seq;
-      head_chan <= pin_chan;
-      head_first <= send_first;
-      head_last <= pin_last;
-      head_clear <= pin_clear;
-      head_x <= pin_x;
-      head_gr <= pin_gr;
-      head_gi <= pin_gi;
+    if (load_head_from_tail || load_head_from_pin) begin
+      head_seq_n <= load_head_from_tail ? tail_seq_n : pin_seq_n;
+      head_chan_n <= load_head_from_tail ? tail_chan_n : pin_chan_n;
+      head_first_n <= load_head_from_tail ? tail_first_n : !send_first;
+      head_last_n <= load_head_from_tail ? tail_last_n : pin_last_n;
+      head_clear_n <= load_head_from_tail ? tail_clear_n : pin_clear_n;
+      head_x_n <= load_head_from_tail ? tail_x_n : pin_x_n;
+      head_gr_n <= load_head_from_tail ? tail_gr_n : pin_gr_n;
+      head_gi_n <= load_head_from_tail ? tail_gi_n : pin_gi_n;
     end
   end
 
   always_ff @(posedge clk) begin
     if (load_tail_from_pin) begin
-      tail_seq <= pin_seq;
-      tail_chan <= pin_chan;
-      tail_first <= send_first;
-      tail_last <= pin_last;
-      tail_clear <= pin_clear;
-      tail_x <= pin_x;
-      tail_gr <= pin_gr;
-      tail_gi <= pin_gi;
+      tail_seq_n <= pin_seq_n;
+      tail_chan_n <= pin_chan_n;
+      tail_first_n <= !send_first;
+      tail_last_n <= pin_last_n;
+      tail_clear_n <= pin_clear_n;
+      tail_x_n <= pin_x_n;
+      tail_gr_n <= pin_gr_n;
+      tail_gi_n <= pin_gi_n;
     end
   end
+
+  assign head_seq = ~head_seq_n;
+  assign head_chan = ~head_chan_n;
+  assign head_first = !head_first_n;
+  assign head_last = !head_last_n;
+  assign head_clear = !head_clear_n;
+  assign head_x = ~head_x_n;
+  assign head_gr = ~head_gr_n;
+  assign head_gi = ~head_gi_n;
 
   // PHASE
   logic [1:0] phase;
@@ -350,8 +379,10 @@ module op_sched
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
+      ready_pin <= 1'b0;
     end else begin
       ready_q <= rst_early_n && !stop_accept && !(head_valid_next && tail_valid_next && pin_may_hold);
+      ready_pin <= rst_early_n && !stop_accept && !(head_valid_next && tail_valid_next && pin_may_hold);
     end
   end
 
