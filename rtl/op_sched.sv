@@ -460,6 +460,18 @@ module op_sched
   end
 
   // DISTRIBUTION REGISTERS
+  // The operand, address and data registers store the complement of their
+  // partition pins, so that each flip-flop loads from the dispatch register's
+  // inverted output and drives its pin from its own. Resets, valids and flags
+  // keep their polarity, so that they read low from power-up until reset.
+  logic [7:0]   part_op_seq_n;
+  logic [31:0]  part_op_chan_n;
+  logic [127:0] part_op_x_n;
+  logic [127:0] part_op_gr_n;
+  logic [127:0] part_op_gi_n;
+  logic [31:0]  part_cfg_addr_n;
+  logic [127:0] part_cfg_data_n;
+
   for (genvar part = 0; part < 4; part++) begin : g_part
     always_ff @(posedge clk) begin
       part_rst_n[part] <= reset_stage;
@@ -468,31 +480,39 @@ module op_sched
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         part_op_valid[part] <= 1'b0;
-        part_op_seq[2*part+1:2*part] <= 2'd0;
-        part_op_chan[8*part+7:8*part] <= 8'd0;
+        part_op_seq_n[2*part+1:2*part] <= 2'b11;
+        part_op_chan_n[8*part+7:8*part] <= 8'hff;
         part_op_first[part] <= 1'b0;
         part_op_last[part] <= 1'b0;
         part_op_clear[part] <= 1'b0;
         part_cfg_valid[part] <= 1'b0;
-        part_cfg_addr[8*part+7:8*part] <= 8'd0;
+        part_cfg_addr_n[8*part+7:8*part] <= 8'hff;
       end else begin
         part_op_valid[part] <= dispatch_valid;
-        part_op_seq[2*part+1:2*part] <= dispatch_seq;
-        part_op_chan[8*part+7:8*part] <= dispatch_chan;
+        part_op_seq_n[2*part+1:2*part] <= ~dispatch_seq;
+        part_op_chan_n[8*part+7:8*part] <= ~dispatch_chan;
         part_op_first[part] <= dispatch_first;
         part_op_last[part] <= dispatch_last;
         part_op_clear[part] <= dispatch_clear;
         part_cfg_valid[part] <= dispatch_cfg_valid && (dispatch_cfg_addr[9:8] == 2'(part));
-        part_cfg_addr[8*part+7:8*part] <= dispatch_cfg_addr[7:0];
+        part_cfg_addr_n[8*part+7:8*part] <= ~dispatch_cfg_addr[7:0];
       end
     end
 
     always_ff @(posedge clk) begin
-      part_op_x[32*part+31:32*part] <= dispatch_x[32*part+31:32*part];
-      part_op_gr[32*part+31:32*part] <= dispatch_gr[32*part+31:32*part];
-      part_op_gi[32*part+31:32*part] <= dispatch_gi[32*part+31:32*part];
-      part_cfg_data[32*part+31:32*part] <= dispatch_cfg_data;
+      part_op_x_n[32*part+31:32*part] <= ~dispatch_x[32*part+31:32*part];
+      part_op_gr_n[32*part+31:32*part] <= ~dispatch_gr[32*part+31:32*part];
+      part_op_gi_n[32*part+31:32*part] <= ~dispatch_gi[32*part+31:32*part];
+      part_cfg_data_n[32*part+31:32*part] <= ~dispatch_cfg_data;
     end
   end
+
+  assign part_op_seq = ~part_op_seq_n;
+  assign part_op_chan = ~part_op_chan_n;
+  assign part_op_x = ~part_op_x_n;
+  assign part_op_gr = ~part_op_gr_n;
+  assign part_op_gi = ~part_op_gi_n;
+  assign part_cfg_addr = ~part_cfg_addr_n;
+  assign part_cfg_data = ~part_cfg_data_n;
 
 endmodule
