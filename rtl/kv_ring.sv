@@ -42,10 +42,14 @@ module kv_ring (
   localparam int DRAIN_CYCLES = STREAM_DELAY + 2;
 
   // PIN REGISTER
+  // The pin register and both skid entries store the command inverted. Each then
+  // holds its value through an inverting select, and its flip-flops' inverted
+  // outputs give the true command to the next stage.
   logic         ready_q;
+  logic         ready_pin;      // copy of ready_q for the pin
   logic         pin_valid;
-  logic [1:0]   pin_cmd;
-  logic [255:0] pin_data;
+  logic [1:0]   pin_cmd_n;
+  logic [255:0] pin_data_n;
   logic         pin_take;
 
   always_ff @(posedge clk) begin
@@ -60,20 +64,22 @@ module kv_ring (
 
   always_ff @(posedge clk) begin
     if (ready_q) begin
-      pin_cmd <= kv_cmd;
-      pin_data <= kv_data;
+      pin_cmd_n <= ~kv_cmd;
+      pin_data_n <= ~kv_data;
     end
   end
 
-  assign kv_ready = ready_q;
+  assign kv_ready = ready_pin;
 
   // SKID BUFFER (entry 0 is the head)
   logic         head_valid;
   logic         tail_valid;
+  logic [1:0]   head_cmd_n;
+  logic [255:0] head_data_n;
+  logic [1:0]   tail_cmd_n;
+  logic [255:0] tail_data_n;
   logic [1:0]   head_cmd;
   logic [255:0] head_data;
-  logic [1:0]   tail_cmd;
-  logic [255:0] tail_data;
   logic         pop;
   logic         load_head_from_pin;
   logic         load_head_from_tail;
@@ -99,21 +105,21 @@ module kv_ring (
   end
 
   always_ff @(posedge clk) begin
-    if (load_head_from_tail) begin
-      head_cmd <= tail_cmd;
-      head_data <= tail_data;
-    end else if (load_head_from_pin) begin
-      head_cmd <= pin_cmd;
-      head_data <= pin_data;
+    if (load_head_from_tail || load_head_from_pin) begin
+      head_cmd_n <= load_head_from_tail ? tail_cmd_n : pin_cmd_n;
+      head_data_n <= load_head_from_tail ? tail_data_n : pin_data_n;
     end
   end
 
   always_ff @(posedge clk) begin
     if (load_tail_from_pin) begin
-      tail_cmd <= pin_cmd;
-      tail_data <= pin_data;
+      tail_cmd_n <= pin_cmd_n;
+      tail_data_n <= pin_data_n;
     end
   end
+
+  assign head_cmd = ~head_cmd_n;
+  assign head_data = ~head_data_n;
 
   // RING POINTERS AND SWEEP STATE
   logic [2:0] chunk;
@@ -324,8 +330,10 @@ module kv_ring (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
+      ready_pin <= 1'b0;
     end else begin
       ready_q <= rst_early_n && !bist_req && !(head_valid_next && tail_valid_next && pin_may_hold);
+      ready_pin <= rst_early_n && !bist_req && !(head_valid_next && tail_valid_next && pin_may_hold);
     end
   end
 
