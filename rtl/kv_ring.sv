@@ -46,7 +46,7 @@ module kv_ring (
   // holds its value through an inverting select, and its flip-flops' inverted
   // outputs give the true command to the next stage.
   logic         ready_q;
-  logic         ready_pin;      // copy of ready_q for the pin
+  logic         ready_pin;      // copy of ready_q for kv_ready
   logic         pin_valid;
   logic [1:0]   pin_cmd_n;
   logic [255:0] pin_data_n;
@@ -327,6 +327,8 @@ module kv_ring (
 
   assign pin_may_hold = ready_q || (pin_valid && !pin_take);
 
+  // kv_ready has a flip-flop of its own, so that the load of the pin register's
+  // select stays off the output path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;

@@ -63,7 +63,7 @@ module op_sched
   // holds its value through an inverting select, and its flip-flops' inverted
   // outputs give the true beat to the next stage.
   logic         ready_q;
-  logic         ready_pin;      // copy of ready_q for the pin
+  logic         ready_pin;      // copy of ready_q for op_ready
   logic         pin_valid;
   logic [1:0]   pin_seq_n;
   logic [7:0]   pin_chan_n;
@@ -376,6 +376,8 @@ module op_sched
   assign stop_accept = bist_req || (decay_req_sync && !decay_taken_next);
   assign pin_may_hold = ready_q || (pin_valid && !pin_take);
 
+  // op_ready has a flip-flop of its own, so that the load of the pin register's
+  // select stays off the output path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
