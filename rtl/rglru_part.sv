@@ -85,11 +85,24 @@ module rglru_part #(
   logic [16*LANES-1:0] gi_d1;
   logic [16*LANES-1:0] gi_d2;
 
+  // BEAT CONTROL
+  logic                beat_clear;
+  logic                loop_valid;
+  logic                next_clear;
+  logic                next_load;
+  logic [1:0]          next_slot;
+  logic                result_enable;
+  logic [3:0]          write_slot;
+  logic                read_hold;
+  logic                func_ce;
+  logic                func_we;
+  logic [7:0]          func_addr;
+  logic                beat_valid;
+  logic [1:0]          beat_seq;
+  logic [7:0]          beat_chan;
+
   // LANE RESULTS
-  logic                lane_valid [LANES];
-  logic [1:0]          lane_seq   [LANES];
-  logic [7:0]          lane_chan  [LANES];
-  logic [15:0]         lane_y     [LANES];
+  logic [15:0]         lane_y [LANES];
   logic [LANES-1:0]    lane_fail;
 
   always_ff @(posedge clk) begin
@@ -210,32 +223,60 @@ module rglru_part #(
     end
   end
 
+  // BEAT CONTROL OF BOTH LANES
+  rglru_beat_ctrl u_beat_ctrl (
+    .clk           (clk),
+    .rst_n         (rst_q),
+    .in_valid      (valid_d2),
+    .in_seq        (seq_d2),
+    .in_chan       (chan_d2),
+    .in_first      (first_d2),
+    .in_last       (last_d2),
+    .in_clear      (clear_d2),
+    .beat_clear    (beat_clear),
+    .loop_valid    (loop_valid),
+    .next_clear    (next_clear),
+    .next_load     (next_load),
+    .next_slot     (next_slot),
+    .result_enable (result_enable),
+    .write_slot    (write_slot),
+    .read_hold     (read_hold),
+    .func_ce       (func_ce),
+    .func_we       (func_we),
+    .func_addr     (func_addr),
+    .res_valid     (beat_valid),
+    .res_seq       (beat_seq),
+    .res_chan      (beat_chan)
+  );
+
   // LANES
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     rglru_lane u_lane (
-      .clk        (clk),
-      .rst_n      (rst_q),
-      .in_valid   (valid_d2),
-      .in_seq     (seq_d2),
-      .in_chan    (chan_d2),
-      .in_first   (first_d2),
-      .in_last    (last_d2),
-      .in_clear   (clear_d2),
-      .in_x       (x_d2[16*l +: 16]),
-      .in_gr      (gr_d2[16*l +: 16]),
-      .in_gi      (gi_d2[16*l +: 16]),
-      .in_l       (decay_q[16*l +: 16]),
-      .bist_en    (bist_en_q),
-      .bist_we    (bist_we_q),
-      .bist_cmp   (bist_cmp_q),
-      .bist_data  (bist_data_q),
-      .bist_clear (bist_clear_q),
-      .bist_addr  (bist_addr_q),
-      .bist_fail  (lane_fail[l]),
-      .res_valid  (lane_valid[l]),
-      .res_seq    (lane_seq[l]),
-      .res_chan   (lane_chan[l]),
-      .res_y      (lane_y[l])
+      .clk           (clk),
+      .rst_n         (rst_q),
+      .in_x          (x_d2[16*l +: 16]),
+      .in_gr         (gr_d2[16*l +: 16]),
+      .in_gi         (gi_d2[16*l +: 16]),
+      .in_l          (decay_q[16*l +: 16]),
+      .beat_clear    (beat_clear),
+      .loop_valid    (loop_valid),
+      .next_clear    (next_clear),
+      .next_load     (next_load),
+      .next_slot     (next_slot),
+      .result_enable (result_enable),
+      .write_slot    (write_slot),
+      .read_hold     (read_hold),
+      .func_ce       (func_ce),
+      .func_we       (func_we),
+      .func_addr     (func_addr),
+      .bist_en       (bist_en_q),
+      .bist_we       (bist_we_q),
+      .bist_cmp      (bist_cmp_q),
+      .bist_data     (bist_data_q),
+      .bist_clear    (bist_clear_q),
+      .bist_addr     (bist_addr_q),
+      .bist_fail     (lane_fail[l]),
+      .res_y         (lane_y[l])
     );
   end
 
@@ -244,16 +285,16 @@ module rglru_part #(
     if (!rst_q) begin
       res_valid <= 1'b0;
     end else begin
-      res_valid <= lane_valid[0];
+      res_valid <= beat_valid;
     end
   end
 
   // Fields are zero between beats, so that no unknown leaves the partition after reset.
   always_ff @(posedge clk) begin
-    res_seq <= {2{lane_valid[0]}} & lane_seq[0];
-    res_chan <= {8{lane_valid[0]}} & lane_chan[0];
+    res_seq <= {2{beat_valid}} & beat_seq;
+    res_chan <= {8{beat_valid}} & beat_chan;
     for (int l = 0; l < LANES; l++) begin
-      res_y[16*l +: 16] <= {16{lane_valid[0]}} & lane_y[l];
+      res_y[16*l +: 16] <= {16{beat_valid}} & lane_y[l];
     end
   end
 

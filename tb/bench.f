@@ -19,6 +19,7 @@ rtl/rglru_fma_lzc.sv
 rtl/rglru_fma_round.sv
 rtl/rglru_state_loop.sv
 rtl/rglru_bf16_round.sv
+rtl/rglru_beat_ctrl.sv
 rtl/rglru_lane.sv
 rtl/rglru_part.sv
 rtl/op_sched.sv

@@ -9,6 +9,7 @@ rtl/rglru_bf16_round.sv
 rtl/rglru_bist_collar.sv
 rtl/rglru_sram_state.sv
 rtl/rglru_sram_decay.sv
+rtl/rglru_beat_ctrl.sv
 rtl/rglru_lane.sv
 rtl/rglru_part.sv
 model/macros/fakeram_256x128.v
