@@ -10,6 +10,7 @@
   "rtl/rglru_sram_decay.sv",
   "rtl/rglru_sram_ring.sv",
   "rtl/rglru_bist_collar.sv",
+  "rtl/rglru_delay.sv",
   "rtl/rglru_sigmoid.sv",
   "rtl/rglru_decay.sv",
   "rtl/rglru_scale.sv",

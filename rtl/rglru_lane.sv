@@ -76,20 +76,8 @@ module rglru_lane
     assign entry_a = front_a;
     assign entry_u = front_u;
   end else begin : g_pad
-    logic [31:0] pad_a [FRONT_PAD];
-    logic [31:0] pad_u [FRONT_PAD];
-
-    always_ff @(posedge clk) begin
-      pad_a[0] <= front_a;
-      pad_u[0] <= front_u;
-      for (int p = 1; p < FRONT_PAD; p++) begin
-        pad_a[p] <= pad_a[p-1];
-        pad_u[p] <= pad_u[p-1];
-      end
-    end
-
-    assign entry_a = pad_a[FRONT_PAD-1];
-    assign entry_u = pad_u[FRONT_PAD-1];
+    rglru_delay #(.WIDTH(32), .STAGES(FRONT_PAD)) u_pad_a (.clk(clk), .d(front_a), .q(entry_a));
+    rglru_delay #(.WIDTH(32), .STAGES(FRONT_PAD)) u_pad_u (.clk(clk), .d(front_u), .q(entry_u));
   end
 
   // STATE LOOP

@@ -17,65 +17,50 @@ module rglru_lane_front (
   localparam int GR_START = DECAY_START - GATE_LATENCY;
   localparam int SCALE_START = DECAY_START + DECAY_LATENCY - 1;
   localparam int GI_START = SCALE_START - GATE_LATENCY;
-  localparam int FLAG_LAST = rglru_pkg::FRONT_LATENCY - 1;
 
   // INPUT REGISTERS
-  logic [15:0] x_0;
-  logic [15:0] gr_0;
-  logic [15:0] gi_0;
-  logic [15:0] l_0;
-  logic clear_0;
+  // The partition drives the inputs from true-polarity registers, so each input register
+  // holds the complement and the delay lines after it start true.
+  logic [15:0] x_input;
+  logic [15:0] gr_input;
+  logic [15:0] gi_input;
+  logic [15:0] l_input;
 
-  always_ff @(posedge clk) begin
-    x_0 <= x;
-    gr_0 <= gr;
-    gi_0 <= gi;
-    l_0 <= l;
-    clear_0 <= clear;
-  end
+  rglru_delay #(.WIDTH(16), .STAGES(1)) x_0 (.clk(clk), .d(x), .q(x_input));
+  rglru_delay #(.WIDTH(16), .STAGES(1)) gr_0 (.clk(clk), .d(gr), .q(gr_input));
+  rglru_delay #(.WIDTH(16), .STAGES(1)) gi_0 (.clk(clk), .d(gi), .q(gi_input));
+  rglru_delay #(.WIDTH(16), .STAGES(1)) l_0 (.clk(clk), .d(l), .q(l_input));
 
   // NaN in any input
   logic nan_0;
 
-  assign nan_0 = (x_0[14:7] == 8'hFF && x_0[6:0] != '0)
-               || (gr_0[14:7] == 8'hFF && gr_0[6:0] != '0)
-               || (gi_0[14:7] == 8'hFF && gi_0[6:0] != '0)
-               || (l_0[14:7] == 8'hFF && l_0[6:0] != '0);
+  assign nan_0 = (x_input[14:7] == 8'hFF && x_input[6:0] != '0)
+               || (gr_input[14:7] == 8'hFF && gr_input[6:0] != '0)
+               || (gi_input[14:7] == 8'hFF && gi_input[6:0] != '0)
+               || (l_input[14:7] == 8'hFF && l_input[6:0] != '0);
 
   // OPERAND DELAYS
   // The decay chain is shorter than the front latency, so the spare cycles are spent on the
   // raw BF16 operands, where the data is narrowest.
-  logic [15:0] gr_delay [2:GR_START];
-  logic [15:0] l_delay [2:DECAY_START];
-  logic [15:0] gi_delay [2:GI_START];
-  logic [15:0] x_delay [2:SCALE_START];
-  logic clear_delay [2:FLAG_LAST];
-  logic nan_delay [2:FLAG_LAST];
+  logic [15:0] gr_start;
+  logic [15:0] l_start;
+  logic [15:0] gi_start;
+  logic [15:0] x_start;
+  logic clear_flag;  // at SCALE_START + 1
+  logic nan_flag;
 
-  always_ff @(posedge clk) begin
-    gr_delay[2] <= gr_0;
-    l_delay[2] <= l_0;
-    gi_delay[2] <= gi_0;
-    x_delay[2] <= x_0;
-    clear_delay[2] <= clear_0;
-    nan_delay[2] <= nan_0;
-    for (int stage = 3; stage <= GR_START; stage++) begin
-      gr_delay[stage] <= gr_delay[stage-1];
-    end
-    for (int stage = 3; stage <= DECAY_START; stage++) begin
-      l_delay[stage] <= l_delay[stage-1];
-    end
-    for (int stage = 3; stage <= GI_START; stage++) begin
-      gi_delay[stage] <= gi_delay[stage-1];
-    end
-    for (int stage = 3; stage <= SCALE_START; stage++) begin
-      x_delay[stage] <= x_delay[stage-1];
-    end
-    for (int stage = 3; stage <= FLAG_LAST; stage++) begin
-      clear_delay[stage] <= clear_delay[stage-1];
-      nan_delay[stage] <= nan_delay[stage-1];
-    end
-  end
+  rglru_delay #(.WIDTH(16), .STAGES(GR_START - 1), .LAST_INVERTED(1'b0)) gr_delay (
+    .clk (clk), .d (gr_input), .q (gr_start));
+  rglru_delay #(.WIDTH(16), .STAGES(DECAY_START - 1), .LAST_INVERTED(1'b0)) l_delay (
+    .clk (clk), .d (l_input), .q (l_start));
+  rglru_delay #(.WIDTH(16), .STAGES(GI_START - 1), .LAST_INVERTED(1'b0)) gi_delay (
+    .clk (clk), .d (gi_input), .q (gi_start));
+  rglru_delay #(.WIDTH(16), .STAGES(SCALE_START - 1), .LAST_INVERTED(1'b0)) x_delay (
+    .clk (clk), .d (x_input), .q (x_start));
+  rglru_delay #(.WIDTH(1), .STAGES(SCALE_START + 1)) clear_delay (
+    .clk (clk), .d (clear), .q (clear_flag));
+  rglru_delay #(.WIDTH(1), .STAGES(SCALE_START)) nan_delay (
+    .clk (clk), .d (nan_0), .q (nan_flag));
 
   // GATES
   logic [16:0] rho;
@@ -83,13 +68,13 @@ module rglru_lane_front (
 
   rglru_sigmoid #(.RECURRENCE(1'b1)) u_sigmoid_r (
     .clk (clk),
-    .g   (gr_delay[GR_START]),
+    .g   (gr_start),
     .y   (rho)
   );
 
   rglru_sigmoid #(.RECURRENCE(1'b0)) u_sigmoid_i (
     .clk (clk),
-    .g   (gi_delay[GI_START]),
+    .g   (gi_start),
     .y   (gate)
   );
 
@@ -102,7 +87,7 @@ module rglru_lane_front (
   rglru_decay u_decay (
     .clk           (clk),
     .rho           (rho),
-    .l             (l_delay[DECAY_START]),
+    .l             (l_start),
     .a             (decay_a),
     .s_significand (s_significand),
     .s_exponent    (s_exponent),
@@ -113,27 +98,28 @@ module rglru_lane_front (
   rglru_scale u_scale (
     .clk           (clk),
     .gate          (gate),
-    .x             (x_delay[SCALE_START]),
+    .x             (x_start),
     .s_significand (s_significand),
     .s_exponent    (s_exponent),
     .s_zero        (s_zero),
-    .clear         (clear_delay[SCALE_START+1]),
-    .nan           (nan_delay[SCALE_START+1]),
+    .clear         (clear_flag),
+    .nan           (nan_flag),
     .u             (u)
   );
 
   // DECAY OUTPUT
-  logic [31:0] a_wait;
+  // The NaN and clear select sits before the wait register, so that a copies it plainly.
+  logic [31:0] a_wait_n;  // complement
 
   always_ff @(posedge clk) begin
-    a_wait <= decay_a;
-    if (nan_delay[FLAG_LAST]) begin
-      a <= 32'h7FC0_0000;
-    end else if (clear_delay[FLAG_LAST]) begin
-      a <= 32'h0;
+    if (nan_flag) begin
+      a_wait_n <= ~32'h7FC0_0000;
+    end else if (clear_flag) begin
+      a_wait_n <= ~32'h0;
     end else begin
-      a <= a_wait;
+      a_wait_n <= ~decay_a;
     end
+    a <= ~a_wait_n;
   end
 
 endmodule

@@ -68,22 +68,14 @@ module rglru_part #(
   logic [31:0]         decay_q;
   logic                valid_d1;
   logic                valid_d2;
-  logic [1:0]          seq_d1;
-  logic [1:0]          seq_d2;
-  logic [7:0]          chan_d1;
-  logic [7:0]          chan_d2;
-  logic                first_d1;
-  logic                first_d2;
-  logic                last_d1;
-  logic                last_d2;
-  logic                clear_d1;
-  logic                clear_d2;
-  logic [16*LANES-1:0] x_d1;
-  logic [16*LANES-1:0] x_d2;
-  logic [16*LANES-1:0] gr_d1;
-  logic [16*LANES-1:0] gr_d2;
-  logic [16*LANES-1:0] gi_d1;
-  logic [16*LANES-1:0] gi_d2;
+  logic [1:0]          seq_beat;
+  logic [7:0]          chan_beat;
+  logic                first_beat;
+  logic                last_beat;
+  logic                clear_beat;
+  logic [16*LANES-1:0] x_beat;
+  logic [16*LANES-1:0] gr_beat;
+  logic [16*LANES-1:0] gi_beat;
 
   // BEAT CONTROL
   logic                beat_clear;
@@ -198,24 +190,14 @@ module rglru_part #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    seq_d1 <= seq_q;
-    seq_d2 <= seq_d1;
-    chan_d1 <= chan_q;
-    chan_d2 <= chan_d1;
-    first_d1 <= first_q;
-    first_d2 <= first_d1;
-    last_d1 <= last_q;
-    last_d2 <= last_d1;
-    clear_d1 <= clear_q;
-    clear_d2 <= clear_d1;
-    x_d1 <= x_q;
-    x_d2 <= x_d1;
-    gr_d1 <= gr_q;
-    gr_d2 <= gr_d1;
-    gi_d1 <= gi_q;
-    gi_d2 <= gi_d1;
-  end
+  rglru_delay #(.WIDTH(2), .STAGES(2), .LAST_INVERTED(1'b0)) seq_d2 (.clk(clk), .d(seq_q), .q(seq_beat));
+  rglru_delay #(.WIDTH(8), .STAGES(2), .LAST_INVERTED(1'b0)) chan_d2 (.clk(clk), .d(chan_q), .q(chan_beat));
+  rglru_delay #(.WIDTH(1), .STAGES(2), .LAST_INVERTED(1'b0)) first_d2 (.clk(clk), .d(first_q), .q(first_beat));
+  rglru_delay #(.WIDTH(1), .STAGES(2), .LAST_INVERTED(1'b0)) last_d2 (.clk(clk), .d(last_q), .q(last_beat));
+  rglru_delay #(.WIDTH(1), .STAGES(2), .LAST_INVERTED(1'b0)) clear_d2 (.clk(clk), .d(clear_q), .q(clear_beat));
+  rglru_delay #(.WIDTH(16*LANES), .STAGES(2), .LAST_INVERTED(1'b0)) x_d2 (.clk(clk), .d(x_q), .q(x_beat));
+  rglru_delay #(.WIDTH(16*LANES), .STAGES(2), .LAST_INVERTED(1'b0)) gr_d2 (.clk(clk), .d(gr_q), .q(gr_beat));
+  rglru_delay #(.WIDTH(16*LANES), .STAGES(2), .LAST_INVERTED(1'b0)) gi_d2 (.clk(clk), .d(gi_q), .q(gi_beat));
 
   always_ff @(posedge clk) begin
     if (valid_d1) begin
@@ -228,11 +210,11 @@ module rglru_part #(
     .clk           (clk),
     .rst_n         (rst_q),
     .in_valid      (valid_d2),
-    .in_seq        (seq_d2),
-    .in_chan       (chan_d2),
-    .in_first      (first_d2),
-    .in_last       (last_d2),
-    .in_clear      (clear_d2),
+    .in_seq        (seq_beat),
+    .in_chan       (chan_beat),
+    .in_first      (first_beat),
+    .in_last       (last_beat),
+    .in_clear      (clear_beat),
     .beat_clear    (beat_clear),
     .loop_valid    (loop_valid),
     .next_clear    (next_clear),
@@ -254,9 +236,9 @@ module rglru_part #(
     rglru_lane u_lane (
       .clk           (clk),
       .rst_n         (rst_q),
-      .in_x          (x_d2[16*l +: 16]),
-      .in_gr         (gr_d2[16*l +: 16]),
-      .in_gi         (gi_d2[16*l +: 16]),
+      .in_x          (x_beat[16*l +: 16]),
+      .in_gr         (gr_beat[16*l +: 16]),
+      .in_gi         (gi_beat[16*l +: 16]),
       .in_l          (decay_q[16*l +: 16]),
       .beat_clear    (beat_clear),
       .loop_valid    (loop_valid),
@@ -281,22 +263,34 @@ module rglru_part #(
   end
 
   // OUTPUT REGISTERS
+  // The output registers hold the complement, so that each port is driven straight from
+  // the flip-flop's inverted output. res_valid_n is set by the reset.
+  logic                res_valid_n;
+  logic [1:0]          res_seq_n;
+  logic [7:0]          res_chan_n;
+  logic [16*LANES-1:0] res_y_n;
+
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      res_valid <= 1'b0;
+      res_valid_n <= 1'b1;
     end else begin
-      res_valid <= beat_valid;
+      res_valid_n <= ~beat_valid;
     end
   end
 
   // Fields are zero between beats, so that no unknown leaves the partition after reset.
   always_ff @(posedge clk) begin
-    res_seq <= {2{beat_valid}} & beat_seq;
-    res_chan <= {8{beat_valid}} & beat_chan;
+    res_seq_n <= ~({2{beat_valid}} & beat_seq);
+    res_chan_n <= ~({8{beat_valid}} & beat_chan);
     for (int l = 0; l < LANES; l++) begin
-      res_y[16*l +: 16] <= {16{beat_valid}} & lane_y[l];
+      res_y_n[16*l +: 16] <= ~({16{beat_valid}} & lane_y[l]);
     end
   end
+
+  assign res_valid = ~res_valid_n;
+  assign res_seq = ~res_seq_n;
+  assign res_chan = ~res_chan_n;
+  assign res_y = ~res_y_n;
 
   assign bist_fail = {decay_fail, lane_fail};
   assign scan_out = 24'd0;

@@ -1,3 +1,4 @@
+rtl/rglru_delay.sv
 rtl/rglru_fma_csa.sv
 rtl/rglru_fma_mul.sv
 rtl/rglru_fma_align.sv
