@@ -144,7 +144,7 @@ module rglru_decay (
   logic [EXP_DW-1:0] exp_offset_3;
   logic [SQRT_DW-1:0] sqrt_offset_3;
   logic [K_DW-1:0] k_offset_3;
-  logic [6:0] whole_3;
+  logic [6:0] whole_3_n;  // complement
   logic signed [9:0] q_exponent_3;
   logic root_one_3;  // q >= 1, K holds s itself
   logic k_zero_3;    // q below the K table
@@ -162,7 +162,7 @@ module rglru_decay (
     exp_offset_3 <= exp_offset_2;
     sqrt_offset_3 <= sqrt_offset_2;
     k_offset_3 <= k_offset_2;
-    whole_3 <= whole_2;
+    whole_3_n <= ~whole_2;
     q_exponent_3 <= q_exponent_2;
     root_one_3 <= q_exponent_2 >= 0;
     k_zero_3 <= q_exponent_2 < 10'(K_EXP_LOW);
@@ -221,7 +221,7 @@ module rglru_decay (
     end
     root_4 <= root_one_3 ? 17'd1 << 16 : 17'(root_3);
     k_4 <= k_zero_3 ? K_ZERO : 17'(k_3);
-    whole_4 <= whole_3;
+    whole_4 <= ~whole_3_n;
     s_base_4 <= root_one_3 ? 10'sd0 : q_exponent_3 >>> 1;
     unity_4 <= unity_3;
     zero_4 <= zero_3;

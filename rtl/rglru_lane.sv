@@ -48,8 +48,8 @@ module rglru_lane
   logic [31:0] entry_a;
   logic [31:0] entry_u;
   logic [31:0] loop_result;
-  logic [31:0] result_word;                 // rounded result of the last beat out of the loop
-  logic [127:0] write_word;                 // latest result of each channel position
+  logic [31:0] result_word_n;               // last result out of the loop, complement
+  logic [127:0] write_word_n;               // latest result of each channel position, complement
 
   // STATE MEMORY
   logic        mem_ce;
@@ -96,13 +96,13 @@ module rglru_lane
   // The write-back word takes one enable for each channel position, because a
   // variable part-select write came out of the RTL reader as a shift by a
   // negative index, and Verilator simulated that differently from the RTL.
+  // The result register takes every cycle, since only a beat's own result reaches
+  // the ports. Both registers hold the complement.
   always_ff @(posedge clk) begin
-    if (result_enable) begin
-      result_word <= loop_result;
-    end
+    result_word_n <= ~loop_result;
     for (int k = 0; k < 4; k++) begin
       if (write_slot[k]) begin
-        write_word[32*k +: 32] <= loop_result;
+        write_word_n[32*k +: 32] <= ~loop_result;
       end
     end
   end
@@ -114,7 +114,7 @@ module rglru_lane
     .func_ce    (func_ce),
     .func_we    (func_we),
     .func_addr  (func_addr),
-    .func_wdata (write_word),
+    .func_wdata (~write_word_n),
     .bist_en    (bist_en),
     .bist_we    (bist_we),
     .bist_cmp   (bist_cmp),
@@ -147,7 +147,7 @@ module rglru_lane
 
   // RESULT
   rglru_bf16_round u_bf16 (
-    .value   (result_word),
+    .value   (~result_word_n),
     .rounded (res_y)
   );
 

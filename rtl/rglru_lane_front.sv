@@ -55,7 +55,7 @@ module rglru_lane_front (
     .clk (clk), .d (l_input), .q (l_start));
   rglru_delay #(.WIDTH(16), .STAGES(GI_START - 1), .LAST_INVERTED(1'b0)) gi_delay (
     .clk (clk), .d (gi_input), .q (gi_start));
-  rglru_delay #(.WIDTH(16), .STAGES(SCALE_START - 1), .LAST_INVERTED(1'b0)) x_delay (
+  rglru_delay #(.WIDTH(16), .STAGES(SCALE_START - 1)) x_delay (
     .clk (clk), .d (x_input), .q (x_start));
   rglru_delay #(.WIDTH(1), .STAGES(SCALE_START + 1)) clear_delay (
     .clk (clk), .d (clear), .q (clear_flag));

@@ -47,13 +47,13 @@ module rglru_state_loop (
   logic [74:0] align_aligned;
   logic [47:0] s2_product;
   logic [74:0] s2_aligned;
-  logic [10:0] s2_exponent;
+  logic [10:0] s2_exponent_n;              // pass-through fields held as complements
   logic        s2_product_sign;
   logic        s2_addend_sign;
-  logic        s2_zero_sign;
-  logic        s2_nan;
-  logic        s2_inf;
-  logic        s2_inf_sign;
+  logic        s2_zero_sign_n;
+  logic        s2_nan_n;
+  logic        s2_inf_n;
+  logic        s2_inf_sign_n;
 
   // STAGE 3 TO 4 REGISTER
   logic [74:0] add_magnitude;
@@ -119,13 +119,13 @@ module rglru_state_loop (
   always_ff @(posedge clk) begin
     s2_product <= align_product;
     s2_aligned <= align_aligned;
-    s2_exponent <= s1_exponent;
+    s2_exponent_n <= ~s1_exponent;
     s2_product_sign <= s1_product_sign;
     s2_addend_sign <= s1_addend_sign;
-    s2_zero_sign <= s1_zero_sign;
-    s2_nan <= s1_nan;
-    s2_inf <= s1_inf;
-    s2_inf_sign <= s1_inf_sign;
+    s2_zero_sign_n <= ~s1_zero_sign;
+    s2_nan_n <= ~s1_nan;
+    s2_inf_n <= ~s1_inf;
+    s2_inf_sign_n <= ~s1_inf_sign;
   end
 
   // STAGE 3: ADDITION AND LEADING ZEROS
@@ -145,11 +145,11 @@ module rglru_state_loop (
     s3_leading_zeros <= add_leading_zeros;
     s3_magnitude_zero <= add_magnitude_zero;
     s3_sign <= add_sign;
-    s3_exponent <= s2_exponent;
-    s3_zero_sign <= s2_zero_sign;
-    s3_nan <= s2_nan;
-    s3_inf <= s2_inf;
-    s3_inf_sign <= s2_inf_sign;
+    s3_exponent <= ~s2_exponent_n;
+    s3_zero_sign <= ~s2_zero_sign_n;
+    s3_nan <= ~s2_nan_n;
+    s3_inf <= ~s2_inf_n;
+    s3_inf_sign <= ~s2_inf_sign_n;
   end
 
   // STAGE 4: NORMALIZE, ROUND AND RETURN TO STAGE 1
