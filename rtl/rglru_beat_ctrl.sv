@@ -18,9 +18,7 @@ module rglru_beat_ctrl
   output logic       loop_valid,      // beat enters stage 1 of the loop
   output logic       next_clear,
   output logic       next_load,
-  output logic [1:0] next_slot,
   output logic       result_enable,   // beat leaves the loop
-  output logic [3:0] write_slot,      // write-back word position of that beat
 
   // STATE MEMORY
   output logic       read_hold,       // read data of a load is on the macro pins
@@ -52,9 +50,7 @@ module rglru_beat_ctrl
 
   // SEQUENCE AND CHANNEL
   logic [9:0] ctrl_tag   [1:RESULT_STAGE];  // {seq, chan}, complemented at odd stages
-  logic [9:0] tag_read;
-  logic [9:0] tag_entry;
-  logic [9:0] tag_out;
+  logic [9:2] tag_read;
   logic [9:0] tag_result;
 
   logic       read_enable;
@@ -108,21 +104,14 @@ module rglru_beat_ctrl
     end
   end
 
-  assign tag_read = READ_STAGE % 2 == 1 ? ~ctrl_tag[READ_STAGE] : ctrl_tag[READ_STAGE];
-  assign tag_entry = (ENTRY_STAGE - 1) % 2 == 1 ? ~ctrl_tag[ENTRY_STAGE-1] : ctrl_tag[ENTRY_STAGE-1];
-  assign tag_out = (ENTRY_STAGE + 3) % 2 == 1 ? ~ctrl_tag[ENTRY_STAGE+3] : ctrl_tag[ENTRY_STAGE+3];
+  assign tag_read = READ_STAGE % 2 == 1 ? ~ctrl_tag[READ_STAGE][9:2] : ctrl_tag[READ_STAGE][9:2];
   assign tag_result = RESULT_STAGE % 2 == 1 ? ~ctrl_tag[RESULT_STAGE] : ctrl_tag[RESULT_STAGE];
 
   // STATE LOOP
   assign loop_valid = ctrl_valid[ENTRY_STAGE];
   assign next_clear = ctrl_clear[ENTRY_STAGE-1];
   assign next_load = ctrl_load[ENTRY_STAGE-1];
-  assign next_slot = tag_entry[1:0];
   assign result_enable = ctrl_valid[ENTRY_STAGE+3];
-
-  for (genvar k = 0; k < 4; k++) begin : g_slot
-    assign write_slot[k] = ctrl_valid[ENTRY_STAGE+3] & (tag_out[1:0] == 2'(k));
-  end
 
   // STATE MEMORY ACCESS
   // Reads fall in phase 1 and write-backs in phase 3 of the channel rotation.
@@ -130,8 +119,7 @@ module rglru_beat_ctrl
   assign write_enable = ctrl_valid[RESULT_STAGE] & ctrl_last[RESULT_STAGE];
   assign func_ce = read_enable | write_enable;
   assign func_we = write_enable;
-  assign func_addr = ({8{write_enable}} & {tag_result[9:8], tag_result[7:2]})
-                   | ({8{read_enable & ~write_enable}} & {tag_read[9:8], tag_read[7:2]});
+  assign func_addr = ({8{write_enable}} & tag_result[9:2]) | ({8{read_enable & ~write_enable}} & tag_read);
   assign read_hold = ctrl_valid[READ_STAGE+1] & ctrl_first[READ_STAGE+1] & ctrl_load[READ_STAGE+1];
 
   // RESULT

@@ -16,9 +16,7 @@ module rglru_lane
   input  logic        loop_valid,
   input  logic        next_clear,
   input  logic        next_load,
-  input  logic [1:0]  next_slot,
   input  logic        result_enable,
-  input  logic [3:0]  write_slot,
   input  logic        read_hold,
   input  logic        func_ce,
   input  logic        func_we,
@@ -49,7 +47,8 @@ module rglru_lane
   logic [31:0] entry_u;
   logic [31:0] loop_result;
   logic [31:0] result_word_n;               // last result out of the loop, complement
-  logic [127:0] write_word_n;               // latest result of each channel position, complement
+  logic [31:0] write_ring [4];              // odd entries hold the complement
+  logic [127:0] write_word;
 
   // STATE MEMORY
   logic        mem_ce;
@@ -57,7 +56,8 @@ module rglru_lane
   logic [7:0]  mem_addr;
   logic [127:0] mem_wdata;
   logic [127:0] mem_rdata;
-  logic [127:0] read_word;
+  logic [31:0] read_ring [4];               // even entries hold the complement
+  logic [31:0] read_word;
 
   // FRONT END
   rglru_lane_front u_front (
@@ -88,23 +88,51 @@ module rglru_lane
     .u          (entry_u),
     .next_clear (next_clear),
     .next_load  (next_load),
-    .next_word  (read_word[32*next_slot +: 32]),
+    .next_word  (read_word),
     .result     (loop_result)
   );
 
-  // RESULTS OUT OF THE LOOP
-  // The write-back word takes one enable for each channel position, because a
-  // variable part-select write came out of the RTL reader as a shift by a
-  // negative index, and Verilator simulated that differently from the RTL.
-  // The result register takes every cycle, since only a beat's own result reaches
-  // the ports. Both registers hold the complement.
+  // STATE WORD RINGS
+  // Beats reach every stage in the cycle of their own channel position, so the four words
+  // of a state entry are kept in rings that rotate by one entry each cycle, and the word of
+  // the beat at hand is always in the same entry. Neighbouring entries hold opposite
+  // polarities, so the rotation needs no inverters.
+  //
+  // A load takes the whole read word when its k = 0 beat is one cycle from the loop entry,
+  // so entry 0 then holds position 0 and stays on the beat entering the loop. A result goes
+  // into entry 3, which later rotates to the entry of its position, so that entries 0 to 3
+  // hold positions 0 to 3 when the k = 3 beat writes the word back.
+
+  // The macro holds its read data for one edge only.
+  always_ff @(posedge clk) begin
+    if (read_hold) begin
+      read_ring[0] <= ~mem_rdata[31:0];
+      read_ring[1] <= mem_rdata[63:32];
+      read_ring[2] <= ~mem_rdata[95:64];
+      read_ring[3] <= mem_rdata[127:96];
+    end else begin
+      read_ring[0] <= ~read_ring[1];
+      read_ring[1] <= ~read_ring[2];
+      read_ring[2] <= ~read_ring[3];
+      read_ring[3] <= ~read_ring[0];
+    end
+  end
+
+  assign read_word = ~read_ring[0];
+
+  always_ff @(posedge clk) begin
+    write_ring[0] <= ~write_ring[1];
+    write_ring[1] <= ~write_ring[2];
+    write_ring[2] <= ~write_ring[3];
+    write_ring[3] <= result_enable ? ~loop_result : ~write_ring[0];
+  end
+
+  assign write_word = {~write_ring[3], write_ring[2], ~write_ring[1], write_ring[0]};
+
+  // The result register takes every cycle, since only a beat's own result reaches the
+  // ports. It holds the complement.
   always_ff @(posedge clk) begin
     result_word_n <= ~loop_result;
-    for (int k = 0; k < 4; k++) begin
-      if (write_slot[k]) begin
-        write_word_n[32*k +: 32] <= ~loop_result;
-      end
-    end
   end
 
   // STATE MEMORY
@@ -114,7 +142,7 @@ module rglru_lane
     .func_ce    (func_ce),
     .func_we    (func_we),
     .func_addr  (func_addr),
-    .func_wdata (~write_word_n),
+    .func_wdata (write_word),
     .bist_en    (bist_en),
     .bist_we    (bist_we),
     .bist_cmp   (bist_cmp),
@@ -137,13 +165,6 @@ module rglru_lane
     .wdata (mem_wdata),
     .rdata (mem_rdata)
   );
-
-  // The macro holds its read data for one edge only.
-  always_ff @(posedge clk) begin
-    if (read_hold) begin
-      read_word <= mem_rdata;
-    end
-  end
 
   // RESULT
   rglru_bf16_round u_bf16 (
