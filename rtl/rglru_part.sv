@@ -257,12 +257,13 @@ module rglru_part #(
   end
 
   // OUTPUT REGISTERS
-  // The output registers hold the complement, so that each port is driven straight from
-  // the flip-flop's inverted output. res_valid_n is set by the reset.
+  // The control output registers hold the complement, so that each port is driven straight
+  // from the flip-flop's inverted output. res_valid_n is set by the reset. res_y keeps its
+  // polarity, because the top registers it without a reset, and in a simulation that starts
+  // every register at zero a complement would show ones at the top's pins until reset.
   logic                res_valid_n;
   logic [1:0]          res_seq_n;
   logic [7:0]          res_chan_n;
-  logic [16*LANES-1:0] res_y_n;
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
@@ -277,14 +278,13 @@ module rglru_part #(
     res_seq_n <= ~({2{beat_valid}} & beat_seq);
     res_chan_n <= ~({8{beat_valid}} & beat_chan);
     for (int l = 0; l < LANES; l++) begin
-      res_y_n[16*l +: 16] <= ~({16{beat_valid}} & lane_y[l]);
+      res_y[16*l +: 16] <= {16{beat_valid}} & lane_y[l];
     end
   end
 
   assign res_valid = ~res_valid_n;
   assign res_seq = ~res_seq_n;
   assign res_chan = ~res_chan_n;
-  assign res_y = ~res_y_n;
 
   assign bist_fail = {decay_fail, lane_fail};
   assign scan_out = 24'd0;
