@@ -4,6 +4,7 @@ module rglru_beat_ctrl
 (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic [1:0] phase,           // channel position of a beat at the pin register
 
   // BEAT (three cycles after the partition pin)
   input  logic       in_valid,
@@ -37,21 +38,22 @@ module rglru_beat_ctrl
   localparam int READ_STAGE = PART_READ_DELAY - INPUT_DELAY;
   localparam int ENTRY_STAGE = READ_STAGE + 3;
   localparam int RESULT_STAGE = ENTRY_STAGE + 4;
+  localparam logic [1:0] RESULT_TURN = 2'((INPUT_DELAY - 1 + RESULT_STAGE) % 4);
 
   // FLAGS
   logic       open_load;                    // later beats of a first token load
   logic       open_clear;                   // later beats of a first token start from +0
   logic       beat_load;
   logic       ctrl_valid [RESULT_STAGE+1];
-  logic       ctrl_first [RESULT_STAGE+1];
-  logic       ctrl_last  [RESULT_STAGE+1];
+  logic       ctrl_read  [RESULT_STAGE+1];  // first beat of a load
+  logic       ctrl_write [RESULT_STAGE+1];  // last beat of a run
   logic       ctrl_load  [RESULT_STAGE+1];
   logic       ctrl_clear [RESULT_STAGE+1];
 
-  // SEQUENCE AND CHANNEL
-  logic [9:0] ctrl_tag   [1:RESULT_STAGE];  // {seq, chan}, complemented at odd stages
-  logic [9:2] tag_read;
-  logic [9:0] tag_result;
+  // SEQUENCE AND GROUP
+  logic [7:0] ctrl_tag   [1:RESULT_STAGE];  // {seq, chan[7:2]}, complemented at odd stages
+  logic [7:0] tag_read;
+  logic [7:0] tag_result;
 
   logic       read_enable;
   logic       write_enable;
@@ -72,8 +74,8 @@ module rglru_beat_ctrl
   end
 
   assign ctrl_valid[0] = in_valid;
-  assign ctrl_first[0] = in_first;
-  assign ctrl_last[0] = in_last;
+  assign ctrl_read[0] = in_first & beat_load;
+  assign ctrl_write[0] = in_valid & in_last;
   assign ctrl_load[0] = beat_load;
   assign ctrl_clear[0] = beat_clear;
 
@@ -81,14 +83,14 @@ module rglru_beat_ctrl
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         ctrl_valid[j] <= 1'b0;
-        ctrl_first[j] <= 1'b0;
-        ctrl_last[j] <= 1'b0;
+        ctrl_read[j] <= 1'b0;
+        ctrl_write[j] <= 1'b0;
         ctrl_load[j] <= 1'b0;
         ctrl_clear[j] <= 1'b0;
       end else begin
         ctrl_valid[j] <= ctrl_valid[j-1];
-        ctrl_first[j] <= ctrl_first[j-1];
-        ctrl_last[j] <= ctrl_last[j-1];
+        ctrl_read[j] <= ctrl_read[j-1];
+        ctrl_write[j] <= ctrl_write[j-1];
         ctrl_load[j] <= ctrl_load[j-1];
         ctrl_clear[j] <= ctrl_clear[j-1];
       end
@@ -98,13 +100,13 @@ module rglru_beat_ctrl
   // The flip-flops have only an inverted output, so neighbouring stages hold opposite
   // polarities and a copy needs no inverter.
   always_ff @(posedge clk) begin
-    ctrl_tag[1] <= ~{in_seq, in_chan};
+    ctrl_tag[1] <= ~{in_seq, in_chan[7:2]};
     for (int j = 2; j <= RESULT_STAGE; j++) begin
       ctrl_tag[j] <= ~ctrl_tag[j-1];
     end
   end
 
-  assign tag_read = READ_STAGE % 2 == 1 ? ~ctrl_tag[READ_STAGE][9:2] : ctrl_tag[READ_STAGE][9:2];
+  assign tag_read = READ_STAGE % 2 == 1 ? ~ctrl_tag[READ_STAGE] : ctrl_tag[READ_STAGE];
   assign tag_result = RESULT_STAGE % 2 == 1 ? ~ctrl_tag[RESULT_STAGE] : ctrl_tag[RESULT_STAGE];
 
   // STATE LOOP
@@ -115,17 +117,19 @@ module rglru_beat_ctrl
 
   // STATE MEMORY ACCESS
   // Reads fall in phase 1 and write-backs in phase 3 of the channel rotation.
-  assign read_enable = ctrl_valid[READ_STAGE] & ctrl_first[READ_STAGE] & ctrl_load[READ_STAGE];
-  assign write_enable = ctrl_valid[RESULT_STAGE] & ctrl_last[RESULT_STAGE];
+  assign read_enable = ctrl_read[READ_STAGE];
+  assign write_enable = ctrl_write[RESULT_STAGE];
   assign func_ce = read_enable | write_enable;
   assign func_we = write_enable;
-  assign func_addr = ({8{write_enable}} & tag_result[9:2]) | ({8{read_enable & ~write_enable}} & tag_read);
-  assign read_hold = ctrl_valid[READ_STAGE+1] & ctrl_first[READ_STAGE+1] & ctrl_load[READ_STAGE+1];
+  assign func_addr = ({8{write_enable}} & tag_result) | ({8{read_enable & ~write_enable}} & tag_read);
+  assign read_hold = ctrl_read[READ_STAGE+1];
 
   // RESULT
+  // A beat at the pin register is in its own phase, so the channel position of a result
+  // follows from the phase counter and is not carried down the pipeline.
   assign res_valid = ctrl_valid[RESULT_STAGE];
-  assign res_seq = tag_result[9:8];
-  assign res_chan = tag_result[7:0];
+  assign res_seq = tag_result[7:6];
+  assign res_chan = {tag_result[5:0], phase - RESULT_TURN};
 
   // CHECKS
   // Checks apply only if the reset also read high eight cycles earlier, because from a random power-up

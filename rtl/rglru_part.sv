@@ -207,6 +207,7 @@ module rglru_part #(
   rglru_beat_ctrl u_beat_ctrl (
     .clk           (clk),
     .rst_n         (rst_q),
+    .phase         (phase),
     .in_valid      (valid_d2),
     .in_seq        (seq_beat),
     .in_chan       (chan_beat),
