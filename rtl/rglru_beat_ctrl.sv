@@ -19,7 +19,6 @@ module rglru_beat_ctrl
   output logic       loop_valid,      // beat enters stage 1 of the loop
   output logic       next_clear,
   output logic       next_load,
-  output logic       result_enable,   // beat leaves the loop
 
   // STATE MEMORY
   output logic       read_hold,       // read data of a load is on the macro pins
@@ -113,7 +112,6 @@ module rglru_beat_ctrl
   assign loop_valid = ctrl_valid[ENTRY_STAGE];
   assign next_clear = ctrl_clear[ENTRY_STAGE-1];
   assign next_load = ctrl_load[ENTRY_STAGE-1];
-  assign result_enable = ctrl_valid[ENTRY_STAGE+3];
 
   // STATE MEMORY ACCESS
   // Reads fall in phase 1 and write-backs in phase 3 of the channel rotation.

@@ -16,7 +16,6 @@ module rglru_lane
   input  logic        loop_valid,
   input  logic        next_clear,
   input  logic        next_load,
-  input  logic        result_enable,
   input  logic        read_hold,
   input  logic        func_ce,
   input  logic        func_we,
@@ -46,8 +45,10 @@ module rglru_lane
   logic [31:0] entry_a;
   logic [31:0] entry_u;
   logic [31:0] loop_result;
-  logic [31:0] result_word_n;               // last result out of the loop, complement
-  logic [31:0] write_ring [4];              // odd entries hold the complement
+  logic [31:0] result_1_n;                  // results out of the loop, one to four
+  logic [31:0] result_2;                    // cycles old, alternating in polarity
+  logic [31:0] result_3_n;
+  logic [31:0] result_4;
   logic [127:0] write_word;
 
   // STATE MEMORY
@@ -92,16 +93,12 @@ module rglru_lane
     .result     (loop_result)
   );
 
-  // STATE WORD RINGS
-  // Beats reach every stage in the cycle of their own channel position, so the four words
-  // of a state entry are kept in rings that rotate by one entry each cycle, and the word of
-  // the beat at hand is always in the same entry. Neighbouring entries hold opposite
-  // polarities, so the rotation needs no inverters.
-  //
-  // A load takes the whole read word when its k = 0 beat is one cycle from the loop entry,
-  // so entry 0 then holds position 0 and stays on the beat entering the loop. A result goes
-  // into entry 3, which later rotates to the entry of its position, so that entries 0 to 3
-  // hold positions 0 to 3 when the k = 3 beat writes the word back.
+  // READ WORD RING
+  // Beats reach every stage in the cycle of their own channel position, so the read word of
+  // a load is kept in a ring that rotates by one entry each cycle. The ring takes the whole
+  // word when the k = 0 beat is one cycle from the loop entry, so entry 0 always holds the
+  // word of the beat entering the loop. Neighbouring entries hold opposite polarities, so
+  // the rotation needs no inverters.
 
   // The macro holds its read data for one edge only.
   always_ff @(posedge clk) begin
@@ -120,20 +117,19 @@ module rglru_lane
 
   assign read_word = ~read_ring[0];
 
+  // RESULTS OUT OF THE LOOP
+  // An empty slot leaves the loop with its state unchanged, so the last four results out of
+  // the loop are the four words of the entry when the k = 3 beat writes it back, in the
+  // order of their positions. The newest result also feeds the BF16 rounding, because only
+  // a beat's own result reaches the ports.
   always_ff @(posedge clk) begin
-    write_ring[0] <= ~write_ring[1];
-    write_ring[1] <= ~write_ring[2];
-    write_ring[2] <= ~write_ring[3];
-    write_ring[3] <= result_enable ? ~loop_result : ~write_ring[0];
+    result_1_n <= ~loop_result;
+    result_2 <= ~result_1_n;
+    result_3_n <= ~result_2;
+    result_4 <= ~result_3_n;
   end
 
-  assign write_word = {~write_ring[3], write_ring[2], ~write_ring[1], write_ring[0]};
-
-  // The result register takes every cycle, since only a beat's own result reaches the
-  // ports. It holds the complement.
-  always_ff @(posedge clk) begin
-    result_word_n <= ~loop_result;
-  end
+  assign write_word = {~result_1_n, result_2, ~result_3_n, result_4};
 
   // STATE MEMORY
   rglru_bist_collar #(.WIDTH(128)) u_collar (
@@ -168,7 +164,7 @@ module rglru_lane
 
   // RESULT
   rglru_bf16_round u_bf16 (
-    .value   (~result_word_n),
+    .value   (~result_1_n),
     .rounded (res_y)
   );
 

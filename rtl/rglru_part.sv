@@ -82,7 +82,6 @@ module rglru_part #(
   logic                loop_valid;
   logic                next_clear;
   logic                next_load;
-  logic                result_enable;
   logic                read_hold;
   logic                func_ce;
   logic                func_we;
@@ -218,7 +217,6 @@ module rglru_part #(
     .loop_valid    (loop_valid),
     .next_clear    (next_clear),
     .next_load     (next_load),
-    .result_enable (result_enable),
     .read_hold     (read_hold),
     .func_ce       (func_ce),
     .func_we       (func_we),
@@ -241,7 +239,6 @@ module rglru_part #(
       .loop_valid    (loop_valid),
       .next_clear    (next_clear),
       .next_load     (next_load),
-      .result_enable (result_enable),
       .read_hold     (read_hold),
       .func_ce       (func_ce),
       .func_we       (func_we),
