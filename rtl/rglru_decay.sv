@@ -71,6 +71,7 @@ module rglru_decay (
 
   // STAGE 2 REGISTERS
   logic [Q_FRACTION-1:0] fraction_2;
+  logic [Q_FRACTION-1:0] fraction_2_n;  // complement, keeps an inverter off the exp table path
   logic [6:0] whole_2;
   logic [15:0] normal_2;
   logic signed [9:0] q_exponent_2;
@@ -79,7 +80,7 @@ module rglru_decay (
   logic s_one_2;
 
   always_ff @(posedge clk) begin
-    fraction_2 <= q_fixed_1[Q_FRACTION-1:0];
+    fraction_2_n <= ~q_fixed_1[Q_FRACTION-1:0];
     whole_2 <= q_fixed_1[Q_WIDTH-1:Q_FRACTION];
     normal_2 <= normal_1[23:8];
     q_exponent_2 <= q_exponent_1;
@@ -99,6 +100,7 @@ module rglru_decay (
   logic [7:0] k_segment_2;
   logic [K_DW-1:0] k_offset_2;
 
+  assign fraction_2 = ~fraction_2_n;
   assign exp_segment_2 = fraction_2[Q_FRACTION-1 -: EXP_INDEX];
   assign exp_offset_2 = fraction_2[EXP_DW-1:0];
   assign sqrt_segment_2 = {q_exponent_2[0], normal_2[15 -: SQRT_INDEX]};

@@ -60,7 +60,7 @@ module rglru_state_loop (
   logic [6:0]  add_leading_zeros;
   logic        add_magnitude_zero;
   logic        add_sign;
-  logic [74:0] s3_magnitude;
+  logic [74:0] s3_magnitude_n;            // complement
   logic [6:0]  s3_leading_zeros;
   logic        s3_magnitude_zero;
   logic        s3_sign;
@@ -141,7 +141,7 @@ module rglru_state_loop (
   );
 
   always_ff @(posedge clk) begin
-    s3_magnitude <= add_magnitude;
+    s3_magnitude_n <= ~add_magnitude;
     s3_leading_zeros <= add_leading_zeros;
     s3_magnitude_zero <= add_magnitude_zero;
     s3_sign <= add_sign;
@@ -154,7 +154,7 @@ module rglru_state_loop (
 
   // STAGE 4: NORMALIZE, ROUND AND RETURN TO STAGE 1
   rglru_fma_round u_round (
-    .magnitude      (s3_magnitude),
+    .magnitude      (~s3_magnitude_n),
     .leading_zeros  (s3_leading_zeros),
     .magnitude_zero (s3_magnitude_zero),
     .sign           (s3_sign),
