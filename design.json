@@ -10,6 +10,7 @@
   "rtl/rglru_sram_decay.sv",
   "rtl/rglru_sram_ring.sv",
   "rtl/rglru_bist_collar.sv",
+  "rtl/rglru_delay.sv",
   "rtl/rglru_sigmoid.sv",
   "rtl/rglru_decay.sv",
   "rtl/rglru_scale.sv",
@@ -22,6 +23,7 @@
   "rtl/rglru_fma_round.sv",
   "rtl/rglru_state_loop.sv",
   "rtl/rglru_bf16_round.sv",
+  "rtl/rglru_beat_ctrl.sv",
   "rtl/rglru_lane.sv",
   "rtl/rglru_part.sv",
   "rtl/op_sched.sv",

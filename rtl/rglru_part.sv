@@ -68,28 +68,30 @@ module rglru_part #(
   logic [31:0]         decay_q;
   logic                valid_d1;
   logic                valid_d2;
-  logic [1:0]          seq_d1;
-  logic [1:0]          seq_d2;
-  logic [7:0]          chan_d1;
-  logic [7:0]          chan_d2;
-  logic                first_d1;
-  logic                first_d2;
-  logic                last_d1;
-  logic                last_d2;
-  logic                clear_d1;
-  logic                clear_d2;
-  logic [16*LANES-1:0] x_d1;
-  logic [16*LANES-1:0] x_d2;
-  logic [16*LANES-1:0] gr_d1;
-  logic [16*LANES-1:0] gr_d2;
-  logic [16*LANES-1:0] gi_d1;
-  logic [16*LANES-1:0] gi_d2;
+  logic [1:0]          seq_beat;
+  logic [7:0]          chan_beat;
+  logic                first_beat;
+  logic                last_beat;
+  logic                clear_beat;
+  logic [16*LANES-1:0] x_beat;
+  logic [16*LANES-1:0] gr_beat;
+  logic [16*LANES-1:0] gi_beat;
+
+  // BEAT CONTROL
+  logic                beat_clear;
+  logic                loop_valid;
+  logic                next_clear;
+  logic                next_load;
+  logic                read_hold;
+  logic                func_ce;
+  logic                func_we;
+  logic [7:0]          func_addr;
+  logic                beat_valid;
+  logic [1:0]          beat_seq;
+  logic [7:0]          beat_chan;
 
   // LANE RESULTS
-  logic                lane_valid [LANES];
-  logic [1:0]          lane_seq   [LANES];
-  logic [7:0]          lane_chan  [LANES];
-  logic [15:0]         lane_y     [LANES];
+  logic [15:0]         lane_y [LANES];
   logic [LANES-1:0]    lane_fail;
 
   always_ff @(posedge clk) begin
@@ -185,24 +187,14 @@ module rglru_part #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    seq_d1 <= seq_q;
-    seq_d2 <= seq_d1;
-    chan_d1 <= chan_q;
-    chan_d2 <= chan_d1;
-    first_d1 <= first_q;
-    first_d2 <= first_d1;
-    last_d1 <= last_q;
-    last_d2 <= last_d1;
-    clear_d1 <= clear_q;
-    clear_d2 <= clear_d1;
-    x_d1 <= x_q;
-    x_d2 <= x_d1;
-    gr_d1 <= gr_q;
-    gr_d2 <= gr_d1;
-    gi_d1 <= gi_q;
-    gi_d2 <= gi_d1;
-  end
+  rglru_delay #(.WIDTH(2), .STAGES(2), .LAST_INVERTED(1'b0)) seq_d2 (.clk(clk), .d(seq_q), .q(seq_beat));
+  rglru_delay #(.WIDTH(8), .STAGES(2), .LAST_INVERTED(1'b0)) chan_d2 (.clk(clk), .d(chan_q), .q(chan_beat));
+  rglru_delay #(.WIDTH(1), .STAGES(2), .LAST_INVERTED(1'b0)) first_d2 (.clk(clk), .d(first_q), .q(first_beat));
+  rglru_delay #(.WIDTH(1), .STAGES(2), .LAST_INVERTED(1'b0)) last_d2 (.clk(clk), .d(last_q), .q(last_beat));
+  rglru_delay #(.WIDTH(1), .STAGES(2), .LAST_INVERTED(1'b0)) clear_d2 (.clk(clk), .d(clear_q), .q(clear_beat));
+  rglru_delay #(.WIDTH(16*LANES), .STAGES(2), .LAST_INVERTED(1'b0)) x_d2 (.clk(clk), .d(x_q), .q(x_beat));
+  rglru_delay #(.WIDTH(16*LANES), .STAGES(2), .LAST_INVERTED(1'b0)) gr_d2 (.clk(clk), .d(gr_q), .q(gr_beat));
+  rglru_delay #(.WIDTH(16*LANES), .STAGES(2), .LAST_INVERTED(1'b0)) gi_d2 (.clk(clk), .d(gi_q), .q(gi_beat));
 
   always_ff @(posedge clk) begin
     if (valid_d1) begin
@@ -210,52 +202,87 @@ module rglru_part #(
     end
   end
 
+  // BEAT CONTROL OF BOTH LANES
+  rglru_beat_ctrl u_beat_ctrl (
+    .clk           (clk),
+    .rst_n         (rst_q),
+    .phase         (phase),
+    .in_valid      (valid_d2),
+    .in_seq        (seq_beat),
+    .in_chan       (chan_beat),
+    .in_first      (first_beat),
+    .in_last       (last_beat),
+    .in_clear      (clear_beat),
+    .beat_clear    (beat_clear),
+    .loop_valid    (loop_valid),
+    .next_clear    (next_clear),
+    .next_load     (next_load),
+    .read_hold     (read_hold),
+    .func_ce       (func_ce),
+    .func_we       (func_we),
+    .func_addr     (func_addr),
+    .res_valid     (beat_valid),
+    .res_seq       (beat_seq),
+    .res_chan      (beat_chan)
+  );
+
   // LANES
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     rglru_lane u_lane (
-      .clk        (clk),
-      .rst_n      (rst_q),
-      .in_valid   (valid_d2),
-      .in_seq     (seq_d2),
-      .in_chan    (chan_d2),
-      .in_first   (first_d2),
-      .in_last    (last_d2),
-      .in_clear   (clear_d2),
-      .in_x       (x_d2[16*l +: 16]),
-      .in_gr      (gr_d2[16*l +: 16]),
-      .in_gi      (gi_d2[16*l +: 16]),
-      .in_l       (decay_q[16*l +: 16]),
-      .bist_en    (bist_en_q),
-      .bist_we    (bist_we_q),
-      .bist_cmp   (bist_cmp_q),
-      .bist_data  (bist_data_q),
-      .bist_clear (bist_clear_q),
-      .bist_addr  (bist_addr_q),
-      .bist_fail  (lane_fail[l]),
-      .res_valid  (lane_valid[l]),
-      .res_seq    (lane_seq[l]),
-      .res_chan   (lane_chan[l]),
-      .res_y      (lane_y[l])
+      .clk           (clk),
+      .rst_n         (rst_q),
+      .in_x          (x_beat[16*l +: 16]),
+      .in_gr         (gr_beat[16*l +: 16]),
+      .in_gi         (gi_beat[16*l +: 16]),
+      .in_l          (decay_q[16*l +: 16]),
+      .beat_clear    (beat_clear),
+      .loop_valid    (loop_valid),
+      .next_clear    (next_clear),
+      .next_load     (next_load),
+      .read_hold     (read_hold),
+      .func_ce       (func_ce),
+      .func_we       (func_we),
+      .func_addr     (func_addr),
+      .bist_en       (bist_en_q),
+      .bist_we       (bist_we_q),
+      .bist_cmp      (bist_cmp_q),
+      .bist_data     (bist_data_q),
+      .bist_clear    (bist_clear_q),
+      .bist_addr     (bist_addr_q),
+      .bist_fail     (lane_fail[l]),
+      .res_y         (lane_y[l])
     );
   end
 
   // OUTPUT REGISTERS
+  // The control output registers hold the complement, so that each port is driven straight
+  // from the flip-flop's inverted output. res_valid_n is set by the reset. res_y keeps its
+  // polarity, because the top registers it without a reset, and in a simulation that starts
+  // every register at zero a complement would show ones at the top's pins until reset.
+  logic                res_valid_n;
+  logic [1:0]          res_seq_n;
+  logic [7:0]          res_chan_n;
+
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      res_valid <= 1'b0;
+      res_valid_n <= 1'b1;
     end else begin
-      res_valid <= lane_valid[0];
+      res_valid_n <= ~beat_valid;
     end
   end
 
   // Fields are zero between beats, so that no unknown leaves the partition after reset.
   always_ff @(posedge clk) begin
-    res_seq <= {2{lane_valid[0]}} & lane_seq[0];
-    res_chan <= {8{lane_valid[0]}} & lane_chan[0];
+    res_seq_n <= ~({2{beat_valid}} & beat_seq);
+    res_chan_n <= ~({8{beat_valid}} & beat_chan);
     for (int l = 0; l < LANES; l++) begin
-      res_y[16*l +: 16] <= {16{lane_valid[0]}} & lane_y[l];
+      res_y[16*l +: 16] <= {16{beat_valid}} & lane_y[l];
     end
   end
+
+  assign res_valid = ~res_valid_n;
+  assign res_seq = ~res_seq_n;
+  assign res_chan = ~res_chan_n;
 
   assign bist_fail = {decay_fail, lane_fail};
   assign scan_out = 24'd0;

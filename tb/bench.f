@@ -7,6 +7,7 @@ rtl/rglru_sram_state.sv
 rtl/rglru_sram_decay.sv
 rtl/rglru_sram_ring.sv
 rtl/rglru_bist_collar.sv
+rtl/rglru_delay.sv
 rtl/rglru_sigmoid.sv
 rtl/rglru_decay.sv
 rtl/rglru_scale.sv
@@ -19,6 +20,7 @@ rtl/rglru_fma_lzc.sv
 rtl/rglru_fma_round.sv
 rtl/rglru_state_loop.sv
 rtl/rglru_bf16_round.sv
+rtl/rglru_beat_ctrl.sv
 rtl/rglru_lane.sv
 rtl/rglru_part.sv
 rtl/op_sched.sv
