@@ -2,7 +2,15 @@ Design review
 =============
 
 The plan was reviewed against the requirements by readers who had no part in writing it,
-and a second reading later added three cases (S1 to S3). Each row gives the failing case,
+and a second reading later added three cases (S1 to S3). The area changes of release 1.1
+had a reading of their own (T1): one beat control pipeline for both lanes of a partition,
+registers that hold the complement of their neighbour, the partition's macros clocked
+ahead of their drivers, the ring collars' compare, the top's register changes and the new
+outlines. Only T1 was a fault. The other changes held in the cases worked through: the
+lanes' control inputs are one register in every cycle, hold after the inverters between
+registers go (worst +6.6 ps at FF before repair), scan shift and capture and the reset
+simulation with complemented registers, hold at the partition's macros with a 40 ps
+advance (about +30 ps unbuffered at FF), and the compare against both backgrounds. Each row gives the failing case,
 its severity, what we changed, and the test or run that covers it. Bench runs are named as
 in tb/README.rst, and make targets are the project's own scripts. A cover marked
 "planned" does not exist yet and is listed as open in the README.
@@ -153,3 +161,12 @@ in tb/README.rst, and make targets are the project's own scripts. A cover marked
        before the logic is reset, and resets and gate enables come only from the
        synchronized signal.
      - bench runs ``resets`` and ``reset_len``; sign-off ``crossings``
+   * - T1
+     - The partitions shrink below the width of the ring row with the west logic
+       (333.9 + 40 um), so the top's core keeps that width, and the partition row leaves
+       a strip without rows at its ends. The top's die then shrinks only with its band.
+     - minor
+     - Accepted. The floorplan notes say that the ring row sets the top's width, and give
+       the top's outline from it.
+     - the floorplan stage's outline record of both levels; ``make check-floorplan-top``
+       (band utilization, channels, aspect ratio)
