@@ -70,8 +70,8 @@ reason = "the partition has no clock gate or reset bypass of its own; the port k
 
 # RTL CHECK
 [[retimed]]
-registers = ["g_lane*", "res_*"]
-reason = "synthesis joins the two lanes' equal control pipelines and numbers the unpacked control arrays differently from the RTL reader; the placed netlist is proved equal to the RTL by the equivalence step (make equiv)"
+registers = ["g_lane*", "res_*", "u_beat_ctrl*", "valid_d2"]
+reason = "synthesis numbers the unpacked arrays of the beat control pipeline, the delay lines and the state word rings differently from the RTL reader, and merges result and valid registers with equal ones; the placed netlist is proved equal to the RTL by the equivalence step (make equiv)"
 
 # FAULTS OF THE PROJECT'S OWN CHECKS
 # A bad input planted in a copy, with the check that must catch it, at a release only.
