@@ -54,6 +54,14 @@ The partition keeps a phase counter that is 0 in the first cycle after its regis
 falls inactive and counts modulo 4. A valid beat at the pin register must carry channel
 position ``op_chan[1:0]`` equal to that counter. An assertion in the partition checks it.
 
+The partition relies on these rules. One beat control pipeline (``u_beat_ctrl``) serves
+both lanes, since they work in lockstep. Each lane keeps the state words of a run in
+rings of four entries that turn with the phase, the write-back word is the last four
+results out of the loop, and ``res_chan[1:0]`` comes from the phase counter. A beat out of
+its phase, or ``op_first`` or ``op_last`` at another channel position, would give wrong
+results. The scheduler discards such beats before they reach a partition
+(doc/interface.rst).
+
 Fixed delays, counted in cycles from the beat at the pin:
 
 * ``rglru_pkg::PART_READ_DELAY``: the state memory read of an ``op_first`` beat.

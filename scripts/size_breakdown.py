@@ -29,17 +29,19 @@ UNITS = {
         ("lane front end", "gates (two sigmoids)", [FRONT + r"u_sigmoid_[ri]\."]),
         ("lane front end", "decay (log a, exp, expm1, square root)", [FRONT + r"u_decay\."]),
         ("lane front end", "scale (i x, s i x)", [FRONT + r"u_scale\."]),
-        ("lane front end", "a and its NaN and clear select", [FRONT + r"(a|a_wait)\["]),
+        ("lane front end", "a and its NaN and clear select", [FRONT + r"(a|a_wait|a_wait_n)\["]),
         ("state loop", "entry pad and stage 1 (partial products, compression)", [
             LANE + r"g_pad\.", LANE + r"u_loop\.s1_"]),
         ("state loop", "stage 2 (product carry-propagate, exponent compare)", [LANE + r"u_loop\.s2_"]),
         ("state loop", "stage 3 (alignment, addition)", [LANE + r"u_loop\.s3_"]),
         ("state loop", "stage 4 and state words (rounding, load, write-back)", [
-            LANE + r"u_loop\.state\[", LANE + r"(read_word|write_word)\["]),
+            LANE + r"u_loop\.state\[", LANE + r"(read_word|write_word|read_ring)\[",
+            LANE + r"result_\d(_n)?\["]),
         ("output", "BF16 rounding and result registers", [
-            LANE + r"result_word\[", r"^res_(valid|seq|chan|y)\b"]),
-        ("control", "reset, phase and lane beat control", [
-            r"^rst_q\b", r"^phase\b", LANE + r"(ctrl_\w+|open_load|open_clear)\b", r"^scan_out\["]),
+            LANE + r"result_word\[", r"^res_(valid|seq|chan|y)(_n)?\b"]),
+        ("control", "reset, phase and beat control", [
+            r"^rst_q\b", r"^phase\b", r"^u_beat_ctrl\.", LANE + r"(ctrl_\w+|open_load|open_clear)\b",
+            r"^scan_out\["]),
         ("decay store and collars", "decay writes, BIST bus, collars and macro inputs", [
             r"^cfg_(valid|addr|data)_q\b", r"^bist_\w+_q\b", LANE + r"u_collar\.",
             r"^u_decay_collar\.", r"^bist_fail\[", LANE + r"u_sram\.u_mem/", r"^u_decay\.u_mem/"]),
