@@ -181,12 +181,20 @@ proc add_lockup {name flop data_net} {
 
 # Drives an output port from a new net. Whatever drove the old net is removed once the
 # net has no other load, which clears the tie cells that held scan_out low.
+# An old net that still connects cells keeps them, but loses the port's name: a netlist
+# would otherwise hold an inner net named as the port, which reads as a second driver.
 proc drive_port {port net} {
-  set bterm [[ord::get_db_block] findBTerm $port]
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
   set old [$bterm getNet]
   $bterm disconnect
   if {$old ne "NULL"} {
+    set old_name [$old getName]
     release_net $old
+    set old [$block findNet $old_name]
+    if {$old ne "NULL" && $old_name eq $port && [llength [$old getITerms]] > 0} {
+      $old rename "[string map {[ _ ] {}} $port]_inner"
+    }
   }
   $bterm connect $net
 }
