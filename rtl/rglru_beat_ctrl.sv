@@ -19,6 +19,9 @@ module rglru_beat_ctrl
   output logic       loop_valid,      // beat enters stage 1 of the loop
   output logic       next_clear,
   output logic       next_load,
+  output logic [1:0] next_slot,
+  output logic       result_enable,   // beat leaves the loop
+  output logic [3:0] write_slot,      // write-back word position of that beat
 
   // STATE MEMORY
   output logic       read_hold,       // read data of a load is on the macro pins
@@ -38,6 +41,8 @@ module rglru_beat_ctrl
   localparam int ENTRY_STAGE = READ_STAGE + 3;
   localparam int RESULT_STAGE = ENTRY_STAGE + 4;
   localparam logic [1:0] RESULT_TURN = 2'((INPUT_DELAY - 1 + RESULT_STAGE) % 4);
+  localparam logic [1:0] ENTRY_TURN = 2'((INPUT_DELAY - 1 + ENTRY_STAGE - 1) % 4);
+  localparam logic [1:0] OUT_TURN = 2'((INPUT_DELAY - 1 + ENTRY_STAGE + 3) % 4);
 
   // FLAGS
   logic       open_load;                    // later beats of a first token load
@@ -112,6 +117,12 @@ module rglru_beat_ctrl
   assign loop_valid = ctrl_valid[ENTRY_STAGE];
   assign next_clear = ctrl_clear[ENTRY_STAGE-1];
   assign next_load = ctrl_load[ENTRY_STAGE-1];
+  assign next_slot = phase - ENTRY_TURN;
+  assign result_enable = ctrl_valid[ENTRY_STAGE+3];
+
+  for (genvar k = 0; k < 4; k++) begin : g_slot
+    assign write_slot[k] = ctrl_valid[ENTRY_STAGE+3] & (phase - OUT_TURN == 2'(k));
+  end
 
   // STATE MEMORY ACCESS
   // Reads fall in phase 1 and write-backs in phase 3 of the channel rotation.

@@ -16,6 +16,9 @@ module rglru_lane
   input  logic        loop_valid,
   input  logic        next_clear,
   input  logic        next_load,
+  input  logic [1:0]  next_slot,
+  input  logic        result_enable,
+  input  logic [3:0]  write_slot,
   input  logic        read_hold,
   input  logic        func_ce,
   input  logic        func_we,
@@ -45,11 +48,8 @@ module rglru_lane
   logic [31:0] entry_a;
   logic [31:0] entry_u;
   logic [31:0] loop_result;
-  logic [31:0] result_1_n;                  // results out of the loop, one to four
-  logic [31:0] result_2;                    // cycles old, alternating in polarity
-  logic [31:0] result_3_n;
-  logic [31:0] result_4;
-  logic [127:0] write_word;
+  logic [31:0] result_word_n;               // last result out of the loop, complement
+  logic [127:0] write_word_n;               // latest result of each channel position, complement
 
   // STATE MEMORY
   logic        mem_ce;
@@ -57,8 +57,7 @@ module rglru_lane
   logic [7:0]  mem_addr;
   logic [127:0] mem_wdata;
   logic [127:0] mem_rdata;
-  logic [31:0] read_ring [4];               // even entries hold the complement
-  logic [31:0] read_word;
+  logic [127:0] read_word;
 
   // FRONT END
   rglru_lane_front u_front (
@@ -89,47 +88,24 @@ module rglru_lane
     .u          (entry_u),
     .next_clear (next_clear),
     .next_load  (next_load),
-    .next_word  (read_word),
+    .next_word  (read_word[32*next_slot +: 32]),
     .result     (loop_result)
   );
 
-  // READ WORD RING
-  // Beats reach every stage in the cycle of their own channel position, so the read word of
-  // a load is kept in a ring that rotates by one entry each cycle. The ring takes the whole
-  // word when the k = 0 beat is one cycle from the loop entry, so entry 0 always holds the
-  // word of the beat entering the loop. Neighbouring entries hold opposite polarities, so
-  // the rotation needs no inverters.
-
-  // The macro holds its read data for one edge only.
+  // RESULTS OUT OF THE LOOP
+  // The write-back word takes one enable for each channel position, because a
+  // variable part-select write came out of the RTL reader as a shift by a
+  // negative index, and Verilator simulated that differently from the RTL.
+  // The result register takes every cycle, since only a beat's own result reaches
+  // the ports. Both registers hold the complement.
   always_ff @(posedge clk) begin
-    if (read_hold) begin
-      read_ring[0] <= ~mem_rdata[31:0];
-      read_ring[1] <= mem_rdata[63:32];
-      read_ring[2] <= ~mem_rdata[95:64];
-      read_ring[3] <= mem_rdata[127:96];
-    end else begin
-      read_ring[0] <= ~read_ring[1];
-      read_ring[1] <= ~read_ring[2];
-      read_ring[2] <= ~read_ring[3];
-      read_ring[3] <= ~read_ring[0];
+    result_word_n <= ~loop_result;
+    for (int k = 0; k < 4; k++) begin
+      if (write_slot[k]) begin
+        write_word_n[32*k +: 32] <= ~loop_result;
+      end
     end
   end
-
-  assign read_word = ~read_ring[0];
-
-  // RESULTS OUT OF THE LOOP
-  // An empty slot leaves the loop with its state unchanged, so the last four results out of
-  // the loop are the four words of the entry when the k = 3 beat writes it back, in the
-  // order of their positions. The newest result also feeds the BF16 rounding, because only
-  // a beat's own result reaches the ports.
-  always_ff @(posedge clk) begin
-    result_1_n <= ~loop_result;
-    result_2 <= ~result_1_n;
-    result_3_n <= ~result_2;
-    result_4 <= ~result_3_n;
-  end
-
-  assign write_word = {~result_1_n, result_2, ~result_3_n, result_4};
 
   // STATE MEMORY
   rglru_bist_collar #(.WIDTH(128)) u_collar (
@@ -138,7 +114,7 @@ module rglru_lane
     .func_ce    (func_ce),
     .func_we    (func_we),
     .func_addr  (func_addr),
-    .func_wdata (write_word),
+    .func_wdata (~write_word_n),
     .bist_en    (bist_en),
     .bist_we    (bist_we),
     .bist_cmp   (bist_cmp),
@@ -162,9 +138,16 @@ module rglru_lane
     .rdata (mem_rdata)
   );
 
+  // The macro holds its read data for one edge only.
+  always_ff @(posedge clk) begin
+    if (read_hold) begin
+      read_word <= mem_rdata;
+    end
+  end
+
   // RESULT
   rglru_bf16_round u_bf16 (
-    .value   (~result_1_n),
+    .value   (~result_word_n),
     .rounded (res_y)
   );
 

@@ -82,6 +82,9 @@ module rglru_part #(
   logic                loop_valid;
   logic                next_clear;
   logic                next_load;
+  logic [1:0]          next_slot;
+  logic                result_enable;
+  logic [3:0]          write_slot;
   logic                read_hold;
   logic                func_ce;
   logic                func_we;
@@ -217,6 +220,9 @@ module rglru_part #(
     .loop_valid    (loop_valid),
     .next_clear    (next_clear),
     .next_load     (next_load),
+    .next_slot     (next_slot),
+    .result_enable (result_enable),
+    .write_slot    (write_slot),
     .read_hold     (read_hold),
     .func_ce       (func_ce),
     .func_we       (func_we),
@@ -239,6 +245,9 @@ module rglru_part #(
       .loop_valid    (loop_valid),
       .next_clear    (next_clear),
       .next_load     (next_load),
+      .next_slot     (next_slot),
+      .result_enable (result_enable),
+      .write_slot    (write_slot),
       .read_hold     (read_hold),
       .func_ce       (func_ce),
       .func_we       (func_we),
