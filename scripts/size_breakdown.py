@@ -35,10 +35,10 @@ UNITS = {
         ("state loop", "stage 2 (product carry-propagate, exponent compare)", [LANE + r"u_loop\.s2_"]),
         ("state loop", "stage 3 (alignment, addition)", [LANE + r"u_loop\.s3_"]),
         ("state loop", "stage 4 and state words (rounding, load, write-back)", [
-            LANE + r"u_loop\.state\[", LANE + r"(read_word|write_word|read_ring)\[",
+            LANE + r"u_loop\.state\[", LANE + r"(read_word|write_word|write_word_n|read_ring)\[",
             LANE + r"result_\d(_n)?\["]),
         ("output", "BF16 rounding and result registers", [
-            LANE + r"result_word\[", r"^res_(valid|seq|chan|y)(_n)?\b"]),
+            LANE + r"result_word(_n)?\[", r"^res_(valid|seq|chan|y)(_n)?\b"]),
         ("control", "reset, phase and beat control", [
             r"^rst_q\b", r"^phase\b", r"^u_beat_ctrl\.", LANE + r"(ctrl_\w+|open_load|open_clear)\b",
             r"^scan_out\["]),
@@ -47,7 +47,7 @@ UNITS = {
             r"^u_decay_collar\.", r"^bist_fail\[", LANE + r"u_sram\.u_mem/", r"^u_decay\.u_mem/"]),
     ],
     "rglru_top": [
-        ("op_sched", "pin register and ready", [r"^u_op_sched\.(pin_\w+|ready_q)\b", r"^op_ready$"]),
+        ("op_sched", "pin register and ready", [r"^u_op_sched\.(pin_\w+|ready_q|ready_pin)\b", r"^op_ready$"]),
         ("op_sched", "skid buffer", [r"^u_op_sched\.(head|tail)_\w+"]),
         ("op_sched", "run tracking, phase and hazards", [
             r"^u_op_sched\.(run_\w+|after_last|op_proto_err|fp_special|phase|pending_\w+)\b"]),
@@ -58,7 +58,7 @@ UNITS = {
             r"^u_op_sched\.(decay_(pending|taken|addr_q|data_q)|quiet|idle_count)\b"]),
         ("res_merge", "result registers", [r"^u_res_merge\.", r"^res_(valid|seq|chan|y)\b"]),
         ("kv_ring", "pin register and skid buffer", [
-            r"^u_kv_ring\.(pin_\w+|head_\w+|tail_\w+|ready_q)\b", r"^kv_ready$"]),
+            r"^u_kv_ring\.(pin_\w+|head_\w+|tail_\w+|ready_q|ready_pin)\b", r"^kv_ready$"]),
         ("kv_ring", "pairs (command and gather registers)", [
             r"^u_kv_ring\.g_pair\[\d+\]\.u_pair\.(gather_out|rd_\w+|wr_\w+|read_done)\b"]),
         ("kv_ring", "pointers, sweep and stream flags", [
