@@ -119,8 +119,8 @@ With the stand-in partition and the top's RTL as synthesized at the time (19,738
 5,891 flops swapped), the core came to 374.76 x 289.44 um with a band of 124.2 um, and the
 die to 376.92 x 291.6 um (1.29:1), against the first estimate of 372 x 286 um.
 
-Outline at RTL freeze
----------------------
+Outline of release 1.0
+----------------------
 
 The outlines were fixed at RTL freeze from the measured placed areas (cells and taps after
 scan and placement repair, before the clock tree), so that 56% utilization holds at
@@ -140,6 +140,33 @@ core                       85.32 x 169.56 um            380.16 x 294.84 um
 die                        87.48 x 171.72 um            382.32 x 297.0 um
                            (15,022 um2, 1.96:1)         (113,550 um2, 1.29:1)
 =========================  ===========================  ===========================
+
+Outline of release 1.1
+----------------------
+
+The area changes of release 1.1 (runs/area_recovery.rst) took both outlines down, and the
+flow derived them again by the rules above from the new netlists.
+
+=========================  ===========================  ===========================
+Figure                     rglru_part                   rglru_top
+=========================  ===========================  ===========================
+cell area after scan swap  4,516.3 um2 (4,411 flops)    3,189.5 um2 (5,785 flops)
+with 4% growth, latches
+macros                     3,160.1 um2                  22,344.0 um2
+core                       83.16 x 166.32 um            374.76 x 292.68 um
+                                                        (band 374.76 x 123.12 um)
+die                        85.32 x 168.48 um            376.92 x 294.84 um
+                           (14,374.7 um2, 1.97:1)       (111,131.1 um2, 1.28:1)
+release 1.0 die            87.48 x 171.72 um            382.32 x 297.0 um
+                           (15,022.1 um2)               (113,549.4 um2)
+=========================  ===========================  ===========================
+
+The ring row now sets the top's width. The ring with its channels takes 333.94 um and the
+west logic 40 um, 373.94 um in all, while the four smaller partitions and their channels
+take 371.28 um. The core is 374.76 um wide, and the partition row leaves 3.5 um without
+rows beside it. Below that width the top's die shrinks only with its band, which the top's
+own cells set. Narrowing the west logic's 40 um would also move the AHB and TAP pins, and
+was not tried. The band and the partitions keep their places, orientations and keep-outs.
 
 Placed layouts
 --------------

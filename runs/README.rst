@@ -217,3 +217,27 @@ not sign-off figures. Records of the runs are in the files named in the last col
      - 4 x 34,904 + 26,566
      - summed drop 2.26% VSS at 1.25 x peak
      - release.rst
+   * - area-1 to area-9
+     - both levels
+     - GDS in the flow (no sign-off), trials of the area changes on the release RTL and on
+       the changed RTL
+     - +29 to +47 partition, +74 to +144 top (flow estimate, SS)
+     - 0
+     - +4.1 to +10.0 (flow estimate, FF)
+     - not read
+     - not read
+     - partition 33,812 to 29,261, top 25,654 to 19,885 placed
+     - see area_recovery.rst
+     - area_recovery.rst
+   * - area-10
+     - rglru_part
+     - whole sign-off with the state word rings (8f8c7c8): SIGNOFF FAIL, gatesim
+       (``macro_fault`` in the partition's netlist) and power 27.72 mW over release 1.0's
+     - +50.0 (sign-off, SS)
+     - 0
+     - +6.4 (sign-off, FF)
+     - 0
+     - 0
+     - 29,261 placed instances
+     - die 14,374.7 um2
+     - area_recovery.rst
