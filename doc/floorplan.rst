@@ -150,16 +150,20 @@ flow derived them again by the rules above from the new netlists.
 =========================  ===========================  ===========================
 Figure                     rglru_part                   rglru_top
 =========================  ===========================  ===========================
-cell area after scan swap  4,516.3 um2 (4,411 flops)    3,189.5 um2 (5,785 flops)
+cell area after scan swap  4,588.1 um2 (4,475 flops)    3,189.5 um2 (5,785 flops)
 with 4% growth, latches
 macros                     3,160.1 um2                  22,344.0 um2
-core                       83.16 x 166.32 um            374.76 x 292.68 um
+core                       83.16 x 167.40 um            374.76 x 293.76 um
                                                         (band 374.76 x 123.12 um)
-die                        85.32 x 168.48 um            376.92 x 294.84 um
-                           (14,374.7 um2, 1.97:1)       (111,131.1 um2, 1.28:1)
+die                        85.32 x 169.56 um            376.92 x 295.92 um
+                           (14,466.9 um2, 1.99:1)       (111,538.2 um2, 1.27:1)
+routed utilization         56.1% of the core            56.4% of the band
 release 1.0 die            87.48 x 171.72 um            382.32 x 297.0 um
                            (15,022.1 um2)               (113,549.4 um2)
 =========================  ===========================  ===========================
+
+The figures are the floorplan stage's outline records and ``make design-figures`` on the
+layouts of release 1.1 (runs/release_1_1.rst).
 
 The ring row now sets the top's width. The ring with its channels takes 333.94 um and the
 west logic 40 um, 373.94 um in all, while the four smaller partitions and their channels

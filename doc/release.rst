@@ -1,5 +1,61 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 takes area out of release 1.0 at equal function, timing and limits: the same
+results at every port, bit for bit and cycle for cycle, on the released testbench, models,
+tables and BIST procedure. The RTL was reopened for it, with the specification's Size
+section as the reason, and is frozen again at commit ``5f33516``. The unit places 140,069
+instances (4 x 30,046 + 19,885) against 166,182, 15.7% fewer, on smaller dies at both
+levels (runs/area_recovery.rst, runs/release_1_1.rst).
+
+Release 1.1 is not signed off. Every check of the sign-off command passes at both levels
+but one: the partition's gate simulation of the ``macro_fault`` run, which the command's
+renaming of the partition's macro instances keeps from placing its stuck bits
+(signoff/pending, a 'tool:' row). The top is open only because it reads the partition's
+verdict. ``make bist-sim-fault`` stands in for that run. ``tap_ctrl`` is also 7 cells
+larger than in release 1.0 (199 against 192), the one unit that did not shrink. Release 1.0
+stays the signed-off release.
+
+=================================  ==============================  ===============================
+Figure                             Value                           Run
+=================================  ==============================  ===============================
+placed instances                   140,069 (4 x 30,046 + 19,885)   sign-off ``placement``
+die                                14,466.9 and 111,538.2 um2      sign-off ``goals``
+setup, every mode, SS              +51.2 ps partition,             sign-off ``slack``
+                                   +138.4 ps top
+hold, every mode, FF               +5.3 ps partition, +6.0 ps top  sign-off ``slack``
+flat timing, every mode            setup +41.9 ps, hold +5.5 ps    ``make flat-timing``
+hold buffers, worst mode           1.51% partition, 2.65% top      ``make design-figures``
+power on the workload              27.34 mW partition,             sign-off ``power``
+                                   188.50 mW top
+static drop at 1.25 x peak         2.24% VDD, 2.37% VSS (3%)       ``make ir-sum``
+coverage, lines and branches       97.8 / 97.3% partition,         sign-off ``coverage``
+                                   98.5 / 95.9% top
+mutants, all and control           93.3 / 100% partition,          sign-off ``mutants``
+                                   100 / 90% top
+scan                               24 of 24 chains, 0.51% spread   ``make scan-sim chain-balance``
+BIST through the TAP               20 of 20 macros pass            ``make bist-sim``
+ports against release 1.0          12 of 12 bench runs equal       ``make port-compare``
+=================================  ==============================  ===============================
+
+The figures come from the recording run on commit ``2c37786`` (runs/release_1_1.rst).
+Known weaknesses beyond release 1.0's:
+
+* Hold at FF is +5.3 ps inside the partition and +5.5 ps in flat timing, just above the
+  +5 ps that this release keeps.
+* One partition mutant more survives (19, a low state bit of the write-back word), which
+  the locked bench cannot see at the BF16 results (tb/README.rst).
+* The top's width is set by its ring row, so it gains only from its band (doc/floorplan.rst).
+
 Release 1.0
-===========
+-----------
+
+Release 1.0 is rebuilt and signed off again by ``make signoff SIGNOFF_FLAGS=--release`` on
+a checkout of commit ``1e70b69``, the commit of its release run, or of ``6cfddb5``, its last
+commit, which adds only documents. Its run records stay in runs/.
 
 Release 1.0 is the first hand-off of Cootehill-RGLRU to chip integration and the test floor.
 It is the frozen RTL (commit ``ee09732``) taken to GDS at both levels, with SIGNOFF PASS at
@@ -10,7 +66,7 @@ SIGNOFF PASS for ``rglru_part`` (30 checks) and ``rglru_top`` (31 checks), every
 check passing, in 94 minutes.
 
 Contents
---------
+~~~~~~~~
 
 ==============================  =============================================================
 Item                            Where
@@ -33,7 +89,7 @@ None of the views, netlists, GDS or SPEF is committed. ``make signoff`` builds t
 clean checkout.
 
 Figures
--------
+~~~~~~~
 
 =================================  ==============================  ===============================
 Figure                             Value                           Run
@@ -55,7 +111,7 @@ BIST through the TAP               20 of 20 macros pass            ``make bist-s
 =================================  ==============================  ===============================
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 * Hold margins at FF are small: +5.9 ps inside the partition at sign-off and +6.1 ps in
   flat timing, where hold inside a partition reads a little worse than alone.
@@ -80,14 +136,14 @@ Known weaknesses
   the mirrored ones need.
 
 Not run
--------
+~~~~~~~
 
 Any check at the chip's level (eight copies side by side, the chip's bumps, package and
 clock tree, coupling from chip wires), a dynamic drop analysis, electromigration, and
 timing in the scan and BIST simulations.
 
 Next release
-------------
+~~~~~~~~~~~~
 
 * Area recovery toward the requirements' estimate: the lane front end is 9,487 cells a
   lane against 5,000 planned (doc/spec.rst, section Size).

@@ -36,14 +36,15 @@ differ by one flop at most.
 Chains                       Top flops  Partition      Total    Inverts
                                         flops (each)
 ===========================  =========  =============  =======  =======
-0                            240        198            1,032    no
-2, 5, 8, 10, 13, 16, 18, 21  241        198            1,033    yes
-the other 15                 241        199            1,037    yes
+2, 4, 6, 8, 10, 13, 15, 17,  241        187            989      yes
+19, 21
+23                           242        187            990      no
+the other 13                 241        186            985      yes
 ===========================  =========  =============  =======  =======
 
-The top's count includes the end flop. The longest chain is 0.48% longer than the
-shortest, against the 2% limit. The unit holds 24,851 scan flops on the chains (5,783 in
-the top and 4,767 in each partition) and 121 lockup latches.
+The top's count includes the end flop. The longest chain is 0.51% longer than the
+shortest, against the 2% limit. The unit holds 23,685 scan flops on the chains (5,785 in
+the top and 4,475 in each partition) and 121 lockup latches.
 
 Lockup latches
 --------------
@@ -119,7 +120,7 @@ scan_in        data    don't care  changed in the low phase of ``clk``
 scan_out       data    data        changes after the rising edge of ``clk``
 =============  ======  ==========  ====================================================
 
-A full load takes 1,037 shift cycles. Because of the inversion, the bit for flop n of a
+A full load takes 990 shift cycles. Because of the inversion, the bit for flop n of a
 chain (counted from ``scan_in``, starting at 0) is applied inverted when n is odd. On
 unload, flop n of a chain of L flops reaches ``scan_out`` after L - 1 - n shift edges and
 is seen inverted when L - n is odd.
@@ -278,20 +279,20 @@ Each check was seen to fail on a bad input that is not kept in the repository:
 Results
 -------
 
-On the routed netlists of both levels (the layouts of the last whole sign-off runs):
+On the routed netlists of both levels (the layouts of release 1.1, runs/release_1_1.rst):
 
 =================================  ===========================================================
 Run                                Result
 =================================  ===========================================================
-chain balance                      pass, 1,032 to 1,037 flops, 0.48%
-shift, partition (24 chains)       pass, 4,791 elements compared in 8 snapshots, no
+chain balance                      pass, 985 to 990 flops, 0.51%
+shift, partition (24 chains)       pass, 4,499 elements compared in 8 snapshots, no
                                    ``scan_out`` mismatch
-shift, flat top (24 chains)        pass, 24,972 elements compared in 8 snapshots, no
+shift, flat top (24 chains)        pass, 23,806 elements compared in 8 snapshots, no
                                    ``scan_out`` mismatch
-capture, partition                 pass, 4,767 flops, 2,406 with D and SI different at the
-                                   edge, 128 captured X and were not compared
-capture, flat top                  pass, 24,851 flops, 9,617 partition and 2,558 top flops
-                                   with D and SI different, 929 captured X and were not
+capture, partition                 pass, 4,475 flops, 2,192 with D and SI different at the
+                                   edge, 1 captured X and was not compared
+capture, flat top                  pass, 23,685 flops, 8,565 partition and 2,379 top flops
+                                   with D and SI different, 1,570 captured X and were not
                                    compared
 reset, RTL                         pass
 reset, routed netlists             pass
@@ -299,9 +300,7 @@ BIST through the TAP, routed       pass, all 20 flags 0, done 3,231 ns after the
 BIST fault run, routed             pass, BIST failed with exactly flags 5 and 10
 =================================  ===========================================================
 
-The chain files traced by ``make handoff`` (commit ``4769187``) gave exactly these results
-in chain balance, shift and capture on the same layouts, and again on the top's layout after
-its hold ECO (commit ``8679d04``).
+The checks read the chain files that ``make handoff`` traced from the same layouts.
 
 Note that an RTL ``if (!rst_n)`` with an unknown reset takes the else branch, so the RTL
 run can be optimistic. The netlist run does not have that weakness, which is why both are

@@ -189,14 +189,16 @@ Checks on the changed RTL
 * The locked testbench passes every run at both levels (sign-off ``bench``, 12 runs).
 * ``make port-compare`` traces every bench run at the bench's own signals, which carry
   every pin of the design, on this checkout and on release 1.0's RTL taken from git, and
-  compares digests of each signal's changes. It found the complemented ``res_y`` register
-  above, which read as ones at the top's pins between power-up and the first reset, and
-  passes on the final RTL (runs/release_1_1.rst).
+  compares digests of each signal's changes. It passes on the final RTL, 12 of 12 runs
+  equal. Run on commit ``08e4b19`` (the complemented ``res_y`` register above, which read
+  as ones at the top's pins between power-up and the first reset) it reported
+  ``PORTS DIFFER`` on ``res_y`` in every run.
 * Equivalence of the placed partition with its RTL and sign-off's ``rtl`` check pass. The
   ``rtl`` check now lists the beat control pipeline and ``valid_d2`` with the lanes under
   ``[[retimed]]``, since synthesis numbers the unpacked arrays differently from the RTL
-  reader, and 738 of 9,201 compare points rest on its random runs.
-* Mutants: partition 29 of 30 and 20 of 20 control, top 30 of 30 and 18 of 20 control
+  reader, and 321 of 1,636 compare points rest on its random runs (64 runs of 20,000
+  cycles, no difference).
+* Mutants: partition 28 of 30 and 20 of 20 control, top 30 of 30 and 18 of 20 control
   (tb/README.rst lists the survivors). Coverage: partition 97.8% of lines and 97.3% of
   branches, top 98.5% and 95.9%.
 

@@ -16,73 +16,89 @@ four macro pairs along the north edge with the signal routing of the band around
 the four partitions as abstracts in a row along the south edge. doc/floorplan.rst shows
 both levels' placed cells.
 
-**Release 1.0: signed off at both levels.** `make signoff SIGNOFF_FLAGS=--release` on a
-clean checkout of commit `1e70b69` rebuilt both levels to GDS, built the hand-off views,
-gave SIGNOFF PASS at the release bars for `rglru_part` (30 checks) and `rglru_top` (31
-checks, with the planted faults and the record), and passed every project check, in 94
-minutes on six threads (runs/release.rst). Nothing is open in `signoff/pending`. The RTL is
-frozen at commit `ee09732`. Later commits change only documents and run records.
+**Release 1.0 is the signed-off release.** `make signoff SIGNOFF_FLAGS=--release` on a
+clean checkout of commit `1e70b69` gave SIGNOFF PASS at both levels and passed every project
+check (runs/release.rst). It rebuilds the same way from `1e70b69` or from its last commit
+`6cfddb5`.
+
+**Release 1.1 (area recovery) is built but not signed off.** The RTL was reopened for it,
+with the specification's Size section as the reason, and is frozen again at `5f33516`. It
+places 140,069 instances against release 1.0's 166,182 (15.7% fewer), with the same
+results at every port, bit for bit and cycle for cycle (`make port-compare`), and meets
+every limit at both levels. One check stays open: sign-off's gate simulation renames the
+partition's macro instances, so the `macro_fault` run's stuck bits find no partition macro
+in the partition's netlist (a 'tool:' row in `signoff/pending`; `make bist-sim-fault`
+stands in). The top is open only through the partition's verdict. Records:
+runs/area_recovery.rst and runs/release_1_1.rst.
 
 ## Targets and measured results
 
-Figures come from the release run named above, which rebuilt byte for byte the layouts of
-the partition's sign-off on the frozen RTL and of top run 8 (commit `40628a8`, the last
-change to the layout scripts). Records are in `runs/`. Sign-off figures are the `signoff` command's. The
-macros have typical-only timing views, so paths and power through them are estimates.
+Release 1.1. Figures come from the recording run of both levels' sign-off and the project
+checks on commit `2c37786` (runs/release_1_1.rst), the layout that the release run on a
+clean clone rebuilt. Release 1.0's figures are in doc/release.rst. Sign-off figures are the
+`signoff` command's. The macros have typical-only timing views, so paths and power
+through them are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock 800 MHz, SS 0.63 V 100 C | every mode, both corners | partition setup +54.9 ps, hold +5.9 ps; top setup +106.6 ps, hold +8.4 ps; slack 72 of 72 and 84 of 84 items | partition and top sign-off (runs/part_signoff.rst, runs/top_signoff.rst) |
-| Flat timing across the levels | every mode, both corners | setup +45.3 ps (SS), hold +6.1 ps (FF), no violation | `make flat-timing` (runs/project_checks.rst) |
+| Core clock 800 MHz, SS 0.63 V 100 C | every mode, both corners | partition setup +51.2 ps, hold +5.3 ps; top setup +138.4 ps, hold +6.0 ps | sign-off `slack` |
+| Flat timing across the levels | every mode, both corners | setup +41.9 ps (SS), hold +5.5 ps (FF), no violation | `make flat-timing` |
 | Throughput, 2,048-channel prefill | 256 cycles a token | 256 | bench `workload` |
 | Window stream | 8 cycles a token | 8 | bench `workload` |
-| Instances | about 119,000 (the requirements' estimate) | 166,182 (4 x 34,904 + 26,566), the corrected planned size; breakdown by unit in doc/spec.rst, section Size | partition and top sign-off `placement`, `make size-breakdown` |
-| Partition cells (synthesis) | at most 52,000 | 32,064 | partition sign-off `size` |
-| Top cells (synthesis) | at most 30,000 | 19,401 | top sign-off `size` |
-| Partition utilization | 56% | 55.4% placed, 56.8% routed | placement, `make design-figures` |
-| Top band utilization | 56% | 56.4% placed, 56.8% routed | placement, `make design-figures` |
-| Partition outline | about 2:1, pins north, die at most 15,100 um2 | 87.48 x 171.72 um (15,022 um2, 1.96:1), every signal pin north | partition sign-off `goals`, `make check-floorplan` |
-| Top outline | about 1.3:1, channels at most 10 um, die at most 114,100 um2 | 382.32 x 297.0 um (113,549 um2, 1.29:1), channels under 10 um | top sign-off `goals`, `make check-floorplan-top` |
-| SLVT share | at most 32% | 11.3% partition, 2.8% top (routed) | `make design-figures` |
-| Hold buffers | under 10% of cell area in every mode | partition 3.30% in every mode; top 3.30% (func, bist), 3.38% (shift, capture) | `make design-figures`, `make hold-classes` |
-| Scan chains | 24, within 2% | 24, 1,032 to 1,037 flops (0.48%) | `make chain-balance` |
-| Shift simulation | every chain | 24 of 24 pass, partition and flat top (routed netlists) | `make scan-sim` |
-| Static IR drop | 0.4% partition, 2.0% top, 3% summed at 1.25 x peak | partition 0.16% VDD, 0.23% VSS; top 1.43% VDD, 1.58% VSS; summed at 1.25 x peak 1.98% VDD, 2.26% VSS | sign-off `ir`, `make ir-sum` |
-| BIST through the TAP on the final netlist | 20 macros pass | 20 of 20 pass on the routed netlists of the whole unit | `make bist-sim` |
-| Coverage | 90% lines and branches | partition 98.0% and 97.2%; top 98.6% and 95.6% | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 control | partition 96.7% and 100%; top 100% and 95.0%, one survivor at each level | sign-off `mutants` |
+| Instances | about 119,000 (the requirements' estimate); release 1.1 at most 149,500 | 140,069 (4 x 30,046 + 19,885); breakdown by unit in doc/spec.rst, section Size | sign-off `placement`, `make size-breakdown` |
+| Partition cells (synthesis) | at most 52,000 | 28,508 | sign-off `size` |
+| Top cells (synthesis) | at most 30,000 | 15,193 | sign-off `size` |
+| Partition utilization | 56% | 56.1% routed | `make design-figures` |
+| Top band utilization | 56% | 56.4% routed | `make design-figures` |
+| Partition outline | about 2:1, pins north, die at most 15,100 um2 | 85.32 x 169.56 um (14,466.9 um2, 1.99:1) | sign-off `goals`, `make check-floorplan` |
+| Top outline | about 1.3:1, channels at most 10 um, die at most 114,100 um2 | 376.92 x 295.92 um (111,538.2 um2, 1.27:1) | sign-off `goals`, `make check-floorplan-top` |
+| SLVT share | at most 32% | 15.1% partition, 1.3% top | `make design-figures` |
+| Hold buffers | under 10% of cell area in every mode | partition 1.51%, top 2.65% at most | `make design-figures`, `make hold-classes` |
+| Scan chains | 24, within 2% | 24, 985 to 990 flops (0.51%) | `make chain-balance` |
+| Shift simulation | every chain | 24 of 24 pass, partition and flat top | `make scan-sim` |
+| Static IR drop | 0.4% partition, 2.0% top, 3% summed at 1.25 x peak | partition 0.165% VDD, 0.158% VSS; top 1.625% VDD, 1.735% VSS; summed 2.24% VDD, 2.37% VSS | sign-off `ir`, `make ir-sum` |
+| Power on the workload | release 1.1: at most release 1.0's 27.5 and 189.4 mW | 27.34 mW partition, 188.50 mW top | sign-off `power` |
+| BIST through the TAP on the final netlist | 20 macros pass | 20 of 20 pass on the routed netlists | `make bist-sim` |
+| Coverage | 90% lines and branches | partition 97.8% and 97.3%; top 98.5% and 95.9% | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 control | partition 28 of 30 and 20 of 20; top 30 of 30 and 18 of 20 | sign-off `mutants` |
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification (`doc/spec.rst`, with the corrected planned size), interface
-  (`doc/interface.rst`), arithmetic and error bounds (`doc/arithmetic.rst`), floorplan
-  (`doc/floorplan.rst`), test floor description (`doc/test.rst`), integration notes
-  (`doc/integration.rst`), hand-off notes (`doc/handoff.rst`), the review table
-  (`doc/design_review.rst`) and the release notes (`doc/release.rst`).
+- Specification (`doc/spec.rst`, with the size of release 1.1 and the plan of its area
+  changes), interface (`doc/interface.rst`), arithmetic and error bounds
+  (`doc/arithmetic.rst`), floorplan (`doc/floorplan.rst`), test floor description
+  (`doc/test.rst`), integration notes (`doc/integration.rst`), hand-off notes
+  (`doc/handoff.rst`), the review table (`doc/design_review.rst`, with the reading of the
+  area changes) and the release notes (`doc/release.rst`).
 - Full RTL at `LANES` = 2, the reference model, and the top-level testbench of 13 runs, one
-  of them with faulty macros. The RTL is frozen at commit `ee09732`; a later change to it is
-  an ECO, made as a patch and a script on the frozen database.
+  of them with faulty macros. The testbench, models, tables and BIST procedure are those of
+  release 1.0.
 - Per-mode constraints of both levels (func, bist, shift, capture).
 - Both levels from synthesis through floorplan, power grid, scan, placement, clock tree,
-  routing, the top's hold ECO, fill and GDS, with SIGNOFF PASS at both levels at the
-  release bars.
+  routing, the top's hold ECO, fill and GDS.
 - The project's own checks, all run by `make signoff`: scan shift, capture, chain balance,
   four-state reset, BIST through the TAP with its fault run, flat timing, the design
   figures, hold buffers by class, the drop summed over the levels, the size breakdown and
-  the hand-off views. The bad inputs of the scan, reset and BIST checks are sign-off faults.
+  the hand-off views; and `make port-compare` against release 1.0.
 - `make handoff`: GDS, LEF, Liberty for SS, TT and FF, netlists, SPEF, stand-alone SDC for
   each mode, the chain description and the pin list of both levels (doc/handoff.rst), and
   the tester's BIST procedure (`tests/cases/bist/procedure.txt`).
 
-Open: nothing is listed in `signoff/pending`.
+Open (`signoff/pending`):
+
+- `rglru_part:gatesim`, the `macro_fault` run in the partition's gate simulation (tool
+  row, above).
+- `size_tap_ctrl`: `tap_ctrl`, whose RTL did not change, synthesizes to 199 cells at high
+  effort against 192 in release 1.0, so one unit is larger than in release 1.0.
 
 Known weaknesses, not limits (doc/release.rst):
 
-- One partition mutant and one top mutant survive; neither can be seen at the pins
-  (tb/README.rst).
-- Hold margins at FF are small: +5.9 ps inside the partition (sign-off), +6.1 ps in flat
+- Two partition and two top mutants survive (tb/README.rst). Partition 19 is a weakness
+  of the bench, which is locked for release 1.1: a low bit of a state word that the BF16
+  results do not show.
+- Hold margins at FF are small: +5.3 ps inside the partition (sign-off), +5.5 ps in flat
   timing.
 - One set of RC rules serves the slow and the fast corner, and the macros have
   typical-only views.
@@ -113,6 +129,7 @@ simulation or equivalence tool lives in `tools/`.
 | `make bist-sim bist-sim-fault` | BIST through the TAP on the routed netlists, and its fault run |
 | `make flat-timing design-figures hold-classes` | flat timing across the levels; utilization, SLVT share, hold buffers per mode, port-register clocks; hold buffers by class |
 | `make ir-sum` | BIST logic power and the drop summed over the levels at 1.25 times the higher peak |
+| `make port-compare` | every bench run traced at the pins on this checkout and on release 1.0 (`PORT_REFERENCE`), digests compared |
 | `make size-breakdown` | cells by unit and the instances that layout adds, against doc/spec.rst |
 | `make check-floorplan`, `make check-floorplan-top` | floorplan and scan targets of the placed levels |
 | `make ir-early` | early static drop of the top's grid |
