@@ -2,15 +2,14 @@ Chip integration
 ================
 
 The chip places eight copies of ``rglru_top``, one beside each matrix-engine cluster. Each
-copy is a hard block of 382.32 x 297.0 um that holds the four hardened partitions, the
+copy is a hard block of 376.92 x 295.92 um that holds the four hardened partitions, the
 window ring of eight macros and the top logic, and is fed from the chip's bumps through an
 M8 and M9 mesh of its own. Operands and ring writes enter on the west edge, results and the
 window stream leave on the east edge, and the clocks, resets, AHB-Lite port, TAP and scan
 pins stand on the north edge. The south edge has no pins.
 
-The figures come from the eighth layout of ``rglru_top`` (top run 8, with the hold ECO)
-and its sign-off, the partition's sign-off on the frozen RTL and the project checks on
-those layouts (runs/top_signoff.rst, runs/project_checks.rst). Each table names its source, so a later layout changes only the
+The figures come from the layouts of release 1.1, their sign-off at both levels and the
+project checks on them (runs/release_1_1.rst). Each table names its source, so a later layout changes only the
 tables. The views the chip reads (GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode
 and the scan chain description) are written by ``make handoff`` into ``build/handoff/`` and
 are listed in the hand-off notes.
@@ -42,10 +41,10 @@ The netlist has no supply ports. VDD and VSS are the M9 pins of the LEF and the 
 Outline and orientation
 -----------------------
 
-The die is 382.32 x 297.0 um (113,549 um2, sign-off ``placement``, run 8). The block's
+The die is 376.92 x 295.92 um (111,538 um2, sign-off ``placement``, release 1.1). The block's
 origin is the lower-left corner of its die in orientation N, and every position in this note
 is measured from it in N. The partitions stand in a row along the south edge and the band
-with the ring and the top logic lies above them, from y = 173.88 um to the north edge.
+with the ring and the top logic lies above them, from y = 171.72 um to the north edge.
 
 The block was laid out and signed off in N. It must not be rotated by 90 degrees, which
 would turn the M4 and M5 pins and the M8 and M9 straps across their layers' directions. The
@@ -82,7 +81,7 @@ bus is spread in bit order between its first and last position. ``scan_in[i]`` a
 pins.
 
 The tables of pins, straps and bump sites are generated from the final DEF and the
-floorplan's bump files of run 8::
+floorplan's bump files of release 1.1::
 
    python3 scripts/pin_map.py build/rglru_top/final/rglru_top.def \
      --bumps build/rglru_top/floorplan --update doc/integration.rst
@@ -98,20 +97,20 @@ West edge, 659 pins, positions in y (um):
 ============  ===  ====  =====  =======  =======  =====
 Port          Dir  Pins  Layer  First    Last     Pitch
 ============  ===  ====  =====  =======  =======  =====
-``op_chan``   in   8     M4     173.964  175.260  0.185
-``op_clear``  in   1     M4     175.452  175.452
-``op_first``  in   1     M4     175.644  175.644
-``op_gi``     in   128   M4     175.836  199.356  0.185
-``op_gr``     in   128   M4     199.548  223.068  0.185
-``op_last``   in   1     M4     223.212  223.212
-``op_ready``  out  1     M4     223.404  223.404
-``op_seq``    in   2     M4     223.596  223.788  0.192
-``op_valid``  in   1     M4     223.980  223.980
-``op_x``      in   128   M4     224.172  247.692  0.185
-``kv_cmd``    in   2     M4     247.884  248.028  0.144
-``kv_data``   in   256   M4     248.220  295.452  0.185
-``kv_ready``  out  1     M4     295.644  295.644
-``kv_valid``  in   1     M4     295.836  295.836
+``op_chan``   in   8     M4     171.804  173.100  0.185
+``op_clear``  in   1     M4     173.292  173.292
+``op_first``  in   1     M4     173.484  173.484
+``op_gi``     in   128   M4     173.676  197.388  0.187
+``op_gr``     in   128   M4     197.580  221.340  0.187
+``op_last``   in   1     M4     221.532  221.532
+``op_ready``  out  1     M4     221.676  221.676
+``op_seq``    in   2     M4     221.868  222.060  0.192
+``op_valid``  in   1     M4     222.252  222.252
+``op_x``      in   128   M4     222.444  246.156  0.187
+``kv_cmd``    in   2     M4     246.348  246.540  0.192
+``kv_data``   in   256   M4     246.732  294.396  0.187
+``kv_ready``  out  1     M4     294.540  294.540
+``kv_valid``  in   1     M4     294.732  294.732
 ============  ===  ====  =====  =======  =======  =====
 
 East edge, 398 pins, positions in y (um):
@@ -119,14 +118,14 @@ East edge, 398 pins, positions in y (um):
 =============  ===  ====  =====  =======  =======  =====
 Port           Dir  Pins  Layer  First    Last     Pitch
 =============  ===  ====  =====  =======  =======  =====
-``res_chan``   out  8     M4     174.012  176.172  0.309
-``res_seq``    out  2     M4     176.508  176.796  0.288
-``res_valid``  out  1     M4     177.084  177.084
-``res_y``      out  128   M4     177.420  216.348  0.307
-``win_data``   out  256   M4     216.636  294.828  0.307
-``win_first``  out  1     M4     295.164  295.164
-``win_last``   out  1     M4     295.452  295.452
-``win_valid``  out  1     M4     295.788  295.788
+``res_chan``   out  8     M4     171.852  174.060  0.315
+``res_seq``    out  2     M4     174.348  174.636  0.288
+``res_valid``  out  1     M4     174.972  174.972
+``res_y``      out  128   M4     175.260  214.572  0.310
+``win_data``   out  256   M4     214.860  293.772  0.309
+``win_first``  out  1     M4     294.060  294.060
+``win_last``   out  1     M4     294.396  294.396
+``win_valid``  out  1     M4     294.684  294.684
 =============  ===  ====  =====  =======  =======  =====
 
 North edge, 145 pins, positions in x (um):
@@ -138,9 +137,9 @@ Port           Dir  Pins  Layer  First    Last     Pitch
 ``hresetn``    in   1     M5     1.740    1.740
 ``hsel``       in   1     M5     2.220    2.220
 ``haddr``      in   12    M5     2.652    7.692    0.458
-``scan_in``    in   24    M5     7.788    374.172  15.930
+``scan_in``    in   24    M5     7.788    368.844  15.698
 ``htrans``     in   2     M5     8.124    8.556    0.432
-``scan_out``   out  24    M5     8.220    374.556  15.928
+``scan_out``   out  24    M5     8.220    369.276  15.698
 ``hwrite``     in   1     M5     9.036    9.036
 ``hsize``      in   3     M5     9.468    10.380   0.456
 ``hready``     in   1     M5     10.860   10.860
@@ -156,7 +155,7 @@ Port           Dir  Pins  Layer  First    Last     Pitch
 ``rst_n``      in   1     M5     46.572   46.572
 ``scan_en``    in   1     M5     47.580   47.580
 ``test_mode``  in   1     M5     48.588   48.588
-``clk``        in   1     M5     191.148  191.148
+``clk``        in   1     M5     188.460  188.460
 =============  ===  ====  =====  =======  =======  ======
 
 .. end of generated pins
@@ -176,10 +175,10 @@ grid.
 ===  =====  ==========  ======  =====  ===================  ======  ==================
 Net  Layer  Direction   Straps  Width  Centres (um)         Pitch   Extent (um)
 ===  =====  ==========  ======  =====  ===================  ======  ==================
-VDD  M8     horizontal  28      1.600  y 16.000 to 286.000  10.000  x 3.552 to 379.460
-VDD  M9     vertical    38      1.600  x 8.660 to 378.660   10.000  y 1.071 to 295.929
-VSS  M8     horizontal  29      1.600  y 11.000 to 291.000  10.000  x 2.808 to 381.352
-VSS  M9     vertical    38      1.600  x 3.660 to 373.660   10.000  y 1.071 to 295.929
+VDD  M8     horizontal  28      1.600  y 15.460 to 285.460  10.000  x 1.664 to 374.624
+VDD  M9     vertical    36      1.600  x 15.960 to 365.960  10.000  y 1.071 to 294.849
+VSS  M8     horizontal  29      1.600  y 10.460 to 290.460  10.000  x 1.216 to 375.392
+VSS  M9     vertical    37      1.600  x 10.960 to 370.960  10.000  y 1.071 to 294.849
 ===  =====  ==========  ======  =====  ===================  ======  ==================
 
 .. end of generated supply
@@ -196,12 +195,12 @@ bump row.
 ===============  =================================  =================================
 Bump row y (um)  VDD straps at x (um)               VSS straps at x (um)
 ===============  =================================  =================================
-23.500           18.660, 118.660, 218.660, 318.660  63.660, 163.660, 263.660, 363.660
-73.500           68.660, 168.660, 268.660, 368.660  13.660, 113.660, 213.660, 313.660
-123.500          18.660, 118.660, 218.660, 318.660  63.660, 163.660, 263.660, 363.660
-173.500          68.660, 168.660, 268.660, 368.660  13.660, 113.660, 213.660, 313.660
-223.500          18.660, 118.660, 218.660, 318.660  63.660, 163.660, 263.660, 363.660
-273.500          68.660, 168.660, 268.660, 368.660  13.660, 113.660, 213.660, 313.660
+22.960           15.960, 115.960, 215.960, 315.960  60.960, 160.960, 260.960, 360.960
+72.960           65.960, 165.960, 265.960, 365.960  10.960, 110.960, 210.960, 310.960
+122.960          15.960, 115.960, 215.960, 315.960  60.960, 160.960, 260.960, 360.960
+172.960          65.960, 165.960, 265.960, 365.960  10.960, 110.960, 210.960, 310.960
+222.960          15.960, 115.960, 215.960, 315.960  60.960, 160.960, 260.960, 360.960
+272.960          65.960, 165.960, 265.960, 365.960  10.960, 110.960, 210.960, 310.960
 ===============  =================================  =================================
 
 48 bumps, each fed over 16.000 um of its strap.
@@ -216,15 +215,15 @@ bump is the even share of the 24 bumps of a rail, not a figure of the analysis.
 ======================================  ========  ==========  ========  =======================
 Load                                    Power     Per rail    Per bump  Source
 ======================================  ========  ==========  ========  =======================
-prefill with the ring streaming         189.4 mW  270.6 mA    11.3 mA   sign-off ``power``,
-(workload, 800 MHz)                                                     run 8
-BIST on all 20 macros                   170.6 mW  243.7 mA    10.2 mA   ``make ir-sum`` on the
-                                                                        run 8 layout
-1.25 x the higher peak                  236.8 mW  338.2 mA    14.1 mA   1.25 x the workload
+prefill with the ring streaming         188.5 mW  269.3 mA    11.2 mA   sign-off ``power``,
+(workload, 800 MHz)                                                     release 1.1
+BIST on all 20 macros                   168.4 mW  240.5 mA    10.0 mA   ``make ir-sum`` on the
+                                                                        release 1.1 layout
+1.25 x the higher peak                  235.6 mW  336.6 mA    14.0 mA   1.25 x the workload
 ======================================  ========  ==========  ========  =======================
 
-The workload figure holds each partition at the 27.5 mW of its own sign-off. Eight copies
-draw 2.16 A per rail at the workload and 2.71 A at 1.25 x peak.
+The workload figure holds each partition at the 27.3 mW of its own sign-off. Eight copies
+draw 2.15 A per rail at the workload and 2.69 A at 1.25 x peak.
 
 The specification's drop limit is 3% per rail at 1.25 x the higher peak. It gives the
 partition 0.4% and the top 2.0% at peak, 2.4% in all, which is 3% / 1.25. At 1.25 x peak the
@@ -236,16 +235,16 @@ between 3% and its measured drop:
 ==================================  =============  ============  ============
 Drop at 1.25 x peak                 Share          VDD           VSS
 ==================================  =============  ============  ============
-partition                           0.5%           0.199%        0.289%
-top                                 2.5%           1.783%        1.975%
-block                               3.0%           1.982%        2.263%
-left for the chip's side            0              1.018%        0.737%
-                                                   (7.1 mV)      (5.2 mV)
+partition                           0.5%           0.206%        0.198%
+top                                 2.5%           2.031%        2.169%
+block                               3.0%           2.237%        2.366%
+left for the chip's side            0              0.763%        0.634%
+                                                   (5.3 mV)      (4.4 mV)
 ==================================  =============  ============  ============
 
-The measured drops are sign-off ``ir`` of the partition (0.160% and 0.231% at its workload)
-and of the top's run 8 (1.426% and 1.580%), summed and scaled by ``make ir-sum``. The
-chip's drop up to the bump must stay within 0.73% (5.2 mV) on either rail for this layout. A
+The measured drops are sign-off ``ir`` of the partition (0.165% and 0.158% at its workload)
+and of the top (1.625% and 1.735%), summed and scaled by ``make ir-sum``. The chip's drop up
+to the bump must stay within 0.63% (4.4 mV) on either rail for this layout. A
 later layout may leave less, and none if it uses its full shares.
 
 Clocks
@@ -255,14 +254,14 @@ Clocks
 Clock  func, bist   shift,         SS     TT     FF     Spread at SS
                     capture
 ====== ============ ============== ====== ====== ====== ============
-clk    1.25 ns      10 ns          340 ps 256 ps 208 ps 11.6 ps
-hclk   2.5 ns       10 ns          355 ps 263 ps 209 ps 1.2 ps
-tck    20 ns        20 ns          109 ps 80 ps  62 ps  3.0 ps
+clk    1.25 ns      10 ns          350 ps 259 ps 207 ps 21.6 ps
+hclk   2.5 ns       10 ns          380 ps 282 ps 224 ps 0.9 ps
+tck    20 ns        20 ns          100 ps 76 ps  63 ps  3.4 ps
 ====== ============ ============== ====== ====== ====== ============
 
 The SS, TT and FF columns are the latency from the clock pin to the block's port registers,
 the mean clock arrival at the registers that touch a pin, and the spread is the largest
-distance of one of them from that mean (sign-off ``clocks``, run 8, the same in every
+distance of one of them from that mean (sign-off ``clocks``, release 1.1, the same in every
 mode). The port budgets count from that mean arrival, so the chip's tree must take each
 clock pin as a sink with this latency behind it and bring the registers at the chip's end of
 every port to the same arrival.
@@ -273,8 +272,8 @@ between them. ``tck`` stays asynchronous in every mode.
 
 In shift and capture ``clk`` and ``hclk`` come from one 100 MHz tester waveform (rising edge
 at 0, falling at 5 ns), and the block times their crossings as synchronous. Sign-off timed
-those modes with both pins on the same edge. The least hold slack there is +6.1 ps (flat
-timing at FF, project checks on the run 8 layout), on top of 10 ps of hold uncertainty, and
+those modes with both pins on the same edge. The least hold slack there is +5.5 ps (flat
+timing at FF, project checks on the release 1.1 layout), on top of 10 ps of hold uncertainty, and
 any skew between the two pins comes off it. ``hclk`` has the longer latency because a delay
 chain at its root brings its registers to the arrival of the ``clk`` registers.
 
@@ -347,7 +346,7 @@ not timed.
 Test
 ----
 
-The block has 24 scan chains of 1,032 to 1,037 flops (``make chain-balance``). Chain i runs
+The block has 24 scan chains of 985 to 990 flops (``make chain-balance``). Chain i runs
 from ``scan_in[i]`` to ``scan_out[i]``. ``scan_in`` is changed in the low phase of ``clk``,
 and ``scan_out`` changes after the rising edge of ``clk``. How the chip joins the 192 chains
 of its eight copies is its own choice. Chain order, inversions and the pin levels in shift
