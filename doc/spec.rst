@@ -60,6 +60,13 @@ state loop  four stages: Booth partial products and compression, product carry-p
 output      BF16 rounding and the output register
 ==========  ================================================================================
 
+The lanes of a partition work in lockstep on the same beat, so one beat control pipeline
+(``rglru_beat_ctrl``) carries valid, the load, clear and write-back flags, the sequence
+and the channel group for both of them. A beat's channel position is not carried: every
+beat is in its own phase, so the position at any stage follows from the phase counter.
+Registers that only copy another alternate in polarity (``rglru_delay``), since the kit's
+flip-flops have only an inverted output.
+
 The state loop is a ring of four stages with one slot for each channel position. A beat
 enters only in the cycle whose phase (cycle count modulo 4) equals its channel position, so
 each state's multiply-add has exactly four cycles to return to its own input. The top's
