@@ -241,3 +241,15 @@ not sign-off figures. Records of the runs are in the files named in the last col
      - 29,261 placed instances
      - die 14,374.7 um2
      - area_recovery.rst
+   * - rel-1.1-record
+     - both levels
+     - GDS, whole sign-off with ``--record`` (2c37786): SIGNOFF OPEN at both levels, the
+       partition's ``macro_fault`` gate simulation (tool row) and the top's ``levels``
+     - +51.2 partition, +138.4 top (sign-off, SS); flat +41.9
+     - 0
+     - +5.3 partition, +6.0 top (sign-off, FF); flat +5.5
+     - not read
+     - 0
+     - 4 x 30,046 + 19,885 = 140,069
+     - dies 14,466.9 and 111,538.2 um2; summed drop 2.37% VSS at 1.25 x peak
+     - release_1_1.rst
