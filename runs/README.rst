@@ -253,3 +253,15 @@ not sign-off figures. Records of the runs are in the files named in the last col
      - 4 x 30,046 + 19,885 = 140,069
      - dies 14,466.9 and 111,538.2 um2; summed drop 2.37% VSS at 1.25 x peak
      - release_1_1.rst
+   * - release-3
+     - both levels
+     - make signoff with the release bars from a clean checkout (ebe09f8): SIGNOFF FAIL at
+       both levels on the tool row alone, every project check passing
+     - +51.2 partition, +138.4 top (sign-off, SS)
+     - 0
+     - +5.3 partition, +6.0 top (sign-off, FF)
+     - not read
+     - 0
+     - 4 x 30,046 + 19,885 = 140,069
+     - layouts byte for byte as in rel-1.1-record
+     - release_1_1.rst

@@ -72,4 +72,27 @@ equal to release 1.0 at every pin).
 Release run
 -----------
 
-Not yet run.
+``make signoff SIGNOFF_FLAGS=--release THREADS=6`` on a clean clone of commit ``ebe09f8``
+with an empty build folder took 72 minutes. It rebuilt both levels to GDS byte for byte as
+in the recording run (DEF and GDS of both levels compared), built the hand-off views and
+ran every project check. At the release bars nothing may be open, so the tool row does
+not hold there::
+
+   PASS  faults       1 of 1 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF FAIL rglru_part (not signed off): 29 passed; failed: gatesim
+   PASS  goals        3 of 3 items passed
+   PASS  faults       4 of 4 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF FAIL rglru_top (not signed off): 30 passed; failed: levels
+
+The partition fails only the two gate-simulation items of its ``macro_fault`` run, and the
+top only its ``levels`` check, which reads that verdict. The planted faults were caught and
+the main figures lie within 2% of the recording run at both levels. Every project check
+passed: chain balance, scan shift and capture of both levels, reset on RTL and routed
+netlists, BIST through the TAP (20 of 20) and its fault run (flags 5 and 10), the drop sum
+(2.24% VDD, 2.37% VSS at 1.25 x peak), flat timing (the same table as the recording run),
+the design figures, hold classes and the size breakdown against doc/spec.rst. Later
+commits change only documents and run records.
+
+Release 1.1 is therefore not signed off, and release 1.0 stays the signed-off release.

@@ -28,8 +28,11 @@ results at every port, bit for bit and cycle for cycle (`make port-compare`), an
 every limit at both levels. One check stays open: sign-off's gate simulation renames the
 partition's macro instances, so the `macro_fault` run's stuck bits find no partition macro
 in the partition's netlist (a 'tool:' row in `signoff/pending`; `make bist-sim-fault`
-stands in). The top is open only through the partition's verdict. Records:
-runs/area_recovery.rst and runs/release_1_1.rst.
+stands in). The top is open only through the partition's verdict. The release run,
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of `ebe09f8`, rebuilt the
+layouts byte for byte, passed every project check and failed at the release bars on that
+item alone (29 and 30 checks passed). Later commits change only documents and run records.
+Records: runs/area_recovery.rst and runs/release_1_1.rst.
 
 ## Targets and measured results
 
