@@ -178,7 +178,10 @@ package bench_pkg;
   // MACRO FAULTS
   // The macro models take a stuck read bit from +stuck_macro, +stuck_addr, +stuck_bit and
   // +stuck_value, comma-separated lists with one entry a fault. The bench reads the same
-  // plusargs and names each entry's macro by its fail flag.
+  // plusargs and names each entry's macro by its fail flag. An entry names consecutive levels
+  // of the macro's instance path (u_part2.g_lane[0]), and each of its levels also matches the
+  // end of a path level, because flattening writes a netlist's levels with a prefix
+  // (u_g_lane[0], u_u_decay). The models apply the same rule in every view.
   localparam int MACROS = 20;
 
   typedef struct {
@@ -219,12 +222,37 @@ package bench_pkg;
       end
   endfunction
 
-  function automatic bit contains(input string text, input string part);
-    if (part.len() == 0)
+  function automatic void levels(input string path, ref string words [$]);
+    int start;
+    words.delete();
+    start = 0;
+    for (int position = 0; position <= path.len(); position++)
+      if (position == path.len() || path.getc(position) == ".") begin
+        words.push_back(position > start ? path.substr(start, position - 1) : "");
+        start = position + 1;
+      end
+  endfunction
+
+  function automatic bit ends_with(input string text, input string tail);
+    if (tail.len() == 0 || tail.len() > text.len())
       return 0;
-    for (int start = 0; start + part.len() <= text.len(); start++)
-      if (text.substr(start, start + part.len() - 1) == part)
+    return text.substr(text.len() - tail.len(), text.len() - 1) == tail;
+  endfunction
+
+  function automatic bit selects(input string path, input string entry);
+    string path_levels [$];
+    string entry_levels [$];
+    bit match;
+    levels(path, path_levels);
+    levels(entry, entry_levels);
+    for (int first = 0; first + entry_levels.size() <= path_levels.size(); first++) begin
+      match = 1;
+      foreach (entry_levels[level])
+        if (!ends_with(path_levels[first + level], entry_levels[level]))
+          match = 0;
+      if (match)
         return 1;
+    end
     return 0;
   endfunction
 
@@ -255,7 +283,7 @@ package bench_pkg;
     foreach (name_list[entry]) begin
       named = 0;
       for (int flag = 0; flag < MACROS; flag++)
-        if (contains(macro_path(flag), name_list[entry])) begin
+        if (selects(macro_path(flag), name_list[entry])) begin
           named++;
           fault.flag = flag;
         end
