@@ -316,4 +316,6 @@ What these checks leave out:
 * BIST timing, a start in the first cycles after reset, BIST with traffic in flight and
   the AHB view of the BIST status. The bench's ``bist`` run starts BIST with traffic in
   flight and reads the status over AHB, on the RTL and in sign-off's gate simulation. Its
-  ``macro_fault`` run follows the procedure file with stuck bits in the RTL's macros.
+  ``macro_fault`` run follows the procedure file with stuck bits in three macros, on the
+  RTL and on the synthesized and final netlists of both levels. The same entries select
+  the same macros in every view (testbench notes, "Faulty macros").
