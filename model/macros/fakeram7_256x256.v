@@ -27,7 +27,7 @@ module fakeram7_256x256
    // STUCK READ BIT
    // Off unless +stuck_macro selects this instance (macro_fault_pkg). The fault sits at a
    // physical address of the array, so it is seen wherever the design reads that word, also by
-   // BIST. The selection is checked at the first clock edge, once every model has made its own.
+   // BIST. The selection is checked at the first clock edge after time 0.
    reg                  stuck;
    reg [ADDR_WIDTH-1:0] stuck_addr;
    integer              stuck_bit;
@@ -46,7 +46,10 @@ module fakeram7_256x256
          stuck_bit = fault.bit_index;
          stuck_value = fault.value;
       end
-      @(posedge clk);
+      // Every model selects at time 0, so the count is whole at the first edge after it.
+      do
+         @(posedge clk);
+      while ($time == 0);
       macro_fault_pkg::check_selection();
    end
 
