@@ -48,19 +48,21 @@ Sign-off of the recording run::
    SIGNOFF OPEN rglru_part (not signed off): 27 passed; open: gatesim
    SIGNOFF OPEN rglru_top (not signed off): 28 passed; open: levels
 
-The one open item is the partition's ``macro_fault`` run in sign-off's gate simulation
-(signoff/pending). Sign-off's flattened netlist renames the partition's macro instances
-(``g_lane[0].u_lane.u_sram.u_mem`` becomes ``u_g_lane[0].u_lane.u_sram.u_mem``), so the
-macro models, which take a stuck bit by instance path, place none inside a partition::
+The one open item was the partition's ``macro_fault`` run in sign-off's gate simulation.
+The bench and the macro models named a faulty macro by a piece of its RTL instance path,
+and sign-off's gate simulation writes each macro of a flattened netlist under a name of its
+own (``u_g_lane[0].u_lane.u_sram.u_mem`` for ``g_lane[0].u_lane.u_sram.u_mem``), so the
+models placed no stuck bit inside a partition::
 
    fail final/test=macro_fault,...: fails from seed1, seed2, seed3, ones: BENCH FAIL
    MBIST_STAT 0000000000000022 after the BIST procedure, expected 0000000000084022
 
-The run passes on the RTL (sign-off ``bench``), and in the top's gate simulation, where the
-partitions are RTL. ``make bist-sim-fault`` runs stuck bits through the TAP on the routed
-netlists of the whole unit, one of them in a partition's state macro, and flags exactly
-that macro and the ring macro (flags 5 and 10). The top is open only because its ``levels``
-check reads the partition's verdict.
+The run passed on the RTL (sign-off ``bench``), and in the top's gate simulation, where the
+partitions are RTL. The top was open only because its ``levels`` check reads the
+partition's verdict. At the time the item stood in signoff/pending as a 'tool:' row, with
+``make bist-sim-fault`` in its place. The selection was then changed so that one entry
+names the same macro in every view, and release 1.1 was signed off with it
+(runs/fault_selection.rst).
 
 Project checks of the recording run: hand-off built and checked, chain balance (0.51%),
 scan shift and capture of both levels, reset on RTL and netlists, BIST through the TAP
@@ -75,7 +77,7 @@ Release run
 ``make signoff SIGNOFF_FLAGS=--release THREADS=6`` on a clean clone of commit ``ebe09f8``
 with an empty build folder took 72 minutes. It rebuilt both levels to GDS byte for byte as
 in the recording run (DEF and GDS of both levels compared), built the hand-off views and
-ran every project check. At the release bars nothing may be open, so the tool row does
+ran every project check. At the release bars nothing may be open, so the open row did
 not hold there::
 
    PASS  faults       1 of 1 items passed
@@ -95,4 +97,5 @@ netlists, BIST through the TAP (20 of 20) and its fault run (flags 5 and 10), th
 the design figures, hold classes and the size breakdown against doc/spec.rst. Later
 commits change only documents and run records.
 
-Release 1.1 is therefore not signed off, and release 1.0 stays the signed-off release.
+Release 1.1 was therefore not signed off by this run. The release run after the change of
+the fault selection is in runs/fault_selection.rst.
