@@ -318,4 +318,8 @@ What these checks leave out:
   flight and reads the status over AHB, on the RTL and in sign-off's gate simulation. Its
   ``macro_fault`` run follows the procedure file with stuck bits in three macros, on the
   RTL and on the synthesized and final netlists of both levels. The same entries select
-  the same macros in every view (testbench notes, "Faulty macros").
+  the same macros in every view (testbench notes, "Faulty macros"). The first release run
+  of release 1.1 failed there, because an entry was then a piece of the RTL path, and the
+  flattened partition netlists of sign-off's gate simulation write their macros under
+  other names (``u_g_lane[0].u_lane.u_sram.u_mem``), so no partition macro took its fault.
+  An entry's levels may now also end a flattened level.
