@@ -11,13 +11,19 @@ section as the reason, and is frozen again at commit ``5f33516``. The unit place
 instances (4 x 30,046 + 19,885) against 166,182, 15.7% fewer, on smaller dies at both
 levels (runs/area_recovery.rst, runs/release_1_1.rst).
 
-Release 1.1 is not signed off. Every check of the sign-off command passes at both levels
-but one: the partition's gate simulation of the ``macro_fault`` run, which the command's
-renaming of the partition's macro instances keeps from placing its stuck bits
-(signoff/pending, a 'tool:' row). The top is open only because it reads the partition's
-verdict. ``make bist-sim-fault`` stands in for that run. ``tap_ctrl`` is also 7 cells
-larger than in release 1.0 (199 against 192), the one unit that did not shrink. Release 1.0
-stays the signed-off release.
+Release 1.1 is signed off. The release run was ``make signoff SIGNOFF_FLAGS=--release`` on
+a clean checkout of commit ``9b9e3b7`` (runs/fault_selection.rst): SIGNOFF PASS for
+``rglru_part`` and ``rglru_top``, every project check passing, with DEF and GDS of both
+levels byte for byte those of the recording run of ``2c37786``. Its first release run, on
+``ebe09f8``, had failed on the partition's gate simulation of the ``macro_fault`` run,
+because the bench and the macro models named a faulty macro by a piece of its RTL path,
+which the flattened netlists of sign-off's gate simulation write differently. An entry of
+``+stuck_macro`` now names consecutive instance levels, each of which may also end a
+flattened level, so it selects the same macro in every view (tb/README.rst). The bench's
+``tb/bench_pkg.sv`` and the three macro models changed for this, and the rest of the
+testbench, the reference model, the tables and the BIST procedure are those of release 1.0.
+``tap_ctrl`` has 7 cells more than in release 1.0 (199 against 192, with less area), the
+one unit that did not shrink (signoff/pending).
 
 =================================  ==============================  ===============================
 Figure                             Value                           Run
@@ -41,13 +47,14 @@ BIST through the TAP               20 of 20 macros pass            ``make bist-s
 ports against release 1.0          12 of 12 bench runs equal       ``make port-compare``
 =================================  ==============================  ===============================
 
-The figures come from the recording run on commit ``2c37786`` (runs/release_1_1.rst).
-Known weaknesses beyond release 1.0's:
+The figures come from the release run on ``9b9e3b7`` (run ``release-4``), equal to those
+of the recording run on ``2c37786`` (runs/release_1_1.rst). ``make port-compare`` ran on
+``9b9e3b7``. Known weaknesses beyond release 1.0's:
 
 * Hold at FF is +5.3 ps inside the partition and +5.5 ps in flat timing, just above the
   +5 ps that this release keeps.
 * One partition mutant more survives (19, a low state bit of the write-back word), which
-  the locked bench cannot see at the BF16 results (tb/README.rst).
+  the bench's runs, those of release 1.0, cannot see at the BF16 results (tb/README.rst).
 * The top's width is set by its ring row, so it gains only from its band (doc/floorplan.rst).
 
 Release 1.0

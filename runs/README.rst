@@ -244,7 +244,7 @@ not sign-off figures. Records of the runs are in the files named in the last col
    * - rel-1.1-record
      - both levels
      - GDS, whole sign-off with ``--record`` (2c37786): SIGNOFF OPEN at both levels, the
-       partition's ``macro_fault`` gate simulation (tool row) and the top's ``levels``
+       partition's ``macro_fault`` gate simulation (open row) and the top's ``levels``
      - +51.2 partition, +138.4 top (sign-off, SS); flat +41.9
      - 0
      - +5.3 partition, +6.0 top (sign-off, FF); flat +5.5
@@ -256,7 +256,8 @@ not sign-off figures. Records of the runs are in the files named in the last col
    * - release-3
      - both levels
      - make signoff with the release bars from a clean checkout (ebe09f8): SIGNOFF FAIL at
-       both levels on the tool row alone, every project check passing
+       both levels on the partition's ``macro_fault`` gate simulation alone, every project
+       check passing
      - +51.2 partition, +138.4 top (sign-off, SS)
      - 0
      - +5.3 partition, +6.0 top (sign-off, FF)
@@ -265,3 +266,39 @@ not sign-off figures. Records of the runs are in the files named in the last col
      - 4 x 30,046 + 19,885 = 140,069
      - layouts byte for byte as in rel-1.1-record
      - release_1_1.rst
+   * - fault-select
+     - both levels
+     - ``--only lock,design,bench,coverage,mutants,gatesim`` on 9b9e3b7 (f15b_part,
+       f15b_top): PARTIAL, 6 of 6 checks passing at each level, gatesim 24 of 24
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - layouts of rel-1.1-record
+     - n/a
+     - fault_selection.rst
+   * - port-compare-2
+     - both levels
+     - ``make port-compare`` on 9b9e3b7 against 6cfddb5: 12 of 12 bench runs equal at
+       every port
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - RTL only
+     - n/a
+     - fault_selection.rst
+   * - release-4
+     - both levels
+     - make signoff with the release bars from a clean checkout (9b9e3b7): SIGNOFF PASS at
+       both levels, every project check passing
+     - +51.2 partition, +138.4 top (sign-off, SS); flat +41.9
+     - 0
+     - +5.3 partition, +6.0 top (sign-off, FF); flat +5.5
+     - not read
+     - 0
+     - 4 x 30,046 + 19,885 = 140,069
+     - layouts byte for byte as in rel-1.1-record
+     - fault_selection.rst

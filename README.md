@@ -16,54 +16,53 @@ four macro pairs along the north edge with the signal routing of the band around
 the four partitions as abstracts in a row along the south edge. doc/floorplan.rst shows
 both levels' placed cells.
 
-**Release 1.0 is the signed-off release.** `make signoff SIGNOFF_FLAGS=--release` on a
-clean checkout of commit `1e70b69` gave SIGNOFF PASS at both levels and passed every project
-check (runs/release.rst). It rebuilds the same way from `1e70b69` or from its last commit
-`6cfddb5`.
+**Release 1.1 is the signed-off release.** `make signoff SIGNOFF_FLAGS=--release` on a
+clean checkout of commit `9b9e3b7` gave SIGNOFF PASS at both levels and passed every
+project check (runs/fault_selection.rst). Release 1.1 takes area out of release 1.0 at equal
+function: its RTL was reopened with the specification's Size section as the reason and is
+frozen again at `5f33516`. It places 140,069 instances against release 1.0's 166,182
+(15.7% fewer), with the same results at every port, bit for bit and cycle for cycle
+(`make port-compare`), and meets every limit at both levels. Its layouts are those of the
+recording run of `2c37786`, rebuilt byte for byte. Records: runs/area_recovery.rst,
+runs/release_1_1.rst and runs/fault_selection.rst.
 
-**Release 1.1 (area recovery) is built but not signed off.** The RTL was reopened for it,
-with the specification's Size section as the reason, and is frozen again at `5f33516`. It
-places 140,069 instances against release 1.0's 166,182 (15.7% fewer), with the same
-results at every port, bit for bit and cycle for cycle (`make port-compare`), and meets
-every limit at both levels. One check stays open: sign-off's gate simulation renames the
-partition's macro instances, so the `macro_fault` run's stuck bits find no partition macro
-in the partition's netlist (a 'tool:' row in `signoff/pending`; `make bist-sim-fault`
-stands in). The top is open only through the partition's verdict. The release run,
-`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of `ebe09f8`, rebuilt the
-layouts byte for byte, passed every project check and failed at the release bars on that
-item alone (29 and 30 checks passed). Later commits change only documents and run records.
-Records: runs/area_recovery.rst and runs/release_1_1.rst.
+**Release 1.0** was signed off by the same command on a clean checkout of `1e70b69`
+(runs/release.rst). It rebuilds the same way from `1e70b69` or from its last commit
+`6cfddb5`.
 
 ## Targets and measured results
 
-Release 1.1. Figures come from the recording run of both levels' sign-off and the project
-checks on commit `2c37786` (runs/release_1_1.rst), the layout that the release run on a
-clean clone rebuilt. Release 1.0's figures are in doc/release.rst. Sign-off figures are the
-`signoff` command's. The macros have typical-only timing views, so paths and power
-through them are estimates.
+Release 1.1. Every figure names its run (runs/README.rst). `release-4` is the release run,
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of `9b9e3b7`
+(runs/fault_selection.rst); its layouts are byte for byte those of the recording run
+`rel-1.1-record` on `2c37786`, and its figures equal that run's. `port-compare-2` is
+`make port-compare` on `9b9e3b7`. Release 1.0's figures are in doc/release.rst. Sign-off
+figures are the `signoff` command's. The macros have typical-only timing views, so paths
+and power through them are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock 800 MHz, SS 0.63 V 100 C | every mode, both corners | partition setup +51.2 ps, hold +5.3 ps; top setup +138.4 ps, hold +6.0 ps | sign-off `slack` |
-| Flat timing across the levels | every mode, both corners | setup +41.9 ps (SS), hold +5.5 ps (FF), no violation | `make flat-timing` |
-| Throughput, 2,048-channel prefill | 256 cycles a token | 256 | bench `workload` |
-| Window stream | 8 cycles a token | 8 | bench `workload` |
-| Instances | about 119,000 (the requirements' estimate); release 1.1 at most 149,500 | 140,069 (4 x 30,046 + 19,885); breakdown by unit in doc/spec.rst, section Size | sign-off `placement`, `make size-breakdown` |
-| Partition cells (synthesis) | at most 52,000 | 28,508 | sign-off `size` |
-| Top cells (synthesis) | at most 30,000 | 15,193 | sign-off `size` |
-| Partition utilization | 56% | 56.1% routed | `make design-figures` |
-| Top band utilization | 56% | 56.4% routed | `make design-figures` |
-| Partition outline | about 2:1, pins north, die at most 15,100 um2 | 85.32 x 169.56 um (14,466.9 um2, 1.99:1) | sign-off `goals`, `make check-floorplan` |
-| Top outline | about 1.3:1, channels at most 10 um, die at most 114,100 um2 | 376.92 x 295.92 um (111,538.2 um2, 1.27:1) | sign-off `goals`, `make check-floorplan-top` |
-| SLVT share | at most 32% | 15.1% partition, 1.3% top | `make design-figures` |
-| Hold buffers | under 10% of cell area in every mode | partition 1.51%, top 2.65% at most | `make design-figures`, `make hold-classes` |
-| Scan chains | 24, within 2% | 24, 985 to 990 flops (0.51%) | `make chain-balance` |
-| Shift simulation | every chain | 24 of 24 pass, partition and flat top | `make scan-sim` |
-| Static IR drop | 0.4% partition, 2.0% top, 3% summed at 1.25 x peak | partition 0.165% VDD, 0.158% VSS; top 1.625% VDD, 1.735% VSS; summed 2.24% VDD, 2.37% VSS | sign-off `ir`, `make ir-sum` |
-| Power on the workload | release 1.1: at most release 1.0's 27.5 and 189.4 mW | 27.34 mW partition, 188.50 mW top | sign-off `power` |
-| BIST through the TAP on the final netlist | 20 macros pass | 20 of 20 pass on the routed netlists | `make bist-sim` |
-| Coverage | 90% lines and branches | partition 97.8% and 97.3%; top 98.5% and 95.9% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 control | partition 28 of 30 and 20 of 20; top 30 of 30 and 18 of 20 | sign-off `mutants` |
+| Core clock 800 MHz, SS 0.63 V 100 C | every mode, both corners | partition setup +51.2 ps, hold +5.3 ps; top setup +138.4 ps, hold +6.0 ps | release-4: sign-off `slack` |
+| Flat timing across the levels | every mode, both corners | setup +41.9 ps (SS), hold +5.5 ps (FF), no violation | release-4: `make flat-timing` |
+| Throughput, 2,048-channel prefill | 256 cycles a token | 256 | release-4: bench `workload` |
+| Window stream | 8 cycles a token | 8 | release-4: bench `workload` |
+| Instances | about 119,000 (the requirements' estimate); release 1.1 at most 149,500 | 140,069 (4 x 30,046 + 19,885); breakdown by unit in doc/spec.rst, section Size | release-4: sign-off `placement`, `make size-breakdown` |
+| Partition cells (synthesis) | at most 52,000 | 28,508 | release-4: sign-off `size` |
+| Top cells (synthesis) | at most 30,000 | 15,193 | release-4: sign-off `size` |
+| Partition utilization | 56% | 56.1% routed | release-4: `make design-figures` |
+| Top band utilization | 56% | 56.4% routed | release-4: `make design-figures` |
+| Partition outline | about 2:1, pins north, die at most 15,100 um2 | 85.32 x 169.56 um (14,466.9 um2, 1.99:1) | release-4: sign-off `goals`; CI: `make check-floorplan` |
+| Top outline | about 1.3:1, channels at most 10 um, die at most 114,100 um2 | 376.92 x 295.92 um (111,538.2 um2, 1.27:1) | release-4: sign-off `goals`; CI: `make check-floorplan-top` |
+| SLVT share | at most 32% | 15.1% partition, 1.3% top | release-4: `make design-figures` |
+| Hold buffers | under 10% of cell area in every mode | partition 1.51%, top 2.65% at most | release-4: `make design-figures`, `make hold-classes` |
+| Scan chains | 24, within 2% | 24, 985 to 990 flops (0.51%) | release-4: `make chain-balance` |
+| Shift simulation | every chain | 24 of 24 pass, partition and flat top | release-4: `make scan-sim` |
+| Static IR drop | 0.4% partition, 2.0% top, 3% summed at 1.25 x peak | partition 0.165% VDD, 0.158% VSS; top 1.625% VDD, 1.735% VSS; summed 2.24% VDD, 2.37% VSS | release-4: sign-off `ir`, `make ir-sum` |
+| Power on the workload | release 1.1: at most release 1.0's 27.5 and 189.4 mW | 27.34 mW partition, 188.50 mW top | release-4: sign-off `power` |
+| BIST through the TAP on the final netlist | 20 macros pass | 20 of 20 pass on the routed netlists | release-4: `make bist-sim` |
+| Coverage | 90% lines and branches | partition 97.8% and 97.3%; top 98.5% and 95.9% | release-4: sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 control | partition 28 of 30 and 20 of 20; top 30 of 30 and 18 of 20 | release-4: sign-off `mutants` |
+| Results at the ports | equal to release 1.0 | 12 of 12 bench runs equal at every port | port-compare-2: `make port-compare` |
 
 ## What is closed and what is open
 
@@ -76,8 +75,10 @@ Closed:
   (`doc/handoff.rst`), the review table (`doc/design_review.rst`, with the reading of the
   area changes) and the release notes (`doc/release.rst`).
 - Full RTL at `LANES` = 2, the reference model, and the top-level testbench of 13 runs, one
-  of them with faulty macros. The testbench, models, tables and BIST procedure are those of
-  release 1.0.
+  of them with faulty macros. The testbench's runs, the reference model, the tables and the
+  BIST procedure are those of release 1.0. For release 1.1 the bench package and the macro
+  models select a faulty macro by a rule that holds in the RTL and in the flattened
+  netlists of sign-off's gate simulation (tb/README.rst, "Faulty macros").
 - Per-mode constraints of both levels (func, bist, shift, capture).
 - Both levels from synthesis through floorplan, power grid, scan, placement, clock tree,
   routing, the top's hold ECO, fill and GDS.
@@ -91,15 +92,16 @@ Closed:
 
 Open (`signoff/pending`):
 
-- `rglru_part:gatesim`, the `macro_fault` run in the partition's gate simulation (tool
-  row, above).
 - `size_tap_ctrl`: `tap_ctrl`, whose RTL did not change, synthesizes to 199 cells at high
-  effort against 192 in release 1.0, so one unit is larger than in release 1.0.
+  effort against 192 in release 1.0, so one unit has more cells than in release 1.0 (its
+  area fell from 27.9 to 27.7 um2). High effort maps the data register's capture and shift
+  select as AND-OR gates on the flops' true outputs, which needs more inverters
+  (runs/fault_selection.rst, section tap_ctrl). The top's layout was not rebuilt for it.
 
 Known weaknesses, not limits (doc/release.rst):
 
 - Two partition and two top mutants survive (tb/README.rst). Partition 19 is a weakness
-  of the bench, which is locked for release 1.1: a low bit of a state word that the BF16
+  of the bench, whose runs are release 1.0's: a low bit of a state word that the BF16
   results do not show.
 - Hold margins at FF are small: +5.3 ps inside the partition (sign-off), +5.5 ps in flat
   timing.
