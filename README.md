@@ -23,7 +23,12 @@ function: its RTL was reopened with the specification's Size section as the reas
 frozen again at `5f33516`. It places 140,069 instances against release 1.0's 166,182
 (15.7% fewer), with the same results at every port, bit for bit and cycle for cycle
 (`make port-compare`), and meets every limit at both levels. Its layouts are those of the
-recording run of `2c37786`, rebuilt byte for byte. Records: runs/area_recovery.rst,
+recording run of `2c37786`, rebuilt byte for byte. Its first release run, on `ebe09f8`,
+failed on the partition's gate simulation of the `macro_fault` run: the bench and the macro
+models named a faulty macro by a piece of its RTL instance path, which the flattened
+netlists of sign-off's gate simulation write differently (`u_g_lane[0]` for `g_lane[0]`).
+An entry now names instance levels, each of which may also end a flattened level, so it
+selects the same macro in every view. Records: runs/area_recovery.rst,
 runs/release_1_1.rst and runs/fault_selection.rst.
 
 **Release 1.0** was signed off by the same command on a clean checkout of `1e70b69`
