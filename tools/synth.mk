@@ -23,20 +23,21 @@ synth_libs = $(SYNTH_CELL_LIBS) $(foreach macro,$(SYNTH_MACROS_$(1)),$(SYNTH_LIB
 # ports, but nothing below it.
 SYNTH_BOXES_rglru_part = none
 SYNTH_BOXES_rglru_top = rglru_part
-SYNTH_PACKAGES = $(wildcard $(SYNTH_RTL_DIR)/rglru_pkg.sv $(SYNTH_RTL_DIR)/rglru_tables_pkg.sv)
+synth_packages = $(wildcard $(1)/rglru_pkg.sv $(1)/rglru_tables_pkg.sv)
 
 # One module per file, named as the file. A line that begins with the name of
 # another file's module is taken as an instance of it, and the walk stops at a
-# black box.
-synth_rtl = $(SYNTH_PACKAGES) ${shell \
-  todo=$(SYNTH_RTL_DIR)/$(1).sv; seen=; \
+# black box. synth_rtl_in takes the RTL folder as a second argument.
+synth_rtl = $(call synth_rtl_in,$(1),$(SYNTH_RTL_DIR))
+synth_rtl_in = $(call synth_packages,$(2)) ${shell \
+  todo=$(2)/$(1).sv; seen=; \
   while [ -n "$$todo" ]; do \
     next=; \
     for file in $$todo; do \
       case " $$seen " in *" $$file "*) continue ;; esac; \
       seen="$$seen $$file"; \
       case ",$(SYNTH_BOXES_$(1))," in *",$$(basename $$file .sv),"*) continue ;; esac; \
-      for other in $(SYNTH_RTL_DIR)/*.sv; do \
+      for other in $(2)/*.sv; do \
         module=$$(basename $$other .sv); \
         if grep -qE "^[[:space:]]*$$module([[:space:]]|#|$$)" $$file; then next="$$next $$other"; fi; \
       done; \
@@ -68,3 +69,26 @@ $(BUILD)/%/synth/synth.v: $(BUILD)/%/synth/inputs.sha256
 	  || { grep -E "ERROR|FLOW-04" $(@D)/synth.log | head -20; exit 1; }
 	@grep -h "FLOW-040" $(@D)/synth.log >> $(@D)/summary.txt
 	@cat $(@D)/summary.txt
+
+# RELEASE 1.2 TOP
+# The ECO's netlist is the patched RTL's top, synthesized with the same script and
+# settings as release 1.1's.
+ECO_SYNTH := $(BUILD)/rglru_top_eco/synth
+
+$(ECO_SYNTH)/inputs.sha256: eco-sources
+	@mkdir -p $(@D)
+	@{ sha256sum $(call synth_rtl_in,rglru_top,$(ECO_SRC)/rtl) constraints/rglru_top/*.sdc tools/synth.tcl; \
+	   echo $(call synth_libs,rglru_top) $(SYNTH_BOXES_rglru_top) | sha256sum; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SYNTH)/synth.v: $(ECO_SYNTH)/inputs.sha256
+	@echo "synthesis of the release 1.2 top, log in $(@D)/synth.log"
+	@rm -rf $@ $(@D)/stages
+	@gatesyn --run-record $(@D)/run.json tools/synth.tcl rglru_top $(@D) constraints/rglru_top/func.sdc $(SYNTH_THREADS) \
+	  $(SYNTH_BOXES_rglru_top) $(call synth_libs,rglru_top) -- $(call synth_rtl_in,rglru_top,$(ECO_SRC)/rtl) > $(@D)/synth.log 2>&1 \
+	  || { grep -E "ERROR|FLOW-04" $(@D)/synth.log | head -20; exit 1; }
+	@grep -h "FLOW-040" $(@D)/synth.log >> $(@D)/summary.txt
+	@cat $(@D)/summary.txt
+
+.PHONY: synth-eco
+synth-eco: $(ECO_SYNTH)/synth.v
