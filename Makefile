@@ -2,7 +2,7 @@ BUILD ?= build
 THREADS ?= 8
 SIGNOFF ?= signoff
 
-.PHONY: all ci bench signoff-function signoff-early clean
+.PHONY: all ci bench signoff-function signoff-function-eco signoff-early clean
 
 all: place-part
 
@@ -18,6 +18,10 @@ ci:
 signoff-function:
 	$(SIGNOFF) run signoff/rglru_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top_function
 	$(SIGNOFF) run signoff/rglru_part.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_part_function
+
+# The ECO's configuration reads the patched copy of the RTL and bench.
+signoff-function-eco: eco-sources
+	$(SIGNOFF) run signoff/rglru_top_eco.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci_top_eco_function
 
 signoff-early: $(PART_PLACE)/6_placed.def $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/rglru_part.toml -j $(THREADS) --early $(PART_PLACE)/6_placed.def --out $(BUILD)/signoff/ci_part_early
@@ -143,3 +147,6 @@ signoff: gds-part abstract-part gds-top
 	$(MAKE) -k -j 4 flat-timing design-figures hold-classes || status=1; \
 	$(MAKE) size-breakdown || status=1; \
 	exit $$status
+
+# RELEASE 1.2
+include eco/eco.mk
