@@ -215,3 +215,67 @@ $(TOP_GDS): $(TOP_FINAL)/gds.sum
 .PHONY: route-top gds-top
 route-top: $(TOP_ROUTE)/10_final.odb
 gds-top: $(TOP_GDS)
+
+# RELEASE 1.2: FUNCTIONAL ECO ON RELEASE 1.1'S ROUTED TOP
+# The patch is the logical difference between release 1.1's final netlist and the
+# patched RTL's netlist (eco_patch.py). It is drawn into release 1.1's final database
+# with every other cell locked, routed incrementally and filled.
+ECO_TOP := $(BUILD)/rglru_top_eco
+ECO_ROUTE := $(ECO_TOP)/route
+ECO_FINAL := $(ECO_TOP)/final
+ECO_PATCH := $(ECO_TOP)/patch/patch.json
+ECO_START_CHAINS ?= $(BUILD)/handoff/rglru_top/rglru_top_chains.txt
+ECO_LIBERTY := $(foreach vt,LVT SLVT,$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*) \
+  $(ASAP7_DIR)/lib/NLDM/fakeram7_256x256.lib $(PART_ABSTRACT)/rglru_part_slow.lib
+ECO_DIRECTED := haddr=0,4,0x10,0x14,0x20 hsize=2 htrans=2,3 hsel=1 hready=1
+
+$(ECO_TOP)/patch/patch.sum: FORCE | $(TOP_ROUTE)/10_final.odb $(ECO_SYNTH)/synth.v $(PART_ABSTRACT_FILES)
+	@$(call content_sum,$@,$(TOP_FINAL)/rglru_top.v $(ECO_SYNTH)/synth.v $(FLOW_DIR)/rglru_top/eco_patch.py \
+	  $(FLOW_DIR)/rglru_top/eco_clears.txt $(PART_ABSTRACT)/rglru_part_slow.lib)
+
+$(ECO_PATCH) $(ECO_TOP)/patch/patch.tcl &: $(ECO_TOP)/patch/patch.sum
+	python3 $(FLOW_DIR)/rglru_top/eco_patch.py --old $(TOP_FINAL)/rglru_top.v --new $(ECO_SYNTH)/synth.v \
+	  --liberty $(foreach pattern,$(ECO_LIBERTY),"$(pattern)") --clears $(FLOW_DIR)/rglru_top/eco_clears.txt \
+	  --directed $(ECO_DIRECTED) --out $@ > $(ECO_TOP)/patch/patch.log 2>&1 || { cat $(ECO_TOP)/patch/patch.log; rm -f $@; exit 1; }
+	@tail -n 4 $(ECO_TOP)/patch/patch.log
+
+# $(1) stage, $(2) script, $(3) inputs
+define eco_stage
+$(ECO_ROUTE)/$(1).sum: FORCE | $(3) $(PART_ABSTRACT_FILES)
+	@$$(call content_sum,$$@,$(addprefix $(FLOW_DIR)/rglru_top/,settings.tcl $(2)) $(COMMON_TCL) $(TOP_CONSTRAINTS) $(3) $(PART_ABSTRACT_FILES))
+
+$(ECO_ROUTE)/$(1).odb: $(ECO_ROUTE)/$(1).sum
+	@mkdir -p $(ECO_ROUTE) $(ECO_FINAL)
+	cd $(ECO_TOP) && env FLOW_DIR=$(FLOW_DIR) THREADS=$(ROUTE_THREADS) \
+	  ROUTE_DIR=route FINAL_DIR=final SDC=$(abspath $(TOP_ROUTE_SDC)) \
+	  PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) START_DB=$(abspath $(TOP_ROUTE))/10_final.odb \
+	  PATCH=$(abspath $(ECO_PATCH)) CHAINS=$(abspath $(ECO_START_CHAINS)) \
+	  $$(call run_pnr,$(FLOW_DIR)/rglru_top/$(2),route/$(1).log)
+endef
+
+$(eval $(call eco_stage,11_eco_patch,eco_patch.tcl,$(TOP_ROUTE)/10_final.odb $(ECO_PATCH) $(ECO_START_CHAINS)))
+$(eval $(call eco_stage,12_eco_route,eco_route.tcl,$(ECO_ROUTE)/11_eco_patch.odb))
+$(eval $(call eco_stage,13_eco_final,eco_finish.tcl,$(ECO_ROUTE)/12_eco_route.odb))
+
+ECO_GDS := $(ECO_FINAL)/rglru_top.gds
+
+$(ECO_FINAL)/gds.sum: FORCE | $(ECO_ROUTE)/13_eco_final.odb $(PART_GDS) $(PART_ABSTRACT_FILES)
+	@$(call content_sum,$@,$(ECO_FINAL)/rglru_top.def $(PART_GDS) $(PART_ABSTRACT)/rglru_part.lef $(FLOW_DIR)/common/gds.py)
+
+$(ECO_GDS): $(ECO_FINAL)/gds.sum
+	$(PYTHON_EXE) $(FLOW_DIR)/common/gds.py \
+	  --tech $(ASAP7_DIR)/KLayout/asap7.lyt \
+	  --def $(ECO_FINAL)/rglru_top.def \
+	  --lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,L SL,--lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  --lef $(ASAP7_DIR)/lef/fakeram7_256x256.lef \
+	  --lef $(abspath $(PART_ABSTRACT))/rglru_part.lef \
+	  $(foreach vt,L SL,--gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --block-gds $(PART_GDS) \
+	  --allow-empty fakeram \
+	  --out $@ > $(ECO_FINAL)/gds.log 2>&1 || { cat $(ECO_FINAL)/gds.log; exit 1; }
+
+.PHONY: eco-patch eco-top gds-eco
+eco-patch: $(ECO_PATCH)
+eco-top: $(ECO_ROUTE)/13_eco_final.odb
+gds-eco: $(ECO_GDS)
