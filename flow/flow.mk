@@ -224,7 +224,7 @@ ECO_TOP := $(BUILD)/rglru_top_eco
 ECO_ROUTE := $(ECO_TOP)/route
 ECO_FINAL := $(ECO_TOP)/final
 ECO_PATCH := $(ECO_TOP)/patch/patch.json
-ECO_START_CHAINS ?= $(BUILD)/handoff/rglru_top/rglru_top_chains.txt
+ECO_START_CHAINS := $(TOP_ROUTE)/release_chains.txt
 ECO_LIBERTY := $(foreach vt,LVT SLVT,$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*) \
   $(ASAP7_DIR)/lib/NLDM/fakeram7_256x256.lib $(PART_ABSTRACT)/rglru_part_slow.lib
 ECO_DIRECTED := haddr=0,4,0x10,0x14,0x20 hsize=2 htrans=2,3 hsel=1 hready=1
@@ -253,13 +253,21 @@ $(ECO_ROUTE)/$(1).odb: $(ECO_ROUTE)/$(1).sum
 	  $$(call run_pnr,$(FLOW_DIR)/rglru_top/$(2),route/$(1).log)
 endef
 
-$(eval $(call eco_stage,11_eco_patch,eco_patch.tcl,$(TOP_ROUTE)/10_final.odb $(ECO_PATCH) $(ECO_START_CHAINS)))
-$(eval $(call eco_stage,12_eco_route,eco_route.tcl,$(ECO_ROUTE)/11_eco_patch.odb))
-$(eval $(call eco_stage,13_eco_final,eco_finish.tcl,$(ECO_ROUTE)/12_eco_route.odb))
+# The ECO's routed database takes the name of release 1.1's hold ECO in the ECO's own
+# folder, so that release 1.1's finish stage fills it and writes its final views as it
+# wrote release 1.1's.
+$(eval $(call eco_stage,9_eco,eco_patch.tcl,$(TOP_ROUTE)/10_final.odb $(ECO_PATCH) $(ECO_START_CHAINS)))
+$(eval $(call eco_stage,10_final,finish.tcl,$(ECO_ROUTE)/9_eco.odb))
+
+# Release 1.1's chains, traced from its final top, tell the patch where the new flops go.
+$(ECO_START_CHAINS): $(TOP_ROUTE)/10_final.sum $(FLOW_DIR)/handoff/chains.tcl $(BUILD)/handoff/rglru_part/rglru_part_chains.txt
+	env FLOW_DIR=$(FLOW_DIR) THREADS=1 LEVEL=rglru_top DB=$(abspath $(TOP_ROUTE))/10_final.odb OUT=$(abspath $@) \
+	  PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) PART_CHAINS=$(abspath $(BUILD))/handoff/rglru_part/rglru_part_chains.txt \
+	  $(call run_pnr,$(FLOW_DIR)/handoff/chains.tcl,$(TOP_ROUTE)/release_chains.log)
 
 ECO_GDS := $(ECO_FINAL)/rglru_top.gds
 
-$(ECO_FINAL)/gds.sum: FORCE | $(ECO_ROUTE)/13_eco_final.odb $(PART_GDS) $(PART_ABSTRACT_FILES)
+$(ECO_FINAL)/gds.sum: FORCE | $(ECO_ROUTE)/10_final.odb $(PART_GDS) $(PART_ABSTRACT_FILES)
 	@$(call content_sum,$@,$(ECO_FINAL)/rglru_top.def $(PART_GDS) $(PART_ABSTRACT)/rglru_part.lef $(FLOW_DIR)/common/gds.py)
 
 $(ECO_GDS): $(ECO_FINAL)/gds.sum
@@ -277,5 +285,5 @@ $(ECO_GDS): $(ECO_FINAL)/gds.sum
 
 .PHONY: eco-patch eco-top gds-eco
 eco-patch: $(ECO_PATCH)
-eco-top: $(ECO_ROUTE)/13_eco_final.odb
+eco-top: $(ECO_ROUTE)/10_final.odb
 gds-eco: $(ECO_GDS)

@@ -494,7 +494,9 @@ def main():
     new = Netlist(args.new)
     old_sim = Simulation(old, library, args.width)
     new_sim = Simulation(new, library, args.width)
-    constants = {"port:scan_en": 0, "port:test_mode": 0}
+    # Scan shifting is off, as in the equivalence check. test_mode stays free, since it
+    # selects the reset synchronizers' bypass in the functional logic too.
+    constants = {"port:scan_en": 0}
     directed = {}
     for item in args.directed:
         port, choices = item.split("=")

@@ -338,7 +338,7 @@ set next_leaf [[$next findITerm CLK] getNet]
 
 set link [[$next findITerm SI] getNet]
 [$next findITerm SI] disconnect
-set entry [odb::dbInst_create $block [$db findMaster $lockup_cell] eco_lockup_${chain}_1]
+set entry [odb::dbInst_create $block [$db findMaster $lockup_cell] scan_lockup_eco_${chain}_1]
 [$entry findITerm D] connect $link
 [$entry findITerm CLK] connect $next_leaf
 [$entry findITerm Q] connect [new_link_net eco_scan_${chain}_1]
@@ -354,7 +354,7 @@ foreach pair $run {
   $inst setLocation {*}[$home getLocation]
   lappend scan_links "[$inst getName] [$next getName] $chain [$run_leaf getName]"
 }
-set exit [odb::dbInst_create $block [$db findMaster $lockup_cell] eco_lockup_${chain}_2]
+set exit [odb::dbInst_create $block [$db findMaster $lockup_cell] scan_lockup_eco_${chain}_2]
 [$exit findITerm D] connect $data
 [$exit findITerm CLK] connect $run_leaf
 [$exit findITerm Q] connect [new_link_net eco_scan_${chain}_2]
@@ -368,7 +368,7 @@ lappend scan_links "[$entry getName] [$next getName] $chain [$next_leaf getName]
 lappend scan_links "[$exit getName] [$next getName] $chain [$run_leaf getName]"
 dict incr chain_length $chain $run_size
 
-set fh [open $::env(ROUTE_DIR)/11_eco_links.txt w]
+set fh [open $::env(ROUTE_DIR)/9_patch_links.txt w]
 puts $fh "# new cell, flop it enters ahead of, chain, clock leaf net"
 puts $fh [join $scan_links \n]
 close $fh
@@ -516,4 +516,21 @@ foreach inst $kept_insts {
 foreach net $kept_nets {
   $net setDoNotTouch 0
 }
-write_db $::env(ROUTE_DIR)/11_eco_patch.odb
+write_db $::env(ROUTE_DIR)/9_patch.odb
+
+# DETAILED ROUTE OF THE CHANGED NETS
+# It runs in the session of the incremental global route, whose guides it follows. Nets
+# that kept their wires keep them.
+detailed_route \
+  -output_drc $::env(ROUTE_DIR)/9_eco_drc.rpt \
+  -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer \
+  -droute_end_iter $route_effort_iterations \
+  -verbose 1
+
+# ANTENNAS
+# The kit's LEF has no antenna rules, so the check is expected to find nothing.
+check_antennas
+
+write_db $::env(ROUTE_DIR)/9_eco.odb
+write_def $::env(ROUTE_DIR)/9_eco.def
