@@ -14,8 +14,12 @@ SDC_HELPER := /opt/signoff/sdc.tcl
 
 .PHONY: handoff handoff-check
 
+# The top's hand-off is the release 1.2 ECO's layout, in a folder of its own.
+handoff_dir_rglru_part := $(BUILD)/rglru_part
+handoff_dir_rglru_top := $(ECO_TOP)
+
 # $(1) level
-handoff_finals = $(BUILD)/$(1)/route/10_final.odb $(addprefix $(BUILD)/$(1)/final/$(1).,def v spef gds)
+handoff_finals = $(handoff_dir_$(1))/route/10_final.odb $(addprefix $(handoff_dir_$(1))/final/$(1).,def v spef gds)
 
 # $(1) checksum file, $(2) inputs. As content_sum, with a temporary file of each run's own,
 # since the scan checks may read the same sums from another make at the same time.
@@ -24,8 +28,8 @@ handoff_sum = mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).$$$$ && { cmp -s $(1
 # $(1) level, $(2) its GDS target. The flow's gds.sum records the content of the DEF and
 # the other inputs that the GDS was merged from, and they must all be current.
 define require_gds
-sha256sum --quiet --check $(BUILD)/$(1)/final/gds.sum > /dev/null 2>&1 \
-  || { echo "handoff: $(BUILD)/$(1)/final/$(1).gds was not merged from the current final DEF, make $(2) first"; exit 1; }
+sha256sum --quiet --check $(handoff_dir_$(1))/final/gds.sum > /dev/null 2>&1 \
+  || { echo "handoff: $(handoff_dir_$(1))/final/$(1).gds was not merged from the current final DEF, make $(2) first"; exit 1; }
 endef
 
 # $(1) files, $(2) what makes them
@@ -46,9 +50,9 @@ $(HANDOFF_WORK)/rglru_part/final.sum: FORCE
 	@$(call handoff_sum,$@,$(call handoff_finals,rglru_part) $(PART_ABSTRACT_FILES))
 
 $(HANDOFF_WORK)/rglru_top/final.sum: FORCE
-	@$(call require_files,$(call handoff_finals,rglru_top) $(PART_ABSTRACT_FILES),make route-top gds-top first)
-	@$(call require_gds,rglru_top,gds-top)
-	@grep -E ' $(PART_ABSTRACT)/rglru_part(\.lef|_[a-z]+\.lib)$$' $(TOP_ROUTE)/10_final.sum | sha256sum --quiet --check - 2> /dev/null \
+	@$(call require_files,$(call handoff_finals,rglru_top) $(PART_ABSTRACT_FILES),make eco-top gds-eco first)
+	@$(call require_gds,rglru_top,gds-eco)
+	@grep -E ' $(PART_ABSTRACT)/rglru_part(\.lef|_[a-z]+\.lib)$$' $(ECO_ROUTE)/10_final.sum | sha256sum --quiet --check - 2> /dev/null \
 	  || { echo "handoff: the top's final layout was not made with the current $(PART_ABSTRACT)"; exit 1; }
 	@$(call handoff_sum,$@,$(call handoff_finals,rglru_top) $(PART_ABSTRACT_FILES))
 
@@ -56,7 +60,7 @@ $(HANDOFF_WORK)/rglru_top/final.sum: FORCE
 define handoff_level
 $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).spef &: $(HANDOFF_WORK)/$(1)/final.sum
 	@mkdir -p $(HANDOFF)/$(1)
-	cp $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).spef $(HANDOFF)/$(1)/
+	cp $(handoff_dir_$(1))/final/$(1).gds $(handoff_dir_$(1))/final/$(1).spef $(HANDOFF)/$(1)/
 
 $(HANDOFF)/$(1)/$(1)_pins.txt: $(HANDOFF)/$(1)/$(1).lef $(HANDOFF_SCRIPTS)/lef_pins.py
 	$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/lef_pins.py $$< --out $$@
@@ -64,7 +68,7 @@ $(HANDOFF)/$(1)/$(1)_pins.txt: $(HANDOFF)/$(1)/$(1).lef $(HANDOFF_SCRIPTS)/lef_p
 # SCAN CHAINS
 $(HANDOFF)/$(1)/$(1)_chains.txt: $(HANDOFF_WORK)/$(1)/final.sum $(HANDOFF_SCRIPTS)/chains.tcl $(3)
 	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
-	env FLOW_DIR=$(FLOW_DIR) THREADS=1 LEVEL=$(1) DB=$(abspath $(BUILD))/$(1)/route/10_final.odb \
+	env FLOW_DIR=$(FLOW_DIR) THREADS=1 LEVEL=$(1) DB=$(abspath $(handoff_dir_$(1)))/route/10_final.odb \
 	  OUT=$(abspath $$@) $(2) \
 	  $$(call run_pnr,$(HANDOFF_SCRIPTS)/chains.tcl,$(HANDOFF_WORK)/$(1)/chains.log)
 	@tail -n 1 $(HANDOFF_WORK)/$(1)/chains.log
@@ -145,8 +149,8 @@ $(TOP_HANDOFF_VIEWS) $(TOP_HANDOFF)/rglru_top.v $(TOP_HANDOFF)/rglru_top_lvs.v &
 	for corner in $(CORNERS); do \
 	  first=$$([ $$corner = slow ] && echo 1 || echo 0); \
 	  ( cd $(HANDOFF_WORK)/rglru_top && env FLOW_DIR=$(FLOW_DIR) THREADS=1 LEVEL=rglru_top CORNER=$$corner \
-	    SDC_FOR_VIEWS=1 SDC=$(abspath $(TOP_SDC)) DB=$(abspath $(TOP_ROUTE))/10_final.odb \
-	    SPEF=$(abspath $(TOP_FINAL))/rglru_top.spef OUT_DIR=$(abspath $(TOP_HANDOFF)) \
+	    SDC_FOR_VIEWS=1 SDC=$(abspath $(TOP_SDC)) DB=$(abspath $(ECO_ROUTE))/10_final.odb \
+	    SPEF=$(abspath $(ECO_FINAL))/rglru_top.spef OUT_DIR=$(abspath $(TOP_HANDOFF)) \
 	    PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) WRITE_MODEL=1 WRITE_LEF=$$first WRITE_NETLISTS=$$first \
 	    $(call run_pnr,$(HANDOFF_SCRIPTS)/views.tcl,views_$$corner.log) ) || exit 1; \
 	  mv $(TOP_HANDOFF)/rglru_top_$$corner.sram_ports $(HANDOFF_WORK)/rglru_top/; \

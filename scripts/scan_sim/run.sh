@@ -56,8 +56,8 @@ files=$out/files.f
   fi
   ls model/macros/*.v
   if [ "$level" = rtl ]; then
-    ls rtl/*_pkg.sv
-    ls rtl/*.sv | grep -v '_pkg\.sv$'
+    ls "${RTL_DIR:-rtl}"/*_pkg.sv
+    ls "${RTL_DIR:-rtl}"/*.sv | grep -v '_pkg\.sv$'
   fi
   for netlist in $netlists; do
     echo "$netlist"
