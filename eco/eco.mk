@@ -43,3 +43,38 @@ PORT_ECO_RUNS ?=
 port-compare-eco: eco-sources
 	python3 scripts/port_trace/eco_compare.py run --checkout . --eco-rtl $(PORT_ECO_RTL) \
 	  --out $(PORT_ECO_OUT) --jobs $(PORT_ECO_JOBS) $(if $(PORT_ECO_RUNS),--runs $(PORT_ECO_RUNS))
+
+# BENCH IN VERILATOR
+# eco-sweep-1-1 builds release 1.1's RTL with bench_sweep.patch alone and runs reset_len,
+# whose reset sweep checks review finding E1 there; the run is expected to fail on release
+# 1.1 (tb/README.rst, release 1.2 bench patches). eco-bench builds the ECO's sources and runs
+# the runs of designs/rglru_top_eco.json as sign-off does, each with its time.
+ECO_THREADS ?= 4
+ECO_SWEEP_OBJ ?= $(ECO_DIR)/sweep_1_1_obj
+ECO_BENCH_OBJ ?= $(ECO_DIR)/bench_obj
+ECO_DESIGN := designs/rglru_top_eco.json
+ECO_VERILATOR := verilator --binary --timing -j $(ECO_THREADS) -Wno-fatal --top-module rglru_tb -f tb/bench.f
+
+eco-sweep-1-1: eco-sweep-sources
+	@mkdir -p $(ECO_SWEEP_OBJ)
+	@cd $(ECO_SWEEP_SRC) && $(ECO_VERILATOR) --Mdir $(abspath $(ECO_SWEEP_OBJ)) > $(abspath $(ECO_SWEEP_OBJ))/build.log 2>&1 \
+	  || { tail -20 $(ECO_SWEEP_OBJ)/build.log; exit 1; }
+	@$(ECO_SWEEP_OBJ)/Vrglru_tb +test=reset_len +period_ns=1.25 > $(ECO_SWEEP_OBJ)/reset_len.log 2>&1; \
+	grep -E "^reset_len: " $(ECO_SWEEP_OBJ)/reset_len.log | cut -c1-320; \
+	verdict=$$(grep -m 1 -E "^BENCH (PASS|FAIL)" $(ECO_SWEEP_OBJ)/reset_len.log | cut -c1-320); \
+	echo "reset_len on release 1.1 with bench_sweep.patch: $${verdict:-no verdict} (log $(ECO_SWEEP_OBJ)/reset_len.log)"; \
+	[ "$$verdict" = "BENCH PASS" ]
+
+eco-bench: eco-sources
+	@mkdir -p $(ECO_BENCH_OBJ)
+	@cd $(ECO_SRC) && $(ECO_VERILATOR) --Mdir $(abspath $(ECO_BENCH_OBJ)) > $(abspath $(ECO_BENCH_OBJ))/build.log 2>&1 \
+	  || { tail -20 $(ECO_BENCH_OBJ)/build.log; exit 1; }
+	@python3 -c 'import json; print("\n".join(json.load(open("$(ECO_DESIGN)"))["bench"]["plusargs"]))' > $(ECO_BENCH_OBJ)/plusargs.txt
+	@set -f; status=0; total=0; index=0; while IFS= read -r args; do \
+	  index=$$((index + 1)); start=$$(date +%s%N); \
+	  $(ECO_BENCH_OBJ)/Vrglru_tb $$args +period_ns=1.25 > $(ECO_BENCH_OBJ)/run_$$index.log 2>&1; \
+	  ms=$$(( ($$(date +%s%N) - start) / 1000000 )); total=$$((total + ms)); \
+	  verdict=$$(grep -m 1 -E "^BENCH (PASS|FAIL)" $(ECO_BENCH_OBJ)/run_$$index.log | cut -c1-200); \
+	  echo "$${args%% *}: $${verdict:-no verdict}, $$ms ms"; \
+	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
+	done < $(ECO_BENCH_OBJ)/plusargs.txt; echo "all runs: $$total ms"; exit $$status
