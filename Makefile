@@ -23,9 +23,10 @@ signoff-function:
 signoff-function-eco: eco-sources
 	$(SIGNOFF) run signoff/rglru_top_eco.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci_top_eco_function
 
-signoff-early: $(PART_PLACE)/6_placed.def $(TOP_NETLIST)
+signoff-early: $(PART_PLACE)/6_placed.def $(TOP_NETLIST) $(ECO_SYNTH)/synth.v
 	$(SIGNOFF) run signoff/rglru_part.toml -j $(THREADS) --early $(PART_PLACE)/6_placed.def --out $(BUILD)/signoff/ci_part_early
 	$(SIGNOFF) run signoff/rglru_top.toml -j $(THREADS) --early $(TOP_NETLIST) --out $(BUILD)/signoff/ci_top_early
+	$(SIGNOFF) run signoff/rglru_top_eco.toml -j $(THREADS) --early $(ECO_SYNTH)/synth.v --out $(BUILD)/signoff/ci_top_eco_early
 
 clean:
 	rm -rf $(BUILD)/*

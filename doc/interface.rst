@@ -173,22 +173,66 @@ AHB-Lite registers
 Only 32-bit accesses (``hsize`` = 2) are supported. Any other size gets an ERROR response
 and changes nothing. Unmapped addresses read as 0 and ignore writes.
 
-=======  ==========  ====  =================================================================
-Offset   Name        Type  Contents
-=======  ==========  ====  =================================================================
-0x000    ID          RO    0x5247_4C55
-0x004    STATUS      RO    bit 0 core in reset, bit 1 op_proto_err, bit 2 kv_proto_err,
-                           bit 3 fp_special, bit 4 decay_special
-0x010    DECAY_ADDR  RW    bits 9:0, partition in bits 9:8, channel in bits 7:0
-0x014    DECAY_DATA  RW    decay word of partition p, lane 2p in bits 15:0 and lane 2p+1 in
-                           bits 31:16; a write stores the word and then increments
-                           DECAY_ADDR (wrapping at 1,024); a read returns the last word
-                           written
-0x020    BIST        RO    bit 0 busy, bit 1 done, bits 27:8 fail flags of the 20 macros
-=======  ==========  ====  =================================================================
+=======  ==========  =====  =====  ================================================================
+Offset   Name        Type   Reset  Contents
+=======  ==========  =====  =====  ================================================================
+0x000    ID          RO            0x5247_4C55
+0x004    STATUS      RO,    0      bit 0 core in reset (RO), bit 1 op_proto_err, bit 2
+                     W1C           kv_proto_err, bit 3 fp_special, bit 4 decay_special (bits 1 to
+                                   4 write-one-to-clear)
+0x010    DECAY_ADDR  RW     0      bits 9:0, partition in bits 9:8, channel in bits 7:0
+0x014    DECAY_DATA  RW     0      decay word of partition p, lane 2p in bits 15:0 and lane 2p+1
+                                   in bits 31:16; a write stores the word and then increments
+                                   DECAY_ADDR (wrapping at 1,024); a read returns the last word
+                                   written
+0x020    BIST        RO     0      bit 0 busy, bit 1 done, bits 27:8 fail flags of the 20 macros
+=======  ==========  =====  =====  ================================================================
 
-Status bits are sticky until ``rst_n``. ``decay_special`` is set in the fabric domain when a
-DECAY_DATA write holds a NaN or infinity, and is cleared by ``hresetn``.
+STATUS bit 0 reads 1 while the fabric sees the core in reset. Bits 1 to 3 are set in the core
+clock domain and cleared by ``rst_n``. ``decay_special`` is set in the fabric domain when a
+DECAY_DATA write holds a NaN or infinity, and is cleared by ``hresetn``. Each of bits 1 to 4 is
+also cleared by writing 1 to it (release 1.2), as the next section describes.
+
+Clearing status bits
+~~~~~~~~~~~~~~~~~~~~
+
+A STATUS write clears every bit among 1 to 4 that it writes as 1. A 0 leaves a bit as it is,
+bit 0 ignores the write, and bits 31 to 5 are ignored.
+
+* The write always takes at least one wait state. ``decay_special`` is cleared in the data
+  phase.
+* If any of bits 3 to 1 is written as 1 and the fabric side does not see the core in reset,
+  the mask is carried to the core by the decay write handshake, with a command bit of its
+  own, so the decay word and DECAY_DATA are left as they are. The data phase is held
+  (``hreadyout`` low) until the handshake has completed, acknowledge released included. A
+  STATUS read after the write therefore returns 0 in every cleared bit, unless an event has
+  set it again since.
+* The core takes the clear in the first ``clk`` cycle in which it sees the request, in any
+  state, and applies it in that cycle. It takes no operand bubble and does not wait for the
+  BIST drain or for BIST.
+* The response is OKAY in every case. A STATUS write with another ``hsize`` gets ERROR and
+  changes nothing, as any other access of that size.
+
+Where requests meet, the outcome is:
+
+* An event that sets a bit in the ``clk`` cycle in which the core applies its clear leaves
+  the bit set. An event in a later cycle sets it again after the clear.
+* A STATUS write while the fabric sees the core in reset sends no request and ends OKAY.
+  Bits 1 to 3 stay clear, since the reset holds them, and ``decay_special`` is cleared if it
+  is written as 1.
+* If ``rst_n`` is asserted while a clear waits for the core, the write ends OKAY, and the
+  reset clears bits 1 to 3.
+* If ``hresetn`` is asserted during a clear's handshake, the core applies the clear once or
+  not at all, and the reset clears ``decay_special``.
+* A clear during the BIST drain or during BIST is applied at once and changes nothing in
+  BIST or in the drain.
+* A clear and a decay write back to back are served in order. Each waits until the other's
+  handshake has completed, acknowledge released.
+* The first STATUS write after ``rst_n`` or ``hresetn`` ends behaves as any other, once the
+  port accepts it (see Resets).
+
+A repeated clear is harmless. The STATUS read that follows a clear cut short by ``hresetn``
+tells the master whether it was applied.
 
 A DECAY_DATA write is carried into the core clock by a request and acknowledge handshake.
 The AHB data phase is extended (``hreadyout`` low) until the core has taken the word. The
@@ -208,7 +252,7 @@ controller to Test-Logic-Reset and the instruction register to IDCODE, asynchron
 ===========  ====  ======  ==================================================================
 Instruction  Code  Length  Data register
 ===========  ====  ======  ==================================================================
-IDCODE       0001  32      0x1A1F_1001
+IDCODE       0001  32      0x2A1F_1001 (release 1.2; 0x1A1F_1001 in releases 1.0 and 1.1)
 MBIST_CTRL   1000  1       Update-DR with 1 starts BIST
 MBIST_STAT   1001  22      bit 0 busy, bit 1 done, bits 21:2 fail flags of the 20 macros
 BYPASS       1111  1       bypass
@@ -242,8 +286,8 @@ rst_n       16 clk        core and partitions: runs, ring pointers, BIST, sticky
                           ``op_ready`` and ``kv_ready`` fall one cycle before the logic behind
                           them is reset; results and stream stop; memory contents are kept
 hresetn     8 hclk        AHB registers and the fabric side of the decay handshake; a decay
-                          write in flight is either completed by the core or not taken, never
-                          taken twice
+                          write or clear in flight is either completed by the core or not
+                          taken, never taken twice
 trst_n      1 tck         TAP controller and instruction register, asynchronously
 ==========  ============  =====================================================================
 
@@ -255,6 +299,12 @@ first cycle after the port's ready is seen high.
 * ``hreadyout`` is high while ``hresetn`` is low, as AHB-Lite asks. From the release of
   ``hresetn`` until the fabric logic leaves reset three ``hclk`` cycles later it is low, so a
   transfer offered in the first cycle after the release is held in its address phase.
+* What the core samples with a request (command, mask, decay word and address) is held
+  from the request's rise until the acknowledge has fallen, whatever ``hresetn`` does in
+  between. A decay write cut short by ``hresetn`` therefore stores the master's word at the
+  master's address, or nothing. Releases 1.0 and 1.1 reset these registers with
+  ``hresetn``, and could store a word of zeros at partition 0, channel 0 (see the release
+  notes).
 * A DECAY_DATA write that the core has taken completes its handshake even if ``rst_n``
   is asserted right after, and the word is stored. The core takes no decay write in the
   cycle before its logic is reset. If ``rst_n`` is asserted while a write waits for the

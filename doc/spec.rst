@@ -120,8 +120,11 @@ uncertainty, and timing applies 5% OCV. ``test_mode`` is 1 in shift and capture,
 
 Crossings:
 
-* Decay writes go from ``hclk`` to ``clk`` by a four-phase request and acknowledge
-  handshake, with address and data held stable while the request is high.
+* Decay writes and status clears go from ``hclk`` to ``clk`` by one four-phase request and
+  acknowledge handshake. What the core takes with a request (command, mask, decay word and
+  address) sits in fabric registers without a reset that load only while the request and
+  the acknowledge are both low, so it is held from the request's rise until the
+  acknowledge falls. The core reads it only while its synchronized request is high.
 * Core status and BIST status go to ``hclk`` and ``tck`` through two-flop synchronizers.
   The fail flags are read only while done is set, when they are stable.
 * The BIST start goes from ``tck`` to ``clk`` as a toggle through a two-flop synchronizer.
@@ -205,6 +208,44 @@ The interface document settles each of these:
 * entering or leaving BIST with traffic in flight (drain first, ports closed)
 * protocol errors on ``op_first``, ``op_last`` and channel order (discarded and flagged)
 * NaN, infinity and subnormal inputs (arithmetic)
+* a STATUS clear against a new event, a decay write, BIST and its drain, and either reset
+  (clearing status bits)
+
+Release 1.2
+-----------
+
+Release 1.2 makes STATUS bits 1 to 4 write-one-to-clear and moves the IDCODE's version
+field from 1 to 2. It also fixes a fault of releases 1.0 and 1.1: an ``hresetn`` one
+``hclk`` after a DECAY_DATA request rose could let the core store a word of zeros at
+partition 0, channel 0, because the registers that the core samples were reset with the
+fabric. The interface document gives the behaviour.
+
+The release is an ECO on release 1.1's routed top. Release 1.1's RTL, bench and flow
+scripts stay as they are, and its databases rebuild byte for byte. The RTL and bench
+changes are patches in eco/ that make applies to a copy. The partitions, their abstracts
+and the macros are untouched. The changed registers of the top are:
+
+==============================  =====================================================
+Register                        Change
+==============================  =====================================================
+``ahb_regs.state``              new state for the data phase of a STATUS write
+``ahb_regs.decay_cmd``          new, 1 for a clear and 0 for a decay write
+``ahb_regs.decay_mask[2:0]``    new, the bits 3 to 1 to clear
+``ahb_regs.request_addr[9:0]``  new, the decay address that the core takes
+``ahb_regs.decay_data_q``       no fabric reset, loads only with the request low
+``ahb_regs.data_written``       new, DECAY_DATA reads 0 until a word is written
+``ahb_regs.decay_special``      cleared by a STATUS write
+``op_sched.op_proto_err``       cleared by the core's clear
+``op_sched.fp_special``         cleared by the core's clear
+``kv_ring.kv_proto_err``        cleared by the core's clear
+``op_sched.decay_taken``        acknowledges a clear in the first cycle it is seen
+``tap_ctrl`` data register      captures IDCODE 0x2A1F_1001
+==============================  =====================================================
+
+The clear reaches each sticky bit through its own feedback: the bit's set logic is left as
+it is, and the bit reads itself as zero in the cycle of its clear. An event in that cycle
+therefore leaves the bit set. The layout patch, its bound and its figures are in
+runs/eco_1_2.rst.
 
 Size
 ----

@@ -18,7 +18,8 @@ with open(links_path) as handle:
 
 
 def toml_list(names):
-    return "[\n" + "".join('  "%s",\n' % name for name in names) + "]"
+    # Literal strings, since register names hold escaped brackets.
+    return "[\n" + "".join("  '%s',\n" % name for name in names) + "]"
 
 
 with open(out_path, "w") as out:

@@ -86,10 +86,12 @@ foreach cell [dict get $patch cells] {
 }
 
 # New registers are scan flops. Clock, scan enable and scan input are joined below.
+# Their bus brackets are escaped in the database, as those of release 1.1's registers.
 set scan_flop SDFHx1_ASAP7_75t_L
 set new_flops {}
 foreach flop [dict get $patch flops] {
-  set inst [odb::dbInst_create $block [$db findMaster $scan_flop] [dict get $flop name]]
+  set name [string map {[ \\[ ] \\]} [dict get $flop name]]
+  set inst [odb::dbInst_create $block [$db findMaster $scan_flop] $name]
   dict for {pin net} [dict get $flop pins] {
     attach $inst $pin [net_of $net]
   }
@@ -465,9 +467,13 @@ connect_supplies
 
 # Repair's cells are marked as the ECO's, so that none shares a name with a cell of
 # release 1.1. Hold buffers keep hold at the front of their names.
+set patch_names {}
+foreach inst $added {
+  dict set patch_names [$inst getName] 1
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $start_insts $name] || [string match eco_* $name] || [string match u_* $name]} {
+  if {[dict exists $start_insts $name] || [dict exists $patch_names $name]} {
     continue
   }
   if {[regexp {^hold(\d+)$} $name -> number]} {
