@@ -231,8 +231,11 @@ Where requests meet, the outcome is:
 * The first STATUS write after ``rst_n`` or ``hresetn`` ends behaves as any other, once the
   port accepts it (see Resets).
 
-A repeated clear is harmless. The STATUS read that follows a clear cut short by ``hresetn``
-tells the master whether it was applied.
+A repeated clear is harmless. The fabric's copy of bits 0 to 3 comes through a two-flop
+synchronizer that ``hresetn`` clears, so a STATUS read whose data phase falls in the first
+two ``hclk`` cycles after the fabric logic leaves reset returns 0 in bits 0 to 3, whatever
+the core holds (as in releases 1.0 and 1.1). A STATUS read made after those two cycles
+tells the master whether a clear cut short by ``hresetn`` was applied.
 
 A DECAY_DATA write is carried into the core clock by a request and acknowledge handshake.
 The AHB data phase is extended (``hreadyout`` low) until the core has taken the word. The

@@ -17,7 +17,7 @@ diff -ruN a/tb/ahb_master.sv b/tb/ahb_master.sv
          if (hresp === 1'b1) begin
            if (!error_first && judge)
              fail("AHB ERROR response without its first cycle");
-@@ -198,6 +200,29 @@
+@@ -193,6 +195,29 @@
      busy = 0;
    endtask
  

@@ -1,18 +1,3 @@
-diff -ruN a/tb/ahb_master.sv b/tb/ahb_master.sv
---- a/tb/ahb_master.sv
-+++ b/tb/ahb_master.sv
-@@ -122,6 +122,11 @@
-     end
-     #(DRIVE_DELAY);
-     address(addr, write, size);
-+    // The word goes out with the address, since no data phase is open: a slave that takes
-+    // the address phase in the cycles in which its synchronizer still holds off hresetn then
-+    // sees the master's word in the data phase, also when the master has dropped it.
-+    if (write)
-+      hwdata = wdata;
-     wait_ready(ok);
-     if (!ok) begin
-       resp = AHB_ABORTED;
 diff -ruN a/tb/bench_pkg.sv b/tb/bench_pkg.sv
 --- a/tb/bench_pkg.sv
 +++ b/tb/bench_pkg.sv
