@@ -6,7 +6,9 @@ and a second reading later added three cases (S1 to S3). The area changes of rel
 had a reading of their own (T1): one beat control pipeline for both lanes of a partition,
 registers that hold the complement of their neighbour, the partition's macros clocked
 ahead of their drivers, the ring collars' compare, the top's register changes and the new
-outlines. Only T1 was a fault. The other changes held in the cases worked through: the
+outlines. Only T1 was a fault. The plan of the release 1.2 ECO had one reading as well, by a
+reader who had no part in it (E1 to E5), across ordinary operation, resets and mode
+changes, and the budgets. The other changes held in the cases worked through: the
 lanes' control inputs are one register in every cycle, hold after the inverters between
 registers go (worst +6.6 ps at FF before repair), scan shift and capture and the reset
 simulation with complemented registers, hold at the partition's macros with a 40 ps
@@ -170,3 +172,53 @@ in tb/README.rst, and make targets are the project's own scripts. A cover marked
        the top's outline from it.
      - the floorplan stage's outline record of both levels; ``make check-floorplan-top``
        (band utilization, channels, aspect ratio)
+   * - E1
+     - Release 1.2 plan: a fabric reset one ``hclk`` after a request rises resets the
+       command, mask, word and address before the core samples them, so a cut clear can
+       become a decay write of zeros at partition 0, channel 0, or a cut decay write a
+       clear. Release 1.1 already has the decay case.
+     - serious
+     - What the core samples has no ``hresetn`` reset and loads only while request and
+       acknowledge are both low (``decay_cmd``, ``decay_mask``, ``request_addr``,
+       ``decay_data_q``). DECAY_ADDR and DECAY_DATA still read 0 after ``hresetn``.
+     - bench run ``reset_len`` (reset sweep over every cycle of a decay write and of a
+       clear, whole decay store and every status bit against the model); the same sweep
+       on release 1.1's RTL (``make eco-sweep-1-1``) fails with a word of zeros at
+       partition 0, channel 0, reached only with ``test_mode`` high (tb/README.rst)
+   * - E2
+     - New flops on the clock root would run ahead of their neighbours by the whole
+       insertion delay and fail shift hold, and removing replaced logic deletes hold
+       buffers of release 1.1's hold ECO.
+     - serious
+     - Each new flop joins the leaf net of the nearest flop on its clock; only new cells
+       and the nets that the patch touched get slew, setup and hold repair; the 8 removed
+       hold buffers are listed with what they served.
+     - sign-off ``frozen`` (clock tree with the listed sinks only) and ``slack`` in every
+       mode of ``rglru_top_eco``; ``make scan-sim``, ``make design-figures``,
+       ``make hold-classes`` on the ECO's layout (runs/eco_1_2.rst)
+   * - E3
+     - Copying whole fan-in cones (the NaN detector behind ``fp_special``, the run checker
+       behind ``op_proto_err``) adds and removes a few hundred cells on 800 MHz input
+       paths.
+     - moderate
+     - Only the logical difference is patched: nets equal to release 1.1's are reused, the
+       sticky bits get a clear gate on their own feedback, and the bound on added cells
+       (266) is derived from the patch before layout.
+     - sign-off ``equiv`` and ``rtl`` of ``rglru_top_eco``; its goals ``cells_added`` and
+       ``cells_moved``
+   * - E4
+     - The plan named one ``rst_n`` case and no ``hresetn`` case in the new crossing, and
+       a clear during BIST but not during its drain.
+     - moderate
+     - The bench sweeps ``rst_n``, ``hresetn`` and both, at minimum length, over every
+       cycle of a clear and of a decay write, and clears during the drain and during BIST.
+     - bench runs ``reset_len`` and ``bist`` of the patched bench, at RTL and in sign-off's
+       gate simulation of ``rglru_top_eco``
+   * - E5
+     - A STATUS write now holds its data phase, so a port comparison cannot tell expected
+       differences from unexpected ones.
+     - moderate
+     - Release 1.1's own runs are compared on both RTLs; a run may differ only from its
+       first STATUS write or IDCODE read, found in the trace; the new cases are judged by
+       the patched bench.
+     - ``make port-compare-eco`` (runs/eco_1_2.rst)
