@@ -358,7 +358,7 @@ on the same edges. Both must be 0 in func and bist. ``test_mode`` is 1 in shift 
 and ``scan_en`` is 1 in shift and falls for exactly one capture pulse.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, and every copy returns the
-same IDCODE (0x1A1F_1001). ``tdi`` and ``tms`` are sampled on the rising edge of ``tck``,
+same IDCODE (0x2A1F_1001 from release 1.2). ``tdi`` and ``tms`` are sampled on the rising edge of ``tck``,
 and ``tdo`` changes on the falling edge. ``tdo`` is always driven (0 outside Shift-IR and
 Shift-DR) and has no enable, so copies can be chained ``tdo`` to ``tdi`` but their ``tdo``
 pins must never share a wire. ``trst_n`` is held low in shift and capture, since the TAP's

@@ -29,22 +29,24 @@ number of flops therefore returns ``scan_in`` inverted at ``scan_out``.
 Lengths
 -------
 
-The lengths below are those of the current placed netlists. Segments within a level
-differ by one flop at most.
+The lengths below are those of release 1.2's layouts. The partitions are release 1.1's,
+and the top is release 1.1's with the ECO's 15 new flops (runs/eco_1_2.rst). In release
+1.1 segments within a level differed by one flop at most.
 
 ===========================  =========  =============  =======  =======
 Chains                       Top flops  Partition      Total    Inverts
                                         flops (each)
 ===========================  =========  =============  =======  =======
+0                            246        186            990      no
 2, 4, 6, 8, 10, 13, 15, 17,  241        187            989      yes
 19, 21
-23                           242        187            990      no
-the other 13                 241        186            985      yes
+23                           252        187            1,000    no
+the other 12                 241        186            985      yes
 ===========================  =========  =============  =======  =======
 
-The top's count includes the end flop. The longest chain is 0.51% longer than the
-shortest, against the 2% limit. The unit holds 23,685 scan flops on the chains (5,785 in
-the top and 4,475 in each partition) and 121 lockup latches.
+The top's count includes the end flop. The longest chain is 1.52% longer than the
+shortest, against the 2% limit (0.51% in release 1.1). The unit holds 23,700 scan flops on
+the chains (5,800 in the top and 4,475 in each partition) and 123 lockup latches.
 
 Lockup latches
 --------------
@@ -56,8 +58,9 @@ the top and each partition have their own clock trees. A latch is placed:
 
 * at the end of every segment, in the top and in each partition, clocked like the last
   flop of the segment
-* at each change of clock inside a top segment (only chain 23 has one, at position 129,
-  from ``clk`` to ``hclk``)
+* at each change of clock inside a top segment: chain 23 at position 129, from ``clk`` to
+  ``hclk``, and chain 0 before and after the five ``hclk`` flops that release 1.2 added to
+  it (``scan_lockup_eco_0_1`` on ``clk``, ``scan_lockup_eco_0_2`` on ``hclk``)
 
 No latch follows the end flop, so ``scan_out`` changes on the rising edge of ``clk``.
 
@@ -135,7 +138,7 @@ holds IDCODE. ``tdo`` changes on the falling edge of ``tck``.
 ===========  ====  ===========  ============================================================
 Instruction  Code  DR length    Data register
 ===========  ====  ===========  ============================================================
-IDCODE       0001  32           0x1A1F_1001
+IDCODE       0001  32           0x2A1F_1001 (0x1A1F_1001 in releases 1.0 and 1.1)
 MBIST_CTRL   1000  1            Update-DR with 1 starts BIST
 MBIST_STAT   1001  22           bit 0 busy, bit 1 done, bits 21:2 fail flags of the 20 macros
 BYPASS       1111  1            bypass
@@ -167,9 +170,11 @@ after BIST the decay stores must be loaded again and every sequence must start w
 BIST procedure file
 -------------------
 
-The tester's sequence is kept in ``tests/cases/bist/procedure.txt``. The bench's
-``macro_fault`` run and ``bist-sim`` on the routed netlists both read this file and follow it
-step by step, so the file is exactly the sequence that passed.
+The tester's sequence of releases 1.0 and 1.1 is kept in ``tests/cases/bist/procedure.txt``.
+Release 1.2 changes only its IDCODE line (``2A1F1001``), through ``eco/bench.patch``, and
+``make eco-sources`` writes that file to ``build/eco/src/tests/cases/bist/procedure.txt``.
+The bench's ``macro_fault`` run and ``bist-sim`` on the routed netlists both read the
+release's file and follow it step by step, so the file is exactly the sequence that passed.
 
 The file is plain text with one step a line. Fields are separated by blanks, ``#`` starts a
 comment, and blank lines are ignored. Codes are binary, most significant bit first. Data are
@@ -238,7 +243,7 @@ Target               What it checks
 ``bist-sim``         Runs the routed netlists of ``rglru_top`` and its four partitions
                      from X, with every reset at its minimum length and ``test_mode`` and
                      ``scan_en`` low. Through the TAP pins alone it runs the steps of the
-                     BIST procedure file. It passes when IDCODE is 0x1A1F_1001, every
+                     BIST procedure file. It passes when IDCODE is 0x2A1F_1001, every
                      Capture-IR gives 0001, the status read after the wait shows done, not
                      busy and all 20 fail flags 0, and no sampled ``tdo`` bit is unknown.
                      The end of BIST is also taken from the pins, where both ready signals
