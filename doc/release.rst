@@ -1,6 +1,66 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 changes two functions of ``rglru_top`` as an ECO on release 1.1's routed top.
+STATUS bits 1 to 4 become write-one-to-clear, and the TAP IDCODE becomes 0x2A1F_1001
+(version 2). What the core samples with a decay or clear request is held through a fabric
+reset (doc/interface.rst, section AHB-Lite registers). Release 1.1's RTL, testbench and
+flow scripts are as released; ``eco/rtl.patch``, ``eco/bench_sweep.patch`` and
+``eco/bench.patch`` make release 1.2's copy. The patch into the layout adds 193 cells
+(15 flops, two lockup latches, 10 hold buffers), removes 94 and moves none. The partitions,
+their abstracts and the macros are release 1.1's (runs/eco_1_2.rst).
+
+Known issue of releases 1.0 and 1.1, fixed in 1.2. With ``test_mode`` high, an ``hresetn``
+asserted one ``hclk`` after a DECAY_DATA request rises can let the core store a word of
+zeros at partition 0, channel 0, where the master wrote another word to another channel.
+The reset sweep of ``eco/bench_sweep.patch`` shows it on release 1.1's RTL (run
+``sweep-1.1``). In functional mode the fabric reset's synchronizer delays it past the
+core's sample, and the sweep found no such store.
+
+The recording run (``rel-1.2-record``) gave SIGNOFF PASS for ``rglru_part``, ``rglru_top``
+and ``rglru_top_eco``. Release 1.2 is signed off once a release run on a clean checkout
+passes, and README names that run.
+
+=================================  ==============================  ===============================
+Figure                             Value                           Run
+=================================  ==============================  ===============================
+placed instances                   140,168 (4 x 30,046 + 19,984)   sign-off ``placement``
+ECO cells added, removed, moved    193, 94, 0 (bound 266 added)    sign-off ``frozen``, ``goals``
+setup, every mode, SS              +51.2 ps partition,             sign-off ``slack``
+                                   +138.4 ps top
+hold, every mode, FF               +5.3 ps partition, +6.0 ps top  sign-off ``slack``
+flat timing, every mode            setup +41.9 ps, hold +5.5 ps    ``make flat-timing``
+hold buffers, worst mode           1.51% partition, 2.63% top      ``make design-figures``
+power on the workload              27.34 mW partition,             sign-off ``power``
+                                   188.51 mW top
+static drop at 1.25 x peak         2.24% VDD, 2.37% VSS (3%)       ``make ir-sum``
+coverage, lines and branches       97.8 / 97.3% partition,         sign-off ``coverage``
+                                   98.5 / 95.8% top
+mutants, all and control           93.3 / 100% partition,          sign-off ``mutants``
+                                   100 / 90% top
+scan                               24 of 24 chains, 1.52% spread   ``make scan-sim chain-balance``
+BIST through the TAP               20 of 20 macros pass            ``make bist-sim``
+ports against release 1.1          8 of 12 runs equal, 4 differ    ``make port-compare-eco``
+                                   from their first IDCODE read
+=================================  ==============================  ===============================
+
+Known weaknesses beyond release 1.1's:
+
+* The same-cycle rule of a clear (the event wins) is not visible at the pins, so the bench
+  cannot tell it from the other order; sign-off's equivalence and RTL checks hold the
+  netlist to the RTL that gives it.
+* Sign-off's mutant draw placed no mutant in the new logic.
+* The port comparison stops judging a run at its first difference.
+* The top's chains now spread 1.52% (985 to 1,000 flops), against 0.51% in release 1.1.
+
+Rebuilding release 1.1 and 1.0. Release 1.1 rebuilds with ``make signoff`` from
+``9b9e3b7`` or from ``c6ec6f2``, the last commit before release 1.2. At this checkout its
+top is still built and signed off as ``rglru_top``, the ECO's start. Release 1.0 rebuilds
+from ``1e70b69`` or ``6cfddb5``.
+
 Release 1.1
 -----------
 

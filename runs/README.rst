@@ -302,3 +302,78 @@ not sign-off figures. Records of the runs are in the files named in the last col
      - 4 x 30,046 + 19,885 = 140,069
      - layouts byte for byte as in rel-1.1-record
      - fault_selection.rst
+   * - eco-1
+     - rglru_top_eco
+     - ECO patch, placement of new cells, incremental route, fill; sign-off's layout and
+       logic groups: FAIL on structure (latch names), crossings (request registers
+       unlisted), equiv (``decay_pending``) and parasitics (34 new nets without wires)
+     - +138.4 (sign-off, SS)
+     - 0
+     - +6.0 (sign-off, FF)
+     - not read
+     - 0
+     - 19,985 top
+     - 194 added, 94 removed, 0 moved
+     - eco_1_2.rst
+   * - eco-2
+     - rglru_top_eco
+     - as eco-1 with ``test_mode`` free in the patch and detailed route in global route's
+       session: equiv, rtl and crossings pass, 34 nets unannotated (bus names of new flops)
+     - +138.4 (sign-off, SS)
+     - 0
+     - +6.0 (sign-off, FF)
+     - not read
+     - 0
+     - 19,984 top
+     - 193 added, 94 removed, 0 moved
+     - eco_1_2.rst
+   * - eco-3
+     - rglru_top_eco
+     - as eco-2 with escaped bus names: every layout and logic check passes (22), project
+       checks on the layout pass
+     - +138.4 (sign-off, SS); flat +41.9
+     - 0
+     - +6.0 (sign-off, FF); flat +5.5
+     - not read
+     - 0
+     - 19,984 top
+     - 193 added, 94 removed, 0 moved; chains 985 to 1,000
+     - eco_1_2.rst
+   * - sweep-1.1
+     - rglru_top
+     - ``make eco-sweep-1-1``: the reset sweep of ``eco/bench_sweep.patch`` on release
+       1.1's RTL fails with one word of zeros at partition 0, channel 0, after ``hresetn``
+       with ``test_mode`` high at cycle 2 of a DECAY_DATA write
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - RTL only
+     - n/a
+     - eco_1_2.rst
+   * - port-compare-eco
+     - rglru_top
+     - ``make port-compare-eco`` on release 1.1's RTL and the patched RTL: 8 of 12 runs
+       equal, 4 differ on ``tdo`` from their first IDCODE read, none without a reason
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - RTL only
+     - n/a
+     - eco_1_2.rst
+   * - rel-1.2-record
+     - all three
+     - ``make signoff SIGNOFF_FLAGS=--record THREADS=6`` in the working checkout (files as
+       in 44566ea): SIGNOFF PASS for rglru_part, rglru_top and rglru_top_eco; project
+       checks on the ECO's layout pass but the size breakdown on the ECO's netlist
+     - +51.2 partition, +138.4 top and ECO (sign-off, SS); flat +41.9
+     - 0
+     - +5.3 partition, +6.0 top and ECO (sign-off, FF); flat +5.5
+     - not read
+     - 0
+     - 4 x 30,046 + 19,984 = 140,168
+     - summed drop 2.24% VDD, 2.37% VSS at 1.25 x peak
+     - eco_1_2.rst

@@ -142,12 +142,92 @@ power on the workload              188.50 mW                 188.51 mW
 hold buffers, worst mode           2.65% (1,158)             2.63% (1,150)
 scan chains                        985 to 990 flops          985 to 1,000 flops (1.52%)
 lockup latches                     121                       123
-wire length                        519,000 um                522,110 um
+wire length                        519,000 um                522,108 um
+static drop, top (VDD, VSS)        1.625%, 1.735%            1.625%, 1.735%
+drop summed at 1.25 x peak         2.24%, 2.37%              2.24%, 2.37%
 =================================  ========================  ========================
 
-The static drop is in the sign-off rows of runs/README.rst once the whole run has been made.
+The drop rows are the recording run's (below). Project checks on eco-3's layout: ``make
+chain-balance`` (1.52% against 2%), ``make scan-sim`` and ``make capture-sim`` (partition
+and flat top), ``make reset-sim`` (patched RTL and netlist), ``make bist-sim`` and ``make
+bist-sim-fault`` (IDCODE 0x2A1F_1001, 20 of 20 pass, flags 5 and 10 in the fault run),
+``make flat-timing``, ``make design-figures`` and ``make hold-classes`` all pass.
 
-Project checks on eco-3's layout: ``make chain-balance`` (1.52% against 2%), ``make
-scan-sim`` and ``make capture-sim`` (partition and flat top), ``make reset-sim`` (patched
-RTL and netlist), ``make flat-timing``, ``make design-figures`` and ``make hold-classes``
-all pass.
+Bench and the reset sweep
+-------------------------
+
+The patched bench (tb/README.rst, section on the release 1.2 bench patches) adds its cases
+to six of the twelve runs, which take 5.7 s together. On the patched RTL, sign-off's bench
+passes 17 of 17 items, coverage is 98.5% of lines and 95.8% of branches, and 30 of 30
+mutants and 18 of 20 in control logic are caught (the survivors 90 and 104 of release 1.1).
+
+The reset sweep of ``eco/bench_sweep.patch`` was run on release 1.1's RTL first, with the
+rest of the bench as released (``make eco-sweep-1-1``, run ``sweep-1.1``)::
+
+   reset_len: rst_n in 24  clk cycles of a DECAY_DATA write: 19 OKAY, 5 ERROR, 0 dropped, stored 19 times
+   reset_len: hresetn in 12 hclk cycles of a DECAY_DATA write: 1 OKAY, 0 ERROR, 11 dropped, stored 11 times
+   reset_len: rst_n and hresetn in 24  clk cycles of a DECAY_DATA write: 2 OKAY, 0 ERROR, 22 dropped, stored 19 times
+   reset_len: FINDING after hresetn with test_mode high at cycle 2 of a DECAY_DATA write
+     (write of c000c000 to partition 2 channel 1): partition 0 channel 0 holds a word of zeros
+   BENCH FAIL 1 decay words that the master never wrote
+
+Release 1.1 stores a word that the master never wrote, so README and doc/release.rst list
+it as a known issue of releases 1.0 and 1.1. It shows only with ``test_mode`` high, where
+the pin resets the fabric logic directly. In functional mode the fabric reset goes through
+three synchronizer stages while the master has already dropped its transfer, so the core
+has taken word and address before the fabric registers are reset, and the sweep found no
+such store at any cycle or with seeds 2 to 6. On the patched RTL every sweep passes, and
+the same test-mode cycle stores the master's word.
+
+Ports against release 1.1
+-------------------------
+
+``make port-compare-eco`` (run ``port-compare-eco``, 2 min 28 s from clean) runs release
+1.1's own twelve runs on both RTLs and compares every pin at every time step:
+
+================================================  ==============================================
+Runs                                              Result
+================================================  ==============================================
+workload, decode, gaps, hazard, ring, ahb, fp,     equal
+protocol
+bist, resets                                      differ at 4,233.3 ns (clk cycle 3,387) on
+                                                  ``tdo``; first IDCODE read at 3,663.3 ns
+reset_len                                         differ at 5,793.3 ns (clk cycle 4,635) on
+                                                  ``tdo``; first IDCODE read at 5,223.3 ns
+macro_fault                                       differ at 993.3 ns (clk cycle 795) on
+                                                  ``tdo``; first IDCODE read at 423.3 ns
+================================================  ==============================================
+
+Each difference is bit 28 of the IDCODE leaving ``tdo``, 570 ns after its read starts. No
+released run writes STATUS. The target was seen to fail on a copy of the patched RTL with
+the AHB ID changed (workload and ahb differ on ``hrdata`` with no such access).
+
+Recording run
+-------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=6`` in the working checkout, with every file
+that it reads as in commit ``44566ea`` (run ``rel-1.2-record``)::
+
+   SIGNOFF PASS rglru_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rglru_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS rglru_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   PASS ir_sum
+
+Its project checks on the ECO's layout passed, but for the size breakdown, which at that
+commit read the ECO's synthesized netlist and found 222 placed cells whose names it does
+not hold (the ECO keeps release 1.1's names)::
+
+   size breakdown: FAIL: rglru_top: 222 DEF instances of no known kind, such as _17069_ (INVx1_ASAP7_75t_L, PLACED)
+
+The size breakdown reads release 1.1's top again (``4fe4b28``), as doc/spec.rst's tables
+are release 1.1's, and passes there. The ECO's cells are counted above.
+
+Not run or not checked
+----------------------
+
+* The same-cycle rule cannot be seen at the pins; the logic that gives it is proved equal
+  to the RTL by sign-off's ``equiv`` and ``rtl``.
+* Sign-off's mutant draw placed no mutant in the new logic; the variants of tb/README.rst
+  stand in.
+* The released bench stops at its IDCODE check on the patched RTL, so four runs are
+  compared only up to that point.
