@@ -367,8 +367,8 @@ not sign-off figures. Records of the runs are in the files named in the last col
    * - rel-1.2-record
      - all three
      - ``make signoff SIGNOFF_FLAGS=--record THREADS=6`` in the working checkout (files as
-       in 44566ea): SIGNOFF PASS for rglru_part, rglru_top and rglru_top_eco; project
-       checks on the ECO's layout pass but the size breakdown on the ECO's netlist
+       in 44566ea, the size breakdown's rule as in 4fe4b28): SIGNOFF PASS for rglru_part,
+       rglru_top and rglru_top_eco; every project check passes
      - +51.2 partition, +138.4 top and ECO (sign-off, SS); flat +41.9
      - 0
      - +5.3 partition, +6.0 top and ECO (sign-off, FF); flat +5.5

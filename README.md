@@ -25,8 +25,7 @@ release 1.1's final top with every other cell locked (193 cells added, 94 remove
 moved). The partitions are release 1.1's. The recording run, `make signoff
 SIGNOFF_FLAGS=--record THREADS=6` in the working checkout at `44566ea`, gave SIGNOFF PASS
 for `rglru_part`, release 1.1's `rglru_top` and the ECO's `rglru_top_eco`, and every
-project check on the ECO's layout passed but the size breakdown, which was then kept on
-release 1.1's top (runs/eco_1_2.rst). Release 1.2 is not signed off until a release run
+project check on the ECO's layout passed (runs/eco_1_2.rst). Release 1.2 is not signed off until a release run
 on a clean checkout (`make signoff SIGNOFF_FLAGS=--release`) passes; its record will be in
 runs/eco_1_2.rst.
 
@@ -172,9 +171,8 @@ simulation or equivalence tool lives in `tools/`.
 
 `build/` is a link to a folder outside the checkout, made by hand, so a clean checkout
 builds from nothing. The whole flow to GDS, the ECO included, takes a few minutes. A whole
-`make signoff` took 85 minutes in the recording run on six threads: 22 for the partition,
-30 for release 1.1's top, 31 for the ECO's, and the hand-off and the project's checks the
-rest.
+`make signoff` took 93 minutes in the recording run on six threads: about 22 for the
+partition, 30 for release 1.1's top, 30 for the ECO's, and the project's checks the rest.
 
 ## Layout of the repository
 
