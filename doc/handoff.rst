@@ -4,8 +4,11 @@ Hand-off views
 ``rglru_top`` goes to chip integration as a hard block with its four ``rglru_part``
 partitions built in, and the partition's own views go with it. ``make handoff`` writes the
 files below from the final layouts of both levels into ``build/handoff/rglru_top/`` and
-``build/handoff/rglru_part/``. LEVEL stands for the level's name. None of these files is
-committed.
+``build/handoff/rglru_part/``. From release 1.2 the top's final layout is the ECO's
+(build/rglru_top_eco), drawn into release 1.1's routed top, and the partition's is release
+1.1's. LEVEL stands for the level's name. None of these files is committed. The tester's
+BIST procedure of release 1.2 is ``build/eco/src/tests/cases/bist/procedure.txt``, written
+by ``make eco-sources`` (doc/test.rst).
 
 ==========================  ==========================================  ==============================================
 File                        What it is                                  How it was made
