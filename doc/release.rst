@@ -20,9 +20,13 @@ The reset sweep of ``eco/bench_sweep.patch`` shows it on release 1.1's RTL (run
 ``sweep-1.1``). In functional mode the fabric reset's synchronizer delays it past the
 core's sample, and the sweep found no such store.
 
-The recording run (``rel-1.2-record``) gave SIGNOFF PASS for ``rglru_part``, ``rglru_top``
-and ``rglru_top_eco``. Release 1.2 is signed off once a release run on a clean checkout
-passes, and README names that run.
+Release 1.2 is signed off. The release run was ``make signoff SIGNOFF_FLAGS=--release
+THREADS=6`` on a clean checkout of commit ``4fe4b28`` (run ``release-5``, 101 minutes):
+SIGNOFF PASS for ``rglru_part``, ``rglru_top`` and ``rglru_top_eco``, the four faults of
+the project's checks caught, the record within 2% of the recording run
+(``rel-1.2-record``), and every project check passing on the ECO's layout. The DEF and GDS
+of the partition and of release 1.1's top are byte for byte those of release 1.1's release
+run, and the ECO's those of the recording run (runs/eco_1_2.rst).
 
 =================================  ==============================  ===============================
 Figure                             Value                           Run

@@ -377,3 +377,16 @@ not sign-off figures. Records of the runs are in the files named in the last col
      - 4 x 30,046 + 19,984 = 140,168
      - summed drop 2.24% VDD, 2.37% VSS at 1.25 x peak
      - eco_1_2.rst
+   * - release-5
+     - all three
+     - make signoff with the release bars from a clean checkout (4fe4b28): SIGNOFF PASS for
+       rglru_part, rglru_top and rglru_top_eco, faults 4 of 4, record 18 of 18, every
+       project check passing
+     - +51.2 partition, +138.4 top and ECO (sign-off, SS); flat +41.9
+     - 0
+     - +5.3 partition, +6.0 top and ECO (sign-off, FF); flat +5.5
+     - not read
+     - 0
+     - 4 x 30,046 + 19,984 = 140,168
+     - layouts byte for byte as in release-4 and rel-1.2-record
+     - eco_1_2.rst

@@ -224,6 +224,45 @@ Its rule was set back to release 1.1's top (``4fe4b28``), as doc/spec.rst's tabl
 release 1.1's, before the run's last step read it, so the run's size breakdown is release
 1.1's. The ECO's cells are counted above.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=6`` on a clean clone of ``4fe4b28``, with an
+empty build folder (run ``release-5``, 101 minutes)::
+
+   SIGNOFF PASS rglru_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS rglru_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  faults       4 of 4 items passed, 87 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rglru_top_eco: 32 passed; not applicable: antenna, rebuilt
+   longest 1000, shortest 985, spread 1.52 % (limit 2 %)
+   CHAIN BALANCE PASS
+   bist pass: BIST PASS, simulator exit status 0, 59 s
+   BIST FAULT DETECTED, flags 5 10
+   PASS ir_sum
+   size breakdown: PASS
+
+Scan shift and capture of both levels, the reset simulations, flat timing, the design
+figures and the hold classes passed as in the recording run, and the hand-off views and
+their SDC checks were written (30 files). SHA-256 of the layouts, first 16 digits:
+
+====================================  ==================  ==================  ==================
+File                                  release-4 (1.1)     rel-1.2-record      release-5
+====================================  ==================  ==================  ==================
+rglru_part/final/rglru_part.def       e1b9755a393e354d    e1b9755a393e354d    e1b9755a393e354d
+rglru_part/final/rglru_part.gds       5832e0a10d8c6eca    5832e0a10d8c6eca    5832e0a10d8c6eca
+rglru_part/abstract/rglru_part.lef    86b914b8326ac131    86b914b8326ac131    86b914b8326ac131
+rglru_part/abstract, slow Liberty     32191951ee497169    32191951ee497169    32191951ee497169
+rglru_top/final/rglru_top.def         6c5fbb6a440e1986    6c5fbb6a440e1986    6c5fbb6a440e1986
+rglru_top/final/rglru_top.gds         6288cd2d680b5dc7    6288cd2d680b5dc7    6288cd2d680b5dc7
+rglru_top_eco/final/rglru_top.def     -                   8ae2d21392205801    8ae2d21392205801
+rglru_top_eco/final/rglru_top.gds     -                   d4624a879ab1bf03    d4624a879ab1bf03
+====================================  ==================  ==================  ==================
+
+The fast and typical Liberty views of the partition are equal too. The CI steps
+(``.ci/run`` on a clean clone of ``4fe4b28`` with an empty HOME) passed 7 of 7 in 15.6
+minutes.
+
 Not run or not checked
 ----------------------
 

@@ -16,7 +16,7 @@ doc/layout.png`): the ring's four macro pairs along the north edge with the sign
 of the band around them, and the four partitions as abstracts in a row along the south
 edge. doc/floorplan.rst shows both levels' placed cells.
 
-**Release 1.2 is the current release.** It makes the status bits write-one-to-clear,
+**Release 1.2 is the signed-off release.** It makes the status bits write-one-to-clear,
 moves the IDCODE to 0x2A1F_1001 and fixes what the core takes when the fabric reset cuts a
 decay write short (doc/spec.rst, section Release 1.2). It is a functional ECO on release
 1.1's routed top: release 1.1's RTL, testbench and flow scripts are as released, the RTL
@@ -25,9 +25,12 @@ release 1.1's final top with every other cell locked (193 cells added, 94 remove
 moved). The partitions are release 1.1's. The recording run, `make signoff
 SIGNOFF_FLAGS=--record THREADS=6` in the working checkout at `44566ea`, gave SIGNOFF PASS
 for `rglru_part`, release 1.1's `rglru_top` and the ECO's `rglru_top_eco`, and every
-project check on the ECO's layout passed (runs/eco_1_2.rst). Release 1.2 is not signed off until a release run
-on a clean checkout (`make signoff SIGNOFF_FLAGS=--release`) passes; its record will be in
-runs/eco_1_2.rst.
+project check on the ECO's layout passed (runs/eco_1_2.rst). The release run, `make signoff
+SIGNOFF_FLAGS=--release THREADS=6` on a clean checkout of `4fe4b28` (run `release-5`, 101
+minutes), gave SIGNOFF PASS for all three with the project's four faults caught and the
+record within 2%, and every project check passed. Its DEF and GDS of the partition and of
+release 1.1's top are byte for byte those of release 1.1's release run, and the ECO's those
+of the recording run.
 
 Known issue of releases 1.0 and 1.1, fixed in 1.2: with `test_mode` high, an `hresetn`
 asserted one `hclk` after a DECAY_DATA request rises lets the core store a word of zeros
@@ -49,7 +52,8 @@ built and signed off as `rglru_top`, as the ECO's start.
 ## Targets and measured results
 
 Release 1.2, on the ECO's layout of the top with release 1.1's partitions. Every figure
-names its run (runs/README.rst): `rel-1.2-record` is the recording run above. `port-compare-eco` is `make port-compare-eco` against release
+names its run (runs/README.rst): `rel-1.2-record` is the recording run above, and the
+release run `release-5` gave the same figures on the same layouts. `port-compare-eco` is `make port-compare-eco` against release
 1.1. Sign-off figures are the `signoff` command's. The macros have typical-only timing
 views, so paths and power through them are estimates.
 
