@@ -23,7 +23,7 @@ decay write short (doc/spec.rst, section Release 1.2). It is a functional ECO on
 and bench changes are patches in `eco/` applied to a copy, and the patch is drawn into
 release 1.1's final top with every other cell locked (193 cells added, 94 removed, none
 moved). The partitions are release 1.1's. The recording run, `make signoff
-SIGNOFF_FLAGS=--record THREADS=6` in the working checkout at `44566ea`, gave SIGNOFF PASS
+SIGNOFF_FLAGS=--record THREADS=6` in the working checkout with the files of `44566ea`, gave SIGNOFF PASS
 for `rglru_part`, release 1.1's `rglru_top` and the ECO's `rglru_top_eco`, and every
 project check on the ECO's layout passed (runs/eco_1_2.rst). The release run, `make signoff
 SIGNOFF_FLAGS=--release THREADS=6` on a clean checkout of `4fe4b28` (run `release-5`, 101
@@ -53,9 +53,9 @@ built and signed off as `rglru_top`, as the ECO's start.
 
 Release 1.2, on the ECO's layout of the top with release 1.1's partitions. Every figure
 names its run (runs/README.rst): `rel-1.2-record` is the recording run above, and the
-release run `release-5` gave the same figures on the same layouts. `port-compare-eco` is `make port-compare-eco` against release
-1.1. Sign-off figures are the `signoff` command's. The macros have typical-only timing
-views, so paths and power through them are estimates.
+release run `release-5` gave the same figures on the same layouts. `port-compare-eco` is
+`make port-compare-eco` against release 1.1. Sign-off figures are the `signoff` command's.
+The macros have typical-only timing views, so paths and power through them are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
