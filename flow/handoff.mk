@@ -14,9 +14,8 @@ SDC_HELPER := /opt/signoff/sdc.tcl
 
 .PHONY: handoff handoff-check
 
-# The top's hand-off is the release 1.2 ECO's layout, in a folder of its own.
 handoff_dir_rglru_part := $(BUILD)/rglru_part
-handoff_dir_rglru_top := $(ECO_TOP)
+handoff_dir_rglru_top := $(BUILD)/rglru_top
 
 # $(1) level
 handoff_finals = $(handoff_dir_$(1))/route/10_final.odb $(addprefix $(handoff_dir_$(1))/final/$(1).,def v spef gds)
@@ -50,9 +49,9 @@ $(HANDOFF_WORK)/rglru_part/final.sum: FORCE
 	@$(call handoff_sum,$@,$(call handoff_finals,rglru_part) $(PART_ABSTRACT_FILES))
 
 $(HANDOFF_WORK)/rglru_top/final.sum: FORCE
-	@$(call require_files,$(call handoff_finals,rglru_top) $(PART_ABSTRACT_FILES),make eco-top gds-eco first)
-	@$(call require_gds,rglru_top,gds-eco)
-	@grep -E ' $(PART_ABSTRACT)/rglru_part(\.lef|_[a-z]+\.lib)$$' $(ECO_ROUTE)/10_final.sum | sha256sum --quiet --check - 2> /dev/null \
+	@$(call require_files,$(call handoff_finals,rglru_top) $(PART_ABSTRACT_FILES),make route-top gds-top first)
+	@$(call require_gds,rglru_top,gds-top)
+	@grep -E ' $(PART_ABSTRACT)/rglru_part(\.lef|_[a-z]+\.lib)$$' $(TOP_ROUTE)/10_final.sum | sha256sum --quiet --check - 2> /dev/null \
 	  || { echo "handoff: the top's final layout was not made with the current $(PART_ABSTRACT)"; exit 1; }
 	@$(call handoff_sum,$@,$(call handoff_finals,rglru_top) $(PART_ABSTRACT_FILES))
 
@@ -149,8 +148,8 @@ $(TOP_HANDOFF_VIEWS) $(TOP_HANDOFF)/rglru_top.v $(TOP_HANDOFF)/rglru_top_lvs.v &
 	for corner in $(CORNERS); do \
 	  first=$$([ $$corner = slow ] && echo 1 || echo 0); \
 	  ( cd $(HANDOFF_WORK)/rglru_top && env FLOW_DIR=$(FLOW_DIR) THREADS=1 LEVEL=rglru_top CORNER=$$corner \
-	    SDC_FOR_VIEWS=1 SDC=$(abspath $(TOP_SDC)) DB=$(abspath $(ECO_ROUTE))/10_final.odb \
-	    SPEF=$(abspath $(ECO_FINAL))/rglru_top.spef OUT_DIR=$(abspath $(TOP_HANDOFF)) \
+	    SDC_FOR_VIEWS=1 SDC=$(abspath $(TOP_SDC)) DB=$(abspath $(TOP_ROUTE))/10_final.odb \
+	    SPEF=$(abspath $(TOP_FINAL))/rglru_top.spef OUT_DIR=$(abspath $(TOP_HANDOFF)) \
 	    PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) WRITE_MODEL=1 WRITE_LEF=$$first WRITE_NETLISTS=$$first \
 	    $(call run_pnr,$(HANDOFF_SCRIPTS)/views.tcl,views_$$corner.log) ) || exit 1; \
 	  mv $(TOP_HANDOFF)/rglru_top_$$corner.sram_ports $(HANDOFF_WORK)/rglru_top/; \

@@ -1,9 +1,7 @@
 # SIZE BY UNIT
 # Synthesized cells of each level by unit, and the instances that layout adds, read from
 # the netlists and DEFs that the last sign-off runs judged. The tables in SIZE_DOC must
-# equal the generated ones. SIZE_DOC= leaves that comparison out. The top is release 1.1's,
-# since the release 1.2 ECO keeps its cells but for the 94 that it removes, and its
-# netlist's names are release 1.1's; runs/eco_1_2.rst counts the ECO's cells.
+# equal the generated ones. SIZE_DOC= leaves that comparison out.
 SIZE_DIR ?= $(BUILD)/size_breakdown
 SIZE_DOC ?= doc/spec.rst
 SIZE_MACRO_LIBS = $(foreach macro,$(SYNTH_MACROS_rglru_part) $(SYNTH_MACROS_rglru_top),$(SYNTH_LIB_DIR)/$(macro).lib)

@@ -13,6 +13,8 @@ module ahb_regs (
   output logic        hreadyout,
   output logic        hresp,
   output logic        decay_req,
+  output logic        decay_cmd,          // 1 for a status clear, 0 for a decay write
+  output logic [2:0]  decay_mask,         // STATUS bits 3 to 1 to clear
   output logic [9:0]  decay_addr,
   output logic [31:0] decay_data,
   input  logic        decay_ack,
@@ -34,7 +36,8 @@ module ahb_regs (
     ERROR_SECOND,
     DECAY_LOAD,
     DECAY_WAIT_ACK,
-    DECAY_WAIT_RELEASE
+    DECAY_WAIT_RELEASE,
+    CLEAR_LOAD
   } state_t;
 
   // CORE DOMAIN INPUTS
@@ -72,11 +75,13 @@ module ahb_regs (
   logic address_phase;
   logic size_ok;
   logic decay_write;
+  logic status_write;
   logic access_error;
 
   assign address_phase = hsel & htrans[1] & hready;
   assign size_ok = (hsize == 3'd2);
   assign decay_write = hwrite & (haddr == ADDR_DECAY_DATA);
+  assign status_write = hwrite & (haddr == ADDR_STATUS);
   assign access_error = !size_ok | (decay_write & core_in_reset);
 
   // DATA PHASE
@@ -86,11 +91,34 @@ module ahb_regs (
   logic [4:0] read_select;        // ID, STATUS, DECAY_ADDR, DECAY_DATA, BIST
 
   logic [9:0]  decay_addr_q;
+  logic [9:0]  request_addr;
   logic [31:0] decay_data_q;
+  logic        data_written;           // DECAY_DATA reads 0 until a word is written
   logic        decay_special;
   logic        data_special;
+  logic        clear_core;
+  logic        load_request;
 
   assign data_special = (hwdata[14:7] == 8'hFF) | (hwdata[30:23] == 8'hFF);
+  assign clear_core = (hwdata[3:1] != 3'd0) & !core_in_reset;
+
+  // The request is low in both load states.
+  assign load_request = !ack_seen & ((state == DECAY_LOAD) | ((state == CLEAR_LOAD) & clear_core));
+
+  // REQUEST REGISTERS
+  // What the core samples with a request has no fabric reset and loads only while
+  // the request and the acknowledge are both low. A fabric reset during a handshake
+  // then cannot change the command, mask, word or address that the core takes.
+  always_ff @(posedge hclk) begin
+    if (load_request) begin
+      decay_cmd <= (state == CLEAR_LOAD);
+      decay_mask <= hwdata[3:1];
+      request_addr <= decay_addr_q;
+    end
+    if (load_request & (state == DECAY_LOAD)) begin
+      decay_data_q <= hwdata;
+    end
+  end
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
@@ -100,7 +128,7 @@ module ahb_regs (
       read_select <= '0;
       decay_req <= 1'b0;
       decay_addr_q <= '0;
-      decay_data_q <= '0;
+      data_written <= 1'b0;
       decay_special <= 1'b0;
     end else begin
       write_decay_addr <= 1'b0;
@@ -122,11 +150,14 @@ module ahb_regs (
               if (decay_write) begin
                 state <= DECAY_LOAD;
               end
+              if (status_write) begin
+                state <= CLEAR_LOAD;
+              end
             end else begin
               read_select[0] <= (haddr == ADDR_ID);
               read_select[1] <= (haddr == ADDR_STATUS);
               read_select[2] <= (haddr == ADDR_DECAY_ADDR);
-              read_select[3] <= (haddr == ADDR_DECAY_DATA);
+              read_select[3] <= (haddr == ADDR_DECAY_DATA) & data_written;
               read_select[4] <= (haddr == ADDR_BIST);
             end
           end
@@ -137,9 +168,23 @@ module ahb_regs (
         end
 
         DECAY_LOAD: begin
-          decay_data_q <= hwdata;
           if (!ack_seen) begin
+            data_written <= 1'b1;
             decay_special <= decay_special | data_special;
+            decay_req <= 1'b1;
+            state <= DECAY_WAIT_ACK;
+          end
+        end
+
+        // Bit 4 clears here. Bits 3 to 1 go to the core unless it is in reset,
+        // which holds them clear.
+        CLEAR_LOAD: begin
+          if (hwdata[4]) begin
+            decay_special <= 1'b0;
+          end
+          if (!clear_core) begin
+            state <= IDLE;
+          end else if (!ack_seen) begin
             decay_req <= 1'b1;
             state <= DECAY_WAIT_ACK;
           end
@@ -159,11 +204,13 @@ module ahb_regs (
         DECAY_WAIT_RELEASE: begin
           if (!ack_seen) begin
             abort <= 1'b0;
-            if (abort) begin
+            state <= IDLE;
+            // A clear ends OKAY, also when the core went into reset before taking it.
+            if (!decay_cmd & abort) begin
               state <= ERROR_FIRST;
-            end else begin
+            end
+            if (!decay_cmd & !abort) begin
               decay_addr_q <= decay_addr_q + 10'd1;
-              state <= IDLE;
             end
           end
         end
@@ -175,7 +222,7 @@ module ahb_regs (
     end
   end
 
-  assign decay_addr = decay_addr_q;
+  assign decay_addr = request_addr;
   assign decay_data = decay_data_q;
 
   // RESPONSE

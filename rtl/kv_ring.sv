@@ -18,6 +18,7 @@ module kv_ring (
 
   // STATUS
   output logic         kv_proto_err,
+  input  logic         kv_proto_clear,   // write-one-to-clear from STATUS
 
   // BIST
   input  logic         bist_req,
@@ -167,8 +168,8 @@ module kv_ring (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       kv_proto_err <= 1'b0;
-    end else if (discard) begin
-      kv_proto_err <= 1'b1;
+    end else begin
+      kv_proto_err <= discard || (kv_proto_err && !kv_proto_clear);
     end
   end
 

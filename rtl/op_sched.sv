@@ -22,6 +22,8 @@ module op_sched
   input  logic         decay_req,
   input  logic [9:0]   decay_addr,
   input  logic [31:0]  decay_data,
+  input  logic         decay_cmd,
+  input  logic [2:0]   decay_mask,
   output logic         decay_ack,
 
   // BIST QUIESCE
@@ -31,6 +33,7 @@ module op_sched
   // STATUS
   output logic         op_proto_err,
   output logic         fp_special,
+  output logic         kv_proto_clear,
 
   // PARTITIONS (partition p in bits of its own lanes or slot p)
   output logic [3:0]   part_rst_n,
@@ -126,11 +129,13 @@ module op_sched
     assign field_special[3*lane+2] = &pin_gi[16*lane+14:16*lane+7];
   end
 
+  logic fp_special_clear;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fp_special <= 1'b0;
-    end else if (pin_valid && |field_special) begin
-      fp_special <= 1'b1;
+    end else begin
+      fp_special <= (pin_valid && |field_special) || (fp_special && !fp_special_clear);
     end
   end
 
@@ -150,6 +155,8 @@ module op_sched
   logic       opens_run;
   logic       continues_loop;
   logic       send_first;
+  logic       proto_event;
+  logic       op_proto_clear;
 
   assign pin_position = pin_chan[1:0];
   assign pin_group = pin_chan[7:2];
@@ -169,7 +176,6 @@ module op_sched
       run_group <= 6'd0;
       run_position <= 2'd0;
       after_last <= 1'b0;
-      op_proto_err <= 1'b0;
     end else if (pin_take) begin
       if (!discard) begin
         run_open <= !pin_last;
@@ -178,9 +184,16 @@ module op_sched
         run_position <= pin_position;
       end
       after_last <= !discard && pin_last;
-      if (discard || (opens_run && run_open)) begin
-        op_proto_err <= 1'b1;
-      end
+    end
+  end
+
+  assign proto_event = pin_take && (discard || (opens_run && run_open));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_proto_err <= 1'b0;
+    end else begin
+      op_proto_err <= proto_event || (op_proto_err && !op_proto_clear);
     end
   end
 
@@ -327,6 +340,7 @@ module op_sched
   logic [31:0] decay_data_q;
   logic        drained;
   logic        dispatch_decay;
+  logic        clear_now;
   logic        decay_taken_next;
 
   // The request and the acknowledge are not reset with the core, so a write
@@ -344,7 +358,16 @@ module op_sched
   // No write leaves in the cycle before the core reset, because the reset would
   // clear it in the distribution registers after it had been acknowledged.
   assign dispatch_decay = decay_pending && decay_req_sync && drained && !bist_req && rst_early_n;
-  assign decay_taken_next = decay_req_sync && (decay_taken || dispatch_decay);
+  // A status clear is taken in the first cycle its request is seen, in reset,
+  // BIST and the drain too, and costs no operand bubble.
+  assign clear_now = decay_req_sync && decay_cmd && !decay_taken;
+  assign decay_taken_next = decay_req_sync && (decay_taken || dispatch_decay || clear_now);
+
+  // STATUS CLEAR
+  // An event in the cycle of its clear leaves the bit set.
+  assign op_proto_clear = clear_now && decay_mask[0];
+  assign kv_proto_clear = clear_now && decay_mask[1];
+  assign fp_special_clear = clear_now && decay_mask[2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -87,6 +87,8 @@ module rglru_top (
   logic         decay_req;
   logic [9:0]   decay_addr;
   logic [31:0]  decay_data;
+  logic         decay_cmd;
+  logic [2:0]   decay_mask;
   logic         decay_ack;
   logic         bist_req;
   logic         op_quiet;
@@ -94,6 +96,7 @@ module rglru_top (
   logic         op_proto_err;
   logic         kv_proto_err;
   logic         fp_special;
+  logic         kv_proto_clear;
   logic [3:0]   part_rst_n;
   logic [3:0]   part_op_valid;
   logic [7:0]   part_op_seq;
@@ -125,11 +128,14 @@ module rglru_top (
     .decay_req      (decay_req),
     .decay_addr     (decay_addr),
     .decay_data     (decay_data),
+    .decay_cmd      (decay_cmd),
+    .decay_mask     (decay_mask),
     .decay_ack      (decay_ack),
     .bist_req       (bist_req),
     .quiet          (op_quiet),
     .op_proto_err   (op_proto_err),
     .fp_special     (fp_special),
+    .kv_proto_clear (kv_proto_clear),
     .part_rst_n     (part_rst_n),
     .part_op_valid  (part_op_valid),
     .part_op_seq    (part_op_seq),
@@ -188,6 +194,7 @@ module rglru_top (
     .win_last     (win_last),
     .win_data     (win_data),
     .kv_proto_err (kv_proto_err),
+    .kv_proto_clear (kv_proto_clear),
     .bist_req     (bist_req),
     .quiet        (kv_quiet),
     .bist_en      (bist_en),
@@ -229,6 +236,8 @@ module rglru_top (
     .hreadyout   (ahb_hreadyout),
     .hresp       (hresp),
     .decay_req   (decay_req),
+    .decay_cmd   (decay_cmd),
+    .decay_mask  (decay_mask),
     .decay_addr  (decay_addr),
     .decay_data  (decay_data),
     .decay_ack   (decay_ack),

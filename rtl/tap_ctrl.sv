@@ -9,7 +9,7 @@ module tap_ctrl (
   input  logic [21:0] bist_status
 );
 
-  localparam logic [31:0] IDCODE_VALUE = 32'h1A1F_1001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h2A1F_1001;
 
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;

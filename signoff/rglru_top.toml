@@ -78,8 +78,8 @@ reason = "status flags, the BIST start toggle and both halves of the decay hands
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_regs.decay_addr_q", "u_ahb_regs.decay_data_q"]
-reason = "decay address and word, held in the fabric domain from before the request rises until the acknowledge returns, and loaded in the core only on the synchronized request"
+from = ["u_ahb_regs.decay_cmd", "u_ahb_regs.decay_mask", "u_ahb_regs.request_addr", "u_ahb_regs.decay_data_q"]
+reason = "command, clear mask, decay address and word of a request: fabric registers without reset that load only while request and acknowledge are both low, so they are held from the request's rise until the acknowledge falls; the core reads them only while its synchronized request is high (the sample registers, the clear of the three sticky bits and the acknowledge with its ready)"
 
 # In shift and capture test_mode bypasses the synchronizers, so those modes get an entry of
 # their own ahead of the functional one.
@@ -110,3 +110,36 @@ scheme = "other"
 from = ["scan_lockup_*"]
 to = ["u_part0.scan_in"]
 reason = "scan path from the top's segments into the first partition; it carries data only in shift mode, where clk and hclk come from one tester waveform"
+
+# FAULTS OF THE PROJECT'S OWN CHECKS
+# Each plants a bad input in a copy and runs the check that must catch it. They run only at
+# a release, since each runs a simulation or a timing session of the whole unit.
+[[fault]]
+name = "unbalanced_chains"
+build = "python3 tests/faults/chain_file.py drop build/handoff/rglru_top/rglru_top_chains.txt 0 40"
+command = "make chain-balance"
+says = "CHAIN BALANCE FAIL"
+needs = ["build/handoff/rglru_top/rglru_top_chains.txt", "build/handoff/rglru_part/rglru_part_chains.txt"]
+release = true
+
+[[fault]]
+name = "swapped_scan_flops"
+build = "python3 tests/faults/chain_file.py swap build/handoff/rglru_top/rglru_top_chains.txt 3 20"
+command = "make scan-sim"
+says = "shift top: SCAN SHIFT FAIL"
+needs = ["build/handoff/rglru_top/rglru_top_chains.txt", "build/handoff/rglru_part/rglru_part_chains.txt", "build/rglru_part/final/rglru_part.v", "build/rglru_top/final/rglru_top.v"]
+release = true
+
+[[fault]]
+patch = "tests/faults/ring_head_reset.patch"
+command = "make reset-sim"
+says = "reset rtl: RESET X CHECK FAIL"
+needs = ["build/rglru_part/final/rglru_part.v", "build/rglru_top/final/rglru_top.v"]
+release = true
+
+[[fault]]
+patch = "tests/faults/stuck_state_bit.patch"
+command = "make bist-sim BIST_VCD=0"
+says = "bist pass: BIST FAIL"
+needs = ["build/rglru_part/final/rglru_part.v", "build/rglru_top/final/rglru_top.v"]
+release = true

@@ -23,6 +23,7 @@ module ahb_master
   int unsigned hcycle;
   int unsigned last_start;            // hclk cycle of the last address phase
   int unsigned last_end;              // hclk cycle at which the last data phase ended
+  int          last_waits;            // cycles with hreadyout low in the last data phase
 
   initial begin
     judge = 0;
@@ -97,6 +98,7 @@ module ahb_master
       if (hready === 1'b1) begin
         rdata = hrdata;
         last_end = hcycle;
+        last_waits = waited - 1;
         if (hresp === 1'b1) begin
           if (!error_first && judge)
             fail("AHB ERROR response without its first cycle");
@@ -190,6 +192,29 @@ module ahb_master
       if (resp != AHB_OKAY)
         fail($sformatf("AHB burst write %0d to %h: response %0d", index, addr, resp));
     end
+    busy = 0;
+  endtask
+
+  // Two writes back to back, the second's address phase in the first's data phase
+  task automatic write_pair(input logic [11:0] addr0, input logic [31:0] data0, input logic [11:0] addr1,
+                            input logic [31:0] data1, output int resp0, output int resp1);
+    bit ok;
+    logic [31:0] unused;
+    lock();
+    #(DRIVE_DELAY);
+    address(addr0, 1, 3'd2);
+    hwdata = data0;
+    wait_ready(ok);
+    if (!ok)
+      fail("hresetn during a pair of writes");
+    #(DRIVE_DELAY);
+    address(addr1, 1, 3'd2);
+    hwdata = data0;
+    data_phase(resp0, unused);
+    #(DRIVE_DELAY);
+    idle();
+    hwdata = data1;
+    data_phase(resp1, unused);
     busy = 0;
   endtask
 

@@ -29,7 +29,7 @@ package bench_pkg;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_MBIST_STAT = 4'b1001;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
-  localparam logic [31:0] IDCODE_VALUE = 32'h1A1F_1001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h2A1F_1001;  // version field 2 from release 1.2
 
   // RING COMMANDS
   localparam logic [1:0] KV_WRITE = 2'd0;
@@ -72,7 +72,20 @@ package bench_pkg;
     logic [7:0] alt_mask;
     logic [7:0] fault_mask;  // lanes whose value shows a stuck macro bit
     logic [31:0] cycle;
+    logic [127:0] cand0;     // as if the beat's channel held candidate word 0 (diagnosis only)
+    logic [127:0] cand1;     // as if it held candidate word 1
   } result_t;
+
+  // A lane value that differed from the model while mismatches are only recorded
+  typedef struct {
+    int seq;
+    int chan;
+    int lane;
+    logic [15:0] seen;
+    logic [15:0] expected;
+    bit cand0;               // the value is what candidate word 0 gives
+    bit cand1;
+  } mismatch_t;
 
   typedef struct packed {
     logic [1:0] cmd;

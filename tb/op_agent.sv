@@ -49,6 +49,7 @@ module op_agent
   logic [31:0] work [LANES][4];
   logic [31:0] work_other [LANES][4];
   logic [31:0] work_clean [LANES][4];  // as if no macro had a stuck bit
+  logic [31:0] work_cand [2][LANES][4];  // as if each channel of the run held a candidate word
   bit          last_closed;   // the previous accepted beat closed a run
   logic [1:0]  last_seq;
   logic [5:0]  last_group;
@@ -71,6 +72,16 @@ module op_agent
   int unsigned low_exponent_hits [LANES][9];  // results by FP32 exponent field 1 to 8
   int unsigned fault_results [LANES];         // results that show a stuck macro bit
 
+  // DIAGNOSIS
+  // While lenient is set, a lane value that matches neither expectation is recorded in
+  // mismatch_q instead of ending the run; the test that set it judges the list. While
+  // cand_on is set, each expectation also carries the values that two candidate decay
+  // words would give, so that a record can name the word the channel holds.
+  bit          lenient;
+  bit          cand_on;
+  logic [31:0] cand_word [2];
+  mismatch_t   mismatch_q [$];
+
   // DRIVER STATE
   beat_t       beat_q [$];
   beat_t       current;
@@ -84,6 +95,8 @@ module op_agent
 
   initial begin
     judge = 0;
+    lenient = 0;
+    cand_on = 0;
     flush_request = 0;
     cycle = 0;
     run_open = 0;
@@ -325,6 +338,10 @@ module op_agent
     return lane % 2 == 1 ? word[31:16] : word[15:0];
   endfunction
 
+  function automatic logic [15:0] cand_decay(input int lane, input int index);
+    return lane % 2 == 1 ? cand_word[index][31:16] : cand_word[index][15:0];
+  endfunction
+
   // A run that does not continue from the state loop reads its word from each lane's macro
   function automatic logic [31:0] state_read(input int lane, input int seq, input int group, input int position);
     logic [127:0] word;
@@ -400,6 +417,8 @@ module op_agent
           work[lane][position] = beat.clear || continues ? work_clean[lane][position]
                                                          : state_read(lane, int'(beat.seq), int'(group), position);
           work_other[lane][position] = work[lane][position];
+          work_cand[0][lane][position] = work[lane][position];
+          work_cand[1][lane][position] = work[lane][position];
         end
     end
 
@@ -410,6 +429,8 @@ module op_agent
     expected.alt_mask = 0;
     expected.fault_mask = 0;
     expected.cycle = cycle;
+    expected.cand0 = 0;
+    expected.cand1 = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       x = current_x[16*lane +: 16];
       gr = current_gr[16*lane +: 16];
@@ -422,6 +443,16 @@ module op_agent
       h_new = rglru_model_pkg::update(x, gr, gi, lane_decay(lane, beat.chan, 0), clear_token, h_old);
       h_old = clear_token ? 32'h0 : work_other[lane][k];
       h_other = rglru_model_pkg::update(x, gr, gi, lane_decay(lane, beat.chan, 1), clear_token, h_old);
+      if (cand_on)
+        for (int index = 0; index < 2; index++) begin
+          h_old = clear_token ? 32'h0 : work_cand[index][lane][k];
+          h_clean = rglru_model_pkg::update(x, gr, gi, cand_decay(lane, index), clear_token, h_old);
+          work_cand[index][lane][k] = h_clean;
+          if (index == 0)
+            expected.cand0[16*lane +: 16] = rglru_model_pkg::bf16(h_clean);
+          else
+            expected.cand1[16*lane +: 16] = rglru_model_pkg::bf16(h_clean);
+        end
       work[lane][k] = h_new;
       work_other[lane][k] = h_other;
       if (stuck_faults.size() > 0) begin
@@ -489,6 +520,7 @@ module op_agent
   function automatic void check_result();
     result_t expected;
     logic [15:0] seen;
+    mismatch_t record;
     if ($isunknown(res_valid))
       fail("res_valid unknown");
     if (!res_valid)
@@ -510,6 +542,16 @@ module op_agent
       end
       else if (expected.alt_mask[lane] && seen === expected.alt[16*lane +: 16])
         other_hits[lane]++;
+      else if (lenient) begin
+        record.seq = int'(expected.seq);
+        record.chan = int'(expected.chan);
+        record.lane = lane;
+        record.seen = seen;
+        record.expected = expected.y[16*lane +: 16];
+        record.cand0 = cand_on && seen === expected.cand0[16*lane +: 16];
+        record.cand1 = cand_on && seen === expected.cand1[16*lane +: 16];
+        mismatch_q.push_back(record);
+      end
       else
         fail($sformatf("res_y seq %0d chan %0d lane %0d: got %h, expected %h%s",
                        expected.seq, expected.chan, lane, seen, expected.y[16*lane +: 16],
@@ -543,6 +585,16 @@ module op_agent
   function automatic void open_decay(input int part, input int chan, input logic [31:0] candidate);
     decay_other[part][chan] = candidate;
     decay_open[part][chan] = 1;
+  endfunction
+
+  // Lane mismatches are recorded rather than failed, with candidate words for diagnosis
+  function automatic void set_lenient(input bit on, input logic [31:0] word0 = 0, input logic [31:0] word1 = 0);
+    lenient = on;
+    cand_on = on;
+    cand_word[0] = word0;
+    cand_word[1] = word1;
+    if (on)
+      mismatch_q.delete();
   endfunction
 
   function automatic void clear_hits();

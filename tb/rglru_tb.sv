@@ -364,6 +364,58 @@ module rglru_tb;
                      when_text, status[4:0], expected));
   endtask
 
+  // STATUS WRITES
+  // From release 1.2, STATUS bits 1 to 4 are write-one-to-clear. A STATUS write is answered
+  // OKAY after at least one wait state, and a read right after it returns 0 in every bit that
+  // it cleared. Bit 0 is read-only and a 0 leaves a bit as it is.
+  localparam logic [31:0] CLEAR_CORE = 32'h0000_000E;   // op_proto_err, kv_proto_err, fp_special
+  localparam logic [31:0] CLEAR_ALL = 32'h0000_001E;
+
+  function automatic logic [4:0] status_model();
+    return {decay_special_seen, u_op.fp_seen, u_kv.kv_err_seen, u_op.op_err_seen, 1'b0};
+  endfunction
+
+  function automatic void model_clear(input logic [31:0] data);
+    if (data[STATUS_OP_ERR])
+      u_op.op_err_seen = 0;
+    if (data[STATUS_KV_ERR])
+      u_kv.kv_err_seen = 0;
+    if (data[STATUS_FP])
+      u_op.fp_seen = 0;
+    if (data[STATUS_DECAY])
+      decay_special_seen = 0;
+  endfunction
+
+  // A read with no time for a bit to settle; in_reset 2 takes either value of bit 0
+  task automatic check_status_now(input string when_text, input int in_reset = 0);
+    logic [31:0] status;
+    logic [4:0] expected;
+    u_ahb.read_ok(ADDR_STATUS, status);
+    expected = status_model() | 5'(in_reset == 1);
+    if (in_reset == 2)
+      expected[STATUS_IN_RESET] = status[STATUS_IN_RESET];
+    if (status[4:0] !== expected)
+      fail($sformatf("STATUS %s: got %b, expected %b (decay_special fp_special kv_proto_err op_proto_err in_reset)",
+                     when_text, status[4:0], expected));
+  endtask
+
+  task automatic write_status(input logic [31:0] data, input string when_text, output int waits);
+    int resp;
+    u_ahb.write(ADDR_STATUS, data, resp);
+    if (resp != AHB_OKAY)
+      fail($sformatf("STATUS write of %h %s: response %0d, expected OKAY", data, when_text, resp));
+    waits = u_ahb.last_waits;
+    if (waits < 1)
+      fail($sformatf("STATUS write of %h %s took no wait state", data, when_text));
+    model_clear(data);
+  endtask
+
+  task automatic clear_status(input logic [31:0] data, input string when_text);
+    int waits;
+    write_status(data, when_text, waits);
+    check_status_now($sformatf("right after the write of %h %s", data, when_text));
+  endtask
+
   task automatic drain_all(input int limit = 4000);
     u_op.drain(limit);
     u_kv.drain(limit + 2100);
@@ -772,6 +824,131 @@ module rglru_tb;
     $display("ring: %0d sweeps checked", u_kv.sweeps_done);
   endtask
 
+  // STATUS EVENTS
+  // A beat with no run open (op_proto_err), a NaN in op_x of an accepted beat (fp_special) and
+  // ring command 3 (kv_proto_err)
+  task automatic core_events();
+    beat(0, 1, 1);
+    single_special(1, 2, 1, bf16_nan());
+    u_kv.push(KV_NONE);
+  endtask
+
+  // RELEASE 1.2 STATUS WRITES
+  // Each bit cleared alone and all together; writes that clear nothing; other sizes; the
+  // other registers; a clear among operands at full rate; a clear and a decay write back to
+  // back in both orders
+  task automatic status_writes();
+    logic [31:0] rdata;
+    logic [31:0] word;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    logic [31:0] nothing [3];
+    logic [2:0] sizes [3];
+    int resp;
+    int resp2;
+    int part;
+    int chan;
+    bit taken;
+    for (int index = STATUS_OP_ERR; index <= STATUS_DECAY; index++) begin
+      set_every_status_bit($sformatf("clearing bit %0d alone", index));
+      clear_status(32'h1 << index, $sformatf("(bit %0d alone)", index));
+    end
+
+    // Zeros, bit 0 and the bits above 4 clear nothing; nor does any size but a word
+    set_every_status_bit("writes that clear nothing");
+    nothing = '{32'h0, 32'h1, 32'hFFFF_FFE1};
+    foreach (nothing[index])
+      clear_status(nothing[index], "(no bit of 1 to 4)");
+    sizes = '{3'd0, 3'd1, 3'd3};
+    foreach (sizes[index]) begin
+      u_ahb.transfer(ADDR_STATUS, 1, CLEAR_ALL, sizes[index], rdata, resp);
+      if (resp != AHB_ERROR)
+        fail($sformatf("STATUS write of size %0d not answered with ERROR", sizes[index]));
+      check_status_now($sformatf("after a STATUS write of size %0d", sizes[index]));
+    end
+
+    // The other registers keep their behaviour
+    u_ahb.write_ok(ADDR_ID, CLEAR_ALL);
+    u_ahb.read_expect(ADDR_ID, ID_VALUE);
+    u_ahb.write_ok(ADDR_BIST, 32'hFFFF_FFFF);
+    u_ahb.read_expect(ADDR_BIST, 32'h0, 32'h0FFF_FF03);
+    check_status_now("after writes to ID and BIST");
+
+    // All together, also written with ones everywhere; DECAY_DATA keeps the last decay word
+    clear_status(CLEAR_ALL, "(every bit)");
+    set_every_status_bit("clearing every bit with a word of ones");
+    word = u_op.decay[SCRATCH_PART][SCRATCH_CHAN];
+    u_ahb.read_ok(ADDR_DECAY_ADDR, rdata);
+    clear_status(32'hFFFF_FFFF, "(a word of ones)");
+    u_ahb.read_expect(ADDR_DECAY_DATA, word);
+    u_ahb.read_expect(ADDR_DECAY_ADDR, rdata, 32'h3FF);
+
+    // Among operands at full rate a clear takes no bubble; a decay write takes one
+    clear_among_operands();
+
+    // A clear and a decay write back to back, each in the other's data phase
+    for (int order = 0; order < 2; order++) begin
+      set_every_status_bit($sformatf("a clear and a decay write back to back, order %0d", order));
+      part = 1 + order;
+      chan = 61 + 4 * order;
+      old_word = u_op.decay[part][chan];
+      new_word = distant_decay(old_word);
+      u_op.open_decay(part, chan, new_word);
+      u_ahb.write_ok(ADDR_DECAY_ADDR, {22'h0, 2'(part), 8'(chan)});
+      if (order == 0)
+        u_ahb.write_pair(ADDR_STATUS, CLEAR_ALL, ADDR_DECAY_DATA, new_word, resp, resp2);
+      else
+        u_ahb.write_pair(ADDR_DECAY_DATA, new_word, ADDR_STATUS, CLEAR_ALL, resp2, resp);
+      if (resp != AHB_OKAY || resp2 != AHB_OKAY)
+        fail($sformatf("a clear and a decay write back to back (order %0d): responses %0d and %0d", order, resp, resp2));
+      model_clear(CLEAR_ALL);
+      check_status_now($sformatf("after a clear and a decay write back to back, order %0d", order));
+      u_ahb.read_expect(ADDR_DECAY_ADDR, {22'h0, 2'(part), 8'(chan)} + 32'h1, 32'h3FF);
+      u_ahb.read_expect(ADDR_DECAY_DATA, new_word);
+      u_op.clear_hits();
+      probe_run(chan / 4);
+      u_op.drain(4000);
+      probe_decay(part, chan, taken);
+      if (!taken)
+        fail($sformatf("the decay word written back to back with a clear (order %0d) was not stored", order));
+      u_op.set_decay(part, chan, new_word);
+    end
+  endtask
+
+  // A clear in the middle of a run of 32 tokens on one group, which the unit takes at one beat
+  // a cycle, must not lower op_ready. The same with a decay write on a channel that the run
+  // does not use shows that the count sees a bubble.
+  task automatic clear_among_operands();
+    int unsigned start;
+    int unsigned holds;
+    string what;
+    set_every_status_bit("a clear among operands at full rate");
+    for (int pass = 0; pass < 2; pass++) begin
+      what = "decay write";
+      if (pass == 0)
+        what = "STATUS clear";
+      start = u_op.accepted;
+      u_op.run(2, 9, 32, pass == 0);
+      while (u_op.accepted < start + 8)
+        @(posedge clk);
+      holds = u_op.hold_cycles;
+      if (pass == 0)
+        clear_status(CLEAR_ALL, "among operands at full rate");
+      else
+        write_decay(1, 100, decay_word());
+      if (u_op.accepted >= start + 128)
+        fail($sformatf("a %s among operands at full rate ended only after the run's last beat: it waited for the operands",
+                       what));
+      u_op.wait_idle(2000);
+      if (pass == 0 && u_op.hold_cycles != holds)
+        fail($sformatf("op_ready fell for %0d cycles during a STATUS clear among operands at full rate",
+                       u_op.hold_cycles - holds));
+      if (pass == 1 && u_op.hold_cycles == holds)
+        fail("bench error: a decay write among operands at full rate took no bubble");
+      u_op.drain(4000);
+    end
+  endtask
+
   // AHB
   task automatic test_ahb();
     logic [31:0] words [$];
@@ -785,6 +962,8 @@ module rglru_tb;
     power_on(0);
     u_ahb.read_expect(ADDR_ID, ID_VALUE);
     check_status("after reset");
+    u_ahb.read_expect(ADDR_DECAY_ADDR, 32'h0, 32'h3FF);
+    u_ahb.read_expect(ADDR_DECAY_DATA, 32'h0);
     u_ahb.read_expect(12'h008, 32'h0);
     u_ahb.read_expect(12'h100, 32'h0);
     u_ahb.read_expect(12'hFFC, 32'h0);
@@ -836,7 +1015,13 @@ module rglru_tb;
       u_op.run(1, group, 2, 1);
     u_op.drain(8000);
 
-    // A decay write while the core is in reset stores nothing
+    // Release 1.2: STATUS writes
+    status_writes();
+
+    // A decay write while the core is in reset stores nothing. A STATUS write then is answered
+    // OKAY and clears decay_special; the core's bits, which the reset holds clear, are set by
+    // the first events after the reset and stay set.
+    set_every_status_bit("before a STATUS write while the core is in reset");
     part = 2;
     chan = 77;
     u_op.hold_channel(chan, 1);
@@ -855,9 +1040,15 @@ module rglru_tb;
         u_ahb.write(ADDR_DECAY_DATA, 32'hBF80_BF80, resp);
         if (resp != AHB_ERROR)
           fail("DECAY_DATA write during core reset not answered with ERROR");
+        write_status(CLEAR_ALL, "while the core is in reset", resp);
+        check_status_now("after a STATUS write while the core is in reset", 1);
       end
     join
     wait_ready(100);
+    core_events();
+    u_op.drain(4000);
+    u_kv.drain(4000);
+    check_status("after the first events that follow a STATUS write during core reset");
     u_op.hold_channel(chan, 0);
     u_op.run(0, chan / 4, 2, 1);
     u_op.drain(4000);
@@ -998,7 +1189,62 @@ module rglru_tb;
     wait_clk(800);
     stop_op_background();
     drain_all();
+    check_status("after the start during rst_n");
+
+    // Release 1.2: clears during the BIST drain and during BIST
+    bist_clears();
     check_status("at the end");
+  endtask
+
+  // Every status bit is set and a sweep of 200 tokens is streaming when BIST starts. A clear
+  // of op_proto_err during the drain must end while the window still streams, and a clear of
+  // the other bits during BIST must end while BIST is busy, each within 40 wait states.
+  task automatic bist_clears();
+    logic [63:0] unused;
+    logic [21:0] status;
+    logic [31:0] rdata;
+    int waits;
+    int waited;
+    set_every_status_bit("before a BIST with clears");
+    u_kv.push(KV_RESTART);
+    repeat (200)
+      u_kv.write_token();
+    u_kv.push(KV_SWEEP);
+    u_kv.wait_idle(4000);
+    u_tap.instruction(IR_MBIST_CTRL);
+    u_tap.scan_dr(1, 64'h1, unused);
+    waited = 0;
+    while (op_ready || kv_ready) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 40)
+        fail("ports still accept traffic after the BIST start");
+    end
+    if (u_kv.window_left() < 200)
+      fail("bench error: too little of the sweep left for a clear during the drain");
+    write_status(32'h1 << STATUS_OP_ERR, "during the BIST drain", waits);
+    if (!u_kv.streaming())
+      fail("a STATUS clear during the BIST drain ended only with the drain");
+    if (waits > 40)
+      fail($sformatf("a STATUS clear during the BIST drain took %0d wait states", waits));
+    check_status_now("after a clear during the BIST drain");
+    u_kv.drain(4000);
+    wait_clk(100);
+    u_ahb.read_ok(ADDR_BIST, rdata);
+    if (rdata[1:0] !== 2'b01)
+      fail($sformatf("bench error: BIST register %h, BIST not running after the drain", rdata));
+    write_status(CLEAR_ALL, "during BIST", waits);
+    if (waits > 40)
+      fail($sformatf("a STATUS clear during BIST took %0d wait states", waits));
+    check_status_now("after a clear during BIST");
+    u_ahb.read_ok(ADDR_BIST, rdata);
+    if (rdata[1:0] !== 2'b01)
+      fail($sformatf("bench error: BIST register %h, BIST ended before the clear was checked", rdata));
+    bist_wait_done(status);
+    wait_ready(100);
+    u_op.after_bist();
+    u_kv.after_bist();
+    check_status("after the BIST with clears");
   endtask
 
   // FLOATING POINT
@@ -1148,6 +1394,14 @@ module rglru_tb;
     fabric_reset(20);
     wait_hclk(4);
     check_status("after hresetn");
+
+    // Release 1.2: DECAY_ADDR and DECAY_DATA read their reset values 0, DECAY_DATA until a
+    // word is written
+    u_ahb.read_expect(ADDR_DECAY_ADDR, 32'h0, 32'h3FF);
+    u_ahb.read_expect(ADDR_DECAY_DATA, 32'h0);
+    write_decay(1, 1, 32'hBD00_BC80);
+    u_ahb.read_expect(ADDR_DECAY_DATA, 32'hBD00_BC80);
+    u_ahb.read_expect(ADDR_DECAY_ADDR, 32'h102, 32'h3FF);
   endtask
 
   // PROTOCOL
@@ -1250,8 +1504,151 @@ module rglru_tb;
     wait_clk(600);
     stop_op_background();
     u_op.drain(4000);
+    check_status("after correct traffic");
+
+    // Release 1.2: a clear that meets new events
+    clear_meets_events();
     check_status("at the end");
   endtask
+
+  // A STATUS write that clears the core's three bits meets new events at every offset from
+  // before the write to after its end: a beat that abandons an open run with a NaN in op_x
+  // (op_proto_err and fp_special) and ring command 3 (kv_proto_err). A bit must read 0 after
+  // an event accepted before the write began, and 1 after one accepted once the write had
+  // ended; between the two it may read either, but once an offset leaves it set, every later
+  // offset must as well. An event in the cycle of its clear leaves the bit set, so no offset
+  // may clear it once a later-accepted event was kept (the bench cannot see the clear's cycle
+  // itself; the bit values are printed).
+  task automatic clear_meets_events();
+    realtime start;
+    realtime done;
+    realtime op_time;
+    realtime kv_time;
+    logic [31:0] status;
+    int cycles;
+    int waits;
+    int first_set [3];
+    int bit_index [3];
+    string names [3];
+    string line;
+    int unsigned op_count;
+    int unsigned kv_count;
+    bit outcome;
+    bit after;
+    bit_index = '{STATUS_OP_ERR, STATUS_KV_ERR, STATUS_FP};
+    names = '{"op_proto_err", "kv_proto_err", "fp_special"};
+    foreach (first_set[index])
+      first_set[index] = -1;
+
+    // Length of a clear in clk cycles
+    core_events();
+    u_op.drain(4000);
+    u_kv.drain(4000);
+    @(posedge hclk);
+    start = $realtime;
+    write_status(CLEAR_CORE, "alone", waits);
+    cycles = int'(($realtime - start) / (period_ns * 1ns));
+    line = "";
+
+    for (int offset = -1; offset <= cycles + 4; offset++) begin
+      if (!u_op.op_err_seen || !u_op.fp_seen || !u_kv.kv_err_seen) begin
+        core_events();
+        u_op.drain(4000);
+        u_kv.drain(4000);
+      end
+      beat(3, 3, 0, 1, 0, 1);
+      u_op.wait_idle(100);
+      op_count = u_op.accepted;
+      kv_count = u_kv.accepted;
+      if (offset < 0) begin
+        abandon_with_nan(3, 3);
+        u_kv.push(KV_NONE);
+        u_op.wait_idle(100);
+        u_kv.wait_idle(100);
+        op_time = $realtime;
+        kv_time = $realtime;
+        wait_clk(8);
+        @(posedge hclk);
+        start = $realtime;
+        write_status(CLEAR_CORE, "after new events", waits);
+        done = $realtime;
+      end
+      else begin
+        @(posedge hclk);
+        start = $realtime;
+        fork
+          begin
+            write_status(CLEAR_CORE, $sformatf("meeting new events %0d clk cycles after it began", offset), waits);
+            done = $realtime;
+          end
+          begin
+            @(posedge clk);
+            wait_clk(offset);
+            abandon_with_nan(3, 3);
+            u_kv.push(KV_NONE);
+            while (u_op.accepted == op_count || u_kv.accepted == kv_count) begin
+              @(posedge clk);
+              if (u_op.accepted != op_count && op_time < start)
+                op_time = $realtime;
+              if (u_kv.accepted != kv_count && kv_time < start)
+                kv_time = $realtime;
+            end
+            if (op_time < start)
+              op_time = $realtime;
+            if (kv_time < start)
+              kv_time = $realtime;
+          end
+        join
+      end
+      u_op.drain(4000);
+      u_kv.drain(4000);
+      wait_hclk(12);
+      u_ahb.read_ok(ADDR_STATUS, status);
+      if (status[STATUS_IN_RESET] !== 1'b0 || status[STATUS_DECAY] !== decay_special_seen)
+        fail($sformatf("STATUS %b after a clear that met new events at offset %0d", status[4:0], offset));
+      line = {line, $sformatf(" %0d:%b%b%b", offset, status[STATUS_OP_ERR], status[STATUS_KV_ERR], status[STATUS_FP])};
+      foreach (bit_index[index]) begin
+        outcome = status[bit_index[index]];
+        after = (index == 1 ? kv_time : op_time) > done;
+        if (offset < 0 && outcome)
+          fail($sformatf("%s not cleared by a STATUS write after its event", names[index]));
+        if (after && !outcome)
+          fail($sformatf("%s cleared by a STATUS write that had ended before its event (offset %0d)",
+                         names[index], offset));
+        if (first_set[index] >= 0 && !outcome)
+          fail($sformatf("%s cleared at offset %0d but kept at the earlier offset %0d", names[index], offset,
+                         first_set[index]));
+        if (outcome && first_set[index] < 0)
+          first_set[index] = offset;
+      end
+      u_op.op_err_seen = status[STATUS_OP_ERR];
+      u_kv.kv_err_seen = status[STATUS_KV_ERR];
+      u_op.fp_seen = status[STATUS_FP];
+    end
+    $display("protocol: a clear of %0d clk cycles met events at offsets -1 to %0d (op kv fp):%s", cycles, cycles + 4, line);
+    $display("protocol: the events were kept from offset %0d (op_proto_err), %0d (kv_proto_err), %0d (fp_special)",
+             first_set[0], first_set[1], first_set[2]);
+    // Not a check: the interface does not say that one beat sets both bits in the same cycle
+    if (first_set[0] != first_set[2])
+      $display("protocol: note: op_proto_err and fp_special, set by the same beat, were kept from different offsets");
+  endtask
+
+  // A one-token run with op_first on the open run's word, a NaN in op_x of its first beat
+  function automatic void abandon_with_nan(input int seq, input int group);
+    beat_t one;
+    for (int k = 0; k < 4; k++) begin
+      one = u_op.make_beat(seq, group, k);
+      one.first = (k == 0);
+      one.last = (k == 3);
+      one.clear = 1;
+      if (k == 0) begin
+        one.fixed_kind = 2'd1;
+        one.fixed_lane = 3'd5;
+        one.fixed_value = bf16_nan();
+      end
+      u_op.push(one);
+    end
+  endfunction
 
   // RESETS
   task automatic test_resets();
@@ -1343,6 +1740,9 @@ module rglru_tb;
     drain_all();
     check_status("before test mode");
 
+    // Release 1.2: a STATUS write in the first cycle after each reset ends
+    status_write_after_resets();
+
     // Test mode, then traffic after a functional reset
     test_mode_resets();
     check_status("after test mode");
@@ -1353,6 +1753,57 @@ module rglru_tb;
     stop_kv_background();
     drain_all();
     check_status("at the end");
+  endtask
+
+  // A STATUS write offered in the first hclk cycle after hresetn rises is held in its address
+  // phase and then clears the core's bits, which hresetn left set. One offered in the first
+  // hclk cycle after rst_n rises, and one in the first cycle in which both ready signals are
+  // high, are answered OKAY and clear decay_special. Events right after each must stay set.
+  task automatic status_write_after_resets();
+    int waits;
+    set_every_status_bit("a STATUS write right after hresetn");
+    @(posedge hclk);
+    #(0.3 * 2.5ns);
+    hresetn = 0;
+    u_ahb.reset_idle();
+    #(8 * 2.5ns);
+    hresetn = 1;
+    decay_special_seen = 0;
+    write_status(CLEAR_CORE, "offered in the first cycle after hresetn", waits);
+    check_status_now("after a STATUS write offered in the first cycle after hresetn");
+    u_ahb.read_expect(ADDR_DECAY_ADDR, 32'h0, 32'h3FF);
+    u_ahb.read_expect(ADDR_DECAY_DATA, 32'h0);
+
+    for (int variant = 0; variant < 2; variant++) begin
+      set_every_status_bit($sformatf("a STATUS write right after rst_n (%0d)", variant));
+      @(posedge clk);
+      #(0.3 * period_ns * 1ns);
+      rst_n = 0;
+      fork
+        begin
+          #(16 * period_ns * 1ns);
+          rst_n = 1;
+        end
+        begin
+          wait_clk(8);
+          u_op.core_reset_flush();
+          u_kv.core_reset_flush();
+        end
+      join
+      if (variant == 1)
+        while (op_ready !== 1'b1 || kv_ready !== 1'b1) begin
+          @(posedge clk);
+          #0.1ns;
+        end
+      write_status(CLEAR_ALL, variant == 0 ? "offered in the first hclk cycle after rst_n"
+                                           : "offered in the first cycle with both ready signals high", waits);
+      check_status_now($sformatf("after a STATUS write right after rst_n (%0d)", variant), 2);
+      wait_ready(100);
+      core_events();
+      u_op.drain(4000);
+      u_kv.drain(4000);
+      check_status($sformatf("after events that follow a STATUS write right after rst_n (%0d)", variant));
+    end
   endtask
 
   // TEST MODE RESETS
@@ -1458,35 +1909,88 @@ module rglru_tb;
     u_ahb.read_expect(ADDR_ID, ID_VALUE);
   endtask
 
-  // MINIMUM RESET LENGTHS
-  // One reset pulse at a given delay into a DECAY_DATA write, then a probe of
-  // the written channel and of its neighbour.
-  task automatic reset_in_handshake(input bit fabric, input int delay, output bit taken, output int resp);
-    logic [31:0] old_word;
-    logic [31:0] new_word;
-    int part;
-    int chan;
-    part = delay % PARTS;
-    chan = 20 + delay % 11;
-    old_word = u_op.decay[part][chan];
-    new_word = distant_decay(old_word);
-    u_op.hold_channel(chan, 1);
-    u_op.open_decay(part, chan, new_word);
-    u_ahb.write_ok(ADDR_DECAY_ADDR, {22'h0, 2'(part), 8'(chan)});
+  // MINIMUM RESET LENGTHS AND THE RESET SWEEP
+  // One reset at its minimum length, rst_n alone, hresetn alone or both together, asserted
+  // in one cycle of a DECAY_DATA write, for every cycle from the write's address phase to
+  // the end of its handshake. Before each, every status bit is set. After each, the
+  // response, every status bit, DECAY_ADDR, DECAY_DATA and the whole decay store (all 2,048
+  // values, through runs of two tokens on every channel) are compared with the model; only
+  // the written word may be old or new. A value that is neither is a finding: it is printed
+  // with the word that the channel shows, the word is written again and the sweep goes on,
+  // and the run fails at its end.
+  localparam int SWEEP_CORE = 0;
+  localparam int SWEEP_FABRIC = 1;
+  localparam int SWEEP_BOTH = 2;
+  localparam int SCRATCH_PART = 3;
+  localparam int SCRATCH_CHAN = 255;   // takes the special word that sets decay_special
+
+  int       sweep_index;
+  int       sweep_findings;
+  string    sweep_first_finding;
+  realtime  last_hclk_edge;
+  int       sweep_okay;
+  int       sweep_error;
+  int       sweep_aborted;
+  int       sweep_taken;
+  string    sweep_line;          // each cycle's answer and outcome, for the log
+
+  always @(posedge hclk)
+    last_hclk_edge = $realtime;
+
+  function automatic string sweep_name(input int which);
+    case (which)
+      SWEEP_CORE: return "rst_n";
+      SWEEP_FABRIC: return test_mode ? "hresetn with test_mode high" : "hresetn";
+      default: return "rst_n and hresetn";
+    endcase
+  endfunction
+
+  function automatic string resp_letter(input int resp);
+    case (resp)
+      AHB_OKAY: return "O";
+      AHB_ERROR: return "E";
+      default: return "D";
+    endcase
+  endfunction
+
+  function automatic string resp_name(input int resp);
+    case (resp)
+      AHB_OKAY: return "OKAY";
+      AHB_ERROR: return "ERROR";
+      default: return "dropped by hresetn";
+    endcase
+  endfunction
+
+  // Every status bit set: a special word into a scratch channel and a normal word after it,
+  // a beat with no run open, a NaN in op_x of an accepted beat, and ring command 3
+  task automatic set_every_status_bit(input string name);
+    write_decay(SCRATCH_PART, SCRATCH_CHAN, {bf16_nan(), bf16_inf(0)});
+    write_decay(SCRATCH_PART, SCRATCH_CHAN, decay_word());
+    beat(0, 1, 1);
+    single_special(1, 2, 1, bf16_nan());
+    u_kv.push(KV_NONE);
+    u_op.drain(4000);
+    u_kv.drain(4000);
+    if (!u_op.op_err_seen || !u_op.fp_seen || !u_kv.kv_err_seen || !decay_special_seen)
+      fail("bench error: a status event set no bit in the model");
+    check_status($sformatf("with every bit set, before %s", name));
+  endtask
+
+  // The reset pulse, timed from the hclk edge before the write's address phase: delay counts
+  // clk cycles for rst_n and for both, hclk cycles for hresetn alone
+  task automatic sweep_pulse(input int which, input int delay);
+    if (which == SWEEP_FABRIC)
+      #((0.3 + delay) * 2.5ns);
+    else begin
+      @(posedge clk);
+      #((0.3 + delay) * period_ns * 1ns);
+    end
+    // no pin edge on an hclk edge
+    if (which != SWEEP_CORE && ($realtime == last_hclk_edge || $realtime + 0.05ns >= last_hclk_edge + 2.5ns))
+      #0.1ns;
     fork
-      u_ahb.write(ADDR_DECAY_DATA, new_word, resp);
       begin
-        @(posedge hclk);
-        #0.3ns;
-        if (fabric) begin
-          #(delay * 2.5ns);
-          hresetn = 0;
-          u_ahb.reset_idle();
-          #20ns;
-          hresetn = 1;
-        end
-        else begin
-          #(delay * period_ns * 1ns);
+        if (which != SWEEP_FABRIC) begin
           rst_n = 0;
           fork
             begin
@@ -1501,30 +2005,285 @@ module rglru_tb;
           join
         end
       end
+      begin
+        if (which != SWEEP_CORE) begin
+          hresetn = 0;
+          u_ahb.reset_idle();
+          #(8 * 2.5ns);
+          hresetn = 1;
+          decay_special_seen = 0;
+        end
+      end
     join
+  endtask
+
+  task automatic sweep_settle();
+    wait_ready(200);
     while (hreadyout !== 1'b1)
       @(posedge hclk);
-    u_ahb.read_expect(ADDR_ID, ID_VALUE);
-    wait_ready(100);
+  endtask
+
+  // Runs of two tokens from op_clear on every group, in which the second token of each channel
+  // depends on the channel's decay word in every lane, and four more tokens on the group of
+  // the written channel. Mismatches are recorded with the values that a word of zeros and the
+  // master's word would give, then reported as findings and repaired.
+  task automatic store_probe(input string name, input int part, input int chan, input logic [31:0] master_word,
+                             input string cand_text, output bit taken, output bit lost);
+    mismatch_t records [$];
+    int seen_part;
+    int seen_chan;
+    int lanes;
+    int zeros;
+    int master;
+    string lane_text;
+    string word_text;
+    string text;
+    bit done [int];
+    u_op.wait_idle(2000);
     u_op.clear_hits();
-    probe_run(chan / 4);
-    if (chan % 4 == 3)
-      probe_run(chan / 4 + 1);
-    u_op.drain(4000);
-    probe_decay(part, chan, taken);
-    if (resp == AHB_OKAY && !taken)
-      fail($sformatf("DECAY_DATA write answered OKAY but not stored (reset at %0d)", delay));
+    u_op.set_lenient(1, 32'h0, master_word);
+    for (int group = 0; group < GROUPS; group++)
+      u_op.run(0, group, 2, 1, 0, 0, 1, 1);
+    if (part >= 0)
+      probe_run(chan / 4);
+    u_op.drain(8000);
+    records = u_op.mismatch_q;
+    u_op.set_lenient(0);
+    lost = 0;
+    taken = 0;
+    foreach (records[index]) begin
+      seen_part = records[index].lane / 2;
+      seen_chan = records[index].chan;
+      if (done.exists(seen_part * CHANS + seen_chan))
+        continue;
+      done[seen_part * CHANS + seen_chan] = 1;
+      lanes = 0;
+      zeros = 0;
+      master = 0;
+      lane_text = "";
+      foreach (records[other])
+        if (records[other].lane / 2 == seen_part && records[other].chan == seen_chan) begin
+          lanes++;
+          zeros += records[other].cand0;
+          master += records[other].cand1;
+          lane_text = {lane_text, $sformatf(" lane %0d got %h expected %h;", records[other].lane,
+                                            records[other].seen, records[other].expected)};
+        end
+      if (zeros == lanes)
+        word_text = "a word of zeros";
+      else if (master == lanes)
+        word_text = $sformatf("%s %h", cand_text, master_word);
+      else
+        word_text = $sformatf("a word that is neither zeros nor %s", cand_text);
+      text = $sformatf("after %s (%s): partition %0d channel %0d holds %s, the model %s;%s",
+                       name, part >= 0 ? $sformatf("write of %h to partition %0d channel %0d", master_word, part, chan)
+                                       : "no decay word written", seen_part, seen_chan, word_text,
+                       seen_part == part && seen_chan == chan ? $sformatf("%h or %h", u_op.decay[part][chan], master_word)
+                                                              : $sformatf("%h", u_op.decay[seen_part][seen_chan]),
+                       lane_text);
+      $display("reset_len: FINDING %s", text);
+      if (sweep_findings == 0)
+        sweep_first_finding = text;
+      sweep_findings++;
+      if (seen_part == part && seen_chan == chan)
+        lost = 1;
+      else
+        write_decay(seen_part, seen_chan, u_op.decay[seen_part][seen_chan]);
+    end
+    if (!lost && part >= 0)
+      probe_decay(part, chan, taken);
+  endtask
+
+  // One reset in one cycle of a DECAY_DATA write
+  task automatic decay_sweep_point(input int which, input int delay);
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    logic [31:0] last_word;
+    logic [31:0] rdata;
+    logic [9:0] addr;
+    int part;
+    int chan;
+    int resp;
+    bit taken;
+    bit lost;
+    string name;
+    part = sweep_index % PARTS;
+    chan = (sweep_index * 37 + 11) % CHANS;
+    if (part == SCRATCH_PART && chan == SCRATCH_CHAN)
+      chan = SCRATCH_CHAN - 1;
+    sweep_index++;
+    addr = {2'(part), 8'(chan)};
+    name = $sformatf("%s at cycle %0d of a DECAY_DATA write", sweep_name(which), delay);
+    set_every_status_bit(name);
+    old_word = u_op.decay[part][chan];
+    new_word = distant_decay(old_word);
+    u_ahb.read_ok(ADDR_DECAY_DATA, last_word);
+    u_op.open_decay(part, chan, new_word);
+    u_ahb.write_ok(ADDR_DECAY_ADDR, {22'h0, addr});
+    @(posedge hclk);
+    fork
+      u_ahb.write(ADDR_DECAY_DATA, new_word, resp);
+      sweep_pulse(which, delay);
+    join
+    sweep_settle();
+    if (which == SWEEP_CORE && resp == AHB_ABORTED)
+      fail($sformatf("bench error: %s: the master dropped the write without hresetn", name));
+    case (resp)
+      AHB_OKAY: sweep_okay++;
+      AHB_ERROR: sweep_error++;
+      default: sweep_aborted++;
+    endcase
+
+    // Every status bit: rst_n clears the core's, hresetn decay_special
+    check_status($sformatf("after %s", name));
+
+    // DECAY_ADDR advances with a stored word; hresetn resets both registers to 0
+    if (which == SWEEP_CORE) begin
+      u_ahb.read_ok(ADDR_DECAY_ADDR, rdata);
+      if (rdata[9:0] !== addr + 10'(resp == AHB_OKAY))
+        fail($sformatf("DECAY_ADDR %h after %s answered %s, expected %h", rdata[9:0], name, resp_name(resp),
+                       addr + 10'(resp == AHB_OKAY)));
+      u_ahb.read_ok(ADDR_DECAY_DATA, rdata);
+      if (rdata !== new_word && (resp == AHB_OKAY || rdata !== last_word))
+        fail($sformatf("DECAY_DATA %h after %s answered %s, expected %h%s", rdata, name, resp_name(resp),
+                       new_word, resp == AHB_OKAY ? "" : $sformatf(" or %h", last_word)));
+    end
+    else begin
+      u_ahb.read_ok(ADDR_DECAY_ADDR, rdata);
+      if (rdata[9:0] !== 10'h0)
+        fail($sformatf("DECAY_ADDR %h after %s, expected its reset value 0", rdata[9:0], name));
+      u_ahb.read_ok(ADDR_DECAY_DATA, rdata);
+      if (rdata !== 32'h0)
+        fail($sformatf("DECAY_DATA %h after %s, expected 0 until a word is written", rdata, name));
+    end
+
+    // The whole store; the written word is the old or the new one
+    store_probe(name, part, chan, new_word, "the master's word", taken, lost);
+    if (!lost) begin
+      if (resp == AHB_OKAY && !taken)
+        fail($sformatf("DECAY_DATA write answered OKAY but not stored (%s)", name));
+      if (resp == AHB_ERROR && taken)
+        fail($sformatf("DECAY_DATA write answered ERROR but stored (%s)", name));
+    end
+    sweep_taken += taken;
+    sweep_line = {sweep_line, $sformatf(" %0d:", delay), resp_letter(resp), lost ? "!" : taken ? "s" : "-"};
     u_op.set_decay(part, chan, taken ? new_word : old_word);
-    u_op.hold_channel(chan, 0);
+  endtask
+
+  // Release 1.2: one reset in one cycle of a STATUS write that clears every bit. The answer
+  // is OKAY unless hresetn drops the transfer. decay_special is cleared in the data phase,
+  // so it reads 0 after each. With rst_n the core's bits read 0. With hresetn alone they read
+  // 0 after an OKAY, and after a dropped write either all three are cleared or none: the
+  // core applies the clear once or not at all. No decay word and neither decay register
+  // changes, except that hresetn resets the registers to 0.
+  task automatic clear_sweep_point(input int which, input int delay);
+    logic [31:0] last_word;
+    logic [31:0] last_addr;
+    logic [31:0] status;
+    logic [4:0] kept;
+    logic [4:0] cleared;
+    int resp;
+    bit taken;
+    bit lost;
+    bit applied;
+    string name;
+    string outcome;
+    applied = 0;
+    name = $sformatf("%s at cycle %0d of a STATUS clear", sweep_name(which), delay);
+    set_every_status_bit(name);
+    u_ahb.read_ok(ADDR_DECAY_ADDR, last_addr);
+    u_ahb.read_ok(ADDR_DECAY_DATA, last_word);
+    @(posedge hclk);
+    fork
+      u_ahb.write(ADDR_STATUS, CLEAR_ALL, resp);
+      sweep_pulse(which, delay);
+    join
+    sweep_settle();
+    // The core's bits reach STATUS through a synchronizer that hresetn resets, so they are
+    // judged once it has passed them again
+    wait_hclk(12);
+    if (resp == AHB_ERROR || (which == SWEEP_CORE && resp != AHB_OKAY))
+      fail($sformatf("STATUS write %s after %s, expected OKAY", resp_name(resp), name));
+    if (resp == AHB_OKAY && u_ahb.last_waits < 1)
+      fail($sformatf("STATUS write took no wait state (%s)", name));
+    case (resp)
+      AHB_OKAY: sweep_okay++;
+      default: sweep_aborted++;
+    endcase
+
+    // Every status bit
+    if (which != SWEEP_FABRIC || resp == AHB_OKAY) begin
+      model_clear(CLEAR_ALL);
+      check_status_now($sformatf("after %s answered %s", name, resp_name(resp)));
+    end
+    else begin
+      kept = status_model();
+      cleared = kept & ~CLEAR_CORE[4:0];
+      u_ahb.read_ok(ADDR_STATUS, status);
+      if (status[4:0] === cleared) begin
+        model_clear(CLEAR_CORE);
+        sweep_taken++;
+        applied = 1;
+      end
+      else if (status[4:0] !== kept)
+        fail($sformatf("STATUS %b after %s dropped by hresetn, expected %b (not applied) or %b (applied once)",
+                       status[4:0], name, kept, cleared));
+    end
+
+    // DECAY_ADDR and DECAY_DATA
+    if (which == SWEEP_CORE) begin
+      u_ahb.read_expect(ADDR_DECAY_ADDR, last_addr, 32'h3FF);
+      u_ahb.read_expect(ADDR_DECAY_DATA, last_word);
+    end
+    else begin
+      u_ahb.read_expect(ADDR_DECAY_ADDR, 32'h0, 32'h3FF);
+      u_ahb.read_expect(ADDR_DECAY_DATA, 32'h0);
+    end
+
+    // The whole store, unchanged
+    store_probe(name, -1, 0, last_word, "the last decay word", taken, lost);
+    outcome = "";
+    if (lost)
+      outcome = "!";
+    else if (which == SWEEP_FABRIC && resp != AHB_OKAY)
+      outcome = applied ? "a" : "-";
+    sweep_line = {sweep_line, $sformatf(" %0d:", delay), resp_letter(resp), outcome};
+  endtask
+
+  task automatic clear_sweep(input int which, input int cycles);
+    string clock;
+    sweep_line = "";
+    sweep_okay = 0;
+    sweep_aborted = 0;
+    sweep_taken = 0;
+    for (int delay = 0; delay < cycles; delay++)
+      clear_sweep_point(which, delay);
+    clock = which == SWEEP_FABRIC ? "hclk" : "clk";
+    $display("reset_len: %s in %0d %s cycles of a STATUS clear: %0d OKAY, %0d dropped, %0d of them applied",
+             sweep_name(which), cycles, clock, sweep_okay, sweep_aborted, sweep_taken);
+    $display("reset_len: cycle:answer (OKAY, Dropped) and, for a dropped clear under hresetn alone, a applied or - not:%s",
+             sweep_line);
+  endtask
+
+  task automatic decay_sweep(input int which, input int cycles);
+    string clock;
+    sweep_line = "";
+    sweep_okay = 0;
+    sweep_error = 0;
+    sweep_aborted = 0;
+    sweep_taken = 0;
+    for (int delay = 0; delay < cycles; delay++)
+      decay_sweep_point(which, delay);
+    clock = which == SWEEP_FABRIC ? "hclk" : "clk";
+    $display("reset_len: %s in %0d %s cycles of a DECAY_DATA write: %0d OKAY, %0d ERROR, %0d dropped, stored %0d times",
+             sweep_name(which), cycles, clock, sweep_okay, sweep_error, sweep_aborted, sweep_taken);
+    $display("reset_len: cycle:answer (OKAY, ERROR, Dropped) and word (stored, - not, ! a finding):%s", sweep_line);
   endtask
 
   task automatic test_reset_len();
     realtime start;
     realtime length;
-    int cycles;
-    int taken_count;
-    int resp;
-    bit taken;
+    int hcycles;
     logic [31:0] word;
     power_on(1);
     load_decay(0, 47);
@@ -1563,32 +2322,67 @@ module rglru_tb;
     drain_all();
     check_status("after the minimum resets");
 
-    // Length of an undisturbed DECAY_DATA write, in clk cycles
+    // The whole store is loaded, so that every value is known
+    load_decay(0, CHANS - 1);
+
+    // Length of an undisturbed DECAY_DATA write, from its address phase to the end of its
+    // data phase, in hclk cycles
     word = decay_word();
     u_ahb.write_ok(ADDR_DECAY_ADDR, {22'h0, 2'd3, 8'd41});
+    @(posedge hclk);
     start = $realtime;
     u_ahb.write_ok(ADDR_DECAY_DATA, word);
     length = $realtime - start;
     u_op.set_decay(3, 41, word);
-    cycles = int'(length / (period_ns * 1ns)) + 4;
-    $display("reset_len: a decay write takes about %0d clk cycles", cycles);
+    hcycles = int'(length / 2.5ns);
+    $display("reset_len: a DECAY_DATA write takes %0d hclk cycles from its address phase", hcycles);
 
-    // rst_n, then hresetn, at each cycle of the handshake
-    taken_count = 0;
-    for (int delay = 0; delay < cycles; delay++) begin
-      reset_in_handshake(0, delay, taken, resp);
-      taken_count += taken;
-    end
-    $display("reset_len: rst_n in %0d cycles of a decay write, taken %0d times", cycles, taken_count);
-    taken_count = 0;
-    for (int delay = 0; delay < cycles / 2 + 2; delay++) begin
-      reset_in_handshake(1, delay, taken, resp);
-      taken_count += taken;
-    end
-    $display("reset_len: hresetn in %0d cycles of a decay write, taken %0d times", cycles / 2 + 2, taken_count);
+    // rst_n, hresetn and both, in each cycle of the write and one after it
+    sweep_index = 0;
+    sweep_findings = 0;
+    decay_sweep(SWEEP_CORE, 2 * hcycles + 2);
+    decay_sweep(SWEEP_FABRIC, hcycles + 1);
+    decay_sweep(SWEEP_BOTH, 2 * hcycles + 2);
+
+    // With test_mode high the pin resets the fabric logic directly, in the cycle in which it
+    // is asserted, so hresetn then reaches every cycle of the handshake
+    @(posedge clk);
+    #(0.3 * period_ns * 1ns);
+    test_mode = 1;
+    wait_clk(4);
+    decay_sweep(SWEEP_FABRIC, hcycles + 1);
+    @(posedge clk);
+    #(0.3 * period_ns * 1ns);
+    test_mode = 0;
+    wait_clk(4);
+
+    // Release 1.2: the same over every cycle of a STATUS write that clears every bit
+    set_every_status_bit("measuring a clear");
+    @(posedge hclk);
+    start = $realtime;
+    u_ahb.write_ok(ADDR_STATUS, CLEAR_ALL);
+    length = $realtime - start;
+    model_clear(CLEAR_ALL);
+    hcycles = int'(length / 2.5ns);
+    $display("reset_len: a STATUS clear takes %0d hclk cycles from its address phase", hcycles);
+    clear_sweep(SWEEP_CORE, 2 * hcycles + 2);
+    clear_sweep(SWEEP_FABRIC, hcycles + 1);
+    clear_sweep(SWEEP_BOTH, 2 * hcycles + 2);
+    @(posedge clk);
+    #(0.3 * period_ns * 1ns);
+    test_mode = 1;
+    wait_clk(4);
+    clear_sweep(SWEEP_FABRIC, hcycles + 1);
+    @(posedge clk);
+    #(0.3 * period_ns * 1ns);
+    test_mode = 0;
+    wait_clk(4);
+
+    if (sweep_findings > 0)
+      fail($sformatf("%0d decay words that the master never wrote; the first %s", sweep_findings,
+                     sweep_first_finding));
     check_status("at the end");
   endtask
-
   // MACRO FAULTS
   // BIST runs as the tester runs it, from the procedure file, and must flag exactly the
   // macros with a stuck bit. Each fault must then show in the results or the window.
@@ -1602,6 +2396,13 @@ module rglru_tb;
     if (!$value$plusargs("procedure=%s", path))
       path = "tests/cases/bist/procedure.txt";
     read_procedure(path);
+    // Release 1.2: the procedure must expect the TAP's IDCODE
+    for (int index = 1; index < procedure_steps.size(); index++)
+      if (procedure_steps[index - 1].kind == "ir" && procedure_steps[index - 1].data_in[3:0] == IR_IDCODE
+          && procedure_steps[index].kind == "dr"
+          && ((procedure_steps[index].data_out ^ 64'(IDCODE_VALUE)) & procedure_steps[index].mask) != 64'h0)
+        fail($sformatf("BIST procedure %s: the IDCODE step expects %h, the TAP's IDCODE is %h", path,
+                       procedure_steps[index].data_out, IDCODE_VALUE));
     expected = 'x;
     mask = '0;
     foreach (procedure_steps[index])
