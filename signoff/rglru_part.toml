@@ -64,6 +64,11 @@ names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches that end every scan segment, holding the last bit for half a cycle across the change of level"
 
 [[allow]]
+what = "latch"
+names = ["spare_*_dll_*"]
+reason = "DLLx1 lockup latches of the spare-cell clusters, with their inputs tied low and their outputs open, kept for a later change in metal only"
+
+[[allow]]
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has no clock gate or reset bypass of its own; the port keeps the test-mode distribution identical at every partition"

@@ -66,6 +66,11 @@ names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches that end every scan segment and stand at each change of clock in the top's segments"
 
 [[allow]]
+what = "latch"
+names = ["spare_*_dll_*"]
+reason = "DLLx1 lockup latches of the spare-cell clusters, with their inputs tied low and their outputs open, kept for a later change in metal only"
+
+[[allow]]
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "AHB-Lite's SEQ and NONSEQ transfers are served alike, so only htrans[1] tells a transfer from IDLE or BUSY"

@@ -139,3 +139,29 @@ proc report_placed {path {strip_master {}} {strip_halo 0}} {
   close $file
   puts [exec cat $path]
 }
+
+# CONSTRAINT CHECK
+# Spare flops and latches have their clock tied low, so they are the only registers
+# allowed without a clock. Every other check of check_setup stands as it is.
+proc check_timing_setup {} {
+  set complete [check_setup -verbose -unconstrained_endpoints -loops -generated_clocks]
+  set spares 0
+  set unclocked {}
+  foreach pin [all_registers -clock_pins] {
+    if {[llength [get_property $pin clocks]] > 0} {
+      continue
+    }
+    if {[string match spare_* [get_full_name $pin]]} {
+      incr spares
+    } else {
+      lappend unclocked [get_full_name $pin]
+    }
+  }
+  puts "unclocked register pins: $spares of spare cells, [llength $unclocked] others"
+  foreach pin $unclocked {
+    puts "  $pin"
+  }
+  if {!$complete || [llength $unclocked] > 0} {
+    error "timing setup is incomplete"
+  }
+}

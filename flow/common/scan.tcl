@@ -119,6 +119,17 @@ proc serpentine {flops columns} {
   return $ordered
 }
 
+# Scan flops of the design, without the spares, which stay off the chains.
+proc scan_flops {} {
+  set flops {}
+  foreach inst [instances_of SDFH*] {
+    if {![string match spare_* [$inst getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
 # Cuts a list into count parts whose lengths differ by one at most.
 proc cut_even {items count} {
   set parts {}

@@ -1,6 +1,10 @@
 source $::env(FLOW_DIR)/common/platform.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
 source $::env(FLOW_DIR)/rglru_part/settings.tcl
 open_stage 3_scan_swap
+
+place_spares $spare_reach $spare_cluster $spare_rich_region $spare_rich_cluster $site_width
+connect_supplies
 
 set_dont_use $dont_use
 # Timing drives the placement, but its buffers are not kept: the repairs after the tree
@@ -9,7 +13,4 @@ global_placement -density $placement_density -timing_driven -keep_resize_below_o
 
 save_stage 4_gpl
 
-# CONSTRAINT CHECK
-if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks]} {
-  error "timing setup is incomplete"
-}
+check_timing_setup

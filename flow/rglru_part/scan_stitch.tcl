@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 
 # SEGMENTS
 # Two columns make one segment, so each chain runs south and back north under its pins.
-set flops [instances_of SDFH*]
+set flops [scan_flops]
 set order [serpentine $flops [expr {2 * $scan_chains}]]
 set chains {}
 set chain 0

@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/rglru_top/settings.tcl
 open_stage 4_gpl
 set block [ord::get_db_block]
 set partitions [instances_of $partition_master]
-set flops [instances_of SDFH*]
+set flops [scan_flops]
 
 # CHAIN ENDS
 # Each chain ends on a top flop on clk next to its scan_out pin, so scan_out changes on the
