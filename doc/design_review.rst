@@ -8,7 +8,9 @@ registers that hold the complement of their neighbour, the partition's macros cl
 ahead of their drivers, the ring collars' compare, the top's register changes and the new
 outlines. Only T1 was a fault. The plan of the release 1.2 ECO had one reading as well, by a
 reader who had no part in it (E1 to E5), across ordinary operation, resets and mode
-changes, and the budgets. The other changes held in the cases worked through: the
+changes, and the budgets, and so had the plan of release 1.3's new base with spare cells
+and power in the hand-off views (B1 to B5). Rows E1 to E5 name the ECO's configuration
+and targets of release 1.2, which rebuild from its commit (doc/release.rst). The other changes held in the cases worked through: the
 lanes' control inputs are one register in every cycle, hold after the inverters between
 registers go (worst +6.6 ps at FF before repair), scan shift and capture and the reset
 simulation with complemented registers, hold at the partition's macros with a 40 ps
@@ -222,3 +224,55 @@ in tb/README.rst, and make targets are the project's own scripts. A cover marked
        first STATUS write or IDCODE read, found in the trace; the new cases are judged by
        the patched bench.
      - ``make port-compare-eco`` (runs/eco_1_2.rst)
+   * - B1
+     - A spare flop with its clock tied low is an unclocked register, so the placement
+       gate of both levels stops every landing, and the stitch's query of every ``SDFH*``
+       would put spares with a dead clock on the chains.
+     - serious
+     - The placement gate, the stitch's flop query and the chain checks leave out
+       ``spare_*`` by name and nothing wider. The gate still fails on any other unclocked
+       register pin.
+     - CI through global placement with spares placed (the gate reports the spares' pins
+       apart); ``make check-floorplan`` and ``make check-floorplan-top`` (no spare on a
+       chain); ``make scan-sim``
+   * - B2
+     - Sign-off computes the top's power of a partition from its Liberty once the view
+       holds internal power. A table holding the energy per cycle doubles it, about
+       298 mW in place of 188.5 mW, and the top's VSS drop rises to about 2.7% against
+       2.0%.
+     - serious
+     - Each table holds the workload's dynamic power, macros included and leakage
+       excluded, divided by 1.6 GHz, and leakage stands apart for each corner. A
+       round-trip check holds a partition instance at 800 MHz within 1% of the
+       partition's own sign-off power and fails on a doubled table.
+     - the round-trip check and its failing input (doc/handoff.rst); the top's sign-off
+       ``power`` and ``make ir-sum`` against the figures without power in the view
+   * - B3
+     - Release 1.2's patch needed 15 flops, 68 AND-OR selects and two lockup latches,
+       mostly in ``ahb_regs``. A uniform spare grid leaves the west end with a few
+       clusters, too few flops and no latch.
+     - serious
+     - Every cluster holds a lockup latch, and the clusters in the west end of the band
+       carry three flops and twelve AO32 each, at least 16 flops, 70 AND-OR selects, two
+       latches and their inverters in all.
+     - ``make check-floorplan-top`` (the west end's totals); the spare inventory in the
+       hand-off notes
+   * - B4
+     - A later metal-only change configured with every metal and via layer under
+       ``layers`` fails on each rerouted net, and a used spare named under ``except``
+       matches nothing.
+     - moderate
+     - The change's ``[frozen]`` keeps ``base_layers``, ``placement``, ``pins`` and
+       ``outline``, names under ``layers`` only the M8 and M9 mesh, and lists the
+       rerouted nets under ``except``.
+     - the hand-off notes' description of a metal-only change; the configuration of the
+       first such change (none yet)
+   * - B5
+     - The lock holds release 1.3's sources, so a checkout of release 1.2, 1.1 or 1.0
+       fails ``lock`` and ends in SIGNOFF FAIL however its layouts come out.
+     - moderate
+     - An earlier release's claim is its layouts, rebuilt byte for byte from its commit
+       and compared by hash with its record. Its verdict rests on its recorded release
+       run.
+     - release 1.2's layouts rebuilt from ``4fe4b28`` with every hash equal to its
+       release run's (runs/release_1_3.rst)

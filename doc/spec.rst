@@ -211,29 +211,27 @@ The interface document settles each of these:
 * a STATUS clear against a new event, a decay write, BIST and its drain, and either reset
   (clearing status bits)
 
-Release 1.2
------------
+Status clearing and the decay request
+-------------------------------------
 
-Release 1.2 makes STATUS bits 1 to 4 write-one-to-clear and moves the IDCODE's version
-field from 1 to 2. It also fixes a fault of releases 1.0 and 1.1: an ``hresetn`` one
-``hclk`` after a DECAY_DATA request rose could let the core store a word of zeros at
-partition 0, channel 0, because the registers that the core samples were reset with the
-fabric. The interface document gives the behaviour.
-
-The release is an ECO on release 1.1's routed top. Release 1.1's RTL, bench and flow
-scripts stay as they are, and its databases rebuild byte for byte. The RTL and bench
-changes are patches in eco/ that make applies to a copy. The partitions, their abstracts
-and the macros are untouched. The changed registers of the top are:
+STATUS bits 1 to 4 are write-one-to-clear, and the TAP IDCODE is 0x2A1F_1001. The
+registers that the core samples with a decay request are held from the request's rise
+until the acknowledge falls, whatever the fabric reset does in between, so a fabric reset
+during a request can never turn it into a write that the master did not make. The
+interface document gives the behaviour at the pins. Both came in release 1.2 and are part
+of the design from release 1.3 on (doc/release.rst). The registers involved are:
 
 ==============================  =====================================================
-Register                        Change
+Register                        Role
 ==============================  =====================================================
-``ahb_regs.state``              new state for the data phase of a STATUS write
-``ahb_regs.decay_cmd``          new, 1 for a clear and 0 for a decay write
-``ahb_regs.decay_mask[2:0]``    new, the bits 3 to 1 to clear
-``ahb_regs.request_addr[9:0]``  new, the decay address that the core takes
-``ahb_regs.decay_data_q``       no fabric reset, loads only with the request low
-``ahb_regs.data_written``       new, DECAY_DATA reads 0 until a word is written
+``ahb_regs.state``              holds the data phase of a STATUS write until the
+                                handshake ends
+``ahb_regs.decay_cmd``          1 for a clear and 0 for a decay write
+``ahb_regs.decay_mask[2:0]``    the bits 3 to 1 to clear
+``ahb_regs.request_addr[9:0]``  the decay address that the core takes
+``ahb_regs.decay_data_q``       the decay word, no fabric reset, loads only with the
+                                request and acknowledge low
+``ahb_regs.data_written``       DECAY_DATA reads 0 until a word is written
 ``ahb_regs.decay_special``      cleared by a STATUS write
 ``op_sched.op_proto_err``       cleared by the core's clear
 ``op_sched.fp_special``         cleared by the core's clear
@@ -244,8 +242,7 @@ Register                        Change
 
 The clear reaches each sticky bit through its own feedback: the bit's set logic is left as
 it is, and the bit reads itself as zero in the cycle of its clear. An event in that cycle
-therefore leaves the bit set. The layout patch, its bound and its figures are in
-runs/eco_1_2.rst.
+therefore leaves the bit set.
 
 Size
 ----

@@ -170,9 +170,8 @@ after BIST the decay stores must be loaded again and every sequence must start w
 BIST procedure file
 -------------------
 
-The tester's sequence of releases 1.0 and 1.1 is kept in ``tests/cases/bist/procedure.txt``.
-Release 1.2 changes only its IDCODE line (``2A1F1001``), through ``eco/bench.patch``, and
-``make eco-sources`` writes that file to ``build/eco/src/tests/cases/bist/procedure.txt``.
+The tester's sequence is kept in ``tests/cases/bist/procedure.txt``. Release 1.2 changed
+only its IDCODE line to ``2A1F1001``, which releases 1.0 and 1.1 gave as ``1A1F1001``.
 The bench's ``macro_fault`` run and ``bist-sim`` on the routed netlists both read the
 release's file and follow it step by step, so the file is exactly the sequence that passed.
 

@@ -80,7 +80,7 @@ UNITS = {
 
 # CELLS ADDED BY LAYOUT
 # An instance of the final DEF that synthesis did not make is sorted by its name.
-# Taps, end caps and macros are FIXED, fill and decap are named FILLER_*.
+# Taps, end caps, macros and spare cells are FIXED, fill and decap are named FILLER_*.
 PLACED_KINDS = [
     ("hold buffers", [r"^hold\d+$"]),
     ("repair buffers", [r"^(rebuffer|split|load_slew|max_cap|max_length|wire)\d+$"]),
@@ -89,7 +89,9 @@ PLACED_KINDS = [
     ("clock tree", [r"^clkbuf_", r"_clock_buffer$", r"^\w+_delay_\d+$"]),
     ("port buffers", [r"^(input|output)\d+$"]),
     ("scan lockups", [r"^scan_lockup_\d+_\d+$"]),
+    ("spare cells", [r"^spare_\d+_[a-z0-9]+_\d+$"]),
 ]
+FIXED_KINDS = ("spare cells",)
 UNPLACED_KINDS = [
     ("taps and end caps", [r"^TAP_TAPCELL_ROW_", r"^PHY_EDGE_ROW_"]),
     ("fill and decap", [r"^FILLER_"]),
@@ -484,7 +486,7 @@ def placed_breakdown(level, components, netlist, cells, figures):
             kept += 1
         else:
             kind = first_match(PLACED_KINDS, name)
-        if kind is None or status != "PLACED":
+        if kind is None or status != ("FIXED" if kind in FIXED_KINDS else "PLACED"):
             unknown.append(f"{name} ({master}, {status})")
             continue
         if master not in cells or cells[master]["area"] is None:
