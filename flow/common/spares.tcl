@@ -99,8 +99,9 @@ proc add_cluster {index masters x y orient} {
 
 # Clusters are chosen greedily: each goes where it covers the most row area that no
 # cluster covers yet, until every row lies within reach of a cluster. Rows are sampled
-# every 3 um on every eighth row, and candidate places every 6 um on the same rows, so a
-# cluster covers a sample only 2.5 um nearer than reach. Clusters that start in
+# every 3 um on every eighth row, and candidate places every 6 um on the same rows. No
+# point of a row is more than 1.9 um from a sample, so a cluster covers a sample only 2 um
+# nearer than reach. Clusters that start in
 # rich_region {x0 y0 x1 y1} (um) take rich_content.
 proc place_spares {reach content rich_region rich_content site_width} {
   set block [ord::get_db_block]
@@ -108,7 +109,7 @@ proc place_spares {reach content rich_region rich_content site_width} {
   set site [expr {round($site_width * $dbu)}]
   set row_height [[[lindex [$block getRows] 0] getBBox] dy]
   set spans [free_row_spans]
-  set reach_dbu [expr {round(($reach - 2.5) * $dbu)}]
+  set reach_dbu [expr {round(($reach - 2.0) * $dbu)}]
   set plain_masters [cluster_masters $content ASAP7_75t_L]
   set plain_width [cluster_width $plain_masters]
   if {[llength $rich_region] == 4} {

@@ -21,7 +21,7 @@ proc scan_role {master pin} {
   if {[regexp {^(BUF|HB)} $name]} {
     return buffer
   }
-  if {[regexp {^INV} $name]} {
+  if {[regexp {^(INV|CKINV)} $name]} {
     return inverter
   }
   return ""
@@ -207,15 +207,26 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 
 # COVERAGE
-# Every scan flop of this level must sit on a chain.
+# Every scan flop of this level must sit on a chain, and no spare cell may.
 set missing {}
+set spares_on_chains {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && ![info exists ::seen([string map {\\ {}} [$inst getName]])]} {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[string match spare_* $name]} {
+    if {[info exists ::seen($name)]} {
+      lappend spares_on_chains $name
+    }
+    continue
+  }
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![info exists ::seen($name)]} {
     lappend missing [$inst getName]
   }
 }
 if {[llength $missing]} {
   error "[llength $missing] scan flops are on no chain, first [lindex $missing 0]"
+}
+if {[llength $spares_on_chains]} {
+  error "[llength $spares_on_chains] spare cells are on a chain, first [lindex $spares_on_chains 0]"
 }
 
 # CHAIN FILE
