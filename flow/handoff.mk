@@ -12,7 +12,7 @@ HANDOFF_SDC_CORNERS := slow fast
 # Every mode's SDC sources the sign-off command's helper for its port delays.
 SDC_HELPER := /opt/signoff/sdc.tcl
 
-.PHONY: handoff handoff-check
+.PHONY: handoff handoff-layout handoff-check
 
 handoff_dir_rglru_part := $(BUILD)/rglru_part
 handoff_dir_rglru_top := $(BUILD)/rglru_top
@@ -116,20 +116,23 @@ $(HANDOFF_WORK)/$(1)/views_check.txt: $(addprefix $(HANDOFF)/$(1)/$(1),.lef _lvs
 
 HANDOFF_VIEW_CHECKS += $(HANDOFF_WORK)/$(1)/views_check.txt
 HANDOFF_CHECKS += $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_WORK)/$(1)/check_$(mode)_$(corner).json))
+HANDOFF_LAYOUT_FILES += $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _lvs.v .spef _pins.txt _chains.txt \
+  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 HANDOFF_FILES += $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _lvs.v .spef _pins.txt _chains.txt \
   $(foreach corner,$(CORNERS),_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 endef
 
 # PARTITION VIEWS
-# The partition's LEF and Liberty are its abstract, which the top was laid out and signed
-# off with. They are copied, and only the netlists are written here.
+# The partition's LEF is its abstract, which the top was laid out with. Its Liberty is the
+# abstract with power added (POWER IN THE TIMING VIEWS below), which the top was signed
+# off with. Both are copied, and only the netlists are written here.
 PART_HANDOFF := $(HANDOFF)/rglru_part
-PART_HANDOFF_VIEWS := $(PART_HANDOFF)/rglru_part.lef $(foreach corner,$(CORNERS),$(PART_HANDOFF)/rglru_part_$(corner).lib)
+PART_HANDOFF_VIEWS := $(PART_HANDOFF)/rglru_part.lef
 
 $(PART_HANDOFF_VIEWS) $(PART_HANDOFF)/rglru_part.v $(PART_HANDOFF)/rglru_part_lvs.v &: \
   $(HANDOFF_WORK)/rglru_part/final.sum $(HANDOFF_SCRIPTS)/views.tcl
 	@mkdir -p $(PART_HANDOFF) $(HANDOFF_WORK)/rglru_part
-	cp $(PART_ABSTRACT_FILES) $(PART_HANDOFF)/
+	cp $(PART_ABSTRACT)/rglru_part.lef $(PART_HANDOFF)/
 	cd $(HANDOFF_WORK)/rglru_part && env FLOW_DIR=$(FLOW_DIR) THREADS=1 LEVEL=rglru_part CORNER=slow \
 	  SDC_FOR_VIEWS=1 SDC=$(abspath $(PART_SDC)) DB=$(abspath $(PART_ROUTE))/10_final.odb \
 	  SPEF=$(abspath $(PART_FINAL))/rglru_part.spef OUT_DIR=$(abspath $(PART_HANDOFF)) \
@@ -138,11 +141,12 @@ $(PART_HANDOFF_VIEWS) $(PART_HANDOFF)/rglru_part.v $(PART_HANDOFF)/rglru_part_lv
 	mv $(PART_HANDOFF)/rglru_part_slow.sram_ports $(HANDOFF_WORK)/rglru_part/
 
 # TOP VIEWS
-# Each corner's timing model is written in a session of its own.
+# Each corner's timing model is written in a session of its own. The models stay in the
+# work folder until the top's sign-off has priced its power.
 TOP_HANDOFF := $(HANDOFF)/rglru_top
-TOP_HANDOFF_VIEWS := $(TOP_HANDOFF)/rglru_top.lef $(foreach corner,$(CORNERS),$(TOP_HANDOFF)/rglru_top_$(corner).lib)
+TOP_TIMING_VIEWS := $(foreach corner,$(CORNERS),$(HANDOFF_WORK)/rglru_top/rglru_top_$(corner).lib)
 
-$(TOP_HANDOFF_VIEWS) $(TOP_HANDOFF)/rglru_top.v $(TOP_HANDOFF)/rglru_top_lvs.v &: \
+$(TOP_HANDOFF)/rglru_top.lef $(TOP_TIMING_VIEWS) $(TOP_HANDOFF)/rglru_top.v $(TOP_HANDOFF)/rglru_top_lvs.v &: \
   $(HANDOFF_WORK)/rglru_top/final.sum $(HANDOFF_SCRIPTS)/views.tcl
 	@mkdir -p $(TOP_HANDOFF) $(HANDOFF_WORK)/rglru_top
 	for corner in $(CORNERS); do \
@@ -152,13 +156,73 @@ $(TOP_HANDOFF_VIEWS) $(TOP_HANDOFF)/rglru_top.v $(TOP_HANDOFF)/rglru_top_lvs.v &
 	    SPEF=$(abspath $(TOP_FINAL))/rglru_top.spef OUT_DIR=$(abspath $(TOP_HANDOFF)) \
 	    PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) WRITE_MODEL=1 WRITE_LEF=$$first WRITE_NETLISTS=$$first \
 	    $(call run_pnr,$(HANDOFF_SCRIPTS)/views.tcl,views_$$corner.log) ) || exit 1; \
-	  mv $(TOP_HANDOFF)/rglru_top_$$corner.sram_ports $(HANDOFF_WORK)/rglru_top/; \
+	  mv $(TOP_HANDOFF)/rglru_top_$$corner.lib $(TOP_HANDOFF)/rglru_top_$$corner.sram_ports $(HANDOFF_WORK)/rglru_top/; \
 	done
 
 $(eval $(call handoff_level,rglru_part,,))
 $(eval $(call handoff_level,rglru_top,PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) PART_CHAINS=$(abspath $(PART_HANDOFF))/rglru_part_chains.txt,$(PART_HANDOFF)/rglru_part_chains.txt))
 
 $(HANDOFF_WORK)/rglru_top/views_check.txt: $(PART_HANDOFF)/rglru_part.lef
+
+# POWER IN THE TIMING VIEWS
+# Each level's Liberty carries its leakage at every corner and, on the clk pin, the
+# workload's dynamic power as an energy per clock transition. Sign-off prices the workload
+# at TT only, so a run of our own at each corner gives the leakage at SS and FF and the step
+# of the dynamic power from TT. The partition's views must be written before the top's
+# sign-off, which reads them, and the top's after it.
+POWER_CLOCK_MHZ := 800
+PART_VIEWS := $(BUILD)/rglru_part/views
+PART_POWER_VIEWS := $(foreach corner,$(CORNERS),$(PART_VIEWS)/rglru_part_$(corner).lib)
+TOP_POWER := $(HANDOFF_WORK)/rglru_top/power
+TOP_POWER_VIEWS := $(foreach corner,$(CORNERS),$(TOP_HANDOFF)/rglru_top_$(corner).lib)
+
+.PHONY: part-power-views top-power-views
+
+$(BUILD)/signoff/%/report.json $(BUILD)/signoff/%/activity/activity.tcl:
+	@echo "power views: $@ is missing, sign $* off first"; exit 1
+
+# $(1) level, $(2) folder of the runs, $(3) further inputs, $(4) further environment
+define corner_power
+$(2)/power_%.txt: $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1).spef $(BUILD)/signoff/$(1)/activity/activity.tcl \
+  $(HANDOFF_SCRIPTS)/corner_power.tcl $(wildcard constraints/$(1)/*.sdc) $(3)
+	@mkdir -p $(2)
+	env FLOW_DIR=$(FLOW_DIR) THREADS=1 LEVEL=$(1) CORNER=$$* NETLIST=$(BUILD)/$(1)/final/$(1).v \
+	  SPEF=$(BUILD)/$(1)/final/$(1).spef SDC=constraints/$(1)/func.sdc \
+	  ACTIVITY=$(BUILD)/signoff/$(1)/activity/activity.tcl OUT=$$@ $(4) \
+	  sta -no_splash -exit $(HANDOFF_SCRIPTS)/corner_power.tcl > $(2)/power_$$*.log 2>&1 \
+	  || { tail -n 20 $(2)/power_$$*.log; exit 1; }
+endef
+
+# $(1) level, $(2) folder of the runs, $(3) timing views, $(4) output folder, $(5) summary, $(6) energy scale
+power_views = python3 $(HANDOFF_SCRIPTS)/power_views.py --level $(1) --report $(BUILD)/signoff/$(1)/report.json \
+  --def $(BUILD)/$(1)/final/$(1).def --runs $(2) --views-in $(3) --views-out $(4) \
+  --clock-mhz $(POWER_CLOCK_MHZ) --summary $(5) --energy-scale $(6)
+
+# PARTITION
+$(eval $(call corner_power,rglru_part,$(PART_VIEWS)))
+
+$(PART_POWER_VIEWS) $(PART_VIEWS)/power.txt &: $(foreach corner,$(CORNERS),$(PART_ABSTRACT)/rglru_part_$(corner).lib \
+  $(PART_VIEWS)/power_$(corner).txt) $(BUILD)/signoff/rglru_part/report.json $(BUILD)/rglru_part/final/rglru_part.def \
+  $(HANDOFF_SCRIPTS)/power_views.py
+	$(call power_views,rglru_part,$(PART_VIEWS),$(PART_ABSTRACT),$(PART_VIEWS),$(PART_VIEWS)/power.txt,1)
+
+$(PART_HANDOFF)/rglru_part_%.lib: $(PART_VIEWS)/rglru_part_%.lib
+	@mkdir -p $(PART_HANDOFF)
+	cp $< $@
+
+part-power-views: $(PART_POWER_VIEWS)
+
+# TOP
+# The top's runs read the partition's power views, so its leakage at each corner holds
+# the partitions' at that corner.
+$(eval $(call corner_power,rglru_top,$(TOP_POWER),$(PART_VIEWS)/rglru_part_%.lib,\
+  PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) BLOCK_VIEWS=$(abspath $(PART_VIEWS))/rglru_part_%s.lib))
+
+$(TOP_POWER_VIEWS) $(TOP_POWER)/power.txt &: $(TOP_TIMING_VIEWS) $(foreach corner,$(CORNERS),$(TOP_POWER)/power_$(corner).txt) \
+  $(BUILD)/signoff/rglru_top/report.json $(BUILD)/rglru_top/final/rglru_top.def $(HANDOFF_SCRIPTS)/power_views.py
+	$(call power_views,rglru_top,$(TOP_POWER),$(HANDOFF_WORK)/rglru_top,$(TOP_HANDOFF),$(TOP_POWER)/power.txt,1)
+
+top-power-views: $(TOP_POWER_VIEWS)
 
 # CHECKS AND MANIFEST
 $(HANDOFF)/views_check.txt: $(HANDOFF_VIEW_CHECKS)
@@ -171,6 +235,9 @@ $(HANDOFF)/sdc_check.txt: $(HANDOFF_CHECKS) $(HANDOFF_SCRIPTS)/sdc_compare.py
 $(HANDOFF)/manifest.txt: $(HANDOFF_FILES) $(HANDOFF)/sdc_check.txt $(HANDOFF)/views_check.txt $(HANDOFF_SCRIPTS)/manifest.py
 	$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/manifest.py --handoff $(HANDOFF) --work $(HANDOFF_WORK) --out $@
 
+# Everything but the Liberty views comes from the layouts alone, and make signoff writes it
+# before either level's sign-off. The views wait for the power that sign-off prices.
+handoff-layout: $(HANDOFF_LAYOUT_FILES) $(TOP_TIMING_VIEWS) $(HANDOFF)/sdc_check.txt
 handoff: $(HANDOFF)/manifest.txt
 handoff-check: $(HANDOFF)/sdc_check.txt $(HANDOFF)/views_check.txt
 

@@ -15,9 +15,12 @@ KINDS = [
     (r"LEVEL\.lef", "abstract: pins with layers, supply pins, full obstruction on every layer the block uses",
      {"rglru_part": "copy of the partition abstract that the top was laid out with",
       "rglru_top": "written from the final database"}),
-    (r"LEVEL_(slow|typical|fast)\.lib", "timing model at {corner}, functional mode (test_mode and scan_en at 0)",
-     {"rglru_part": "copy of the partition abstract that the top was signed off with, one session for the corner",
-      "rglru_top": "written from the final database and SPEF, one session for the corner"}),
+    (r"LEVEL_(slow|typical|fast)\.lib", "timing model at {corner}, functional mode (test_mode and scan_en at 0), "
+     "with leakage and the workload's dynamic power on clk",
+     {"rglru_part": "copy of the partition's power view that the top was signed off with: its abstract for the corner "
+                    "with power from its sign-off and the corner runs",
+      "rglru_top": "written from the final database and SPEF, one session for the corner, "
+                   "with power from the top's sign-off and the corner runs"}),
     (r"LEVEL\.v", "gate-level netlist without taps, fill and decaps, for simulation",
      "written from the final database"),
     (r"LEVEL_lvs\.v", "gate-level netlist with every physical cell and the supply pins, for LVS",
