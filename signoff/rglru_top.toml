@@ -24,7 +24,9 @@ model = ["model/macros/fakeram7_256x32.v"]
 name = "rglru_part"
 lef = "build/rglru_part/abstract/rglru_part.lef"
 gds = "build/rglru_part/final/rglru_part.gds"
-lib = { slow = "build/rglru_part/abstract/rglru_part_slow.lib", typical = "build/rglru_part/abstract/rglru_part_typical.lib", fast = "build/rglru_part/abstract/rglru_part_fast.lib" }
+# The partition's power views: its abstract's timing with leakage and the clock pin's energy.
+# The top's power takes each partition from them in place of the partition's own run.
+lib = { slow = "build/rglru_part/views/rglru_part_slow.lib", typical = "build/rglru_part/views/rglru_part_typical.lib", fast = "build/rglru_part/views/rglru_part_fast.lib" }
 
 # MODES
 [[mode]]
