@@ -176,7 +176,7 @@ PART_POWER_VIEWS := $(foreach corner,$(CORNERS),$(PART_VIEWS)/rglru_part_$(corne
 TOP_POWER := $(HANDOFF_WORK)/rglru_top/power
 TOP_POWER_VIEWS := $(foreach corner,$(CORNERS),$(TOP_HANDOFF)/rglru_top_$(corner).lib)
 
-.PHONY: part-power-views top-power-views
+.PHONY: part-power-views top-power-views power-round-trip
 
 $(BUILD)/signoff/%/report.json $(BUILD)/signoff/%/activity/activity.tcl:
 	@echo "power views: $@ is missing, sign $* off first"; exit 1
@@ -223,6 +223,52 @@ $(TOP_POWER_VIEWS) $(TOP_POWER)/power.txt &: $(TOP_TIMING_VIEWS) $(foreach corne
 	$(call power_views,rglru_top,$(TOP_POWER),$(HANDOFF_WORK)/rglru_top,$(TOP_HANDOFF),$(TOP_POWER)/power.txt,1)
 
 top-power-views: $(TOP_POWER_VIEWS)
+
+# ROUND TRIP
+# Each partition instance in the routed top, with the top's func constraints, and the top
+# in a wrapper of its own with the core clock alone must draw their level's sign-off power
+# within 1%. POWER_CHECK_SCALE=2 checks scratch copies of both views with doubled energies,
+# on which the check must fail.
+POWER_CHECK := $(BUILD)/power_check
+POWER_CHECK_SCALE ?= 1
+POWER_CHECK_ENV = FLOW_DIR=$(FLOW_DIR) THREADS=1 REPORT=$(BUILD)/signoff/$(1)/report.json
+
+ifeq ($(POWER_CHECK_SCALE),1)
+POWER_CHECK_PART_VIEW := $(PART_VIEWS)/rglru_part_typical.lib
+POWER_CHECK_TOP_VIEW := $(TOP_HANDOFF)/rglru_top_typical.lib
+else
+POWER_CHECK_PART_VIEW := $(POWER_CHECK)/scaled/rglru_part/rglru_part_typical.lib
+POWER_CHECK_TOP_VIEW := $(POWER_CHECK)/scaled/rglru_top/rglru_top_typical.lib
+
+$(POWER_CHECK_PART_VIEW): $(PART_POWER_VIEWS) FORCE
+	$(call power_views,rglru_part,$(PART_VIEWS),$(PART_ABSTRACT),$(@D),$(@D)/power.txt,$(POWER_CHECK_SCALE))
+
+$(POWER_CHECK_TOP_VIEW): $(TOP_POWER_VIEWS) FORCE
+	$(call power_views,rglru_top,$(TOP_POWER),$(HANDOFF_WORK)/rglru_top,$(@D),$(@D)/power.txt,$(POWER_CHECK_SCALE))
+endif
+
+# A run that fails leaves no result, and the table then reports it.
+$(POWER_CHECK)/rglru_part.txt: $(POWER_CHECK_PART_VIEW) FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	-env $(call POWER_CHECK_ENV,rglru_part) MACROS=fakeram7_256x256 VIEW=$< NETLIST=$(TOP_FINAL)/rglru_top.v \
+	  TOP=rglru_top INSTANCES='u_part*' SDC=$(TOP_SDC) OUT=$@ \
+	  sta -no_splash -exit $(HANDOFF_SCRIPTS)/power_round_trip.tcl > $(@:.txt=.log) 2>&1
+
+$(POWER_CHECK)/rglru_top.txt: $(POWER_CHECK_TOP_VIEW) FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	printf 'module rglru_top_wrapper (input clk);\n  rglru_top u_top (.clk(clk));\nendmodule\n' > $(@D)/rglru_top_wrapper.v
+	-env $(call POWER_CHECK_ENV,rglru_top) MACROS= VIEW=$< NETLIST=$(@D)/rglru_top_wrapper.v \
+	  TOP=rglru_top_wrapper INSTANCES=u_top CLOCK_MHZ=$(POWER_CLOCK_MHZ) OUT=$@ \
+	  sta -no_splash -exit $(HANDOFF_SCRIPTS)/power_round_trip.tcl > $(@:.txt=.log) 2>&1
+
+power-round-trip: $(POWER_CHECK)/rglru_part.txt $(POWER_CHECK)/rglru_top.txt
+	@for result in $^; do \
+	  if [ -s $$result ]; then cat $$result; else echo "$$(basename $$result .txt): no result, see $${result%.txt}.log"; fi; \
+	done > $(POWER_CHECK)/round_trip.txt
+	@cat $(POWER_CHECK)/round_trip.txt
+	@! grep -q -e FAIL -e 'no result' $(POWER_CHECK)/round_trip.txt
 
 # CHECKS AND MANIFEST
 $(HANDOFF)/views_check.txt: $(HANDOFF_VIEW_CHECKS)
