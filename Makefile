@@ -127,17 +127,23 @@ doc/floorplan_top.png: $(TOP_FINAL)/rglru_top.def
 # SIGN-OFF OF EVERY LEVEL
 # The partition runs first, because the top's levels check reads its verdict. The top's
 # feed points are written again from the floorplan's bumps, so a changed grid shows up
-# as a change of signoff/rglru_top.sources.toml. The hand-off views come first, since the
-# scan checks and the release's faults read the chain files that they trace.
+# as a change of signoff/rglru_top.sources.toml. The hand-off's layout files come first,
+# since the scan checks and the release's faults read the chain files that they trace.
+# The partition's power views stand between the two sign-offs, because the top's reads
+# them, and the top's views, the rest of the hand-off and the power round trip follow it.
 # SIGNOFF_FLAGS=--release runs the release bars.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: gds-part abstract-part gds-top
 	@status=0; \
-	$(MAKE) -j 4 handoff || status=1; \
+	$(MAKE) -j 4 handoff-layout || status=1; \
 	$(SIGNOFF) run signoff/rglru_part.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rglru_part || status=1; \
+	$(MAKE) -j 3 part-power-views || status=1; \
 	python3 scripts/bump_sources.py $(BUILD)/rglru_top/floorplan signoff/rglru_top.sources.toml || status=1; \
 	$(SIGNOFF) run signoff/rglru_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rglru_top || status=1; \
+	$(MAKE) -j 3 top-power-views || status=1; \
+	$(MAKE) -j 4 handoff || status=1; \
+	$(MAKE) -j 2 power-round-trip || status=1; \
 	$(MAKE) -k chain-balance scan-sim capture-sim reset-sim bist-sim bist-sim-fault || status=1; \
 	$(MAKE) ir-sum || status=1; \
 	$(MAKE) -k -j 4 flat-timing design-figures hold-classes || status=1; \
