@@ -18,8 +18,10 @@ File                        What it is                                  How it w
 ``LEVEL.lef``               abstract: signal pins with layers, supply   top: written from the final database;
                             pins, obstructions per layer                partition: copy of its abstract
 ``LEVEL_CORNER.lib``        timing model of the ports at one corner     top: written from the final database and SPEF,
-                            (slow, typical, fast), functional mode      one session for each corner; partition: copy
-                                                                        of its abstract, also one session a corner
+                            (slow, typical, fast), functional mode,     one session for each corner; partition: copy
+                            with leakage and the power on ``clk``       of its abstract, also one session a corner;
+                                                                        power added after sign-off (Power in the
+                                                                        timing views)
 ``LEVEL.v``                 netlist without taps, fill and decaps,      written from the final database
                             for simulation
 ``LEVEL_lvs.v``             netlist with every physical cell and the    written from the final database
@@ -126,6 +128,130 @@ model rests on the typical-only views. They enter only into the internal timing,
 models do not carry. The partitions' views inside the top's models come from the partition's
 own corner views.
 
+Power in the timing views
+-------------------------
+
+Each Liberty view of both levels carries the level's power at its corner, so that a chip
+timer prices the block as sign-off did. Only power is added to the timing models, and the
+timing arcs stay byte for byte as written. A diff of each partition view against its
+abstract shows added lines only.
+
+==========================  ==================  =========================================================
+Attribute                   Where               What it holds
+==========================  ==================  =========================================================
+``cell_leakage_power``      the cell            leakage at the corner, macros included, in pW
+``internal_power``          pin ``clk``         one scalar energy for rise and fall, in fJ: the workload's
+                                                dynamic power at 800 MHz, macros included and leakage left
+                                                out, divided by 1.6e9 transitions a second
+==========================  ==================  =========================================================
+
+The timer prices an input pin's internal power as the mean of its rise and fall energies
+times the pin's transition rate, and on ``clk`` that rate is twice the clock frequency. A
+table holding the energy of a whole cycle would therefore double the power. With such a
+view the top would read about 298 mW in place of 188.5 mW, and its VSS drop would rise from
+1.735% to about 2.7%, over the 2.0% limit. The power of ``hclk`` and ``tck`` logic is folded
+into the table on ``clk``.
+
+Sign-off prices the workload at TT only. We run the level's own power at each corner in
+OpenSTA (``flow/handoff/corner_power.tcl``), on the final netlist and SPEF with the func SDC,
+the corner's cell libraries and the activity that sign-off's power run left in
+``build/signoff/LEVEL/activity/activity.tcl``. The top's runs read the partition's power
+views, so the top's leakage at each corner holds the partitions' at that corner. Each value
+then comes from these runs:
+
+========  ===================================================  ========================================
+Corner    Dynamic power                                        Leakage
+========  ===================================================  ========================================
+typical   sign-off's ``power_mw`` less ``leakage_power_mw``    sign-off's ``leakage_power_mw``
+slow      typical, plus our SS run less our TT run             our SS run
+fast      typical, plus our FF run less our TT run             our FF run
+========  ===================================================  ========================================
+
+The step from our TT run keeps sign-off's macro estimates (the ``power.macro_mw`` figures),
+which our runs do not add, and the macros have a typical view only, so only the cells move
+between corners. A comment above each value in the view names its run, and a summary lists
+them all (``build/rglru_part/views/power.txt`` and ``build/handoff/work/rglru_top/power/power.txt``,
+beside each run's ``power_CORNER.txt``). The views are refused when the sign-off report was
+not made on the current final DEF (the checksum among its inputs), when its power check did
+not pass at TT, or when our TT run's leakage lies more than 1% from sign-off's. A run with
+less than 95% of its pins annotated fails. The timer takes no activity from the file on
+nets driven by macro or partition outputs, whose arcs are clocked, so these pins are
+counted apart (1,234 in the partition and 8,719 in the top).
+
+With the release 1.2 layouts and sign-off reports the views hold:
+
+==============  ========  ============  ============  ============
+Level           Corner    Dynamic (mW)  Energy (pJ)   Leakage (mW)
+==============  ========  ============  ============  ============
+``rglru_part``  slow      25.08         15.67         0.984
+``rglru_part``  typical   26.87         16.79         0.467
+``rglru_part``  fast      30.35         18.97         0.436
+``rglru_top``   slow      176.06        110.04        5.278
+``rglru_top``   typical   185.58        115.99        2.933
+``rglru_top``   fast      203.25        127.03        2.792
+==============  ========  ============  ============  ============
+
+Our TT run gave the partition 0.4673 mW of leakage against sign-off's 0.4672 mW. FF runs at
+0 C and SS at 100 C in the kit's libraries, so FF leaks less than TT, and SS about twice as
+much with the macros (seven times for the cells alone).
+
+Where the views stand
+~~~~~~~~~~~~~~~~~~~~~
+
+The top's layout stages hash the partition's abstract in ``build/rglru_part/abstract/``, so
+we leave it as written and put the partition's power views in ``build/rglru_part/views/``.
+The top's sign-off reads them (``[[macro]]`` ``rglru_part`` in ``signoff/rglru_top.toml``),
+and the hand-off copies them. The top's timing models stay in ``build/handoff/work/rglru_top/``
+until its power is added, and the views with power go to ``build/handoff/rglru_top/``.
+``make signoff`` therefore runs ``make handoff-layout`` (every hand-off file but the Liberty
+views) first, then the partition's sign-off, ``make part-power-views``, the top's sign-off,
+``make top-power-views``, the rest of ``make handoff`` and ``make power-round-trip``.
+``make handoff`` alone now needs both sign-off reports.
+
+With the partition's power views, the top's sign-off takes each partition from its Liberty
+and no longer adds the partition's own run. Two runs of ``signoff run signoff/rglru_top.toml
+--only power,ir`` on the release 1.2 top, before and after, gave:
+
+====================  ==============  ===========
+Figure                Without power   With power
+====================  ==============  ===========
+``power_mw``          188.5119        188.5126
+``macro_power_mw``    175.6968        175.6975
+``leakage_power_mw``  1.0643          2.9329
+VDD drop              1.625%          1.625%
+VSS drop              1.735%          1.735%
+summed drop           2.237%, 2.366%  2.237%, 2.366%
+====================  ==============  ===========
+
+The summed drop is that of ``make ir-sum`` for VDD and VSS, from ``scripts/ir_sum.py`` on
+each run's report with release 1.2's BIST power. Leakage rises because the partitions'
+leakage now counts as leakage. The views read back in
+``make handoff-check`` with no warning and the same 262 and 1,202 pins.
+
+Round trip
+~~~~~~~~~~
+
+``make power-round-trip`` prices the typical views again in OpenSTA and compares them with
+sign-off. Each partition instance stands in the routed top with the top's func SDC, and the
+top in a one-instance wrapper with ``clk`` alone at 800 MHz. Each must lie within 1% of its
+level's ``power_mw`` in ``build/signoff/LEVEL/report.json``. A run that gives no result
+fails. All five instances were within 0.01%:
+
+===============================  ==========  ==========  =============
+Instance                         View        Power (mW)  Sign-off (mW)
+===============================  ==========  ==========  =============
+``u_part0`` to ``u_part3``       partition   27.3364     27.3364
+``u_top``                        top         188.5126    188.5126
+===============================  ==========  ==========  =============
+
+``make power-round-trip POWER_CHECK_SCALE=2`` writes scratch copies of both views with the
+energies doubled into ``build/power_check/scaled/`` and checks those. It failed as it must::
+
+    u_part0    rglru_part     800.00     53.7385    0.4672     54.2057    27.3364   +98.29
+    POWER ROUND TRIP FAIL: an instance lies more than 1% from its level's sign-off power
+    u_top      rglru_top      800.00    371.1593    2.9329    374.0923   188.5126   +98.44
+    POWER ROUND TRIP FAIL: an instance lies more than 1% from its level's sign-off power
+
 Netlists and parasitics
 -----------------------
 
@@ -216,7 +342,9 @@ What is not covered
   two checks. The LVS netlist was linked but not compared with the layout.
 * The GDS has no layout for the SRAM macros. That the GDS file itself was rewritten after
   its ``gds.sum`` is not checked.
-* The Liberty models carry no power and no scan timing, and they leave out the
+* The Liberty models carry no scan timing, and they leave out the
   clock-crossing bounds.
+* The power in the views is one figure a corner for the func workload. BIST, scan shift
+  and an idle block are not modelled, and the output pins carry no power.
 * The SPEF has no corner variation of the wires.
 * The flattened SDC is exact only for setup at SS and hold at FF.
