@@ -5,7 +5,9 @@ Release 1.2 makes STATUS bits 1 to 4 write-one-to-clear, moves the IDCODE to 0x2
 and holds what the core samples with a decay or clear request through a fabric reset
 (doc/spec.rst, section Release 1.2). It is drawn into release 1.1's final top database as
 a functional ECO. Release 1.1's RTL, bench and scripts are not touched, and its databases
-rebuild byte for byte.
+rebuild byte for byte. The files and make targets named here are those of release 1.2's
+commit ``4fe4b28``. From release 1.3 the patched RTL and bench are the mainline and the
+ECO's files are gone (runs/release_1_3.rst).
 
 The patch
 ---------
