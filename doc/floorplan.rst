@@ -267,10 +267,77 @@ Floorplan check
 * chains other than 24, lengths more than 2% apart, a segment without its end latch, a
   change of clock without a latch, or a link that the netlist does not hold (buffers from
   repair are looked through)
+* a ``spare_*`` cell that is not FIXED, a cluster whose cells differ from ``spare_cluster``
+  (or ``spare_rich_cluster`` for a cluster that starts in ``spare_rich_region``), a spare
+  input pin off its cluster's ``spare_N_low`` net or a net that its TIELO does not drive
+  alone, a spare flop's CLK, SE or SI or a spare latch's CLK among those, a spare output
+  that drives a net, or a spare cell in ``chains.txt``
+* a register (every flop, latch and clock gate but the spares) whose centre lies more than
+  ``spare_reach`` (25 um) from every cluster's bounding box
+* spare cells over 2% of the standard-cell area, taps and fill left out
+* at the top, clusters west of 55 um that together carry fewer than 16 flops, 70 AO32
+  cells, 2 lockup latches or 2 inverters
 
 It was seen to fail on a copy of the partition's ``chains.txt`` with chain 5's latch left
 out, and on the first top floorplan, whose partition channels came to 10.008 um before the
 pitch was rounded down.
+
+A DEF does not record don't-touch, so the check cannot see it on the spares.
+``flow/common/spares.tcl`` sets it on every spare cell and tie net.
+
+Spare cells in the check
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the placed layouts of release 1.3 every spare item passes in the partition. At the top
+the share of cell area fails, and we leave the 2% bar as it is.
+
+=====================  ======================================  ======================================
+Item                   ``rglru_part``                          ``rglru_top``
+=====================  ======================================  ======================================
+clusters               13 (247 cells)                          29, 8 of them rich (647 cells)
+input pins tied        507, 91 of them flop CLK, SE, SI and    1,603, 227 of them flop CLK, SE, SI
+                       latch CLK                               and latch CLK
+farthest register      23.5 um (``decay_q[31]``)               23.2 um (``gather_out[171]`` of
+                                                               ring pair 2)
+share of cell area     0.66% (29.8 of 4,485.1 um2)             2.33% (79.6 of 3,410.6 um2), FAIL
+west end               none                                    24 flops, 96 AO32, 8 latches,
+                                                               32 inverters
+=====================  ======================================  ======================================
+
+The top's own logic is small (3,410.6 um2 of cells), and its band and ring channels are
+long and narrow, so 25 um of reach takes 29 clusters. A plain cluster is 2.29 um2 and a
+rich one 3.94 um2. With plain clusters only the top would stand at 1.95%, and the eight rich
+clusters of the west end add the rest. Either the reach or the rich content must give way
+to bring the top under 2%.
+
+``tests/faults/spares.py`` writes a damaged copy of a placed DEF or chain file, and the check
+runs on it with ``DEF=`` or ``CHAINS=`` set. Each spare item failed on its own fault:
+
+=========================================================  ==================================
+Fault                                                      Failing items
+=========================================================  ==================================
+``drop PART.def OUT.def 6`` (partition)                    ``spares:coverage``, farthest
+                                                           42.8 um
+``unfix PART.def OUT.def spare_0_sdfh_0``                  ``spares:fixed``
+``remove PART.def OUT.def spare_0_ao32_0``                 ``spares:content``
+``cut PART.def OUT.def spare_0_sdfh_0 CLK``                ``spares:ties``,
+                                                           ``spares:clock_scan_ties``
+``hook PART.def OUT.def spare_0_inv_0 Y _01000_``          ``spares:outputs``
+``clone PART.def OUT.def 0 30``                            ``spares:area``, 2.16%
+``chain chains.txt OUT.txt 0 spare_0_sdfh_0``              ``spares:chains``, ``scan:links``
+``drop TOP.def OUT.def 0 16 22`` (top)                     ``spares:west_end`` (15 flops,
+                                                           60 AO32), ``spares:coverage``
+=========================================================  ==================================
+
+A run of the check on such a copy reads, for the partition::
+
+    python3 tests/faults/spares.py drop build/rglru_part/place/6_placed.def /tmp/drop.def 6
+    env FLOW_DIR=$PWD/flow THREADS=4 LEVEL=rglru_part PLACE_DIR=build/rglru_part/place \
+      DEF=/tmp/drop.def openroad -no_splash -exit scripts/check_floorplan.tcl
+
+Dropping any one of the partition's clusters 0 to 9 fails the reach, and dropping 10, 11
+or 12 does not, since the placement covers rows and the registers near those three also
+lie within reach of their neighbours.
 
 Results
 -------

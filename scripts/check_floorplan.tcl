@@ -15,6 +15,8 @@ set target(rglru_part,aspect) {1.8 2.2}   ;# height over width
 set target(rglru_top,aspect) {1.2 1.4}    ;# width over height
 set target(rglru_part,top_layer) M6
 set target(rglru_top,top_layer) M7
+set target(spare_share) 2.0               ;# percent of standard-cell area
+set target(rglru_top,west_spares) {sdfh 16 ao32 70 dll 2 inv 2}
 
 set passed 0
 set failed 0
@@ -330,6 +332,213 @@ set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
 check scan:balance [expr {($longest - $shortest) <= $target(chain_spread) * $shortest}] "flops per chain $shortest to $longest"
 check scan:links [expr {[llength $broken] == 0}] "[llength $broken] broken [lrange $broken 0 4]"
+
+# SPARE CELLS
+# Clusters are told apart by the number in their names, and a cluster is rich when its
+# west end starts inside spare_rich_region, as the placement chose it.
+proc is_register {master} {
+  return [regexp {^(ASYNC_DFF|DFF|SDF|DHL|DLL|ICG)} [$master getName]]
+}
+proc box_distance {box x y} {
+  lassign $box x0 y0 x1 y1
+  return [expr {hypot(max($x0 - $x, 0, $x - $x1), max($y0 - $y, 0, $y - $y1))}]
+}
+
+set spares {}
+set spare_names {}
+set clusters {}
+foreach inst $cells {
+  set name [$inst getName]
+  if {[string match spare_* $name]} {
+    lappend spares $inst
+    if {[regexp {^spare_(\d+)_([a-z0-9]+)_(\d+)$} $name -> cluster kind]} {
+      dict lappend clusters $cluster $inst
+    } else {
+      lappend spare_names $name
+    }
+  }
+}
+
+# placed and fixed
+set loose {}
+foreach inst $spares {
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    lappend loose "[$inst getName]:[$inst getPlacementStatus]"
+  }
+}
+check spares:fixed [expr {[llength $spares] > 0 && [llength $loose] == 0}] \
+  "[llength $spares] spare cells in [dict size $clusters] clusters, [llength $loose] not FIXED [lrange $loose 0 4]"
+
+# content against the settings
+proc expected_content {content} {
+  set expected [dict create TIELOx1_ASAP7_75t_L 1 TIEHIx1_ASAP7_75t_L 1]
+  foreach {cell count} $content {
+    dict incr expected ${cell}_ASAP7_75t_L $count
+  }
+  return [lsort -stride 2 $expected]
+}
+set rich_clusters {}
+set wrong_content $spare_names
+set cluster_box {}
+dict for {cluster members} $clusters {
+  set x0 [tcl::mathfunc::min {*}[lmap inst $members {[$inst getBBox] xMin}]]
+  set y0 [tcl::mathfunc::min {*}[lmap inst $members {[$inst getBBox] yMin}]]
+  set x1 [tcl::mathfunc::max {*}[lmap inst $members {[$inst getBBox] xMax}]]
+  set y1 [tcl::mathfunc::max {*}[lmap inst $members {[$inst getBBox] yMax}]]
+  dict set cluster_box $cluster [list $x0 $y0 $x1 $y1]
+  set content $spare_cluster
+  if {[llength $spare_rich_region] == 4} {
+    lassign $spare_rich_region rx0 ry0 rx1 ry1
+    if {[um $x0] >= $rx0 && [um $x0] < $rx1 && [um $y0] >= $ry0 && [um $y0] < $ry1} {
+      set content $spare_rich_cluster
+      lappend rich_clusters $cluster
+    }
+  }
+  set found [dict create]
+  foreach inst $members {
+    set master [[$inst getMaster] getName]
+    dict incr found $master
+    regexp {^spare_\d+_([a-z0-9]+)_\d+$} [$inst getName] -> kind
+    if {![regexp {^([A-Z0-9]+?)x} $master -> base] || [string tolower $base] ne $kind} {
+      lappend wrong_content [$inst getName]
+    }
+  }
+  if {[lsort -stride 2 $found] ne [expected_content $content]} {
+    lappend wrong_content spare_$cluster
+  }
+}
+check spares:content [expr {[llength $wrong_content] == 0}] \
+  "[dict size $clusters] clusters, [llength $rich_clusters] rich, [llength $wrong_content] differ from the settings [lrange $wrong_content 0 4]"
+
+# ties and open outputs
+# Each cluster's net spare_N_low must have its own TIELO as its one driver.
+set untied {}
+set tied_pins 0
+set flop_pins 0
+set open_flop_pins {}
+set driving {}
+dict for {cluster members} $clusters {
+  set low [$block findNet spare_${cluster}_low]
+  set drivers {}
+  if {$low ne "NULL"} {
+    foreach iterm [$low getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        lappend drivers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  set tie_ok [expr {$drivers eq [list spare_${cluster}_tielo_0/L] && [llength [$low getBTerms]] == 0}]
+  foreach inst $members {
+    set master [[$inst getMaster] getName]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm getIoType] eq "INPUT"} {
+        incr tied_pins
+        set ok [expr {$tie_ok && $net ne "NULL" && [$net getName] eq "spare_${cluster}_low"}]
+        if {!$ok} {
+          lappend untied [$inst getName]/$pin
+        }
+        if {([string match SDFH* $master] && $pin in {CLK SE SI}) || ([string match DLL* $master] && $pin eq "CLK")} {
+          incr flop_pins
+          if {!$ok} {
+            lappend open_flop_pins [$inst getName]/$pin
+          }
+        }
+      } elseif {$net ne "NULL" && !([string match TIELO* $master] && $pin eq "L")} {
+        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+          lappend driving [$inst getName]/$pin
+        }
+      }
+    }
+  }
+}
+check spares:ties [expr {$tied_pins > 0 && [llength $untied] == 0}] \
+  "$tied_pins input pins, [llength $untied] not on their cluster's TIELO net [lrange $untied 0 4]"
+check spares:clock_scan_ties [expr {$flop_pins > 0 && [llength $open_flop_pins] == 0}] \
+  "$flop_pins flop CLK, SE, SI and latch CLK pins, [llength $open_flop_pins] not tied low [lrange $open_flop_pins 0 4]"
+check spares:outputs [expr {[llength $driving] == 0}] "[llength $driving] spare outputs drive a net [lrange $driving 0 4]"
+
+# off the chains
+set chained {}
+dict for {chain elements} $chains {
+  foreach element $elements {
+    if {[string match spare_* [lindex [split [lindex $element 1] /] end]]} {
+      lappend chained $chain:[lindex $element 1]
+    }
+  }
+}
+check spares:chains [expr {[llength $chained] == 0}] "[llength $chained] spare cells in [file tail $chain_file] [lrange $chained 0 4]"
+
+# reach
+# Every register but the spares, from its centre to the nearest cluster's bounding box.
+set registers 0
+set worst 0.0
+set worst_name none
+foreach inst $cells {
+  if {![is_register [$inst getMaster]] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  incr registers
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set nearest inf
+  dict for {cluster bounds} $cluster_box {
+    set nearest [expr {min($nearest, [box_distance $bounds $x $y])}]
+  }
+  if {$nearest > $worst} {
+    set worst $nearest
+    set worst_name [$inst getName]
+  }
+}
+set worst [expr {$worst / $dbu}]
+check spares:coverage [expr {[dict size $clusters] > 0 && $registers > 0 && $worst <= $spare_reach}] \
+  [format "%d registers, farthest %.1f um from a cluster (%s), reach %.0f um" $registers $worst $worst_name $spare_reach]
+
+# share of cell area
+set spare_area 0.0
+set cell_area 0.0
+foreach inst $cells {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+    continue
+  }
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+  }
+}
+set spare_share [expr {100 * $spare_area / $cell_area}]
+check spares:area [expr {$spare_area > 0 && $spare_share <= $target(spare_share)}] \
+  [format "%.2f%% of standard-cell area (%.1f of %.1f um2), limit %.0f%%" $spare_share $spare_area $cell_area $target(spare_share)]
+
+# west end capacity
+if {[info exists target($level,west_spares)]} {
+  set carried [dict create sdfh 0 ao32 0 dll 0 inv 0]
+  foreach cluster $rich_clusters {
+    foreach inst [dict get $clusters $cluster] {
+      regexp {^spare_\d+_([a-z0-9]+)_\d+$} [$inst getName] -> kind
+      if {[dict exists $carried $kind]} {
+        dict incr carried $kind
+      }
+    }
+  }
+  set short {}
+  set figures {}
+  foreach {kind least} $target($level,west_spares) {
+    lappend figures "$kind [dict get $carried $kind] of $least"
+    if {[dict get $carried $kind] < $least} {
+      lappend short $kind
+    }
+  }
+  check spares:west_end [expr {[llength $short] == 0}] \
+    "[llength $rich_clusters] clusters west of [lindex $spare_rich_region 2] um: [join $figures {, }]"
+}
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]
