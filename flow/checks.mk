@@ -50,8 +50,9 @@ flat-timing: $(FLAT_RUNS)
 	@! grep -q -e FAIL -e 'no result' $(FIGURES_DIR)/flat_timing.txt
 
 # DESIGN FIGURES
-# Utilization, SLVT share and hold buffers of each level from its routed database, and
-# the clock at the partitions' port registers from the flat top in func mode.
+# Utilization and instance counts with and without the spare cells, SLVT share and hold
+# buffers of each level from its routed database, and the clock at the partitions' port
+# registers from the flat top in func mode.
 # The limits can be given lower to see the check fail.
 FIGURES_SLVT_LIMIT ?= 32
 FIGURES_HOLD_LIMIT ?= 10

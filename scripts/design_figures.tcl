@@ -64,6 +64,9 @@ if {$figure eq "area"} {
   set used 0.0
   set cell_area 0.0
   set cells 0
+  set instances 0
+  set spare_count 0
+  set spare_area 0.0
   set slvt 0
   set hold_count 0
   set hold_area 0.0
@@ -73,11 +76,16 @@ if {$figure eq "area"} {
       continue
     }
     set used [expr {$used + [um2 $master]}]
+    incr instances
     if {![is_cell $master]} {
       continue
     }
     incr cells
     set cell_area [expr {$cell_area + [um2 $master]}]
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_count
+      set spare_area [expr {$spare_area + [um2 $master]}]
+    }
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
       incr slvt
     }
@@ -92,6 +100,14 @@ if {$figure eq "area"} {
 
   set where [expr {$strip_master eq "" ? "core" : "band"}]
   row "utilization over the $where" [format "%.1f %% of %.0f um2" [expr {100 * $used / $core_area}] $core_area]
+  row "utilization over the $where without spares" \
+    [format "%.1f %% of %.0f um2" [expr {100 * ($used - $spare_area) / $core_area}] $core_area]
+  row "instances without fill" $instances
+  row "instances without fill and spares" [expr {$instances - $spare_count}]
+  row "cells" $cells
+  row "cells without spares" [expr {$cells - $spare_count}]
+  row "spare cells, share of cell area" \
+    [format "%d (%.1f um2, %.2f %%)" $spare_count $spare_area [expr {100 * $spare_area / $cell_area}]]
   set share [expr {100.0 * $slvt / $cells}]
   set limit $::env(SLVT_LIMIT)
   row "slvt share of cells" [format "%.1f %% of %d" $share $cells] "$limit %" \
