@@ -34,6 +34,9 @@ File                        What it is                                  How it w
                                                                         database
 ``LEVEL_pins.txt``          pin table: direction, layer, side and       read from the LEF
                             position
+``LEVEL_spares.txt``        spare cells by type and region, the         read from the final DEF by
+                            largest change of each region, and every    ``flow/handoff/spares.py``
+                            cluster's place
 ``manifest.txt``            every file above with its size, SHA-256,    ``flow/handoff/manifest.py``
                             what it is and how it was made
 ``sdc_check.txt``           the flattened SDC against the original      ``make handoff-check``, also part of
@@ -334,6 +337,102 @@ The chain files are traced from the final databases and are described in the Sca
 memory BIST document, section Chain file. ``make chain-balance``, ``make scan-sim`` and
 ``make capture-sim`` read the same files, so the description handed to the test floor is the
 one those checks passed.
+
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells for a later change in metal only. They are placed
+before global placement, fixed and don't-touch, with every input tied low by the cluster's
+own TIELO and every output open. ``flow/handoff/spares.py`` reads them from each level's
+final DEF and writes ``LEVEL_spares.txt`` with ``make handoff``. The tables below are that
+file's figures for the final layouts of release 1.3.
+
+We split the partition into a north and a south half at its middle height. The south half
+lies between the state macros and the north half around the decay macro. The top has three
+kinds of region, chosen by its floorplan:
+
+* ``west_end``, the clusters that start west of 55 um (``spare_rich_region``), under the AHB
+  and TAP pins, where ``ahb_regs``, ``tap_ctrl``, ``mbist_ctrl`` and the head of
+  ``op_sched`` sit. Their clusters are the rich ones.
+* ``band``, the band between the partitions' strip and the ring macros, east of the west end.
+* ``channel_P``, the channel between the facing macros of ring pair P, with the pair's
+  write, read and BIST registers.
+
+Every cluster also has one ``TIELOx1`` and one ``TIEHIx1``, which the tables leave out.
+
+==============  ========  ======  =====  =====  =====  =======  ======  =======  =======  ======  ======
+Region          Clusters  SDFHx1  DLLx1  INVx1  BUFx2  NAND2x1  NOR2x1  AOI22x1  OAI22x1  AO32x1  XOR2x1
+==============  ========  ======  =====  =====  =====  =======  ======  =======  =======  ======  ======
+part, north     7         14      7      28     14     14       14      7        7        7       7
+part, south     6         12      6      24     12     12       12      6        6        6       6
+top, west_end   8         24      8      32     16     16       16      8        8        96      8
+top, band       13        26      13     52     26     26       26      13       13       13      13
+top, channel_0  2         4       2      8      4      4        4       2        2        2       2
+top, channel_1  2         4       2      8      4      4        4       2        2        2       2
+top, channel_2  2         4       2      8      4      4        4       2        2        2       2
+top, channel_3  2         4       2      8      4      4        4       2        2        2       2
+==============  ========  ======  =====  =====  =====  =======  ======  =======  =======  ======  ======
+
+The partition's figures hold for each of the four partitions. A change inside the partition
+changes ``rglru_part`` itself, and so all four at once.
+
+Largest change per region
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The largest change that a region can carry is what its clusters hold of each kind of cell.
+A change near a region's edge can also draw on a neighbouring region's clusters within
+25 um.
+
+==============  =====  ============  ==========  =========  ==============
+Region          Flops  AO32 selects  NAND, NOR   Inverters  Lockup latches
+==============  =====  ============  ==========  =========  ==============
+part, north     14     7             28          28         7
+part, south     12     6             24          24         6
+top, west_end   24     96            32          32         8
+top, band       26     13            52          52         13
+top, channel_P  4      2             8           8          2
+==============  =====  ============  ==========  =========  ==============
+
+The west end is sized for a patch of release 1.2's kind, which took 15 flops, 68 AO32
+selects and 2 lockup latches, mostly in ``ahb_regs``.
+
+A change in metal only
+~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change gets a sign-off configuration of its own, beside the level's, that
+starts from the released final layout. Its ``[frozen]`` table holds the base layers, the
+placement, the pins and the outline, and names the M8 and M9 supply mesh as the layers
+that the change must leave alone. The nets that the change reroutes stand under
+``except``, each by the name that a failure prints:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/rglru_top/final/rglru_top.def"
+   keep = ["base_layers", "placement", "pins", "outline"]
+   layers = ["M8", "M9"]
+   except = ["spare_16_low", "clknet_leaf_8_hclk"]
+   reason = "the change rewires spare cells of cluster 16 and reroutes only their nets"
+
+The names under ``except`` are examples. ``clock_tree`` and ``netlist`` are not kept,
+because a spare flop that the change uses becomes a new clock sink and the netlist
+changes with it.
+
+A spare flop that the change uses is wired as the layout flow wires its own:
+
+* Its CLK leaves the tie net for the nearest leaf net of its clock (a ``clknet_leaf_*`` net
+  of the clock tree), and its SE joins ``scan_en``.
+* It joins the shortest chain that passes nearby, between two neighbouring elements. Where
+  its clock differs from the flop before it or after it, a spare ``DLLx1`` on the clock of
+  the flop before it stands between them, as at every other change of clock.
+* The chains stay within 2% of each other. The top's chains hold 985 to 990 flops, so one
+  chain can take 19 more before it passes 2% of the shortest. The partition's hold 186 and
+  187 flops, and 2% is 3 flops, so more new flops there go to several chains.
+* The chain files are traced again from the changed layout, and the test floor gets the new
+  ones.
+
+The inputs that a rewired cell leaves unused stay on the tie net, and a logic 1 comes from
+the cluster's ``TIEHIx1``.
 
 What is not covered
 -------------------

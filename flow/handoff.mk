@@ -72,6 +72,12 @@ $(HANDOFF)/$(1)/$(1)_chains.txt: $(HANDOFF_WORK)/$(1)/final.sum $(HANDOFF_SCRIPT
 	  $$(call run_pnr,$(HANDOFF_SCRIPTS)/chains.tcl,$(HANDOFF_WORK)/$(1)/chains.log)
 	@tail -n 1 $(HANDOFF_WORK)/$(1)/chains.log
 
+# SPARE CELLS
+$(HANDOFF)/$(1)/$(1)_spares.txt: $(HANDOFF_WORK)/$(1)/final.sum $(HANDOFF_SCRIPTS)/spares.py $(FLOW_DIR)/$(1)/settings.tcl
+	@mkdir -p $(HANDOFF)/$(1)
+	$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/spares.py --level $(1) --def $(handoff_dir_$(1))/final/$(1).def \
+	  --settings $(FLOW_DIR)/$(1)/settings.tcl --out $$@
+
 # FLATTENED CONSTRAINTS
 # Each mode is read at each corner in a session of its own, as sign-off reads it, and the
 # two sessions are merged into one file.
@@ -116,9 +122,9 @@ $(HANDOFF_WORK)/$(1)/views_check.txt: $(addprefix $(HANDOFF)/$(1)/$(1),.lef _lvs
 
 HANDOFF_VIEW_CHECKS += $(HANDOFF_WORK)/$(1)/views_check.txt
 HANDOFF_CHECKS += $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_WORK)/$(1)/check_$(mode)_$(corner).json))
-HANDOFF_LAYOUT_FILES += $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _lvs.v .spef _pins.txt _chains.txt \
+HANDOFF_LAYOUT_FILES += $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _lvs.v .spef _pins.txt _chains.txt _spares.txt \
   $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
-HANDOFF_FILES += $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _lvs.v .spef _pins.txt _chains.txt \
+HANDOFF_FILES += $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _lvs.v .spef _pins.txt _chains.txt _spares.txt \
   $(foreach corner,$(CORNERS),_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 endef
 

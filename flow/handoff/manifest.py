@@ -34,6 +34,8 @@ KINDS = [
     (r"LEVEL_chains\.txt", "scan chains in shift order, with scan-in and scan-out pins, clock, edge and inversion",
      {"rglru_part": "traced through SI, QN, D and Q in the final database",
       "rglru_top": "traced through SI, QN, D and Q in the final database, partition segments from the partition's file"}),
+    (r"LEVEL_spares\.txt", "spare cells by type and region, the largest change each region can carry, and every cluster's place",
+     "read from the final DEF, regions from the level's settings and floorplan"),
 ]
 TOP_FILES = {
     "sdc_check.txt": ("flattened SDC against the original: worst slacks in OpenSTA", "make handoff-check"),
