@@ -268,7 +268,8 @@ Floorplan check
   change of clock without a latch, or a link that the netlist does not hold (buffers from
   repair are looked through)
 * a ``spare_*`` cell that is not FIXED, a cluster whose cells differ from ``spare_cluster``
-  (or ``spare_rich_cluster`` for a cluster that starts in ``spare_rich_region``), a spare
+  (or, for a cluster that starts in ``spare_rich_region``, from its even share of
+  ``spare_rich_totals``), a spare
   input pin off its cluster's ``spare_N_low`` net or a net that its TIELO does not drive
   alone, a spare flop's CLK, SE or SI or a spare latch's CLK among those, a spare output
   that drives a net, or a spare cell in ``chains.txt``
@@ -288,27 +289,29 @@ A DEF does not record don't-touch, so the check cannot see it on the spares.
 Spare cells in the check
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-On the placed layouts of release 1.3 every spare item passes in the partition. At the top
-the share of cell area fails, and we leave the 2% bar as it is.
+On the placed layouts of release 1.3 every spare item passes at both levels.
 
 =====================  ======================================  ======================================
 Item                   ``rglru_part``                          ``rglru_top``
 =====================  ======================================  ======================================
-clusters               13 (247 cells)                          29, 8 of them rich (647 cells)
-input pins tied        507, 91 of them flop CLK, SE, SI and    1,603, 227 of them flop CLK, SE, SI
+clusters               13 (247 cells)                          26, 8 of them rich (558 cells)
+input pins tied        507, 91 of them flop CLK, SE, SI and    1,334, 182 of them flop CLK, SE, SI
                        latch CLK                               and latch CLK
-farthest register      23.5 um (``decay_q[31]``)               23.2 um (``gather_out[171]`` of
-                                                               ring pair 2)
-share of cell area     0.66% (29.8 of 4,485.1 um2)             2.33% (79.6 of 3,410.6 um2), FAIL
-west end               none                                    24 flops, 96 AO32, 8 latches,
+farthest register      24.6 um (a stage of lane 0's decay      23.4 um (``gather_out[0]`` of ring
+                       delay line)                             pair 3)
+share of cell area     0.66% (29.8 of 4,487.2 um2)             1.97% (67.0 of 3,400.2 um2)
+west end               none                                    16 flops, 72 AO32, 8 latches,
                                                                32 inverters
 =====================  ======================================  ======================================
 
-The top's own logic is small (3,410.6 um2 of cells), and its band and ring channels are
-long and narrow, so 25 um of reach takes 29 clusters. A plain cluster is 2.29 um2 and a
-rich one 3.94 um2. With plain clusters only the top would stand at 1.95%, and the eight rich
-clusters of the west end add the rest. Either the reach or the rich content must give way
-to bring the top under 2%.
+The top's own logic is small (3,400 um2 of cells), and its band and ring channels are long
+and narrow, so 25 um of reach takes 26 clusters against about 20 in the plan. A plain
+cluster is 2.29 um2. The eight clusters that start in the west end share the release 1.2
+size of change between them (two flops and nine AO32 each), and each holds what it carries
+beyond a plain cluster on the row stretch beside it. An earlier rule, three flops and twelve
+AO32 in every west-end cluster, gave 24 flops and 96 AO32 there and 2.14% of the cell area,
+which failed the 2% item. The partition needs 13 clusters against about 25 in the plan,
+because its cell area is one block between the macros.
 
 ``tests/faults/spares.py`` writes a damaged copy of a placed DEF or chain file, and the check
 runs on it with ``DEF=`` or ``CHAINS=`` set. Each spare item failed on its own fault:
@@ -325,8 +328,9 @@ Fault                                                      Failing items
 ``hook PART.def OUT.def spare_0_inv_0 Y _01000_``          ``spares:outputs``
 ``clone PART.def OUT.def 0 30``                            ``spares:area``, 2.16%
 ``chain chains.txt OUT.txt 0 spare_0_sdfh_0``              ``spares:chains``, ``scan:links``
-``drop TOP.def OUT.def 0 16 22`` (top)                     ``spares:west_end`` (15 flops,
-                                                           60 AO32), ``spares:coverage``
+``drop TOP.def OUT.def 0 6`` (top)                         ``spares:west_end`` (12 flops,
+                                                           54 AO32), ``spares:content``,
+                                                           ``spares:coverage``
 =========================================================  ==================================
 
 A run of the check on such a copy reads, for the partition::

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common/platform.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
 set level $::env(LEVEL)
 set place_dir $::env(PLACE_DIR)
@@ -335,7 +336,8 @@ check scan:links [expr {[llength $broken] == 0}] "[llength $broken] broken [lran
 
 # SPARE CELLS
 # Clusters are told apart by the number in their names, and a cluster is rich when its
-# west end starts inside spare_rich_region, as the placement chose it.
+# west end starts inside spare_rich_region, as the placement chose it. The rich clusters
+# share spare_rich_totals evenly.
 proc is_register {master} {
   return [regexp {^(ASYNC_DFF|DFF|SDF|DHL|DLL|ICG)} [$master getName]]
 }
@@ -378,7 +380,6 @@ proc expected_content {content} {
   return [lsort -stride 2 $expected]
 }
 set rich_clusters {}
-set wrong_content $spare_names
 set cluster_box {}
 dict for {cluster members} $clusters {
   set x0 [tcl::mathfunc::min {*}[lmap inst $members {[$inst getBBox] xMin}]]
@@ -386,14 +387,19 @@ dict for {cluster members} $clusters {
   set x1 [tcl::mathfunc::max {*}[lmap inst $members {[$inst getBBox] xMax}]]
   set y1 [tcl::mathfunc::max {*}[lmap inst $members {[$inst getBBox] yMax}]]
   dict set cluster_box $cluster [list $x0 $y0 $x1 $y1]
-  set content $spare_cluster
   if {[llength $spare_rich_region] == 4} {
     lassign $spare_rich_region rx0 ry0 rx1 ry1
     if {[um $x0] >= $rx0 && [um $x0] < $rx1 && [um $y0] >= $ry0 && [um $y0] < $ry1} {
-      set content $spare_rich_cluster
       lappend rich_clusters $cluster
     }
   }
+}
+if {[llength $rich_clusters] > 0} {
+  set rich_cluster [rich_content $spare_cluster $spare_rich_totals [llength $rich_clusters]]
+}
+set wrong_content $spare_names
+dict for {cluster members} $clusters {
+  set content [expr {$cluster in $rich_clusters ? $rich_cluster : $spare_cluster}]
   set found [dict create]
   foreach inst $members {
     set master [[$inst getMaster] getName]

@@ -46,7 +46,7 @@ set sync_first_stage {*meta*}
 set spare_reach 25.0                 ;# um, from any row to the nearest cluster
 set spare_cluster {SDFHx1 2 DLLx1 1 INVx1 4 BUFx2 2 NAND2x1 2 NOR2x1 2 AOI22x1 1 OAI22x1 1 AO32x1 1 XOR2x1 1}
 set spare_rich_region {}
-set spare_rich_cluster {}
+set spare_rich_totals {}
 
 # PLACEMENT
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}

@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/common/spares.tcl
 source $::env(FLOW_DIR)/rglru_top/settings.tcl
 open_stage 3_scan_swap
 
-place_spares $spare_reach $spare_cluster $spare_rich_region $spare_rich_cluster $site_width
+place_spares $spare_reach $spare_cluster $spare_rich_region $spare_rich_totals $site_width
 connect_supplies
 
 set_dont_use $dont_use

@@ -64,10 +64,10 @@ set chain_end_clock clk
 set spare_reach 25.0                 ;# um, from any row to the nearest cluster
 set spare_cluster {SDFHx1 2 DLLx1 1 INVx1 4 BUFx2 2 NAND2x1 2 NOR2x1 2 AOI22x1 1 OAI22x1 1 AO32x1 1 XOR2x1 1}
 # The west end holds the AHB registers, the TAP, the BIST controller and the head of the
-# scheduler, where functional changes have landed, so its clusters carry more flops and
-# AND-OR selects.
+# scheduler, where functional changes have landed. Its clusters together carry a change of
+# release 1.2's size (15 flops, 68 AO32 selects, two lockup latches).
 set spare_rich_region {0 0 55 1000}    ;# um, x0 y0 x1 y1
-set spare_rich_cluster {SDFHx1 3 DLLx1 1 INVx1 4 BUFx2 2 NAND2x1 2 NOR2x1 2 AOI22x1 1 OAI22x1 1 AO32x1 12 XOR2x1 1}
+set spare_rich_totals {SDFHx1 16 AO32x1 70 DLLx1 2 INVx1 4}
 
 # PLACEMENT
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
