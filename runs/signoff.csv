@@ -2,31 +2,31 @@ name,figure,value
 rglru_part,bench_cycles_per_token,256
 rglru_part,bench_decode_cycles_per_token,256
 rglru_part,bench_window_cycles_per_token,8
-rglru_part,cell_area_um2,4592.93
+rglru_part,cell_area_um2,4629.22
 rglru_part,core_area_um2,13921
 rglru_part,die_area_um2,14466.9
 rglru_part,excepted_endpoints,0
 rglru_part,exceptions,8
-rglru_part,hold_slack_ns,0.00534
+rglru_part,hold_slack_ns,0.005953
 rglru_part,period_ns,1.25
-rglru_part,power_mw,27.3364
-rglru_part,setup_slack_ns,0.051208
+rglru_part,power_mw,27.2227
+rglru_part,setup_slack_ns,0.047088
 rglru_part,synth_cells,28534
 rglru_part,timed_endpoints,37360
-rglru_part,wire_length_um,134302
+rglru_part,wire_length_um,132038
 rglru_top,bench_cycles_per_token,256
 rglru_top,bench_decode_cycles_per_token,256
 rglru_top,bench_window_cycles_per_token,8
-rglru_top,cell_area_um2,3522.99
+rglru_top,cell_area_um2,3609.07
 rglru_top,core_area_um2,46140.5
 rglru_top,die_area_um2,111538
-rglru_top,excepted_endpoints,564
+rglru_top,excepted_endpoints,592
 rglru_top,exceptions,22
-rglru_top,hold_slack_ns,0.005987
+rglru_top,hold_slack_ns,0.007446
 rglru_top,max_delays_ns,13.75
 rglru_top,period_ns,1.25
-rglru_top,power_mw,188.495
-rglru_top,setup_slack_ns,0.138421
-rglru_top,synth_cells,15194
-rglru_top,timed_endpoints,60148
-rglru_top,wire_length_um,519000
+rglru_top,power_mw,187.99
+rglru_top,setup_slack_ns,0.134984
+rglru_top,synth_cells,15235
+rglru_top,timed_endpoints,60268
+rglru_top,wire_length_um,522824

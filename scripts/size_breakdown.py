@@ -512,6 +512,9 @@ def layout_buffers(level, path, components, netlist, cells):
               if (cell in cells or pins) and placed.get(name) != cell]
     if differ:
         raise SizeError(f"{level}: {path} and the DEF differ in {len(differ)} instances, such as {differ[0]}")
+    # Spare cells drive nothing and read only their own tie nets, so they end no cone and
+    # sit in none. The placed table counts them.
+    final.instances = [item for item in final.instances if first_match(PLACED_KINDS, item[1]) != "spare cells"]
     _, assignment = attribute(final, cells, level, layout=True)
     synthesized = {name for _, name, _ in netlist.instances}
     counts = Counter()
