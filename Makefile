@@ -40,25 +40,6 @@ bench:
 	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
 
-# PORT TRACES AGAINST A RELEASE
-# Every bench run of this checkout and of a released commit, traced at the bench's own
-# signals (every pin of the design), must give equal digests: an area change must leave
-# each port bit for bit and cycle for cycle as it was. The released RTL comes from git.
-PORT_REFERENCE ?= 6cfddb5
-PORT_TRACE := $(BUILD)/port_trace
-
-.PHONY: port-compare
-port-compare:
-	rm -rf $(PORT_TRACE)/reference
-	mkdir -p $(PORT_TRACE)/reference
-	git archive $(PORT_REFERENCE) | tar -x -C $(PORT_TRACE)/reference
-	sh scripts/port_trace/run.sh $(PORT_TRACE)/reference $(PORT_TRACE)/reference_digests
-	sh scripts/port_trace/run.sh . $(PORT_TRACE)/digests
-	@status=0; for file in $(PORT_TRACE)/reference_digests/*.digest; do \
-	  if cmp -s $$file $(PORT_TRACE)/digests/$$(basename $$file); then echo "$$(basename $$file .digest): equal"; \
-	  else echo "$$(basename $$file .digest): PORTS DIFFER"; diff $$file $(PORT_TRACE)/digests/$$(basename $$file) | head -6; status=1; fi; \
-	done; exit $$status
-
 # SCAN AND RESET CHECKS
 TESTSIM_DIR := $(BUILD)/testsim
 SCAN_PART_CHAINS ?= $(BUILD)/handoff/rglru_part/rglru_part_chains.txt

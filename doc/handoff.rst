@@ -4,11 +4,9 @@ Hand-off views
 ``rglru_top`` goes to chip integration as a hard block with its four ``rglru_part``
 partitions built in, and the partition's own views go with it. ``make handoff`` writes the
 files below from the final layouts of both levels into ``build/handoff/rglru_top/`` and
-``build/handoff/rglru_part/``. From release 1.2 the top's final layout is the ECO's
-(build/rglru_top_eco), drawn into release 1.1's routed top, and the partition's is release
-1.1's. LEVEL stands for the level's name. None of these files is committed. The tester's
-BIST procedure of release 1.2 is ``build/eco/src/tests/cases/bist/procedure.txt``, written
-by ``make eco-sources`` (doc/test.rst).
+``build/handoff/rglru_part/``. LEVEL stands for the level's name. None of these files is
+committed. The tester's BIST procedure is ``tests/cases/bist/procedure.txt``
+(doc/test.rst).
 
 ==========================  ==========================================  ==============================================
 File                        What it is                                  How it was made
@@ -45,9 +43,9 @@ File                        What it is                                  How it w
                             pins of the LEF and the models compared     ``make handoff``
 ==========================  ==========================================  ==============================================
 
-The figures in these notes come from ``make -j 4 handoff`` with the scripts of commit
-``037861c``, on the partition's signed-off layout and the top's layout after its hold ECO
-(commit ``8679d04``).
+Unless a section says otherwise, the figures in these notes come from the hand-off that
+``make signoff`` wrote in run ``rel-1.3-record`` (commit ``7f27e64``), on the signed-off
+layouts of release 1.3.
 
 Building the views
 ------------------
@@ -181,20 +179,20 @@ less than 95% of its pins annotated fails. The timer takes no activity from the 
 nets driven by macro or partition outputs, whose arcs are clocked, so these pins are
 counted apart (1,234 in the partition and 8,719 in the top).
 
-With the release 1.2 layouts and sign-off reports the views hold:
+With the release 1.3 layouts and sign-off reports (run ``rel-1.3-record``) the views hold:
 
 ==============  ========  ============  ============  ============
 Level           Corner    Dynamic (mW)  Energy (pJ)   Leakage (mW)
 ==============  ========  ============  ============  ============
-``rglru_part``  slow      25.08         15.67         0.984
-``rglru_part``  typical   26.87         16.79         0.467
-``rglru_part``  fast      30.35         18.97         0.436
-``rglru_top``   slow      176.06        110.04        5.278
-``rglru_top``   typical   185.58        115.99        2.933
-``rglru_top``   fast      203.25        127.03        2.792
+``rglru_part``  slow      24.95         15.59         0.933
+``rglru_part``  typical   26.76         16.73         0.458
+``rglru_part``  fast      30.21         18.88         0.429
+``rglru_top``   slow      175.51        109.69        5.074
+``rglru_top``   typical   185.09        115.68        2.896
+``rglru_top``   fast      202.62        126.64        2.768
 ==============  ========  ============  ============  ============
 
-Our TT run gave the partition 0.4673 mW of leakage against sign-off's 0.4672 mW. FF runs at
+Our TT run gave the partition 0.4580 mW of leakage, as sign-off did (0.4580 mW). FF runs at
 0 C and SS at 100 C in the kit's libraries, so FF leaks less than TT, and SS about twice as
 much with the macros (seven times for the cells alone).
 
@@ -212,24 +210,26 @@ views) first, then the partition's sign-off, ``make part-power-views``, the top'
 ``make handoff`` alone now needs both sign-off reports.
 
 With the partition's power views, the top's sign-off takes each partition from its Liberty
-and no longer adds the partition's own run. Two runs of ``signoff run signoff/rglru_top.toml
---only power,ir`` on the release 1.2 top, before and after, gave:
+and no longer adds the partition's own run. Two runs of ``signoff run --only power,ir`` on
+the release 1.3 top, with the partition's abstract and with its power views, gave (runs
+``nopower-1.3`` and ``rel-1.3-record``):
 
-====================  ==============  ===========
+====================  ==============  ==============
 Figure                Without power   With power
-====================  ==============  ===========
-``power_mw``          188.5119        188.5126
-``macro_power_mw``    175.6968        175.6975
-``leakage_power_mw``  1.0643          2.9329
-VDD drop              1.625%          1.625%
-VSS drop              1.735%          1.735%
-summed drop           2.237%, 2.366%  2.237%, 2.366%
-====================  ==============  ===========
+====================  ==============  ==============
+``power_mw``          187.9893        187.9899
+``macro_power_mw``    175.2436        175.2443
+``leakage_power_mw``  1.0640          2.8959
+VDD drop              1.651%          1.651%
+VSS drop              1.724%          1.724%
+summed drop           2.251%, 2.365%  2.251%, 2.365%
+====================  ==============  ==============
 
 The summed drop is that of ``make ir-sum`` for VDD and VSS, from ``scripts/ir_sum.py`` on
-each run's report with release 1.2's BIST power. Leakage rises because the partitions'
-leakage now counts as leakage. The views read back in
-``make handoff-check`` with no warning and the same 262 and 1,202 pins.
+each run's report with the same BIST power. Leakage rises because the partitions' leakage
+now counts as leakage. On release 1.2's layouts the same pair gave 188.5119 and 188.5126 mW
+with equal drops. The views read back in ``make handoff-check`` with no warning and the
+same 262 and 1,202 pins.
 
 Round trip
 ~~~~~~~~~~
@@ -238,21 +238,22 @@ Round trip
 sign-off. Each partition instance stands in the routed top with the top's func SDC, and the
 top in a one-instance wrapper with ``clk`` alone at 800 MHz. Each must lie within 1% of its
 level's ``power_mw`` in ``build/signoff/LEVEL/report.json``. A run that gives no result
-fails. All five instances were within 0.01%:
+fails. In ``rel-1.3-record`` all five instances were within 0.01%:
 
 ===============================  ==========  ==========  =============
 Instance                         View        Power (mW)  Sign-off (mW)
 ===============================  ==========  ==========  =============
-``u_part0`` to ``u_part3``       partition   27.3364     27.3364
-``u_top``                        top         188.5126    188.5126
+``u_part0`` to ``u_part3``       partition   27.2227     27.2227
+``u_top``                        top         187.9899    187.9899
 ===============================  ==========  ==========  =============
 
 ``make power-round-trip POWER_CHECK_SCALE=2`` writes scratch copies of both views with the
-energies doubled into ``build/power_check/scaled/`` and checks those. It failed as it must::
+energies doubled into ``build/power_check/scaled/`` and checks those. On the release 1.3
+views it failed as it must::
 
-    u_part0    rglru_part     800.00     53.7385    0.4672     54.2057    27.3364   +98.29
+    u_part0    rglru_part     800.00     53.5294    0.4580     53.9874    27.2227   +98.32
     POWER ROUND TRIP FAIL: an instance lies more than 1% from its level's sign-off power
-    u_top      rglru_top      800.00    371.1593    2.9329    374.0923   188.5126   +98.44
+    u_top      rglru_top      800.00    370.1882    2.8959    373.0840   187.9899   +98.46
     POWER ROUND TRIP FAIL: an instance lies more than 1% from its level's sign-off power
 
 Netlists and parasitics
@@ -353,7 +354,9 @@ kinds of region, chosen by its floorplan:
 
 * ``west_end``, the clusters that start west of 55 um (``spare_rich_region``), under the AHB
   and TAP pins, where ``ahb_regs``, ``tap_ctrl``, ``mbist_ctrl`` and the head of
-  ``op_sched`` sit. Their clusters are the rich ones.
+  ``op_sched`` sit. These clusters share ``spare_rich_totals`` (16 flops, 70 AO32, two
+  latches, four inverters) evenly, each holding what it carries beyond a plain cluster on
+  the row stretch beside it.
 * ``band``, the band between the partitions' strip and the ring macros, east of the west end.
 * ``channel_P``, the channel between the facing macros of ring pair P, with the pair's
   write, read and BIST registers.
@@ -363,10 +366,10 @@ Every cluster also has one ``TIELOx1`` and one ``TIEHIx1``, which the tables lea
 ==============  ========  ======  =====  =====  =====  =======  ======  =======  =======  ======  ======
 Region          Clusters  SDFHx1  DLLx1  INVx1  BUFx2  NAND2x1  NOR2x1  AOI22x1  OAI22x1  AO32x1  XOR2x1
 ==============  ========  ======  =====  =====  =====  =======  ======  =======  =======  ======  ======
-part, north     7         14      7      28     14     14       14      7        7        7       7
-part, south     6         12      6      24     12     12       12      6        6        6       6
-top, west_end   8         24      8      32     16     16       16      8        8        96      8
-top, band       13        26      13     52     26     26       26      13       13       13      13
+part, north     8         16      8      32     16     16       16      8        8        8       8
+part, south     5         10      5      20     10     10       10      5        5        5       5
+top, west_end   8         16      8      32     16     16       16      8        8        72      8
+top, band       10        20      10     40     20     20       20      10       10       10      10
 top, channel_0  2         4       2      8      4      4        4       2        2        2       2
 top, channel_1  2         4       2      8      4      4        4       2        2        2       2
 top, channel_2  2         4       2      8      4      4        4       2        2        2       2
@@ -386,10 +389,10 @@ A change near a region's edge can also draw on a neighbouring region's clusters 
 ==============  =====  ============  ==========  =========  ==============
 Region          Flops  AO32 selects  NAND, NOR   Inverters  Lockup latches
 ==============  =====  ============  ==========  =========  ==============
-part, north     14     7             28          28         7
-part, south     12     6             24          24         6
-top, west_end   24     96            32          32         8
-top, band       26     13            52          52         13
+part, north     16     8             32          32         8
+part, south     10     5             20          20         5
+top, west_end   16     72            32          32         8
+top, band       20     10            40          40         10
 top, channel_P  4      2             8           8          2
 ==============  =====  ============  ==========  =========  ==============
 

@@ -1,6 +1,75 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is a new base of both levels, built in every layer from RTL. Its function is
+release 1.2's: STATUS bits 1 to 4 write-one-to-clear, IDCODE 0x2A1F_1001, and what the
+core samples with a request held through a fabric reset. Release 1.2's patched RTL, bench
+and BIST procedure are now the mainline, and the ECO's patches, stages and configuration
+are gone (they stay at release 1.2's commit). The base gains spare cells for a later change
+in metal only, and the hand-off timing models gain power.
+
+* Spare cells. A cluster holds two scan flops, a lockup latch, four inverters, two buffers,
+  two NAND2, two NOR2, an AOI22, an OAI22, an AO32, an XOR2 and its own tie cells, with
+  every input tied low and every output open, fixed and don't-touch, on no chain. The
+  clusters are placed before global placement so that every row lies within 25 um of one:
+  13 in each partition (0.64% of its routed cell area) and 26 at the top (1.86%). The
+  eight clusters in the top's west end carry 16 flops, 72 AO32, 8 latches and 32
+  inverters, a change of release 1.2's size. The inventory by type and region and the
+  configuration of a metal-only change are in doc/handoff.rst.
+* Power in the views. The Liberty views of both levels carry leakage at each corner and,
+  on ``clk``, the workload's dynamic power at 800 MHz divided by 1.6 GHz. The top's
+  sign-off now takes the partitions' power from their views, and a round trip holds each
+  level's view within 1% of its sign-off power (doc/handoff.rst).
+* The placement gate, the stitch and the chain checks leave out ``spare_*`` by name and
+  still fail on any other unclocked register or unchained flop.
+
+The recording run was ``make signoff SIGNOFF_FLAGS=--record THREADS=6`` on ``7f27e64`` (run
+``rel-1.3-record``, 73 minutes): SIGNOFF PASS for ``rglru_part`` and ``rglru_top``, and
+every project check passing but the size breakdown, whose tables in doc/spec.rst were then
+generated again from these layouts (runs/release_1_3.rst).
+
+=================================  ==============================  ===============================
+Figure                             Release 1.2                     Release 1.3
+=================================  ==============================  ===============================
+placed instances                   140,168 (4 x 30,046 + 19,984)   142,091 (4 x 30,376 + 20,587)
+placed instances without spares    140,168                         140,545 (4 x 30,129 + 20,029)
+cell area (sign-off)               partition 4,592.9 um2,          partition 4,629.2 um2,
+                                   top 3,535.5 um2                 top 3,609.1 um2
+utilization, routed                56.1% partition, 56.4% band     56.4% partition, 56.5% band
+setup, every mode, SS              +51.2 ps partition,             +47.1 ps partition,
+                                   +138.4 ps top                   +135.0 ps top
+hold, every mode, FF               +5.3 ps partition, +6.0 ps top  +6.0 ps partition, +7.4 ps top
+flat timing, every mode            setup +41.9 ps, hold +5.5 ps    setup +41.3 ps, hold +6.0 ps
+power on the workload              27.34 mW partition,             27.22 mW partition,
+                                   188.51 mW top                   187.99 mW top
+static drop at 1.25 x peak         2.24% VDD, 2.37% VSS            2.25% VDD, 2.37% VSS
+scan chains                        985 to 1,000 flops (1.52%)      985 to 990 flops (0.51%)
+hold buffers, worst mode           1.51% partition, 2.63% top      1.52% partition, 2.70% top
+SLVT share                         15.1% partition, 1.3% top       12.0% partition, 1.0% top
+=================================  ==============================  ===============================
+
+Known weaknesses beyond release 1.2's:
+
+* The top's spare cells take 1.97% of its placed cell area (1.86% routed), against about 1%
+  in the plan, because its band and ring channels are long and narrow and its west end
+  carries a change of release 1.2's size. The partition needs 13 clusters, not about 25.
+* The SS and FF power in the views moves sign-off's TT figure by the step between our own
+  corner runs, which leave out the macros' estimates. BIST, scan shift and an idle block
+  are not modelled.
+* No metal-only change has been made on the spares yet.
+
+Rebuilding earlier releases. The lock holds release 1.3's sources, so an older checkout
+fails sign-off's ``lock`` check and its ``make signoff`` ends in SIGNOFF FAIL however its
+layouts come out. An earlier release's claim is its layouts, rebuilt byte for byte from its
+own commit and compared by SHA-256 with its record, and its verdict rests on its recorded
+release run. Release 1.2 rebuilds with ``make gds-part abstract-part gds-top gds-eco`` from
+``4fe4b28``, and did so for this release with every hash equal (run ``rebuild-1.2``,
+runs/release_1_3.rst). Release 1.1 rebuilds with ``make signoff`` from ``9b9e3b7`` or
+``c6ec6f2``, and release 1.0 from ``1e70b69`` or ``6cfddb5``.
+
 Release 1.2
 -----------
 
@@ -61,9 +130,9 @@ Known weaknesses beyond release 1.1's:
 * The top's chains now spread 1.52% (985 to 1,000 flops), against 0.51% in release 1.1.
 
 Rebuilding release 1.1 and 1.0. Release 1.1 rebuilds with ``make signoff`` from
-``9b9e3b7`` or from ``c6ec6f2``, the last commit before release 1.2. At this checkout its
-top is still built and signed off as ``rglru_top``, the ECO's start. Release 1.0 rebuilds
-from ``1e70b69`` or ``6cfddb5``.
+``9b9e3b7`` or from ``c6ec6f2``, the last commit before release 1.2. At release 1.2's
+commit its top is still built and signed off as ``rglru_top``, the ECO's start. Release
+1.0 rebuilds from ``1e70b69`` or ``6cfddb5``.
 
 Release 1.1
 -----------

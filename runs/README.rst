@@ -390,3 +390,111 @@ not sign-off figures. Records of the runs are in the files named in the last col
      - 4 x 30,046 + 19,984 = 140,168
      - layouts byte for byte as in release-4 and rel-1.2-record
      - eco_1_2.rst
+   * - rebuild-1.2
+     - all three of release 1.2
+     - ``make gds-part abstract-part gds-top gds-eco THREADS=6`` on a clean clone of
+       4fe4b28: every DEF, GDS, LEF and Liberty byte for byte as in release-5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as release-5
+     - SHA-256 equal for 10 files
+     - release_1_3.rst
+   * - spares-1
+     - both
+     - spare clusters on a square grid (21 um partition, 24 um top)
+     - placed -15.5 partition
+     - -26.2
+     - not run
+     - not run
+     - not run
+     - 24 clusters partition, 50 top
+     - top spares 3.6% of cell area
+     - release_1_3.rst
+   * - spares-2
+     - both
+     - greedy cover of the rows within 25 um; rich west-end clusters of 3 flops and 10
+       to 12 AO32
+     - placed +11.4 partition
+     - 0
+     - not run
+     - not run
+     - 0 (routed)
+     - 13 partition, 26 to 29 top
+     - top spares 2.14% of placed cell area, floorplan check FAIL
+     - release_1_3.rst
+   * - try-part-spares
+     - rglru_part
+     - ``signoff --only structure,equiv,rtl`` on a partition with spares: equiv and rtl
+       pass, structure fails on 24 spare latches not listed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 24 clusters
+     - latches listed under [[allow]]
+     - release_1_3.rst
+   * - try-part
+     - rglru_part
+     - whole sign-off of a partition with 13 clusters: SIGNOFF PASS
+     - +45.3 (sign-off, SS)
+     - 0
+     - +5.7 (sign-off, FF)
+     - not read
+     - 0
+     - 13 clusters
+     - no tool row, no RTL fallback
+     - release_1_3.rst
+   * - spares-4
+     - both
+     - plain clusters by greedy cover, the west end sharing 16 flops, 70 AO32, 2 latches
+       and 4 inverters: floorplan checks pass at both levels
+     - placed -11.1 partition, +61.1 top
+     - 0
+     - not run
+     - not run
+     - 0 (routed)
+     - 13 partition, 26 top (8 west)
+     - top spares 1.97% of placed cell area
+     - release_1_3.rst
+   * - ci-rehearsal-1
+     - both
+     - ``.ci/run`` on a clean clone of 7f27e64 with an empty HOME, beside
+       rel-1.3-record: 6 of 6 steps pass in 18 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_3.rst
+   * - rel-1.3-record
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--record THREADS=6`` on 7f27e64: SIGNOFF PASS for
+       rglru_part and rglru_top; every project check passes but the size breakdown
+       (spare registers in no unit, tables of release 1.2)
+     - +47.1 partition, +135.0 top (sign-off, SS); flat +41.3
+     - 0
+     - +6.0 partition, +7.4 top (sign-off, FF); flat +6.0
+     - not read
+     - 0
+     - 4 x 30,376 + 20,587 = 142,091
+     - summed drop 2.25% VDD, 2.37% VSS at 1.25 x peak
+     - release_1_3.rst
+   * - nopower-1.3
+     - rglru_top
+     - ``signoff --only power,ir`` of the release 1.3 top with the partition's abstract
+       (no power) in place of its power views
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as rel-1.3-record
+     - power 187.9893 mW against 187.9899 mW with power in the views; drops 1.651% and
+       1.724% in both
+     - release_1_3.rst
