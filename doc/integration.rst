@@ -8,8 +8,8 @@ M8 and M9 mesh of its own. Operands and ring writes enter on the west edge, resu
 window stream leave on the east edge, and the clocks, resets, AHB-Lite port, TAP and scan
 pins stand on the north edge. The south edge has no pins.
 
-The figures come from the layouts of release 1.1, their sign-off at both levels and the
-project checks on them (runs/release_1_1.rst). Each table names its source, so a later layout changes only the
+The figures come from the layouts of release 1.3, their sign-off at both levels and the
+project checks on them (run ``rel-1.3-record``, runs/release_1_3.rst). Each table names its source, so a later layout changes only the
 tables. The views the chip reads (GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode
 and the scan chain description) are written by ``make handoff`` into ``build/handoff/`` and
 are listed in the hand-off notes.
@@ -41,7 +41,7 @@ The netlist has no supply ports. VDD and VSS are the M9 pins of the LEF and the 
 Outline and orientation
 -----------------------
 
-The die is 376.92 x 295.92 um (111,538 um2, sign-off ``placement``, release 1.1). The block's
+The die is 376.92 x 295.92 um (111,538 um2, sign-off ``placement``, release 1.3). The block's
 origin is the lower-left corner of its die in orientation N, and every position in this note
 is measured from it in N. The partitions stand in a row along the south edge and the band
 with the ring and the top logic lies above them, from y = 171.72 um to the north edge.
@@ -81,7 +81,7 @@ bus is spread in bit order between its first and last position. ``scan_in[i]`` a
 pins.
 
 The tables of pins, straps and bump sites are generated from the final DEF and the
-floorplan's bump files of release 1.1::
+floorplan's bump files of release 1.3::
 
    python3 scripts/pin_map.py build/rglru_top/final/rglru_top.def \
      --bumps build/rglru_top/floorplan --update doc/integration.rst
@@ -215,14 +215,15 @@ bump is the even share of the 24 bumps of a rail, not a figure of the analysis.
 ======================================  ========  ==========  ========  =======================
 Load                                    Power     Per rail    Per bump  Source
 ======================================  ========  ==========  ========  =======================
-prefill with the ring streaming         188.5 mW  269.3 mA    11.2 mA   sign-off ``power``,
-(workload, 800 MHz)                                                     release 1.1
-BIST on all 20 macros                   168.4 mW  240.5 mA    10.0 mA   ``make ir-sum`` on the
-                                                                        release 1.1 layout
-1.25 x the higher peak                  235.6 mW  336.6 mA    14.0 mA   1.25 x the workload
+prefill with the ring streaming         188.0 mW  268.6 mA    11.2 mA   sign-off ``power``,
+(workload, 800 MHz)                                                     release 1.3
+BIST on all 20 macros                   168.0 mW  240.1 mA    10.0 mA   ``make ir-sum`` on the
+                                                                        release 1.3 layout
+1.25 x the higher peak                  235.0 mW  335.7 mA    14.0 mA   1.25 x the workload
 ======================================  ========  ==========  ========  =======================
 
-The workload figure holds each partition at the 27.3 mW of its own sign-off. Eight copies
+The workload figure holds each partition at 27.2 mW, priced from its Liberty view, which
+carries the power of its own sign-off (doc/handoff.rst). Eight copies
 draw 2.15 A per rail at the workload and 2.69 A at 1.25 x peak.
 
 The specification's drop limit is 3% per rail at 1.25 x the higher peak. It gives the
@@ -235,15 +236,15 @@ between 3% and its measured drop:
 ==================================  =============  ============  ============
 Drop at 1.25 x peak                 Share          VDD           VSS
 ==================================  =============  ============  ============
-partition                           0.5%           0.206%        0.198%
-top                                 2.5%           2.031%        2.169%
-block                               3.0%           2.237%        2.366%
-left for the chip's side            0              0.763%        0.634%
-                                                   (5.3 mV)      (4.4 mV)
+partition                           0.5%           0.186%        0.210%
+top                                 2.5%           2.064%        2.155%
+block                               3.0%           2.251%        2.365%
+left for the chip's side            0              0.749%        0.635%
+                                                   (5.2 mV)      (4.4 mV)
 ==================================  =============  ============  ============
 
-The measured drops are sign-off ``ir`` of the partition (0.165% and 0.158% at its workload)
-and of the top (1.625% and 1.735%), summed and scaled by ``make ir-sum``. The chip's drop up
+The measured drops are sign-off ``ir`` of the partition (0.149% and 0.168% at its workload)
+and of the top (1.651% and 1.724%), summed and scaled by ``make ir-sum``. The chip's drop up
 to the bump must stay within 0.63% (4.4 mV) on either rail for this layout. A
 later layout may leave less, and none if it uses its full shares.
 
@@ -254,14 +255,14 @@ Clocks
 Clock  func, bist   shift,         SS     TT     FF     Spread at SS
                     capture
 ====== ============ ============== ====== ====== ====== ============
-clk    1.25 ns      10 ns          350 ps 259 ps 207 ps 21.6 ps
-hclk   2.5 ns       10 ns          380 ps 282 ps 224 ps 0.9 ps
-tck    20 ns        20 ns          100 ps 76 ps  63 ps  3.4 ps
+clk    1.25 ns      10 ns          341 ps 255 ps 207 ps 20.7 ps
+hclk   2.5 ns       10 ns          358 ps 266 ps 211 ps 1.3 ps
+tck    20 ns        20 ns          100 ps 77 ps  63 ps  4.0 ps
 ====== ============ ============== ====== ====== ====== ============
 
 The SS, TT and FF columns are the latency from the clock pin to the block's port registers,
 the mean clock arrival at the registers that touch a pin, and the spread is the largest
-distance of one of them from that mean (sign-off ``clocks``, release 1.1, the same in every
+distance of one of them from that mean (sign-off ``clocks``, release 1.3, the same in every
 mode). The port budgets count from that mean arrival, so the chip's tree must take each
 clock pin as a sink with this latency behind it and bring the registers at the chip's end of
 every port to the same arrival.
@@ -272,8 +273,8 @@ between them. ``tck`` stays asynchronous in every mode.
 
 In shift and capture ``clk`` and ``hclk`` come from one 100 MHz tester waveform (rising edge
 at 0, falling at 5 ns), and the block times their crossings as synchronous. Sign-off timed
-those modes with both pins on the same edge. The least hold slack there is +5.5 ps (flat
-timing at FF, project checks on the release 1.1 layout), on top of 10 ps of hold uncertainty, and
+those modes with both pins on the same edge. The least hold slack there is +6.0 ps (flat
+timing at FF, project checks on the release 1.3 layout), on top of 10 ps of hold uncertainty, and
 any skew between the two pins comes off it. ``hclk`` has the longer latency because a delay
 chain at its root brings its registers to the arrival of the ``clk`` registers.
 

@@ -29,24 +29,23 @@ number of flops therefore returns ``scan_in`` inverted at ``scan_out``.
 Lengths
 -------
 
-The lengths below are those of release 1.2's layouts. The partitions are release 1.1's,
-and the top is release 1.1's with the ECO's 15 new flops (runs/eco_1_2.rst). In release
-1.1 segments within a level differed by one flop at most.
+The lengths below are those of release 1.3's layouts (run ``rel-1.3-record``). Segments
+within a level differ by one flop at most.
 
 ===========================  =========  =============  =======  =======
 Chains                       Top flops  Partition      Total    Inverts
                                         flops (each)
 ===========================  =========  =============  =======  =======
-0                            246        186            990      no
-2, 4, 6, 8, 10, 13, 15, 17,  241        187            989      yes
-19, 21
-23                           252        187            1,000    no
-the other 12                 241        186            985      yes
+0, 3, 9, 12, 18              241        186            985      yes
+6, 15, 21                    241        187            989      yes
+1, 5, 7, 11, 14, 16, 20, 22  242        186            986      no
+2, 4, 8, 10, 13, 17, 19, 23  242        187            990      no
 ===========================  =========  =============  =======  =======
 
-The top's count includes the end flop. The longest chain is 1.52% longer than the
-shortest, against the 2% limit (0.51% in release 1.1). The unit holds 23,700 scan flops on
-the chains (5,800 in the top and 4,475 in each partition) and 123 lockup latches.
+The top's count includes the end flop. The longest chain is 0.51% longer than the
+shortest, against the 2% limit (1.52% in release 1.2). The unit holds 23,700 scan flops on
+the chains (5,800 in the top and 4,475 in each partition) and 121 lockup latches. The
+spare flops and latches are on no chain.
 
 Lockup latches
 --------------
@@ -58,9 +57,8 @@ the top and each partition have their own clock trees. A latch is placed:
 
 * at the end of every segment, in the top and in each partition, clocked like the last
   flop of the segment
-* at each change of clock inside a top segment: chain 23 at position 129, from ``clk`` to
-  ``hclk``, and chain 0 before and after the five ``hclk`` flops that release 1.2 added to
-  it (``scan_lockup_eco_0_1`` on ``clk``, ``scan_lockup_eco_0_2`` on ``hclk``)
+* at each change of clock inside a top segment: chain 23 at position 115, from ``clk`` to
+  ``hclk``
 
 No latch follows the end flop, so ``scan_out`` changes on the rising edge of ``clk``.
 
