@@ -23,7 +23,7 @@ Database           Work
 ``1_floorplan``    outline, tracks, macros, pins, taps
 ``2_pdn``          power grid, supply connection check
 ``3_scan_swap``    every plain flop becomes its scan twin
-``4_gpl``          timing-driven global placement, constraint check
+``4_gpl``          spare cells, timing-driven global placement, constraint check
 ``5_scan_stitch``  24 chains ordered by location, lockup latches, ``chains.txt``
 ``6_placed``       buffer trees and design repair, legalization, ``placed.txt``
 =================  ==================================================================
@@ -32,6 +32,31 @@ Database           Work
 again only when the content of one of its inputs changes. ``make check-floorplan`` holds
 the placed partition to the targets below, and ``make ir-early`` runs the early drop
 analysis of the top's grid.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for a later change in metal only. A cluster holds two
+``SDFHx1``, one ``DLLx1``, four ``INVx1``, two ``BUFx2``, two ``NAND2x1``, two
+``NOR2x1``, one each of ``AOI22x1``, ``OAI22x1``, ``AO32x1`` and ``XOR2x1``, and a
+``TIELOx1`` and a ``TIEHIx1`` of its own, 2.29 um2 in all. Every input is tied to the
+cluster's TIELO net ``spare_N_low`` (the flops' clock, scan enable and scan input too),
+every output stays open, and the cells are named ``spare_N_KIND_M``, fixed and don't-touch.
+The flow places them at the start of ``4_gpl`` (``flow/common/spares.tcl``), after the
+macros, pins, taps and grid, so that the placer works around them.
+
+* Places are chosen greedily, each where a cluster covers the most row area that no
+  cluster covers yet, until every row lies within ``spare_reach`` (25 um) of a cluster.
+  The rows are sampled every 3 um on every eighth row.
+* The clusters that start in ``spare_rich_region`` (the top's band west of 55 um, around
+  ``ahb_regs``, ``tap_ctrl``, ``mbist_ctrl`` and the head of ``op_sched``) share
+  ``spare_rich_totals`` evenly: at least 16 flops, 70 AO32, two latches and four inverters
+  in all, a change of release 1.2's size. Each puts what it holds beyond a plain cluster on
+  the free row stretch nearest to it.
+* The placement gate, the scan stitch and the chain checks leave out ``spare_*`` by name.
+
+The partition has 13 clusters and the top 26, 8 of them in the west end. The floorplan
+check below holds them to these rules, and the hand-off notes give the inventory by region.
 
 Partition
 ---------
