@@ -472,6 +472,18 @@ not sign-off figures. Records of the runs are in the files named in the last col
      - n/a
      - n/a
      - release_1_3.rst
+   * - ci-rehearsal-2
+     - both
+     - ``.ci/run`` on a clean clone of ad3137e with an empty HOME, beside release-6: 6 of 6
+       steps pass in 17 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_3.rst
    * - rel-1.3-record
      - both
      - ``make signoff SIGNOFF_FLAGS=--record THREADS=6`` on 7f27e64: SIGNOFF PASS for

@@ -251,8 +251,9 @@ CI
 --
 
 ``.ci/run`` on a clean clone of ``7f27e64`` with an empty HOME (run ``ci-rehearsal-1``)
-passed 6 of 6 steps in 18 minutes, while the recording run held six threads. The ECO's own
-step left CI with its configuration.
+passed 6 of 6 steps in 18 minutes, while the recording run held six threads. On ``ad3137e``
+(run ``ci-rehearsal-2``, beside the release run) it passed 6 of 6 in 17 minutes. The ECO's
+own step left CI with its configuration.
 
 Not run or not checked
 ----------------------
