@@ -83,6 +83,9 @@ farthest register           24.6 um              23.4 um
 west end                    none                 16 flops, 72 AO32, 8 latches, 32 inverters
 ==========================  ===================  ======================================
 
+The spare flops are don't-touch from the start. Their clock pins sit on the cluster's tie
+net, not on a clock net, so the tree builder never reached them and stopped on none.
+
 The plan expected about 25 clusters in a partition and 20 at the top. The partition's cell
 area is one block between its macros, so fewer clusters reach it. The top's band and ring
 channels are long and narrow, so more are needed.
