@@ -26,10 +26,15 @@ in metal only, and the hand-off timing models gain power.
 * The placement gate, the stitch and the chain checks leave out ``spare_*`` by name and
   still fail on any other unclocked register or unchained flop.
 
-The recording run was ``make signoff SIGNOFF_FLAGS=--record THREADS=6`` on ``7f27e64`` (run
-``rel-1.3-record``, 73 minutes): SIGNOFF PASS for ``rglru_part`` and ``rglru_top``, and
-every project check passing but the size breakdown, whose tables in doc/spec.rst were then
-generated again from these layouts (runs/release_1_3.rst).
+Release 1.3 is signed off. The release run was ``make signoff SIGNOFF_FLAGS=--release
+THREADS=6`` on a clean checkout of commit ``0b33cdd`` (run ``release-6``, 80 minutes):
+SIGNOFF PASS for ``rglru_part`` and ``rglru_top``, the five faults of the project's checks
+caught, the record within 2% of the recording run, and every project check passing. Its
+layouts and views are byte for byte those of the recording run, ``make signoff
+SIGNOFF_FLAGS=--record THREADS=6`` on ``7f27e64`` (run ``rel-1.3-record``, 73 minutes),
+which passed both levels and every project check but the size breakdown. That one failed on
+the spare registers and on tables of release 1.2, and both were mended before the release
+run (runs/release_1_3.rst).
 
 =================================  ==============================  ===============================
 Figure                             Release 1.2                     Release 1.3

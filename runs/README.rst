@@ -510,3 +510,16 @@ not sign-off figures. Records of the runs are in the files named in the last col
      - power 187.9893 mW against 187.9899 mW with power in the views; drops 1.651% and
        1.724% in both
      - release_1_3.rst
+   * - release-6
+     - both
+     - make signoff with the release bars from a clean checkout (0b33cdd): SIGNOFF PASS for
+       rglru_part and rglru_top, faults 1 of 1 and 4 of 4, record 17 of 17 and 18 of 18,
+       every project check passing
+     - +47.1 partition, +135.0 top (sign-off, SS); flat +41.3
+     - 0
+     - +6.0 partition, +7.4 top (sign-off, FF); flat +6.0
+     - not read
+     - 0
+     - 4 x 30,376 + 20,587 = 142,091
+     - layouts and views byte for byte as in rel-1.3-record
+     - release_1_3.rst

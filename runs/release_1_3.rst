@@ -223,6 +223,50 @@ and the partition's::
     drop/VDD        0.149 % (at most 0.4)
     drop/VSS        0.16814 % (at most 0.4), 1.18 mV at u_decay.u_mem_clock_buffer
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=6`` on a clean clone of ``0b33cdd`` with an
+empty build folder (run ``release-6``, 80 minutes, with the second CI rehearsal beside it
+for 17 of them)::
+
+    PASS  faults       1 of 1 items passed, 57 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rglru_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    PASS  faults       4 of 4 items passed, 84 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rglru_top: 31 passed; not applicable: frozen, antenna, rebuilt
+    POWER ROUND TRIP PASS
+    CHAIN BALANCE PASS
+    bist pass: BIST PASS, simulator exit status 0, 63 s
+    BIST FAULT DETECTED, flags 5 10
+    PASS ir_sum
+    size breakdown: PASS
+
+Every project check passed: scan shift and capture of both levels, the reset simulations,
+BIST through the TAP and its fault run, the drop sum, flat timing, the design figures, the
+hold classes, the power round trip, the hand-off views with their SDC check, and the size
+breakdown against doc/spec.rst. The layouts and views equal the recording run's byte for
+byte (SHA-256):
+
+=========================================  ==================================================================
+File                                       SHA-256 in rel-1.3-record and release-6
+=========================================  ==================================================================
+rglru_part/final/rglru_part.def            6679e75b8a414e84f6d59270c81c706080bd6026584189cf19a9176ddda0e13f
+rglru_part/final/rglru_part.gds            dcee617ff3e5e1ae93c4afc9e0b301836cf73f9bd9615bea62cd5cd32ae9287e
+rglru_part/abstract/rglru_part.lef         86b914b8326ac131e09db6c1011e67d3de01e477dbf5ad991c6ea8af63d4d6d6
+rglru_part/abstract, slow Liberty          6b040f38d24ee5ff14348abd315ecaf003f068b2fed7779a95a19a5ffbfed6dc
+rglru_part/abstract, typical Liberty       2e1c06d4dfd652bd8bae17fc613ba77648ef5903ea67d5c385e0888b130b68e8
+rglru_part/abstract, fast Liberty          1ba9cf797a6b3b4f9210641b0c1c73d2ef2cdbc6e60be7c0424381011b7b2f39
+rglru_part/views, typical Liberty          6b12f7dc5fde32b55b25953e705fe9c971a4a3783fc1478fffeb334140230e39
+rglru_top/final/rglru_top.def              29b25183110bef692b2f275665072ff953370b05d3a14606228d0f6e096063a0
+rglru_top/final/rglru_top.gds              8b27021d78926a9b16dd6fd2cca009505ccb31a4c7debb3d995ffeacea3c65bf
+handoff/rglru_top, typical Liberty         fe0f85c5841168718e37323e1dd2b1077784e82203207df3692497c6ade87b9a
+=========================================  ==================================================================
+
+The partition's abstract LEF is release 1.2's byte for byte: the spares change no pin and
+the LEF obstructs every layer it uses.
+
 Before and after
 ----------------
 

@@ -16,17 +16,20 @@ doc/layout.png`): the ring's four macro pairs along the north edge with the sign
 of the band around them, and the four partitions as abstracts in a row along the south
 edge. doc/floorplan.rst shows both levels' placed cells.
 
-**Release 1.3 is the current release.** It builds both levels again in every layer from
+**Release 1.3 is the signed-off release.** It builds both levels again in every layer from
 release 1.2's RTL, which is now the mainline (write-one-to-clear status bits, IDCODE
 0x2A1F_1001, the decay request held through a fabric reset), with spare cells in the base
 layers for a later change in metal only: 13 clusters in each partition and 26 at the top,
 every register within 25 um of one, and the top's west end able to carry a change of
 release 1.2's size. The hand-off timing models carry leakage at each corner and the
-workload's power on the clock pin. The recording run, `make signoff SIGNOFF_FLAGS=--record
-THREADS=6` on `7f27e64` (run `rel-1.3-record`, 73 minutes), gave SIGNOFF PASS for
-`rglru_part` and `rglru_top`, and every project check passed but the size breakdown, whose
-tables were then brought to release 1.3 (runs/release_1_3.rst). The release run on a clean
-checkout is recorded there and in doc/release.rst.
+workload's power on the clock pin. The release run, `make signoff SIGNOFF_FLAGS=--release
+THREADS=6` on a clean checkout of `0b33cdd` (run `release-6`, 80 minutes), gave SIGNOFF
+PASS for `rglru_part` and `rglru_top` with the project's five faults caught and the record
+within 2%, and every project check passed. Its layouts and views are byte for byte those of
+the recording run, `make signoff SIGNOFF_FLAGS=--record THREADS=6` on `7f27e64` (run
+`rel-1.3-record`), whose size breakdown failed on the spares and the old tables until both
+were brought to release 1.3 (runs/release_1_3.rst). The commits after `0b33cdd` change
+documents and run records only.
 
 Earlier releases keep their layouts: each rebuilds its DEF and GDS byte for byte from its
 own commit, and its sign-off verdict rests on its recorded release run, because the lock now
@@ -40,8 +43,9 @@ at partition 0, channel 0 instead of the master's word (tb/README.rst).
 
 ## Targets and measured results
 
-Release 1.3, from run `rel-1.3-record` (runs/README.rst) unless the row says otherwise.
-Sign-off figures are the `signoff` command's. The macros have typical-only timing views,
+Release 1.3, from run `rel-1.3-record` (runs/README.rst), whose layouts the release run
+`release-6` rebuilt byte for byte and signed off with the same figures. Sign-off figures are
+the `signoff` command's. The macros have typical-only timing views,
 so paths and power through them are estimates.
 
 | Target | Required | Measured | Run |
@@ -150,7 +154,8 @@ simulation or equivalence tool lives in `tools/`.
 
 `build/` is a link to a folder outside the checkout, made by hand, so a clean checkout
 builds from nothing. The whole flow to GDS takes a few minutes. A whole `make signoff` took
-73 minutes in the recording run on six threads, most of it in the two sign-off runs.
+73 minutes in the recording run and 80 in the release run on six threads, most of it in the
+two sign-off runs.
 
 ## Layout of the repository
 
