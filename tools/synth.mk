@@ -69,3 +69,26 @@ $(BUILD)/%/synth/synth.v: $(BUILD)/%/synth/inputs.sha256
 	  || { grep -E "ERROR|FLOW-04" $(@D)/synth.log | head -20; exit 1; }
 	@grep -h "FLOW-040" $(@D)/synth.log >> $(@D)/summary.txt
 	@cat $(@D)/summary.txt
+
+# RELEASE 1.4 TOP
+# The ECO's netlist is the patched RTL's top, synthesized with the same script and
+# settings as release 1.3's.
+ECO_SYNTH := $(BUILD)/rglru_top_eco/synth
+
+$(ECO_SYNTH)/inputs.sha256: eco-sources
+	@mkdir -p $(@D)
+	@{ sha256sum $(call synth_rtl_in,rglru_top,$(ECO_SRC)/rtl) constraints/rglru_top/*.sdc tools/synth.tcl; \
+	   echo $(call synth_libs,rglru_top) $(SYNTH_BOXES_rglru_top) | sha256sum; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SYNTH)/synth.v: $(ECO_SYNTH)/inputs.sha256
+	@echo "synthesis of the release 1.4 top, log in $(@D)/synth.log"
+	@rm -rf $@ $(@D)/stages
+	@gatesyn --run-record $(@D)/run.json tools/synth.tcl rglru_top $(@D) constraints/rglru_top/func.sdc $(SYNTH_THREADS) \
+	  $(SYNTH_BOXES_rglru_top) $(call synth_libs,rglru_top) -- $(call synth_rtl_in,rglru_top,$(ECO_SRC)/rtl) > $(@D)/synth.log 2>&1 \
+	  || { grep -E "ERROR|FLOW-04" $(@D)/synth.log | head -20; exit 1; }
+	@grep -h "FLOW-040" $(@D)/synth.log >> $(@D)/summary.txt
+	@cat $(@D)/summary.txt
+
+.PHONY: synth-eco
+synth-eco: $(ECO_SYNTH)/synth.v
