@@ -130,3 +130,6 @@ signoff: gds-part abstract-part gds-top
 	$(MAKE) -k -j 4 flat-timing design-figures hold-classes || status=1; \
 	$(MAKE) size-breakdown || status=1; \
 	exit $$status
+
+# RELEASE 1.4
+include eco/eco.mk
