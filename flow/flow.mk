@@ -215,3 +215,71 @@ $(TOP_GDS): $(TOP_FINAL)/gds.sum
 .PHONY: route-top gds-top
 route-top: $(TOP_ROUTE)/10_final.odb
 gds-top: $(TOP_GDS)
+
+# RELEASE 1.4: METAL-ONLY CHANGE ON RELEASE 1.3'S ROUTED TOP
+# The logical difference between release 1.3's final netlist and the patched RTL's netlist
+# is checked against the registers that the change names, before the stage draws it into
+# spare cells, and the stage's netlist is checked against the patched RTL's after it.
+ECO_TOP := $(BUILD)/rglru_top_eco
+ECO_ROUTE := $(ECO_TOP)/route
+ECO_FINAL := $(ECO_TOP)/final
+ECO_SPARES_USED := $(ECO_FINAL)/rglru_top_spares_used.txt
+ECO_LIBERTY := $(foreach vt,LVT SLVT,$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*) \
+  $(ASAP7_DIR)/lib/NLDM/fakeram7_256x256.lib $(PART_ABSTRACT)/rglru_part_slow.lib
+ECO_DIRECTED := haddr=0,4,0x10,0x14,0x20 hsize=2 htrans=2,3 hsel=1 hready=1
+eco_difference = python3 $(FLOW_DIR)/rglru_top/eco_diff.py --liberty $(foreach pattern,$(ECO_LIBERTY),"$(pattern)") \
+  --directed $(ECO_DIRECTED)
+
+$(ECO_TOP)/difference/before.sum: FORCE | $(TOP_ROUTE)/10_final.odb $(ECO_SYNTH)/synth.v $(PART_ABSTRACT_FILES)
+	@$(call content_sum,$@,$(TOP_FINAL)/rglru_top.v $(ECO_SYNTH)/synth.v $(FLOW_DIR)/rglru_top/eco_diff.py \
+	  $(FLOW_DIR)/rglru_top/eco_difference.txt)
+
+$(ECO_TOP)/difference/before.json: $(ECO_TOP)/difference/before.sum
+	$(eco_difference) --old $(TOP_FINAL)/rglru_top.v --new $(ECO_SYNTH)/synth.v \
+	  --expect $(FLOW_DIR)/rglru_top/eco_difference.txt --out $@ > $(@D)/before.log 2>&1 \
+	  || { cat $(@D)/before.log; rm -f $@; exit 1; }
+	@tail -n 2 $(@D)/before.log
+
+# $(1) stage, $(2) script, $(3) inputs
+define eco_stage
+$(ECO_ROUTE)/$(1).sum: FORCE | $(3) $(PART_ABSTRACT_FILES)
+	@$$(call content_sum,$$@,$(addprefix $(FLOW_DIR)/rglru_top/,settings.tcl $(2)) $(COMMON_TCL) $(TOP_CONSTRAINTS) $(3) $(PART_ABSTRACT_FILES))
+
+$(ECO_ROUTE)/$(1).odb: $(ECO_ROUTE)/$(1).sum
+	@mkdir -p $(ECO_ROUTE) $(ECO_FINAL)
+	cd $(ECO_TOP) && env FLOW_DIR=$(FLOW_DIR) THREADS=$(ROUTE_THREADS) \
+	  ROUTE_DIR=route FINAL_DIR=final SDC=$(abspath $(TOP_ROUTE_SDC)) \
+	  PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) START_DB=$(abspath $(TOP_ROUTE))/10_final.odb \
+	  $$(call run_pnr,$(FLOW_DIR)/rglru_top/$(2),route/$(1).log)
+endef
+
+$(eval $(call eco_stage,9_eco,eco_spares.tcl,$(TOP_ROUTE)/10_final.odb $(ECO_TOP)/difference/before.json))
+$(eval $(call eco_stage,10_final,eco_finish.tcl,$(ECO_ROUTE)/9_eco.odb))
+
+$(ECO_TOP)/difference/after.json: $(ECO_ROUTE)/10_final.odb $(ECO_SYNTH)/synth.v $(FLOW_DIR)/rglru_top/eco_diff.py
+	$(eco_difference) --old $(ECO_SYNTH)/synth.v --new $(ECO_FINAL)/rglru_top.v --renames $(ECO_SPARES_USED) \
+	  --expect /dev/null --out $@ > $(@D)/after.log 2>&1 || { cat $(@D)/after.log; rm -f $@; exit 1; }
+	@tail -n 2 $(@D)/after.log
+
+ECO_GDS := $(ECO_FINAL)/rglru_top.gds
+
+$(ECO_FINAL)/gds.sum: FORCE | $(ECO_ROUTE)/10_final.odb $(PART_GDS) $(PART_ABSTRACT_FILES)
+	@$(call content_sum,$@,$(ECO_FINAL)/rglru_top.def $(PART_GDS) $(PART_ABSTRACT)/rglru_part.lef $(FLOW_DIR)/common/gds.py)
+
+$(ECO_GDS): $(ECO_FINAL)/gds.sum
+	$(PYTHON_EXE) $(FLOW_DIR)/common/gds.py \
+	  --tech $(ASAP7_DIR)/KLayout/asap7.lyt \
+	  --def $(ECO_FINAL)/rglru_top.def \
+	  --lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,L SL,--lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  --lef $(ASAP7_DIR)/lef/fakeram7_256x256.lef \
+	  --lef $(abspath $(PART_ABSTRACT))/rglru_part.lef \
+	  $(foreach vt,L SL,--gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --block-gds $(PART_GDS) \
+	  --allow-empty fakeram \
+	  --out $@ > $(ECO_FINAL)/gds.log 2>&1 || { cat $(ECO_FINAL)/gds.log; exit 1; }
+
+.PHONY: eco-difference eco-top gds-eco
+eco-difference: $(ECO_TOP)/difference/before.json
+eco-top: $(ECO_ROUTE)/10_final.odb $(ECO_TOP)/difference/after.json
+gds-eco: $(ECO_GDS)
