@@ -4,7 +4,7 @@
 TESTSIM_THREADS ?= 2
 TESTSIM_SIMULATOR = poppy sim --threads $(TESTSIM_THREADS) --build-threads $(TESTSIM_THREADS) \
   --timescale 1ns/1ps -nospecify --seed 1 -f $$files --top $$top $$plusargs
-TESTSIM_RUN = env SIMULATOR='$(TESTSIM_SIMULATOR)' TESTSIM_DIR=$(TESTSIM_DIR) RTL_DIR=rtl \
+TESTSIM_RUN = env SIMULATOR='$(TESTSIM_SIMULATOR)' TESTSIM_DIR=$(TESTSIM_DIR) RTL_DIR=$(ECO_SRC)/rtl \
   PART_CHAINS=$(SCAN_PART_CHAINS) TOP_CHAINS=$(SCAN_TOP_CHAINS) \
   PART_PLACED=$(SCAN_PART_NETLIST) TOP_PLACED=$(SCAN_TOP_NETLIST) sh scripts/scan_sim/run.sh
 
@@ -21,7 +21,7 @@ capture-sim:
 	$(TESTSIM_RUN) capture top || status=1; \
 	exit $$status
 
-reset-sim:
+reset-sim: eco-sources
 	@status=0; \
 	$(TESTSIM_RUN) reset rtl || status=1; \
 	$(TESTSIM_RUN) reset netlist || status=1; \
@@ -31,16 +31,16 @@ reset-sim:
 # Both runs follow the tester's procedure file. bist-sim-fault gives two macros a stuck read
 # bit through their models and passes when BIST reports exactly them.
 BIST_PART_NETLIST ?= $(BUILD)/rglru_part/final/rglru_part.v
-BIST_TOP_NETLIST ?= $(TOP_FINAL)/rglru_top.v
-BIST_PROCEDURE ?= $(abspath tests/cases/bist/procedure.txt)
+BIST_TOP_NETLIST ?= $(ECO_FINAL)/rglru_top.v
+BIST_PROCEDURE ?= $(abspath $(ECO_SRC))/tests/cases/bist/procedure.txt
 BIST_VCD ?= 1
 BIST_RUN = env SIMULATOR='$(TESTSIM_SIMULATOR)' TESTSIM_DIR=$(TESTSIM_DIR) VCD=$(BIST_VCD) \
   BIST_PROCEDURE=$(BIST_PROCEDURE) PART_NETLIST=$(BIST_PART_NETLIST) TOP_NETLIST=$(BIST_TOP_NETLIST) \
   sh scripts/bist_sim/run.sh
 
 .PHONY: bist-sim bist-sim-fault
-bist-sim:
+bist-sim: eco-sources
 	@$(BIST_RUN) pass
 
-bist-sim-fault:
+bist-sim-fault: eco-sources
 	@$(BIST_RUN) fault
