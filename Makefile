@@ -2,7 +2,7 @@ BUILD ?= build
 THREADS ?= 8
 SIGNOFF ?= signoff
 
-.PHONY: all ci bench signoff-function signoff-early clean
+.PHONY: all ci bench signoff-function signoff-function-eco signoff-early clean
 
 all: place-part
 
@@ -19,9 +19,14 @@ signoff-function:
 	$(SIGNOFF) run signoff/rglru_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top_function
 	$(SIGNOFF) run signoff/rglru_part.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_part_function
 
-signoff-early: $(PART_PLACE)/6_placed.def $(TOP_NETLIST)
+# The release 1.4 configuration reads the patched copy of the RTL and bench.
+signoff-function-eco: eco-sources
+	$(SIGNOFF) run signoff/rglru_top_eco.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci_top_eco_function
+
+signoff-early: $(PART_PLACE)/6_placed.def $(TOP_NETLIST) $(ECO_SYNTH)/synth.v
 	$(SIGNOFF) run signoff/rglru_part.toml -j $(THREADS) --early $(PART_PLACE)/6_placed.def --out $(BUILD)/signoff/ci_part_early
 	$(SIGNOFF) run signoff/rglru_top.toml -j $(THREADS) --early $(TOP_NETLIST) --out $(BUILD)/signoff/ci_top_early
+	$(SIGNOFF) run signoff/rglru_top_eco.toml -j $(THREADS) --early $(ECO_SYNTH)/synth.v --out $(BUILD)/signoff/ci_top_eco_early
 
 clean:
 	rm -rf $(BUILD)/*
@@ -45,7 +50,7 @@ TESTSIM_DIR := $(BUILD)/testsim
 SCAN_PART_CHAINS ?= $(BUILD)/handoff/rglru_part/rglru_part_chains.txt
 SCAN_TOP_CHAINS ?= $(BUILD)/handoff/rglru_top/rglru_top_chains.txt
 SCAN_PART_NETLIST ?= $(BUILD)/rglru_part/final/rglru_part.v
-SCAN_TOP_NETLIST ?= $(TOP_FINAL)/rglru_top.v
+SCAN_TOP_NETLIST ?= $(ECO_FINAL)/rglru_top.v
 
 .PHONY: chain-balance
 chain-balance:
@@ -56,11 +61,12 @@ include flow/handoff.mk
 
 # DROP SUMMED OVER THE LEVELS
 # BIST's logic power comes from the BIST run's activity on the routed netlists. The sum
-# reads the drops and powers of both levels' last whole sign-off runs.
+# reads the drops and powers of the partition's and the hand-off top's last whole sign-off
+# runs.
 BIST_POWER := $(BUILD)/bist_power
 BIST_VCD_FILE := $(TESTSIM_DIR)/bist/bist.vcd
 PART_FINAL_DIR := $(BUILD)/rglru_part/final
-TOP_FINAL_DIR := $(TOP_FINAL)
+TOP_FINAL_DIR := $(ECO_FINAL)
 
 .PHONY: bist-power ir-sum
 bist-power:
@@ -80,11 +86,12 @@ bist-power:
 
 ir-sum: bist-power
 	python3 scripts/ir_sum.py --part $(BUILD)/signoff/rglru_part/report.json \
-	  --top $(BUILD)/signoff/rglru_top/report.json --bist $(BIST_POWER)/bist.txt
+	  --top $(BUILD)/signoff/rglru_top_eco/report.json --bist $(BIST_POWER)/bist.txt
 
 # README PICTURE
-# doc/layout.png is generated from the routed top by this rule and committed.
-doc/layout.png: $(TOP_FINAL)/rglru_top.def
+# doc/layout.png is generated from the routed top of the hand-off (release 1.4's change on
+# release 1.3's top) by this rule and committed.
+doc/layout.png: $(ECO_FINAL)/rglru_top.def
 	env FLOW_DIR=$(FLOW_DIR) THREADS=4 LEVEL=rglru_top DEF=$< IMAGE=$@ SUPPLY=0 RESOLUTION=0.45 \
 	  PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit $(FLOW_DIR)/common/picture.tcl > $(BUILD)/readme_picture.log 2>&1
@@ -99,7 +106,7 @@ doc/floorplan_part.png: $(BUILD)/rglru_part/final/rglru_part.def
 	  openroad -no_splash -exit $(FLOW_DIR)/common/picture.tcl > $(BUILD)/floorplan_part_picture.log 2>&1
 	convert $(BUILD)/floorplan_part_full.png -resize 50% -colors 64 $@
 
-doc/floorplan_top.png: $(TOP_FINAL)/rglru_top.def
+doc/floorplan_top.png: $(ECO_FINAL)/rglru_top.def
 	env FLOW_DIR=$(FLOW_DIR) THREADS=4 LEVEL=rglru_top DEF=$< IMAGE=$(BUILD)/floorplan_top_full.png \
 	  SUPPLY=0 CELLS=1 RESOLUTION=0.2 PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit $(FLOW_DIR)/common/picture.tcl > $(BUILD)/floorplan_top_picture.log 2>&1
@@ -108,20 +115,24 @@ doc/floorplan_top.png: $(TOP_FINAL)/rglru_top.def
 # SIGN-OFF OF EVERY LEVEL
 # The partition runs first, because the top's levels check reads its verdict. The top's
 # feed points are written again from the floorplan's bumps, so a changed grid shows up
-# as a change of signoff/rglru_top.sources.toml. The hand-off's layout files come first,
-# since the scan checks and the release's faults read the chain files that they trace.
-# The partition's power views stand between the two sign-offs, because the top's reads
-# them, and the top's views, the rest of the hand-off and the power round trip follow it.
+# as a change of signoff/rglru_top.sources.toml. Release 1.3's top is signed off as it
+# stands, and then release 1.4's metal-only change on it, which is the hand-off. The
+# hand-off's layout files come first, since the scan checks and the release's faults read
+# the chain files that they trace. The partition's power views stand between the
+# partition's and the tops' sign-offs, because the tops' read them, and the hand-off top's
+# views, the rest of the hand-off and the power round trip follow its sign-off.
 # SIGNOFF_FLAGS=--release runs the release bars.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: gds-part abstract-part gds-top
+signoff: gds-part abstract-part gds-top gds-eco
 	@status=0; \
 	$(MAKE) -j 4 handoff-layout || status=1; \
 	$(SIGNOFF) run signoff/rglru_part.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rglru_part || status=1; \
 	$(MAKE) -j 3 part-power-views || status=1; \
 	python3 scripts/bump_sources.py $(BUILD)/rglru_top/floorplan signoff/rglru_top.sources.toml || status=1; \
 	$(SIGNOFF) run signoff/rglru_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rglru_top || status=1; \
+	$(MAKE) eco-sources || status=1; \
+	$(SIGNOFF) run signoff/rglru_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rglru_top_eco || status=1; \
 	$(MAKE) -j 3 top-power-views || status=1; \
 	$(MAKE) -j 4 handoff || status=1; \
 	$(MAKE) -j 2 power-round-trip || status=1; \

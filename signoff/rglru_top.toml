@@ -117,36 +117,3 @@ scheme = "other"
 from = ["scan_lockup_*"]
 to = ["u_part0.scan_in"]
 reason = "scan path from the top's segments into the first partition; it carries data only in shift mode, where clk and hclk come from one tester waveform"
-
-# FAULTS OF THE PROJECT'S OWN CHECKS
-# Each plants a bad input in a copy and runs the check that must catch it. They run only at
-# a release, since each runs a simulation or a timing session of the whole unit.
-[[fault]]
-name = "unbalanced_chains"
-build = "python3 tests/faults/chain_file.py drop build/handoff/rglru_top/rglru_top_chains.txt 0 40"
-command = "make chain-balance"
-says = "CHAIN BALANCE FAIL"
-needs = ["build/handoff/rglru_top/rglru_top_chains.txt", "build/handoff/rglru_part/rglru_part_chains.txt"]
-release = true
-
-[[fault]]
-name = "swapped_scan_flops"
-build = "python3 tests/faults/chain_file.py swap build/handoff/rglru_top/rglru_top_chains.txt 3 20"
-command = "make scan-sim"
-says = "shift top: SCAN SHIFT FAIL"
-needs = ["build/handoff/rglru_top/rglru_top_chains.txt", "build/handoff/rglru_part/rglru_part_chains.txt", "build/rglru_part/final/rglru_part.v", "build/rglru_top/final/rglru_top.v"]
-release = true
-
-[[fault]]
-patch = "tests/faults/ring_head_reset.patch"
-command = "make reset-sim"
-says = "reset rtl: RESET X CHECK FAIL"
-needs = ["build/rglru_part/final/rglru_part.v", "build/rglru_top/final/rglru_top.v"]
-release = true
-
-[[fault]]
-patch = "tests/faults/stuck_state_bit.patch"
-command = "make bist-sim BIST_VCD=0"
-says = "bist pass: BIST FAIL"
-needs = ["build/rglru_part/final/rglru_part.v", "build/rglru_top/final/rglru_top.v"]
-release = true
