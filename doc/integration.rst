@@ -359,11 +359,11 @@ on the same edges. Both must be 0 in func and bist. ``test_mode`` is 1 in shift 
 and ``scan_en`` is 1 in shift and falls for exactly one capture pulse.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, and every copy returns the
-same IDCODE (0x2A1F_1001 from release 1.2). ``tdi`` and ``tms`` are sampled on the rising edge of ``tck``,
-and ``tdo`` changes on the falling edge. ``tdo`` is always driven (0 outside Shift-IR and
-Shift-DR) and has no enable, so copies can be chained ``tdo`` to ``tdi`` but their ``tdo``
-pins must never share a wire. ``trst_n`` is held low in shift and capture, since the TAP's
-flops are off the chains.
+same IDCODE (0x3A1F_1001 from release 1.4, 0x2A1F_1001 in releases 1.2 and 1.3). ``tdi``
+and ``tms`` are sampled on the rising edge of ``tck``, and ``tdo`` changes on the falling
+edge. ``tdo`` is always driven (0 outside Shift-IR and Shift-DR) and has no enable, so
+copies can be chained ``tdo`` to ``tdi`` but their ``tdo`` pins must never share a wire.
+``trst_n`` is held low in shift and capture, since the TAP's flops are off the chains.
 
 Memory BIST runs March C- on the block's 20 macros at the core clock of 800 MHz, with
 ``test_mode`` and ``scan_en`` at 0 and ``rst_n`` high.
@@ -376,6 +376,15 @@ Memory BIST runs March C- on the block's 20 macros at the core clock of 800 MHz,
   ``make bist-sim`` on the routed netlists.
 * After BIST every macro word is 0, so the decay stores must be loaded again and every
   sequence must start with ``op_clear``.
+* Software waits for done (bit 1 of the AHB BIST register, or of MBIST_STAT) before it
+  loads the decay stores again, as March C- already requires, since it leaves every word
+  at 0. From release 1.4 a DECAY_DATA write made while BIST is busy, its drain included,
+  gets an ERROR response, stores nothing and leaves DECAY_ADDR as it was. In releases 1.0
+  to 1.3 such a write held the AHB bus until BIST ended, about 1,300 ``hclk`` cycles. A
+  STATUS clear is taken at any time, BIST included.
+* The data phase of a DECAY_DATA write lasts at most 19 ``hclk`` cycles without BIST and
+  20 with it, and that of a STATUS write at most 10 (Interface document, section Decay
+  writes).
 
 Keep-outs
 ---------

@@ -183,7 +183,8 @@ Offset   Name        Type   Reset  Contents
 0x010    DECAY_ADDR  RW     0      bits 9:0, partition in bits 9:8, channel in bits 7:0
 0x014    DECAY_DATA  RW     0      decay word of partition p, lane 2p in bits 15:0 and lane 2p+1
                                    in bits 31:16; a write stores the word and then increments
-                                   DECAY_ADDR (wrapping at 1,024); a read returns the last word
+                                   DECAY_ADDR (wrapping at 1,024), or is refused with ERROR
+                                   while BIST is busy (release 1.4); a read returns the last word
                                    written
 0x020    BIST        RO     0      bit 0 busy, bit 1 done, bits 27:8 fail flags of the 20 macros
 =======  ==========  =====  =====  ================================================================
@@ -192,6 +193,9 @@ STATUS bit 0 reads 1 while the fabric sees the core in reset. Bits 1 to 3 are se
 clock domain and cleared by ``rst_n``. ``decay_special`` is set in the fabric domain when a
 DECAY_DATA write holds a NaN or infinity, and is cleared by ``hresetn``. Each of bits 1 to 4 is
 also cleared by writing 1 to it (release 1.2), as the next section describes.
+
+Fail flag numbering: flags 0 to 7 are the ring macros 0 to 7, flags 8 to 15 the state
+macros of lanes 0 to 7, and flags 16 to 19 the decay macros of partitions 0 to 3.
 
 Clearing status bits
 ~~~~~~~~~~~~~~~~~~~~
@@ -237,14 +241,80 @@ two ``hclk`` cycles after the fabric logic leaves reset returns 0 in bits 0 to 3
 the core holds (as in releases 1.0 and 1.1). A STATUS read made after those two cycles
 tells the master whether a clear cut short by ``hresetn`` was applied.
 
-A DECAY_DATA write is carried into the core clock by a request and acknowledge handshake.
-The AHB data phase is extended (``hreadyout`` low) until the core has taken the word. The
-core takes it as a bubble in the operand stream, so a beat accepted after the write's
-acknowledge reads the new value and a beat accepted before it reads the old value. A write
-to DECAY_DATA while the core is in reset gets an ERROR response and stores nothing.
+Decay writes
+~~~~~~~~~~~~
 
-Fail flag numbering: flags 0 to 7 are the ring macros 0 to 7, flags 8 to 15 the state
-macros of lanes 0 to 7, and flags 16 to 19 the decay macros of partitions 0 to 3.
+A DECAY_DATA write is carried into the core clock by the request and acknowledge handshake
+that also carries a clear. The AHB data phase is extended (``hreadyout`` low) until the
+handshake has completed, acknowledge released included. The core takes the word as a bubble
+in the operand stream: when it sees the request it stops accepting operands (``op_ready``
+low), lets every beat accepted before the request leave the scheduler, and then sends the
+word to the decay store. A beat accepted after the write's acknowledge therefore reads the
+new value, and a beat accepted before it reads the old value. The write is answered OKAY and
+DECAY_ADDR advances by one. A write to DECAY_DATA while the fabric sees the core in reset
+gets an ERROR response and stores nothing.
+
+While BIST is busy the core refuses decay writes (release 1.4). BIST is busy from the
+start's arrival in the core, through the drain before March C- and the run itself, until
+done rises (bit 0 of the BIST register, which the fabric reads through a synchronizer). A
+write that the core has not sent and that it sees in any ``clk`` cycle in which BIST is
+busy, the first cycle in which it sees the request included, is acknowledged at once
+without being sent to the store, and the acknowledge carries a refused flag. The fabric answers ERROR, DECAY_ADDR does not
+advance, and nothing is stored, exactly as for a write cut short by ``rst_n`` (see Resets).
+As after such a write, a DECAY_DATA read returns the refused word, and a NaN or infinity in
+it sets ``decay_special``. In releases 1.0 to 1.3 the core sent no decay write while BIST
+was busy, so the write's data phase lasted through the drain and the whole March C- run,
+about 2,600 ``clk`` or 1,300 ``hclk`` cycles, and held the bus that long, since AHB-Lite has
+no split or retry. A STATUS clear is not refused: the core takes it in any state, BIST and
+its drain included.
+
+Where a decay write meets BIST or a reset, the outcome is decided in the core. Unless
+``hresetn`` drops the transfer, a write that the core has sent to the store is answered OKAY,
+and a write that it has refused is never stored and is answered ERROR:
+
+* A write that the core has sent to the store before BIST becomes busy completes and is
+  answered OKAY. The drain before March C- waits for it as for a beat, and March C- then
+  leaves its word at 0 with every other.
+* A write still waiting for the operand drain when BIST becomes busy is refused in that
+  cycle, also when the core would have sent it in that very cycle. A write first seen while
+  BIST is busy is refused in the first cycle in which the core sees it.
+* A write first seen after BIST ends is taken as any other. The first write after BIST ends
+  waits for the operands accepted since, is stored at the address that DECAY_ADDR holds
+  (refused writes have not moved it), is answered OKAY and advances DECAY_ADDR. March C- has
+  left every word that the master has not written since at 0.
+* If ``rst_n`` is asserted while a write waits for the core, the write ends with ERROR and
+  nothing is stored. A refused write whose acknowledge is up completes its handshake and
+  ends with ERROR, whatever ``rst_n`` does, since neither the acknowledge nor the refused
+  flag is reset with the core. ``rst_n`` also ends BIST, so a write first seen after the
+  core leaves reset is taken as any other.
+* If ``hresetn`` is asserted during a write's handshake, the transfer is dropped. The core
+  stores the word once if it sent it before it saw the request fall, and otherwise not at
+  all, and it never stores a refused write. The fabric raises no new request until the old
+  acknowledge has fallen.
+* If both resets are asserted together, the transfer is dropped, and the core stores a word
+  that it had already sent, or nothing.
+
+The data phase is counted in ``hclk`` cycles from the first cycle after the address phase
+up to and including the cycle at whose end ``hreadyout`` is sampled high, so a transfer
+with no wait state takes 1. The longest data phases, for every phase of ``clk`` against
+``hclk``, with neither reset asserted during the transfer, are:
+
+====================================================================  ========  =======
+Transfer                                                              Response  Longest
+====================================================================  ========  =======
+DECAY_DATA write, no operands in the scheduler                        OKAY      11
+DECAY_DATA write, operands at full rate on the west pins              OKAY      19
+DECAY_DATA write first seen while BIST is busy, drain included        ERROR     11
+DECAY_DATA write still waiting for the drain when BIST becomes busy   ERROR     20
+DECAY_DATA write while the fabric sees the core in reset              ERROR     2
+STATUS write that sends a clear, BIST and its drain included          OKAY      10
+STATUS write that sends no clear                                      OKAY      2
+====================================================================  ========  =======
+
+Without BIST a DECAY_DATA write therefore holds the bus for at most 19 ``hclk`` cycles, and
+with BIST for at most 20, against about 1,300 in releases 1.0 to 1.3. The specification's
+section Refused decay writes derives these figures from the synchronizers and the operand
+drain.
 
 TAP
 ---
@@ -255,7 +325,8 @@ controller to Test-Logic-Reset and the instruction register to IDCODE, asynchron
 ===========  ====  ======  ==================================================================
 Instruction  Code  Length  Data register
 ===========  ====  ======  ==================================================================
-IDCODE       0001  32      0x2A1F_1001 (release 1.2; 0x1A1F_1001 in releases 1.0 and 1.1)
+IDCODE       0001  32      0x3A1F_1001 (release 1.4; 0x2A1F_1001 in releases 1.2 and 1.3;
+                           0x1A1F_1001 in releases 1.0 and 1.1)
 MBIST_CTRL   1000  1       Update-DR with 1 starts BIST
 MBIST_STAT   1001  22      bit 0 busy, bit 1 done, bits 21:2 fail flags of the 20 macros
 BYPASS       1111  1       bypass
@@ -272,12 +343,18 @@ A start from MBIST_CTRL runs March C- on all 20 macros at once at the core clock
 ignored while ``rst_n`` is asserted or while BIST is busy.
 
 On a start the scheduler stops accepting operands and ring commands (``op_ready`` and
-``kv_ready`` low), lets every beat, write-back, ring write and sweep in flight finish, and
-then the controller takes the macros. The fail flags are cleared at the start and set by
-any read that differs from the expected pattern. When the test ends, busy falls, done rises,
-and the ports accept traffic again. March C- leaves every word of every macro at 0, so after
-BIST the decay stores must be loaded again, every sequence must start with ``op_clear``, and
-the window is empty (fill count 0).
+``kv_ready`` low), lets every beat, write-back, decay write already sent to the store, ring
+write and sweep in flight finish, and then the controller takes the macros. The fail flags
+are cleared at the start and set by any read that differs from the expected pattern. When
+the test ends, busy falls, done rises, and the ports accept traffic again. March C- leaves
+every word of every macro at 0, so after BIST the decay stores must be loaded again, every
+sequence must start with ``op_clear``, and the window is empty (fill count 0).
+
+From the start until done rises, the drain included, a DECAY_DATA write is refused with
+ERROR and stores nothing (release 1.4, see Decay writes), so no write holds the bus through
+BIST. A STATUS clear is taken at once throughout. The master therefore loads the decay
+stores only after it has seen done, in bit 1 of the BIST register or of MBIST_STAT. A write
+made after done is read as 1 is taken as any other.
 
 Resets
 ------
@@ -313,7 +390,7 @@ first cycle after the port's ready is seen high.
   cycle before its logic is reset. If ``rst_n`` is asserted while a write waits for the
   core, the write ends with ERROR, DECAY_ADDR does not advance, and nothing is stored.
   A write whose acknowledge and the core's reset reach the fabric clock in the same cycle is
-  answered OKAY.
+  answered as the acknowledge says: OKAY if the core took the write, ERROR if it refused it.
 * A BIST start made through the TAP while ``rst_n`` is asserted, or in the first three
   ``clk`` cycles after the core leaves reset, is not taken.
 * The TAP's BIST start toggle is cleared only by ``trst_n``, never by a TMS reset into
@@ -321,7 +398,9 @@ first cycle after the port's ready is seen high.
   power-up ``trst_n`` the toggle is unknown until ``tck`` runs, so ``tck`` must run while
   ``trst_n`` is low at power-up.
 
-Memory BIST takes the macros only when nothing is in flight. While the scheduler drains
-before BIST, a DECAY_DATA write waits, so its AHB data phase can last for the whole BIST run
-(about 2,600 ``clk`` cycles). When BIST starts, a half-written ring token is dropped, and an
-operand run left open stays open.
+Memory BIST takes the macros only when nothing is in flight, a decay write already sent to
+the store included. A DECAY_DATA write that the core sees while BIST is busy, during the
+drain before March C- too, is refused with ERROR and stores nothing (release 1.4, see Decay
+writes). In releases 1.0 to 1.3 such a write waited, and its data phase could last for the
+whole BIST run (about 2,600 ``clk`` cycles). When BIST starts, a half-written ring token is
+dropped, and an operand run left open stays open.

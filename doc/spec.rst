@@ -124,7 +124,10 @@ Crossings:
   acknowledge handshake. What the core takes with a request (command, mask, decay word and
   address) sits in fabric registers without a reset that load only while the request and
   the acknowledge are both low, so it is held from the request's rise until the
-  acknowledge falls. The core reads it only while its synchronized request is high.
+  acknowledge falls. The core reads it only while its synchronized request is high. From
+  release 1.4 the core's refused flag goes back the same way: it is held while the
+  acknowledge is high, and the fabric reads it only while its synchronized acknowledge is
+  high.
 * Core status and BIST status go to ``hclk`` and ``tck`` through two-flop synchronizers.
   The fail flags are read only while done is set, when they are stable.
 * The BIST start goes from ``tck`` to ``clk`` as a toggle through a two-flop synchronizer.
@@ -205,6 +208,8 @@ The interface document settles each of these:
 * ring writes against a sweep on one macro, and an overwrite of a slot the sweep has not
   read (ring commands)
 * AHB accesses to core resources while the core is in reset (ERROR response)
+* a decay write against a BIST start, BIST and its drain, and the first write after BIST
+  (decay writes, refused with ERROR from release 1.4)
 * entering or leaving BIST with traffic in flight (drain first, ports closed)
 * protocol errors on ``op_first``, ``op_last`` and channel order (discarded and flagged)
 * NaN, infinity and subnormal inputs (arithmetic)
@@ -214,12 +219,13 @@ The interface document settles each of these:
 Status clearing and the decay request
 -------------------------------------
 
-STATUS bits 1 to 4 are write-one-to-clear, and the TAP IDCODE is 0x2A1F_1001. The
-registers that the core samples with a decay request are held from the request's rise
-until the acknowledge falls, whatever the fabric reset does in between, so a fabric reset
-during a request can never turn it into a write that the master did not make. The
-interface document gives the behaviour at the pins. Both came in release 1.2 and are part
-of the design from release 1.3 on (doc/release.rst). The registers involved are:
+STATUS bits 1 to 4 are write-one-to-clear, and the TAP IDCODE is 0x2A1F_1001 (version
+field 2; release 1.4 makes it 0x3A1F_1001, below). The registers that the core samples
+with a decay request are held from the request's rise until the acknowledge falls,
+whatever the fabric reset does in between, so a fabric reset during a request can never
+turn it into a write that the master did not make. The interface document gives the
+behaviour at the pins. Both came in release 1.2 and are part of the design from release
+1.3 on (doc/release.rst). The registers involved are:
 
 ==============================  =====================================================
 Register                        Role
@@ -237,12 +243,109 @@ Register                        Role
 ``op_sched.fp_special``         cleared by the core's clear
 ``kv_ring.kv_proto_err``        cleared by the core's clear
 ``op_sched.decay_taken``        acknowledges a clear in the first cycle it is seen
-``tap_ctrl`` data register      captures IDCODE 0x2A1F_1001
+``tap_ctrl`` data register      captures IDCODE 0x2A1F_1001 (0x3A1F_1001 from
+                                release 1.4)
 ==============================  =====================================================
 
 The clear reaches each sticky bit through its own feedback: the bit's set logic is left as
 it is, and the bit reads itself as zero in the cycle of its clear. An event in that cycle
 therefore leaves the bit set.
+
+Refused decay writes (release 1.4)
+----------------------------------
+
+Release 1.4 changes one behaviour of the register port, and the TAP IDCODE, by a metal-only
+change of release 1.3's layout. In releases 1.0 to 1.3 the scheduler sends no decay write
+while ``bist_req`` is high, so a DECAY_DATA write that met BIST held its AHB data phase
+through the drain and the whole March C- run, about 2,600 ``clk`` or 1,300 ``hclk`` cycles.
+From release 1.4 the core acknowledges at once, without sending it to the store, a decay
+write request that it sees in any cycle in which ``bist_req`` is high, the first cycle in
+which it sees the request included, and marks it refused. The fabric answers ERROR,
+DECAY_ADDR does not advance and nothing is stored, as for a write cut short by a core reset.
+A write sent before ``bist_req`` rises completes and is answered OKAY, a write first seen
+after ``bist_req`` falls is taken as any other, and a STATUS clear is taken in any state as
+before. The interface document gives the behaviour at the pins (sections Decay writes and
+Memory BIST). The registers involved are:
+
+==============================  =====================================================
+Register                        Role
+==============================  =====================================================
+``op_sched.decay_refused``      the refused flag, no reset, beside the acknowledge
+``op_sched.decay_taken``        the acknowledge, raised at once in any cycle in
+                                which a waiting write is seen with ``bist_req``
+                                high, as for a clear
+``ahb_regs.abort``              set by a refused acknowledge as by a core reset, so
+                                the write ends with ERROR and DECAY_ADDR stays
+``tap_ctrl`` data register      captures IDCODE 0x3A1F_1001 (version field 3)
+==============================  =====================================================
+
+The flag needs no synchronizer of its own. It loads only while the acknowledge is low, so
+it is written at the ``clk`` edge at which the acknowledge rises, from the same cycle's
+terms, and it is held until the acknowledge falls. The fabric reads it only in
+DECAY_WAIT_ACK, at the edge after the one at which its synchronized acknowledge first reads
+high: at least two ``hclk`` periods after the flag settled, and before the acknowledge can
+fall, since the acknowledge falls only after the core has seen that same edge drop the
+request. The flag is thus data qualified by the existing four-phase handshake, as the
+decay word is in the other direction, and the existing bound of one ``clk`` period on paths
+from ``clk`` to ``hclk`` times it. The AHB ID register is unchanged.
+
+The data phase of a decay write or a clear is counted in ``hclk`` cycles from the first
+cycle after the address phase up to and including the cycle at whose end ``hreadyout`` is
+sampled high. Both synchronizers of the handshake have two flops, ``clk`` is 1.25 ns and
+``hclk`` 2.5 ns, and the clocks are asynchronous, so each crossing adds up to one cycle of
+its destination clock. The terms are:
+
+* one ``hclk`` cycle in DECAY_LOAD (or CLEAR_LOAD), at whose end the request rises;
+* phi, from that edge to the first ``clk`` edge that samples the request, with
+  0 < phi <= 1.25 ns, and one more ``clk`` edge to the synchronizer's output; the core
+  first sees the request in the cycle after it, s1;
+* m ``clk`` cycles from s1 to the cycle in which the core takes the request, at whose end
+  the acknowledge rises, 2.5 ns + phi + 1.25 ns * m after the request;
+* the first ``hclk`` edge after that, which samples the acknowledge, one edge more to the
+  synchronizer's output and one to DECAY_WAIT_RELEASE, where the request falls;
+* phi and two ``clk`` edges for the fall: the acknowledge falls phi after the next ``hclk``
+  edge, and in every phase the edge after that samples it;
+* one edge to the synchronizer's output, one to IDLE (or ERROR_FIRST), and the cycle in
+  which ``hreadyout`` is sampled high, with one more for ERROR_SECOND.
+
+A write answered OKAY then takes N = 9 + floor((2.5 ns + phi + 1.25 ns * m) / 2.5 ns)
+cycles, and one answered ERROR N + 1. The longest N comes with phi = 1.25 ns: a ``clk``
+edge falls on the ``hclk`` edge that raises the request and misses it, and with an odd m
+the acknowledge then rises on an ``hclk`` edge and misses it too.
+
+* A clear is taken in s1 (m = 0): 10 cycles in every phase, BIST and its drain included.
+* A write first seen with ``bist_req`` high is refused in s1 (m = 0): 11 cycles, ERROR, in every
+  phase.
+* A write with nothing in the scheduler is captured in s1 and sent in s2, once
+  ``decay_pending`` is set (m = 1): 10 cycles, or 11 with phi = 1.25 ns.
+* A write behind operands at full rate waits for the drain, m <= 17: at most 19 cycles, 18
+  unless phi = 1.25 ns.
+* A write still waiting for the drain when ``bist_req`` rises is refused in that cycle,
+  which is no later than the cycle in which it would have been sent (m <= 17): at most 20
+  cycles, ERROR.
+
+The drain gives m <= 17. ``drained`` needs ``ready_q`` low and the pin register and both
+skid entries empty, and a write is sent only once ``decay_pending`` is set, from s2 on.
+The scheduler takes its last operand at the end of s1, so at most three beats are left at
+s2, in the pin register, the skid head and the skid tail. Beats leave in order, each in
+the cycle whose phase equals its position, so each leaves at most four cycles after the one
+before. A load (``op_first`` without ``op_clear``) also waits while a write-back of its word
+is among the ``HAZARD_WINDOW`` = ``PART_WRITE_DELAY`` - ``PART_READ_DELAY`` = 7 pending
+entries: after the last beat of a word leaves in cycle d, a load of that word leaves at
+d + 9 at the earliest, the first cycle of phase 0 after d + 7. The longest drain has the
+last beat of a word leave in s0, a discarded beat after it, a load of the same word in the
+skid head, held to s9, and two beats of position 0 that each open a run, leaving from the
+tail and the pin register in s13 and s17. The scheduler is drained in s18 and sends the
+write there: m = 17. A last beat in s1 leaves room for only two beats behind it (m = 14),
+one in s-1 or earlier gives m <= 16, and a drain with no hazard hold m <= 13. Traffic that
+keeps the run rules never has two beats of position 0 behind a held load and drains sooner.
+
+The margins: at m = 17 and phi = 1.25 ns the acknowledge rises 25.0 ns after the request,
+on an ``hclk`` edge, and the bounds of 19 and 20 cycles hold up to m = 18, one ``clk``
+cycle more than the drain can take. A clear or a refusal in s1 raises the acknowledge at
+most 3.75 ns after the request, one ``clk`` period before the edge that would add a cycle.
+Without BIST a DECAY_DATA write holds the bus for at most 19 ``hclk`` cycles, and with BIST
+for at most 20, against about 1,300 in release 1.3.
 
 Size
 ----
