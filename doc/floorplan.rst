@@ -368,6 +368,73 @@ Dropping any one of the partition's clusters 0 to 9 fails the reach, and droppin
 or 12 does not, since the placement covers rows and the registers near those three also
 lie within reach of their neighbours.
 
+Spare cells in use
+~~~~~~~~~~~~~~~~~~
+
+A change in metal only wires some spares into the logic, and its stage lists them in
+``build/rglru_top_eco/final/rglru_top_spares_used.txt``. Each line starts with one
+instance name as in the DEF, and the rest of the line, lines that start with ``#`` and
+blank lines are ignored. ``SPARES_USED=FILE`` on the make command line hands the list to
+the top's floorplan check, chain trace, spare inventory, size breakdown and design figures.
+Empty or unset means that no spare is in use, as for release 1.3's top, and the partition's
+runs always get an empty list. Each of them stops on a listed name that is no ``spare_*``
+cell, and each fails when a spare that the list leaves out is wired in.
+
+In the floorplan check a listed cell is a design cell. The ties, open outputs, chain file,
+fixed and area items hold only the free spares, and the reach counts a listed register
+among the registers and measures to boxes of free cells. The content and west-end items
+still count every placed cell, since a change in metal only can neither add nor move one,
+and the west end gives how many of each kind are in use. ``spares:in_use`` appears only
+with a list and fails on a name that is no spare cell or on a listed spare that still
+reads only its tie net and drives nothing. The design figures count the listed cells with
+the design, not the spares. The size breakdown counts them as ``spare cells in use`` in the
+placed table and keeps them in the final netlist's cones. A listed register takes the unit
+of most registers in its input cone, or else of the endpoints it drives. On the nine cells
+that release 1.4's metal-only stage listed, this gave ``op_sched``, ``ahb_regs`` and
+``tap_ctrl`` as the notes in the list do.
+
+We tried the checks on a copy of release 1.3's final top with a spare flop and a spare AO32
+wired in by hand. ``spare_6_sdfh_0`` takes the clock (``clknet_leaf_63_clk``) and scan
+enable of ``u_op_sched.ready_pin$_DFF_P_`` and follows it on chain 0, and
+``spare_6_ao32_0`` reads the net on that flop's D and drives the spare's D::
+
+    python3 tests/faults/spares.py wire build/rglru_top/final/rglru_top.def W/rglru_top.def \
+      spare_6_sdfh_0 spare_6_ao32_0 'u_op_sched.ready_pin$_DFF_P_'
+    python3 tests/faults/spares.py chain build/rglru_top/place/chains.txt W/chains.txt 0 spare_6_sdfh_0
+
+``tests/faults/def_to_db.tcl``, run by the place-and-route tool as the flow runs its
+scripts, saves such a DEF as a database and a netlist, and ``tests/faults/spares.py judged``
+writes a copy of the top's sign-off report that counts the copy among the files it judged,
+for the size breakdown. With an empty list every check failed, and with both cells listed
+every spare item passed:
+
+===============  ================================  ============================
+Check            Empty list                        Both cells listed
+===============  ================================  ============================
+floorplan check  ``spares:ties`` (5 pins),         every spare item, 556 free
+                 ``spares:clock_scan_ties`` (3),   cells, 1.84% of cell area,
+                 ``spares:outputs`` (2),           ``sdfh 16 of 16 (1 in use)``
+                 ``spares:chains`` (1)
+chain trace      1 spare cells are on a chain,     986 flops on chain 0,
+                 first spare_6_sdfh_0              23,701 in all
+spare inventory  2 spare cells are wired in but    15 flops and 71 AO32 free
+                 not listed as in use              in the west end
+size breakdown   7 pins of spare cells not listed  PASS, both cells in
+                 as in use are wired in            ``op_sched``
+design figures   no result: spare_6_ao32_0/A1 is   556 spare cells (66.5 um2,
+                 wired to _16024_, but the spare   1.84 %), 2 in use
+                 is not in use
+===============  ================================  ============================
+
+A list that also named ``spare_99_sdfh_0`` stopped all five, and one that also named the
+unwired ``spare_6_sdfh_1`` failed ``spares:in_use``. The floorplan check also failed
+``utilization`` (92.1%, since a final DEF holds fill) and ``scan:links`` (22 links, since
+the placement's chain file is read against the final netlist) on this copy, as it does on
+an unchanged copy of the final DEF. It reads a routed DEF only since its signal-wire item
+decodes each wire, because this build of OpenROAD has no ``odb::dbWire_getShapes``. With an
+empty list ``make check-floorplan`` and ``make check-floorplan-top`` wrote the same logs as
+before on release 1.3's placed layouts.
+
 Results
 -------
 

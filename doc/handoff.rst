@@ -437,6 +437,35 @@ A spare flop that the change uses is wired as the layout flow wires its own:
 The inputs that a rewired cell leaves unused stay on the tie net, and a logic 1 comes from
 the cluster's ``TIEHIx1``.
 
+Spare cells in use
+~~~~~~~~~~~~~~~~~~
+
+The metal-only stage lists the spares that it wired in, one name at the start of each line,
+in ``build/rglru_top_eco/final/rglru_top_spares_used.txt`` (Floorplan and placement,
+section Spare cells in use). ``make handoff SPARES_USED=FILE`` passes the list to the top's
+chain trace and spare inventory, and both are written again when the list changes. The
+trace takes a listed flop as a design flop, which must sit on a chain, and still stops on
+any other spare on a chain. The inventory's tables and largest change count free cells
+only, and a section ``IN USE`` gives each listed cell with its type and region. It stops on
+a listed name that is no spare cell and on a spare that is wired in but not listed.
+
+We tried both on a copy of release 1.3's final top with ``spare_6_sdfh_0`` wired into
+chain 0 after ``u_op_sched.ready_pin$_DFF_P_`` and ``spare_6_ao32_0`` driving its D:
+
+================  ==============================================  ==============================
+File              Empty list                                      Both cells listed
+================  ==============================================  ==============================
+chain file        stopped: 1 spare cells are on a chain, first    chain 0 of 986 flops, 23,701
+                  spare_6_sdfh_0                                  in all
+spare inventory   stopped: 2 spare cells are wired in but not     west end 15 flops and 71 AO32
+                  listed as in use, such as spare_6_ao32_0,       free, both cells under
+                  spare_6_sdfh_0                                  ``IN USE``
+================  ==============================================  ==============================
+
+A spare flop inverts like every other, so chain 0 of that copy reads ``inverts no``. A list
+that also named ``spare_99_sdfh_0`` stopped both. With an empty list both files of each
+level came out byte for byte as in release 1.3's hand-off.
+
 What is not covered
 -------------------
 

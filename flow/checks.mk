@@ -62,13 +62,13 @@ FIGURE_PARTS := $(FIGURES_DIR)/parts
 FIGURE_ENV = FLOW_DIR=$(FLOW_DIR) THREADS=1 PART_ABSTRACT=$(abspath $(CHECK_PART_ABSTRACT)) \
   SLVT_LIMIT=$(FIGURES_SLVT_LIMIT) HOLD_LIMIT=$(FIGURES_HOLD_LIMIT)
 
-# $(1) level, $(2) route folder, $(3) final folder
+# $(1) level, $(2) route folder, $(3) final folder, $(4) list of the spare cells in use
 define level_figures
 $(FIGURE_PARTS)/$(1)_area.txt: FORCE | $(2)/10_final.odb
 	@mkdir -p $$(@D)
 	@rm -f $$@
 	@echo "design figures: $(1) area"
-	-@env $$(FIGURE_ENV) LEVEL=$(1) FIGURE=area ROUTE_DIR=$(2) OUT=$$@ \
+	-@env $$(FIGURE_ENV) LEVEL=$(1) FIGURE=area ROUTE_DIR=$(2) SPARES_USED=$(4) OUT=$$@ \
 	  $$(call run_pnr,scripts/design_figures.tcl,$$(@:.txt=.log))
 
 $(FIGURE_PARTS)/$(1)_hold_%.txt: FORCE | $(2)/10_final.odb $(3)/$(1).spef
@@ -81,7 +81,7 @@ $(FIGURE_PARTS)/$(1)_hold_%.txt: FORCE | $(2)/10_final.odb $(3)/$(1).spef
 endef
 
 $(eval $(call level_figures,rglru_part,$(CHECK_PART_ROUTE),$(CHECK_PART_FINAL)))
-$(eval $(call level_figures,rglru_top,$(CHECK_TOP_ROUTE),$(CHECK_TOP_FINAL)))
+$(eval $(call level_figures,rglru_top,$(CHECK_TOP_ROUTE),$(CHECK_TOP_FINAL),$(SPARES_USED_FILE)))
 
 $(FIGURE_PARTS)/rglru_top_ports_%.txt: FORCE | $(FLAT_INPUTS)
 	@mkdir -p $(@D)

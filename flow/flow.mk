@@ -4,6 +4,11 @@
 FLOW_DIR := $(CURDIR)/flow
 # Placement results depend on the thread count, so it is fixed.
 PLACE_THREADS := 6
+# A file of the top's spare cells that a metal-only change wired in, one name a line. The
+# project's checks count them as design cells. Empty means none, as in the partition. The
+# partition's runs set it empty, since make passes a command-line value to every recipe.
+SPARES_USED ?=
+SPARES_USED_FILE = $(if $(SPARES_USED),$(abspath $(SPARES_USED)))
 
 PART_NETLIST ?= $(BUILD)/rglru_part/synth/synth.v
 PART_SDC ?= constraints/rglru_part/func.sdc
@@ -87,14 +92,14 @@ place-top: $(TOP_PLACE)/6_placed.odb $(TOP_PLACE)/6_placed.png
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(PART_PLACE)/6_placed.odb
-	env FLOW_DIR=$(FLOW_DIR) THREADS=$(PLACE_THREADS) LEVEL=rglru_part PLACE_DIR=$(PART_PLACE) \
+	env FLOW_DIR=$(FLOW_DIR) THREADS=$(PLACE_THREADS) LEVEL=rglru_part PLACE_DIR=$(PART_PLACE) SPARES_USED= \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(PART_PLACE)/check_floorplan.log 2>&1 \
 	  || { grep FAIL $(PART_PLACE)/check_floorplan.log; exit 1; }
 	tail -n 1 $(PART_PLACE)/check_floorplan.log
 
 check-floorplan-top: $(TOP_PLACE)/6_placed.odb
 	env FLOW_DIR=$(FLOW_DIR) THREADS=$(PLACE_THREADS) LEVEL=rglru_top PLACE_DIR=$(TOP_PLACE) \
-	  PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) \
+	  PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) SPARES_USED=$(SPARES_USED_FILE) \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(TOP_PLACE)/check_floorplan.log 2>&1 \
 	  || { grep FAIL $(TOP_PLACE)/check_floorplan.log; exit 1; }
 	tail -n 1 $(TOP_PLACE)/check_floorplan.log

@@ -16,6 +16,7 @@ SDC_HELPER := /opt/signoff/sdc.tcl
 
 handoff_dir_rglru_part := $(BUILD)/rglru_part
 handoff_dir_rglru_top := $(BUILD)/rglru_top
+handoff_spares_used_rglru_top = $(SPARES_USED_FILE)
 
 # $(1) level
 handoff_finals = $(handoff_dir_$(1))/route/10_final.odb $(addprefix $(handoff_dir_$(1))/final/$(1).,def v spef gds)
@@ -65,18 +66,19 @@ $(HANDOFF)/$(1)/$(1)_pins.txt: $(HANDOFF)/$(1)/$(1).lef $(HANDOFF_SCRIPTS)/lef_p
 	$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/lef_pins.py $$< --out $$@
 
 # SCAN CHAINS
-$(HANDOFF)/$(1)/$(1)_chains.txt: $(HANDOFF_WORK)/$(1)/final.sum $(HANDOFF_SCRIPTS)/chains.tcl $(3)
+$(HANDOFF)/$(1)/$(1)_chains.txt: $(HANDOFF_WORK)/$(1)/final.sum $(HANDOFF_SCRIPTS)/chains.tcl $(3) $(handoff_spares_used_$(1))
 	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
 	env FLOW_DIR=$(FLOW_DIR) THREADS=1 LEVEL=$(1) DB=$(abspath $(handoff_dir_$(1)))/route/10_final.odb \
-	  OUT=$(abspath $$@) $(2) \
+	  OUT=$(abspath $$@) SPARES_USED=$(handoff_spares_used_$(1)) $(2) \
 	  $$(call run_pnr,$(HANDOFF_SCRIPTS)/chains.tcl,$(HANDOFF_WORK)/$(1)/chains.log)
 	@tail -n 1 $(HANDOFF_WORK)/$(1)/chains.log
 
 # SPARE CELLS
-$(HANDOFF)/$(1)/$(1)_spares.txt: $(HANDOFF_WORK)/$(1)/final.sum $(HANDOFF_SCRIPTS)/spares.py $(FLOW_DIR)/$(1)/settings.tcl
+$(HANDOFF)/$(1)/$(1)_spares.txt: $(HANDOFF_WORK)/$(1)/final.sum $(HANDOFF_SCRIPTS)/spares.py $(FLOW_DIR)/$(1)/settings.tcl \
+  $(handoff_spares_used_$(1))
 	@mkdir -p $(HANDOFF)/$(1)
 	$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/spares.py --level $(1) --def $(handoff_dir_$(1))/final/$(1).def \
-	  --settings $(FLOW_DIR)/$(1)/settings.tcl --out $$@
+	  --settings $(FLOW_DIR)/$(1)/settings.tcl $(if $(handoff_spares_used_$(1)),--spares-used $(handoff_spares_used_$(1))) --out $$@
 
 # FLATTENED CONSTRAINTS
 # Each mode is read at each corner in a session of its own, as sign-off reads it, and the

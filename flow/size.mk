@@ -16,4 +16,5 @@ size-breakdown:
 	  --part-def $(PART_FINAL)/rglru_part.def --top-def $(TOP_FINAL)/rglru_top.def \
 	  --part-final $(PART_FINAL)/rglru_part.v --top-final $(TOP_FINAL)/rglru_top.v \
 	  --part-report $(BUILD)/signoff/rglru_part/report.json --top-report $(BUILD)/signoff/rglru_top/report.json \
+	  $(if $(SPARES_USED_FILE),--top-spares-used $(SPARES_USED_FILE)) \
 	  > $(SIZE_DIR)/size_breakdown.log 2>&1; status=$$?; cat $(SIZE_DIR)/size_breakdown.log; exit $$status

@@ -203,13 +203,18 @@ check pins:edges [expr {[llength $wrong_edge] == 0}] "[llength $wrong_edge] off 
 check pins:layers [expr {[llength $wrong_layer] == 0}] "[llength $wrong_layer] above $target($level,top_layer)"
 
 # SIGNAL WIRES
+# A placed DEF has none. A routed one is decoded, and each point or rectangle of a wire
+# above the top layer counts.
 set high_wires 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     continue
   }
-  foreach shape [odb::dbWire_getShapes [$net getWire]] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_layer} {
+  $decoder begin [$net getWire]
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT $odb::dbWireDecoder_RECT] \
+      && [[$decoder getLayer] getRoutingLevel] > $top_layer} {
       incr high_wires
     }
   }
@@ -346,13 +351,36 @@ proc box_distance {box x y} {
   return [expr {hypot(max($x0 - $x, 0, $x - $x1), max($y0 - $y, 0, $y - $y1))}]
 }
 
+# SPARES_USED names a file of the spare cells that a metal-only change wired in, one at
+# the start of each line. They are design cells for the ties, outputs, chains, reach and
+# share. The content and the west end count every placed cell, since such a change can
+# neither add nor move one.
+set spares_used {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  set file [open $::env(SPARES_USED)]
+  foreach line [split [read $file] \n] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match #* $line]} {
+      dict set spares_used [lindex [split $line] 0] 1
+    }
+  }
+  close $file
+}
+proc in_use {inst} {
+  return [dict exists $::spares_used [$inst getName]]
+}
+
 set spares {}
+set free {}
 set spare_names {}
 set clusters {}
 foreach inst $cells {
   set name [$inst getName]
   if {[string match spare_* $name]} {
     lappend spares $inst
+    if {![in_use $inst]} {
+      lappend free $inst
+    }
     if {[regexp {^spare_(\d+)_([a-z0-9]+)_(\d+)$} $name -> cluster kind]} {
       dict lappend clusters $cluster $inst
     } else {
@@ -361,15 +389,48 @@ foreach inst $cells {
   }
 }
 
+# in use
+# Every listed cell must be a spare cell that has left its tie net or drives a net.
+set unknown [lmap name [dict keys $spares_used] {
+  expr {[string match spare_* $name] && [$block findInst $name] ne "NULL" ? [continue] : $name}
+}]
+set unwired {}
+foreach inst $spares {
+  if {![in_use $inst]} {
+    continue
+  }
+  regexp {^spare_(\d+)_} [$inst getName] -> cluster
+  set wired 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+      continue
+    }
+    if {[$iterm getIoType] eq "INPUT" ? [$net getName] ne "spare_${cluster}_low" \
+      : [llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+      set wired 1
+    }
+  }
+  if {!$wired} {
+    lappend unwired [$inst getName]
+  }
+}
+set in_use_note ""
+if {[dict size $spares_used]} {
+  check spares:in_use [expr {[llength $unknown] == 0 && [llength $unwired] == 0}] \
+    "[dict size $spares_used] listed, [llength $unknown] no spare cell, [llength $unwired] not wired [lrange [concat $unknown $unwired] 0 4]"
+  set in_use_note " ([dict size $spares_used] more in use)"
+}
+
 # placed and fixed
 set loose {}
-foreach inst $spares {
+foreach inst $free {
   if {[$inst getPlacementStatus] ne "FIRM"} {
     lappend loose "[$inst getName]:[$inst getPlacementStatus]"
   }
 }
-check spares:fixed [expr {[llength $spares] > 0 && [llength $loose] == 0}] \
-  "[llength $spares] spare cells in [dict size $clusters] clusters, [llength $loose] not FIXED [lrange $loose 0 4]"
+check spares:fixed [expr {[llength $free] > 0 && [llength $loose] == 0}] \
+  "[llength $free] spare cells$in_use_note in [dict size $clusters] clusters, [llength $loose] not FIXED [lrange $loose 0 4]"
 
 # content against the settings
 proc expected_content {content} {
@@ -386,7 +447,14 @@ dict for {cluster members} $clusters {
   set y0 [tcl::mathfunc::min {*}[lmap inst $members {[$inst getBBox] yMin}]]
   set x1 [tcl::mathfunc::max {*}[lmap inst $members {[$inst getBBox] xMax}]]
   set y1 [tcl::mathfunc::max {*}[lmap inst $members {[$inst getBBox] yMax}]]
-  dict set cluster_box $cluster [list $x0 $y0 $x1 $y1]
+  set reachable [lmap inst $members {expr {[in_use $inst] ? [continue] : $inst}}]
+  if {[llength $reachable]} {
+    dict set cluster_box $cluster [list \
+      [tcl::mathfunc::min {*}[lmap inst $reachable {[$inst getBBox] xMin}]] \
+      [tcl::mathfunc::min {*}[lmap inst $reachable {[$inst getBBox] yMin}]] \
+      [tcl::mathfunc::max {*}[lmap inst $reachable {[$inst getBBox] xMax}]] \
+      [tcl::mathfunc::max {*}[lmap inst $reachable {[$inst getBBox] yMax}]]]
+  }
   if {[llength $spare_rich_region] == 4} {
     lassign $spare_rich_region rx0 ry0 rx1 ry1
     if {[um $x0] >= $rx0 && [um $x0] < $rx1 && [um $y0] >= $ry0 && [um $y0] < $ry1} {
@@ -417,7 +485,8 @@ check spares:content [expr {[llength $wrong_content] == 0}] \
   "[dict size $clusters] clusters, [llength $rich_clusters] rich, [llength $wrong_content] differ from the settings [lrange $wrong_content 0 4]"
 
 # ties and open outputs
-# Each cluster's net spare_N_low must have its own TIELO as its one driver.
+# Each cluster's net spare_N_low must have its own TIELO as its one driver. A cell in use
+# may keep unused inputs on it.
 set untied {}
 set tied_pins 0
 set flop_pins 0
@@ -435,6 +504,9 @@ dict for {cluster members} $clusters {
   }
   set tie_ok [expr {$drivers eq [list spare_${cluster}_tielo_0/L] && [llength [$low getBTerms]] == 0}]
   foreach inst $members {
+    if {[in_use $inst]} {
+      continue
+    }
     set master [[$inst getMaster] getName]
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
@@ -472,7 +544,7 @@ check spares:outputs [expr {[llength $driving] == 0}] "[llength $driving] spare 
 set chained {}
 dict for {chain elements} $chains {
   foreach element $elements {
-    if {[string match spare_* [lindex [split [lindex $element 1] /] end]]} {
+    if {[string match spare_* [lindex [split [lindex $element 1] /] end]] && ![dict exists $spares_used [lindex $element 1]]} {
       lappend chained $chain:[lindex $element 1]
     }
   }
@@ -480,12 +552,13 @@ dict for {chain elements} $chains {
 check spares:chains [expr {[llength $chained] == 0}] "[llength $chained] spare cells in [file tail $chain_file] [lrange $chained 0 4]"
 
 # reach
-# Every register but the spares, from its centre to the nearest cluster's bounding box.
+# Every register but the free spares, from its centre to the nearest cluster's bounding
+# box of free cells.
 set registers 0
 set worst 0.0
 set worst_name none
 foreach inst $cells {
-  if {![is_register [$inst getMaster]] || [string match spare_* [$inst getName]]} {
+  if {![is_register [$inst getMaster]] || ([string match spare_* [$inst getName]] && ![in_use $inst])} {
     continue
   }
   incr registers
@@ -515,7 +588,7 @@ foreach inst $cells {
   }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   set cell_area [expr {$cell_area + $area}]
-  if {[string match spare_* [$inst getName]]} {
+  if {[string match spare_* [$inst getName]] && ![in_use $inst]} {
     set spare_area [expr {$spare_area + $area}]
   }
 }
@@ -526,18 +599,21 @@ check spares:area [expr {$spare_area > 0 && $spare_share <= $target(spare_share)
 # west end capacity
 if {[info exists target($level,west_spares)]} {
   set carried [dict create sdfh 0 ao32 0 dll 0 inv 0]
+  set taken [dict create sdfh 0 ao32 0 dll 0 inv 0]
   foreach cluster $rich_clusters {
     foreach inst [dict get $clusters $cluster] {
       regexp {^spare_\d+_([a-z0-9]+)_\d+$} [$inst getName] -> kind
       if {[dict exists $carried $kind]} {
         dict incr carried $kind
+        dict incr taken $kind [in_use $inst]
       }
     }
   }
   set short {}
   set figures {}
   foreach {kind least} $target($level,west_spares) {
-    lappend figures "$kind [dict get $carried $kind] of $least"
+    set note [expr {[dict get $taken $kind] ? " ([dict get $taken $kind] in use)" : ""}]
+    lappend figures "$kind [dict get $carried $kind] of $least$note"
     if {[dict get $carried $kind] < $least} {
       lappend short $kind
     }

@@ -61,6 +61,44 @@ if {$figure eq "area"} {
   }
   set core_area [expr {double([$core dx]) * ([$core yMax] - $strip_top) / $dbu / $dbu}]
 
+  # SPARE CELLS IN USE
+  # SPARES_USED names a file of the spare cells that a metal-only change wired in, one at
+  # the start of each line, and these count as design cells. Every other spare must still
+  # read only its cluster's tie net and drive nothing, so a list that leaves out a wired
+  # spare stops the run, as does a name that is no spare cell.
+  set spares_used {}
+  if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    set file [open $::env(SPARES_USED)]
+    foreach line [split [read $file] \n] {
+      set line [string trim $line]
+      if {$line ne "" && ![string match #* $line]} {
+        dict set spares_used [lindex [split $line] 0] 1
+      }
+    }
+    close $file
+  }
+  foreach name [dict keys $spares_used] {
+    if {![string match spare_* $name] || [$block findInst $name] eq "NULL"} {
+      error "$::env(SPARES_USED) names $name, which is no spare cell of $level"
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || [dict exists $spares_used [$inst getName]]} {
+      continue
+    }
+    regexp {^spare_(\d+)_} [$inst getName] -> cluster
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+        continue
+      }
+      if {[$iterm getIoType] eq "INPUT" ? [$net getName] ne "spare_${cluster}_low" \
+        : [$net getName] ne "spare_${cluster}_low" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        error "[$inst getName]/[[$iterm getMTerm] getName] is wired to [$net getName], but the spare is not in use"
+      }
+    }
+  }
+
   set used 0.0
   set cell_area 0.0
   set cells 0
@@ -82,7 +120,7 @@ if {$figure eq "area"} {
     }
     incr cells
     set cell_area [expr {$cell_area + [um2 $master]}]
-    if {[string match spare_* [$inst getName]]} {
+    if {[string match spare_* [$inst getName]] && ![dict exists $spares_used [$inst getName]]} {
       incr spare_count
       set spare_area [expr {$spare_area + [um2 $master]}]
     }
@@ -108,6 +146,9 @@ if {$figure eq "area"} {
   row "cells without spares" [expr {$cells - $spare_count}]
   row "spare cells, share of cell area" \
     [format "%d (%.1f um2, %.2f %%)" $spare_count $spare_area [expr {100 * $spare_area / $cell_area}]]
+  if {[dict size $spares_used]} {
+    row "spare cells in use, counted as design cells" [dict size $spares_used]
+  }
   set share [expr {100.0 * $slvt / $cells}]
   set limit $::env(SLVT_LIMIT)
   row "slvt share of cells" [format "%.1f %% of %d" $share $cells] "$limit %" \

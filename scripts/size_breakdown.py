@@ -89,9 +89,10 @@ PLACED_KINDS = [
     ("clock tree", [r"^clkbuf_", r"_clock_buffer$", r"^\w+_delay_\d+$"]),
     ("port buffers", [r"^(input|output)\d+$"]),
     ("scan lockups", [r"^scan_lockup_\d+_\d+$"]),
+    ("spare cells in use", []),
     ("spare cells", [r"^spare_\d+_[a-z0-9]+_\d+$"]),
 ]
-FIXED_KINDS = ("spare cells",)
+FIXED_KINDS = ("spare cells in use", "spare cells")
 UNPLACED_KINDS = [
     ("taps and end caps", [r"^TAP_TAPCELL_ROW_", r"^PHY_EDGE_ROW_"]),
     ("fill and decap", [r"^FILLER_"]),
@@ -279,7 +280,7 @@ CLOCK_PINS = ("clock pins", "register and macro clock pins")
 NO_LOAD = ("no load", "cells whose output reaches no pin")
 
 
-def attribute(netlist, cells, level, layout=False):
+def attribute(netlist, cells, level, layout=False, spares_used=frozenset()):
     rules = [((group, part), patterns) for group, part, patterns in UNITS[level]]
     units = [unit for unit, _ in rules]
     if layout:
@@ -317,9 +318,16 @@ def attribute(netlist, cells, level, layout=False):
                 drivers.update((net, index) for net in nets)
 
     # Only a pin that a cell drives can end a cone, so clock and port nets are passed over.
+    # A spare register in use has no unit of its own name. Its unit is settled once the
+    # cones are known (SPARE REGISTERS below).
+    pending = []
     for index, (cell, name, pins) in enumerate(netlist.instances):
         library = cells[cell]
-        if library["sequential"]:
+        if library["sequential"] and name in spares_used:
+            endpoint_unit.append(None)
+            register_unit[index] = len(endpoint_unit) - 1
+            pending.append(index)
+        elif library["sequential"]:
             register_unit[index] = endpoint(name)
         for pin, nets in pins.items():
             direction = library["pins"][pin]
@@ -374,6 +382,41 @@ def attribute(netlist, cells, level, layout=False):
                         if target in active:
                             raise SizeError(f"{level}: combinational loop through {netlist.instances[target][1]}")
                         stack.append((target, False))
+
+    # SPARE REGISTERS
+    # A spare register in use joins the unit of most registers in its input cone, as a
+    # register sits in the unit that computes its next state, or else the unit that most of
+    # the endpoints it drives belong to. Scan, clock and no-load endpoints do not count.
+    design_units = [number for number, unit in enumerate(units) if unit not in (SCAN_PATH, CLOCK_PINS, NO_LOAD)]
+    for index in pending:
+        votes = Counter()
+        cell, _, pins = netlist.instances[index]
+        stack = [net for pin, nets in pins.items() if cells[cell]["pins"][pin] == "input"
+                 and pin not in cells[cell]["clocks"] and pin not in ("SI", "SE") for net in nets]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            source = drivers.get(net)
+            if net in seen or source is None:
+                continue
+            seen.add(net)
+            source_cell, _, source_pins = netlist.instances[source]
+            if cells[source_cell]["sequential"]:
+                unit = endpoint_unit[register_unit[source]]
+                if unit in design_units:
+                    votes[unit] += 1
+            elif not cells[source_cell]["macro"]:
+                stack += [bit for pin, bits in source_pins.items()
+                          if cells[source_cell]["pins"][pin] == "input" for bit in bits]
+        if not votes:
+            for net in outputs[index]:
+                for kind, target in loads[net]:
+                    mask = (1 << target) if kind == "end" else reach[target]
+                    for number, unit in enumerate(endpoint_unit):
+                        if unit in design_units and mask >> number & 1:
+                            votes[unit] += 1
+        best = min(votes, key=lambda number: (-votes[number], number)) if votes else units.index(NO_LOAD)
+        endpoint_unit[register_unit[index]] = best
 
     unit_masks = [0] * len(units)
     for number, unit in enumerate(endpoint_unit):
@@ -464,8 +507,13 @@ def read_components(path):
     raise SizeError(f"{path}: no COMPONENTS section")
 
 
-def placed_breakdown(level, components, netlist, cells, figures):
+def placed_breakdown(level, components, netlist, cells, figures, spares_used):
     synthesized = {name for _, name, _ in netlist.instances}
+    spare_names = {name for name, _, _ in components if first_match(PLACED_KINDS, name) == "spare cells"}
+    stale = sorted(spares_used - spare_names)
+    if stale:
+        raise SizeError(f"{level}: the list of spare cells in use names {', '.join(stale[:5])}, "
+                        f"which is no spare cell of the DEF")
     macro_masters = {cell for cell, _, _ in netlist.instances if cells[cell]["macro"]}
     rows = Counter()
     area = Counter()
@@ -484,6 +532,8 @@ def placed_breakdown(level, components, netlist, cells, figures):
         if name in synthesized:
             kind = "synthesized cells"
             kept += 1
+        elif name in spares_used:
+            kind = "spare cells in use"
         else:
             kind = first_match(PLACED_KINDS, name)
         if kind is None or status != ("FIXED" if kind in FIXED_KINDS else "PLACED"):
@@ -505,17 +555,33 @@ def placed_breakdown(level, components, netlist, cells, figures):
     return rows, area, placed
 
 
-def layout_buffers(level, path, components, netlist, cells):
+def layout_buffers(level, path, components, netlist, cells, spares_used):
     final = Netlist(path)
     placed = {name: master for name, master, _ in components}
     differ = [name for cell, name, pins in final.instances
               if (cell in cells or pins) and placed.get(name) != cell]
     if differ:
         raise SizeError(f"{level}: {path} and the DEF differ in {len(differ)} instances, such as {differ[0]}")
-    # Spare cells drive nothing and read only their own tie nets, so they end no cone and
-    # sit in none. The placed table counts them.
-    final.instances = [item for item in final.instances if first_match(PLACED_KINDS, item[1]) != "spare cells"]
-    _, assignment = attribute(final, cells, level, layout=True)
+    # Free spare cells drive nothing and read only their own tie nets, so they end no cone
+    # and sit in none. The placed table counts them. A spare that is wired in but not listed
+    # as in use would drop out of the cones with them, so it stops the breakdown.
+    connections = Counter(net for _, _, pins in final.instances for nets in pins.values() for net in nets)
+    connections.update(list(final.ports))
+    unlisted = []
+    for cell, name, pins in final.instances:
+        if first_match(PLACED_KINDS, name) != "spare cells" or name in spares_used:
+            continue
+        low = "spare_{}_low".format(re.match(r"spare_(\d+)_", name).group(1))
+        for pin, nets in pins.items():
+            output = cells[cell]["pins"].get(pin) == "output"
+            if any(net != low and (connections[net] > 1 or not output) for net in nets):
+                unlisted.append(f"{name}/{pin}")
+    if unlisted:
+        raise SizeError(f"{level}: {len(unlisted)} pins of spare cells not listed as in use are wired in, "
+                        f"such as {', '.join(unlisted[:5])}")
+    final.instances = [item for item in final.instances
+                       if first_match(PLACED_KINDS, item[1]) != "spare cells" or item[1] in spares_used]
+    _, assignment = attribute(final, cells, level, layout=True, spares_used=spares_used)
     synthesized = {name for _, name, _ in netlist.instances}
     counts = Counter()
     for name, (group, _) in assignment.items():
@@ -599,6 +665,14 @@ def buffer_table(level, counts, placed_rows):
     return rst_table(["Unit", "Hold buffers", "Repair buffers"], body, text_columns=1)
 
 
+def read_spares_used(path):
+    """Names at the start of the lines of a list of spare cells in use, less comments."""
+    if not path:
+        return frozenset()
+    lines = [line.split() for line in Path(path).read_text().splitlines()]
+    return frozenset(words[0] for words in lines if words and not words[0].startswith("#"))
+
+
 def run_level(level, args, cells):
     report = json.loads(Path(args.report[level]).read_text())
     figures = report["figures"]
@@ -615,8 +689,9 @@ def run_level(level, args, cells):
     rows, _ = attribute(netlist, cells, level)
     totals = check_synthesized(level, netlist, cells, rows, figures)
     components = read_components(args.def_file[level])
-    placed_rows, placed_area, placed = placed_breakdown(level, components, netlist, cells, figures)
-    buffers = layout_buffers(level, args.final[level], components, netlist, cells)
+    spares_used = read_spares_used(args.spares_used[level])
+    placed_rows, placed_area, placed = placed_breakdown(level, components, netlist, cells, figures, spares_used)
+    buffers = layout_buffers(level, args.final[level], components, netlist, cells, spares_used)
     macros = [(key, row) for key, row in rows.items() if row["macros"]]
     note = "; ".join(f"{row['macros']} macros of {row['macro_area']:,.1f} um2 in {group}"
                      for (group, _), row in macros)
@@ -639,9 +714,11 @@ def main():
     for option in ("netlist", "def", "final", "report"):
         parser.add_argument(f"--part-{option}", required=True)
         parser.add_argument(f"--top-{option}", required=True)
+    parser.add_argument("--top-spares-used", help="file of the top's spare cells that a metal-only change wired in")
     parser.add_argument("--out", required=True)
     parser.add_argument("--doc", help="fail unless this document holds every table as generated")
     args = parser.parse_args()
+    args.spares_used = {"rglru_part": None, "rglru_top": args.top_spares_used}
     args.netlist = {"rglru_part": args.part_netlist, "rglru_top": args.top_netlist}
     args.def_file = {"rglru_part": args.part_def, "rglru_top": args.top_def}
     args.report = {"rglru_part": args.part_report, "rglru_top": args.top_report}

@@ -4,6 +4,27 @@ read_libraries slow
 read_db $::env(DB)
 set block [ord::get_db_block]
 
+# SPARE CELLS IN USE
+# SPARES_USED names a file of the spare cells that a metal-only change wired in, one at
+# the start of each line. They count as design cells, and a name that is no spare cell
+# stops the trace.
+set spares_used {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  set file [open $::env(SPARES_USED)]
+  foreach line [split [read $file] \n] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match #* $line]} {
+      dict set spares_used [lindex [split $line] 0] 1
+    }
+  }
+  close $file
+}
+foreach name [dict keys $spares_used] {
+  if {![string match spare_* $name] || [$block findInst $name] eq "NULL"} {
+    error "$::env(SPARES_USED) names $name, which is no spare cell of $design"
+  }
+}
+
 # CELL ROLES
 # Scan flops are SDFH (rising edge, QN only) and lockup latches DLL (open while the clock
 # is low). Buffers and inverters may sit on a link, where hold repair put them.
@@ -207,12 +228,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 
 # COVERAGE
-# Every scan flop of this level must sit on a chain, and no spare cell may.
+# Every scan flop of this level must sit on a chain, the spares in use included, and no
+# other spare cell may.
 set missing {}
 set spares_on_chains {}
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
-  if {[string match spare_* $name]} {
+  if {[string match spare_* $name] && ![dict exists $spares_used $name]} {
     if {[info exists ::seen($name)]} {
       lappend spares_on_chains $name
     }
@@ -258,4 +280,8 @@ foreach traced $chains {
 }
 close $file
 file rename -force $::env(OUT).new $::env(OUT)
+if {[dict size $spares_used]} {
+  set chained [lmap name [dict keys $spares_used] {expr {[info exists ::seen($name)] ? $name : [continue]}}]
+  puts "chains: [dict size $spares_used] spare cells in use, on a chain: [join $chained {, }]"
+}
 puts "chains: $chain chains, $total_flops flops, $total_latches lockup latches"

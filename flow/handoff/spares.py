@@ -3,6 +3,7 @@ import argparse
 import re
 import sys
 from collections import Counter, defaultdict
+from pathlib import Path
 
 CELLS = ["SDFHx1", "DLLx1", "INVx1", "BUFx2", "NAND2x1", "NOR2x1", "AOI22x1", "OAI22x1", "AO32x1",
          "XOR2x1", "TIELOx1", "TIEHIx1"]
@@ -15,6 +16,7 @@ CAPACITY = [
     ("lockup_latches", ["DLLx1"]),
 ]
 COMPONENT = re.compile(r"^\s*- (\S+) (\S+) .*?\+ (?:FIXED|PLACED|FIRM|COVER) \( (-?\d+) (-?\d+) \)")
+SPARE = re.compile(r"spare_(\d+)_[a-z0-9]+_\d+")
 PAIR_MACRO = re.compile(r"g_pair\\?\[(\d+)\\?\].*g_macro\\?\[(\d+)\\?\]")
 
 
@@ -26,10 +28,14 @@ def setting(path, name):
 
 
 def read_def(path):
+    """Outline, placed components, and for each spare cell the nets on its pins, each as
+    (pin, net, pins on the net)."""
     units = 1000
     die = None
     components = []
-    inside = False
+    spare_nets = defaultdict(list)
+    section = None
+    net = None
     with open(path) as file:
         for line in file:
             if line.startswith("UNITS DISTANCE MICRONS"):
@@ -37,16 +43,43 @@ def read_def(path):
             elif line.startswith("DIEAREA"):
                 numbers = [int(value) for value in re.findall(r"-?\d+", line)]
                 die = [value / units for value in numbers]
-            elif line.startswith("COMPONENTS"):
-                inside = True
-            elif line.startswith("END COMPONENTS"):
-                break
-            elif inside:
+            elif line.startswith(("COMPONENTS ", "NETS ")):
+                section = line.split()[0]
+            elif line.startswith("END "):
+                section = None
+            elif section == "COMPONENTS":
                 match = COMPONENT.match(line)
                 if match:
                     name, master, x, y = match.groups()
                     components.append((name, master, int(x) / units, int(y) / units))
-    return die, components
+            elif section == "NETS":
+                # A net's pins come before its first + or ;, and its wires after.
+                if line.startswith("    - "):
+                    net = {"name": line.split()[1], "pins": [], "open": True}
+                if net and net["open"]:
+                    text = re.split(r"[+;]", line, maxsplit=1)[0]
+                    net["pins"] += re.findall(r"\( (\S+) (\S+) \)", text)
+                    if text != line:
+                        net["open"] = False
+                        for instance, pin in net["pins"]:
+                            if instance.startswith("spare_"):
+                                spare_nets[instance].append((pin, net["name"], len(net["pins"])))
+    return die, components, spare_nets
+
+
+def read_used(path):
+    """Names at the start of the list's lines, without comments and blank lines."""
+    names = set()
+    for line in Path(path).read_text().splitlines():
+        if line.strip() and not line.strip().startswith("#"):
+            names.add(line.split()[0])
+    return names
+
+
+def wired(name, nets):
+    """Whether a spare cell reads a net other than its cluster's tie net, or drives one."""
+    low = f"spare_{SPARE.fullmatch(name).group(1)}_low"
+    return any(net != low and count > 1 for _, net, count in nets)
 
 
 def top_regions(components, rich_region, ring_macro):
@@ -95,34 +128,51 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--spares-used", help="file of the spare cells that a metal-only change wired in")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    die, components = read_def(args.def_path)
+    die, components, spare_nets = read_def(args.def_path)
     if args.level == "rglru_top":
         names, notes, region = top_regions(components, setting(args.settings, "spare_rich_region"),
                                            setting(args.settings, "ring_macro")[0])
     else:
         names, notes, region = part_regions(die)
 
+    # SPARE CELLS IN USE
+    # A cell in use is a design cell and is listed apart. Any other spare that is wired in
+    # means the list is short, and a name that is no spare cell means it is stale.
+    used = read_used(args.spares_used) if args.spares_used else set()
+    names_found = {name for name, _, _, _ in components if SPARE.fullmatch(name)}
+    unknown = sorted(used - names_found)
+    if unknown:
+        sys.exit(f"spares: {args.spares_used} names {', '.join(unknown[:5])}, which is no spare cell of {args.def_path}")
+    unlisted = sorted(name for name in names_found - used if wired(name, spare_nets[name]))
+    if unlisted:
+        sys.exit(f"spares: {len(unlisted)} spare cells are wired in but not listed as in use, "
+                 f"such as {', '.join(unlisted[:5])}")
+
     # CLUSTERS
+    # A cluster's place and size are those of all its cells, and the counts are of free cells.
     clusters = defaultdict(list)
     for name, master, x, y in components:
-        match = re.fullmatch(r"spare_(\d+)_[a-z0-9]+_\d+", name)
+        match = SPARE.fullmatch(name)
         if match:
-            clusters[int(match.group(1))].append((master.split("_ASAP7")[0], x, y))
+            clusters[int(match.group(1))].append((master.split("_ASAP7")[0], x, y, name))
     if not clusters:
         sys.exit(f"spares: no spare_* cells in {args.def_path}")
     counts = defaultdict(Counter)
     found = Counter()
     places = []
+    in_use = []
     for cluster in sorted(clusters):
         cells = clusters[cluster]
         x = min(cell[1] for cell in cells)
         y = min(cell[2] for cell in cells)
         where = region(x, y)
         found[where] += 1
-        counts[where].update(cell[0] for cell in cells)
+        counts[where].update(cell[0] for cell in cells if cell[3] not in used)
+        in_use += [(cell[3], cell[0], where) for cell in cells if cell[3] in used]
         places.append((cluster, where, x, y, len(cells)))
     names += [name for name in sorted(found) if name not in names]
 
@@ -148,13 +198,20 @@ def main():
     lines.append(f"{'cluster':<12} {'region':<12} {'x_um':>9} {'y_um':>9} {'cells':>6}")
     for cluster, where, x, y, size in places:
         lines.append(f"{'spare_' + str(cluster):<12} {where:<12} {x:>9.3f} {y:>9.3f} {size:>6}")
+    if in_use:
+        lines.append("")
+        lines.append("# IN USE (design cells, left out of the tables above)")
+        lines.append(f"{'cell':<20} {'type':<8} region")
+        for name, cell, where in sorted(in_use):
+            lines.append(f"{name:<20} {cell:<8} {where}")
     other = [cell for name in names for cell in counts[name] if cell not in CELLS]
     if other:
         sys.exit(f"spares: cells outside the inventory's columns: {', '.join(sorted(set(other)))}")
 
     with open(args.out, "w") as file:
         file.write("\n".join(lines) + "\n")
-    print(f"{args.out}: {len(clusters)} clusters, {sum(total.values())} cells")
+    note = f", {len(in_use)} more in use" if in_use else ""
+    print(f"{args.out}: {len(clusters)} clusters, {sum(total.values())} cells{note}")
     return 0
 
 

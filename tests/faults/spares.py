@@ -1,6 +1,9 @@
 #!/usr/bin/env python3
-# Deliberate test bug: writes a copy of a placed DEF or chain file with the spare cells
-# damaged, for the floorplan check's spare-cell items.
+# Deliberate test bug: writes a copy of a DEF or chain file with the spare cells damaged or
+# wired in by hand, or a sign-off report that judged such a copy, for the checks' spare-cell
+# items.
+import hashlib
+import json
 import re
 import sys
 from pathlib import Path
@@ -48,6 +51,54 @@ def strip_pins(lines, instances):
             for instance in instances:
                 lines[index] = pin_pattern(instance).sub("", lines[index])
     return lines
+
+
+def components(lines):
+    start, end = sections(lines, "COMPONENTS")
+    return {lines[first].split()[1]: lines[first].split()[2] for first, last in statements(lines, start, end)}
+
+
+def net_of(lines, instance, pin):
+    """The statement of the net that holds the pin, as [first, last], or None."""
+    start, end = sections(lines, "NETS")
+    pattern = pin_pattern(instance, re.escape(pin))
+    for first, last in statements(lines, start, end):
+        if any(pattern.search(lines[index]) for index in range(first, last + 1)):
+            return [first, last]
+    return None
+
+
+def unhook(lines, instance, pin):
+    statement = net_of(lines, instance, pin)
+    if statement:
+        for index in range(statement[0], statement[1] + 1):
+            lines[index] = pin_pattern(instance, re.escape(pin)).sub("", lines[index])
+
+
+def hook(lines, instance, pin, statement):
+    name = statement_name(lines, statement)
+    lines[statement[0]] = lines[statement[0]].replace(f"- {name} ", f"- {name} ( {instance} {pin} ) ", 1)
+
+
+def chain_input(lines, masters, statement):
+    """The next chain input on a net, through the buffers that hold repair put there."""
+    text = " ".join(lines[statement[0]:statement[1] + 1])
+    for instance, pin in re.findall(r"\( (\S+) (\S+) \)", text):
+        master = masters.get(instance, "")
+        if (master.startswith("SDFH") and pin == "SI") or (master.startswith("DLL") and pin == "D"):
+            return instance, pin, statement
+        if re.match(r"(BUF|HB)", master) and pin == "A":
+            return chain_input(lines, masters, net_of(lines, instance, "Y"))
+    sys.exit(f"net {statement_name(lines, statement)} reaches no chain input")
+
+
+def add_net(lines, name, pins):
+    for instance, pin in pins:
+        unhook(lines, instance, pin)
+    start, end = sections(lines, "NETS")
+    text = " ".join(f"( {instance} {pin} )" for instance, pin in pins)
+    lines.insert(end, f"    - {name} {text} + USE SIGNAL ;")
+    lines[start] = re.sub(r"\d+", lambda number: str(int(number.group()) + 1), lines[start], count=1)
 
 
 def cluster_members(lines, cluster):
@@ -122,6 +173,29 @@ elif action == "chain":
         fields = lines[index].split()
         fields[1] = str(position)
         lines[index] = " ".join(fields)
+elif action == "wire":
+    # A spare flop takes the clock and scan enable of a design flop and follows it on its
+    # chain, and a spare AO32 reads the net on that flop's D and drives the spare's D.
+    flop, ao32, neighbour = arguments
+    masters = components(lines)
+    for pin in ("CLK", "SE"):
+        unhook(lines, flop, pin)
+        hook(lines, flop, pin, net_of(lines, neighbour, pin))
+    following, following_pin, link = chain_input(lines, masters, net_of(lines, neighbour, "QN"))
+    unhook(lines, flop, "SI")
+    hook(lines, flop, "SI", link)
+    add_net(lines, f"eco_{flop}_qn", [(flop, "QN"), (following, following_pin)])
+    unhook(lines, ao32, "A1")
+    hook(lines, ao32, "A1", net_of(lines, neighbour, "D"))
+    add_net(lines, f"eco_{flop}_d", [(ao32, "Y"), (flop, "D")])
+    print(f"{flop} between {neighbour} and {following}, D from {ao32}")
+elif action == "judged":
+    # A copy of a sign-off report that counts the damaged files among those it judged, for
+    # the checks that compare their checksums with it.
+    report = json.loads(source.read_text())
+    for path in arguments:
+        report["inputs"][str(Path(path).resolve())] = hashlib.sha256(Path(path).read_bytes()).hexdigest()
+    lines = json.dumps(report, indent=1).splitlines()
 else:
     sys.exit(f"no action {action}")
 
