@@ -5,9 +5,11 @@ FLOW_DIR := $(CURDIR)/flow
 # Placement results depend on the thread count, so it is fixed.
 PLACE_THREADS := 6
 # A file of the top's spare cells that a metal-only change wired in, one name a line. The
-# project's checks count them as design cells. Empty means none, as in the partition. The
-# partition's runs set it empty, since make passes a command-line value to every recipe.
-SPARES_USED ?=
+# project's checks count them as design cells. It is the list of release 1.4's change,
+# whose layout is the top's hand-off. Empty means none, as in the partition and in release
+# 1.3's own placement. The partition's runs set it empty, since make passes a command-line
+# value to every recipe.
+SPARES_USED ?= $(ECO_SPARES_USED)
 SPARES_USED_FILE = $(if $(SPARES_USED),$(abspath $(SPARES_USED)))
 
 PART_NETLIST ?= $(BUILD)/rglru_part/synth/synth.v
@@ -99,10 +101,21 @@ check-floorplan: $(PART_PLACE)/6_placed.odb
 
 check-floorplan-top: $(TOP_PLACE)/6_placed.odb
 	env FLOW_DIR=$(FLOW_DIR) THREADS=$(PLACE_THREADS) LEVEL=rglru_top PLACE_DIR=$(TOP_PLACE) \
-	  PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) SPARES_USED=$(SPARES_USED_FILE) \
+	  PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) SPARES_USED= \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(TOP_PLACE)/check_floorplan.log 2>&1 \
 	  || { grep FAIL $(TOP_PLACE)/check_floorplan.log; exit 1; }
 	tail -n 1 $(TOP_PLACE)/check_floorplan.log
+
+# Release 1.4's final top holds fill, and the change altered its chains, so the check
+# reads the chains that the hand-off traced from the same layout. The list of spares in
+# use is release 1.4's unless SPARES_USED says otherwise.
+.PHONY: check-floorplan-eco
+check-floorplan-eco: $(BUILD)/handoff/rglru_top/rglru_top_chains.txt
+	env FLOW_DIR=$(FLOW_DIR) THREADS=$(PLACE_THREADS) LEVEL=rglru_top DEF=$(ECO_FINAL)/rglru_top.def CHAINS=$< \
+	  PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) SPARES_USED=$(SPARES_USED_FILE) \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(ECO_TOP)/check_floorplan.log 2>&1 \
+	  || { grep FAIL $(ECO_TOP)/check_floorplan.log; exit 1; }
+	tail -n 1 $(ECO_TOP)/check_floorplan.log
 
 # EARLY DROP
 # The top's grid at 1.25 times peak power, fed at the bumps. MESH_RC gives M8 and M9 the

@@ -15,7 +15,8 @@ SDC_HELPER := /opt/signoff/sdc.tcl
 .PHONY: handoff handoff-layout handoff-check
 
 handoff_dir_rglru_part := $(BUILD)/rglru_part
-handoff_dir_rglru_top := $(BUILD)/rglru_top
+# The top's hand-off is release 1.4's metal-only change of release 1.3's top.
+handoff_dir_rglru_top := $(ECO_TOP)
 handoff_spares_used_rglru_top = $(SPARES_USED_FILE)
 
 # $(1) level
@@ -50,9 +51,9 @@ $(HANDOFF_WORK)/rglru_part/final.sum: FORCE
 	@$(call handoff_sum,$@,$(call handoff_finals,rglru_part) $(PART_ABSTRACT_FILES))
 
 $(HANDOFF_WORK)/rglru_top/final.sum: FORCE
-	@$(call require_files,$(call handoff_finals,rglru_top) $(PART_ABSTRACT_FILES),make route-top gds-top first)
-	@$(call require_gds,rglru_top,gds-top)
-	@grep -E ' $(PART_ABSTRACT)/rglru_part(\.lef|_[a-z]+\.lib)$$' $(TOP_ROUTE)/10_final.sum | sha256sum --quiet --check - 2> /dev/null \
+	@$(call require_files,$(call handoff_finals,rglru_top) $(PART_ABSTRACT_FILES),make eco-top gds-eco first)
+	@$(call require_gds,rglru_top,gds-eco)
+	@grep -E ' $(PART_ABSTRACT)/rglru_part(\.lef|_[a-z]+\.lib)$$' $(ECO_ROUTE)/10_final.sum | sha256sum --quiet --check - 2> /dev/null \
 	  || { echo "handoff: the top's final layout was not made with the current $(PART_ABSTRACT)"; exit 1; }
 	@$(call handoff_sum,$@,$(call handoff_finals,rglru_top) $(PART_ABSTRACT_FILES))
 
@@ -160,8 +161,8 @@ $(TOP_HANDOFF)/rglru_top.lef $(TOP_TIMING_VIEWS) $(TOP_HANDOFF)/rglru_top.v $(TO
 	for corner in $(CORNERS); do \
 	  first=$$([ $$corner = slow ] && echo 1 || echo 0); \
 	  ( cd $(HANDOFF_WORK)/rglru_top && env FLOW_DIR=$(FLOW_DIR) THREADS=1 LEVEL=rglru_top CORNER=$$corner \
-	    SDC_FOR_VIEWS=1 SDC=$(abspath $(TOP_SDC)) DB=$(abspath $(TOP_ROUTE))/10_final.odb \
-	    SPEF=$(abspath $(TOP_FINAL))/rglru_top.spef OUT_DIR=$(abspath $(TOP_HANDOFF)) \
+	    SDC_FOR_VIEWS=1 SDC=$(abspath $(TOP_SDC)) DB=$(abspath $(ECO_ROUTE))/10_final.odb \
+	    SPEF=$(abspath $(ECO_FINAL))/rglru_top.spef OUT_DIR=$(abspath $(TOP_HANDOFF)) \
 	    PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) WRITE_MODEL=1 WRITE_LEF=$$first WRITE_NETLISTS=$$first \
 	    $(call run_pnr,$(HANDOFF_SCRIPTS)/views.tcl,views_$$corner.log) ) || exit 1; \
 	  mv $(TOP_HANDOFF)/rglru_top_$$corner.lib $(TOP_HANDOFF)/rglru_top_$$corner.sram_ports $(HANDOFF_WORK)/rglru_top/; \
@@ -186,24 +187,30 @@ TOP_POWER_VIEWS := $(foreach corner,$(CORNERS),$(TOP_HANDOFF)/rglru_top_$(corner
 
 .PHONY: part-power-views top-power-views power-round-trip
 
+# The top's power comes from the hand-off's layout and its sign-off.
+power_final_rglru_part := $(BUILD)/rglru_part/final
+power_final_rglru_top := $(ECO_FINAL)
+power_signoff_rglru_part := $(BUILD)/signoff/rglru_part
+power_signoff_rglru_top := $(BUILD)/signoff/rglru_top_eco
+
 $(BUILD)/signoff/%/report.json $(BUILD)/signoff/%/activity/activity.tcl:
 	@echo "power views: $@ is missing, sign $* off first"; exit 1
 
 # $(1) level, $(2) folder of the runs, $(3) further inputs, $(4) further environment
 define corner_power
-$(2)/power_%.txt: $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1).spef $(BUILD)/signoff/$(1)/activity/activity.tcl \
+$(2)/power_%.txt: $(power_final_$(1))/$(1).v $(power_final_$(1))/$(1).spef $(power_signoff_$(1))/activity/activity.tcl \
   $(HANDOFF_SCRIPTS)/corner_power.tcl $(wildcard constraints/$(1)/*.sdc) $(3)
 	@mkdir -p $(2)
-	env FLOW_DIR=$(FLOW_DIR) THREADS=1 LEVEL=$(1) CORNER=$$* NETLIST=$(BUILD)/$(1)/final/$(1).v \
-	  SPEF=$(BUILD)/$(1)/final/$(1).spef SDC=constraints/$(1)/func.sdc \
-	  ACTIVITY=$(BUILD)/signoff/$(1)/activity/activity.tcl OUT=$$@ $(4) \
+	env FLOW_DIR=$(FLOW_DIR) THREADS=1 LEVEL=$(1) CORNER=$$* NETLIST=$(power_final_$(1))/$(1).v \
+	  SPEF=$(power_final_$(1))/$(1).spef SDC=constraints/$(1)/func.sdc \
+	  ACTIVITY=$(power_signoff_$(1))/activity/activity.tcl OUT=$$@ $(4) \
 	  sta -no_splash -exit $(HANDOFF_SCRIPTS)/corner_power.tcl > $(2)/power_$$*.log 2>&1 \
 	  || { tail -n 20 $(2)/power_$$*.log; exit 1; }
 endef
 
 # $(1) level, $(2) folder of the runs, $(3) timing views, $(4) output folder, $(5) summary, $(6) energy scale
-power_views = python3 $(HANDOFF_SCRIPTS)/power_views.py --level $(1) --report $(BUILD)/signoff/$(1)/report.json \
-  --def $(BUILD)/$(1)/final/$(1).def --runs $(2) --views-in $(3) --views-out $(4) \
+power_views = python3 $(HANDOFF_SCRIPTS)/power_views.py --level $(1) --report $(power_signoff_$(1))/report.json \
+  --def $(power_final_$(1))/$(1).def --runs $(2) --views-in $(3) --views-out $(4) \
   --clock-mhz $(POWER_CLOCK_MHZ) --summary $(5) --energy-scale $(6)
 
 # PARTITION
@@ -227,7 +234,7 @@ $(eval $(call corner_power,rglru_top,$(TOP_POWER),$(PART_VIEWS)/rglru_part_%.lib
   PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) BLOCK_VIEWS=$(abspath $(PART_VIEWS))/rglru_part_%s.lib))
 
 $(TOP_POWER_VIEWS) $(TOP_POWER)/power.txt &: $(TOP_TIMING_VIEWS) $(foreach corner,$(CORNERS),$(TOP_POWER)/power_$(corner).txt) \
-  $(BUILD)/signoff/rglru_top/report.json $(BUILD)/rglru_top/final/rglru_top.def $(HANDOFF_SCRIPTS)/power_views.py
+  $(power_signoff_rglru_top)/report.json $(power_final_rglru_top)/rglru_top.def $(HANDOFF_SCRIPTS)/power_views.py
 	$(call power_views,rglru_top,$(TOP_POWER),$(HANDOFF_WORK)/rglru_top,$(TOP_HANDOFF),$(TOP_POWER)/power.txt,1)
 
 top-power-views: $(TOP_POWER_VIEWS)
@@ -239,7 +246,7 @@ top-power-views: $(TOP_POWER_VIEWS)
 # on which the check must fail.
 POWER_CHECK := $(BUILD)/power_check
 POWER_CHECK_SCALE ?= 1
-POWER_CHECK_ENV = FLOW_DIR=$(FLOW_DIR) THREADS=1 REPORT=$(BUILD)/signoff/$(1)/report.json
+POWER_CHECK_ENV = FLOW_DIR=$(FLOW_DIR) THREADS=1 REPORT=$(power_signoff_$(1))/report.json
 
 ifeq ($(POWER_CHECK_SCALE),1)
 POWER_CHECK_PART_VIEW := $(PART_VIEWS)/rglru_part_typical.lib
@@ -259,7 +266,7 @@ endif
 $(POWER_CHECK)/rglru_part.txt: $(POWER_CHECK_PART_VIEW) FORCE
 	@mkdir -p $(@D)
 	@rm -f $@
-	-env $(call POWER_CHECK_ENV,rglru_part) MACROS=fakeram7_256x256 VIEW=$< NETLIST=$(TOP_FINAL)/rglru_top.v \
+	-env $(call POWER_CHECK_ENV,rglru_part) MACROS=fakeram7_256x256 VIEW=$< NETLIST=$(ECO_FINAL)/rglru_top.v \
 	  TOP=rglru_top INSTANCES='u_part*' SDC=$(TOP_SDC) OUT=$@ \
 	  sta -no_splash -exit $(HANDOFF_SCRIPTS)/power_round_trip.tcl > $(@:.txt=.log) 2>&1
 
