@@ -136,7 +136,7 @@ signoff: gds-part abstract-part gds-top gds-eco
 	$(MAKE) -j 3 top-power-views || status=1; \
 	$(MAKE) -j 4 handoff || status=1; \
 	$(MAKE) -j 2 power-round-trip || status=1; \
-	$(MAKE) -k chain-balance scan-sim capture-sim reset-sim bist-sim bist-sim-fault || status=1; \
+	$(MAKE) -k chain-balance check-floorplan-eco scan-sim capture-sim reset-sim bist-sim bist-sim-fault || status=1; \
 	$(MAKE) ir-sum || status=1; \
 	$(MAKE) -k -j 4 flat-timing design-figures hold-classes || status=1; \
 	$(MAKE) size-breakdown || status=1; \

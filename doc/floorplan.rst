@@ -427,13 +427,66 @@ design figures   no result: spare_6_ao32_0/A1 is   556 spare cells (66.5 um2,
 ===============  ================================  ============================
 
 A list that also named ``spare_99_sdfh_0`` stopped all five, and one that also named the
-unwired ``spare_6_sdfh_1`` failed ``spares:in_use``. The floorplan check also failed
+unwired ``spare_6_sdfh_1`` failed ``spares:in_use``. Before the change below, the floorplan check also failed
 ``utilization`` (92.1%, since a final DEF holds fill) and ``scan:links`` (22 links, since
 the placement's chain file is read against the final netlist) on this copy, as it does on
 an unchanged copy of the final DEF. It reads a routed DEF only since its signal-wire item
 decodes each wire, because this build of OpenROAD has no ``odb::dbWire_getShapes``. With an
 empty list ``make check-floorplan`` and ``make check-floorplan-top`` wrote the same logs as
 before on release 1.3's placed layouts.
+
+Final top of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-floorplan-eco`` runs the check on release 1.4's final top
+(``build/rglru_top_eco/final/rglru_top.def``) with the change's list of spares in use, and
+``SPARES_USED=`` on the command line replaces the list. Utilization leaves out every cell
+whose master is of type ``CORE_SPACER`` or named ``DECAP*``, because the last routing stage
+fills the rows with both. The chains are read from the hand-off's chain file, which is
+traced from the same final database, since the change put ``spare_23_sdfh_1`` on chain 5
+and the placement's ``chains.txt`` no longer matches the netlist. Each run of a partition's cells in that
+file counts as the partition's segment, and must end on a latch. Links are checked in the
+final netlist, where routing repair left pairs of inverters on some of them. Buffers and
+inverters are looked through, and a link with an odd number of inverters is broken. Every
+other item reads the final DEF as it reads a placed one. Before this, the check counted the
+fill (92.1%) and read the placement's chain file on a final DEF (23 broken links on release
+1.4's).
+
+=================================  ============================  ================================
+Figure                             release 1.3 placed            release 1.4 final
+                                   (``check-floorplan-top``)     (``check-floorplan-eco``)
+=================================  ============================  ================================
+cells, no taps or fill             3,400.2 um2                   3,609.1 um2
+fill and decap left out            none                          70,291
+utilization of the band            56.1% of 46,140 um2           56.5% of 46,140 um2
+flops per chain, broken links      985 to 990, 0                 985 to 990, 0
+items                              77 passed                     78 passed
+=================================  ============================  ================================
+
+The change adds no cell. We compared the instance lists of release 1.3's placed DEF and of
+both final DEFs. Release 1.3's final DEF holds the same instances on the same masters as
+release 1.4's, and release 1.3's routing stages account for the 0.45 points. They added
+309 clock buffers, 1,277 hold buffers and 341 rebuffering cells and took out 227 slew
+buffers, 1,713 cells (18,874 to 20,587) and 208.9 um2 in all.
+
+The check failed on these inputs:
+
+================================================  ===============================
+Input                                             Failing items
+================================================  ===============================
+``SPARES_USED=`` on the final top                 ``spares:ties`` (32 pins),
+                                                  ``spares:clock_scan_ties`` (the
+                                                  spare flop's CLK, SE and SI),
+                                                  ``spares:outputs`` (9),
+                                                  ``spares:chains`` (1)
+two flops of chain 3 swapped in the hand-off's    ``scan:links`` (3)
+chain file (``chain_file.py swap FILE 3 100``)
+SI of ``u_kv_ring.ready_pin$_DFF_P_`` moved onto  ``scan:links`` (1)
+``net17508``, one inverter after ``u_part3``
+(``spares.py cut``, then ``hook``)
+a missing chain file, or a line in it that is no  the check stops with an error
+chain element
+================================================  ===============================
 
 Results
 -------

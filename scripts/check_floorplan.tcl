@@ -2,9 +2,9 @@ source $::env(FLOW_DIR)/common/platform.tcl
 source $::env(FLOW_DIR)/common/spares.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
 set level $::env(LEVEL)
-set place_dir $::env(PLACE_DIR)
-set def [expr {[info exists ::env(DEF)] ? $::env(DEF) : "$place_dir/6_placed.def"}]
-set chain_file [expr {[info exists ::env(CHAINS)] ? $::env(CHAINS) : "$place_dir/chains.txt"}]
+# A final layout is checked with DEF and CHAINS set, and needs no placement folder.
+set def [expr {[info exists ::env(DEF)] ? $::env(DEF) : "$::env(PLACE_DIR)/6_placed.def"}]
+set chain_file [expr {[info exists ::env(CHAINS)] ? $::env(CHAINS) : "$::env(PLACE_DIR)/chains.txt"}]
 
 # TARGETS
 set target(utilization) 56.0
@@ -61,6 +61,8 @@ check outline:aspect [expr {$aspect >= $low && $aspect <= $high}] [format "%.1f 
 
 # UTILIZATION
 # At the top the figure is taken over the band above the partitions and their channels.
+# Fill is left out. The flow places decaps as fill, and a kit may class them as plain core
+# cells, so they are also told by name.
 set strip_top $core_ymin
 set partitions {}
 foreach inst [$block getInsts] {
@@ -70,6 +72,7 @@ foreach inst [$block getInsts] {
   }
 }
 set used 0.0
+set fill 0
 set cells {}
 set macros {}
 foreach inst [$block getInsts] {
@@ -77,17 +80,22 @@ foreach inst [$block getInsts] {
   if {[lsearch -exact $partitions $inst] >= 0} {
     continue
   }
-  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
   } else {
     lappend cells $inst
   }
+  if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} {
+    incr fill
+    continue
+  }
+  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set area [expr {[um [expr {$core_xmax - $core_xmin}]] * [um [expr {$core_ymax - $strip_top}]]}]
 set utilization [expr {100 * $used / $area}]
+set fill_note [expr {$fill ? ", $fill fill and decap cells left out" : ""}]
 check utilization [expr {abs($utilization - $target(utilization)) <= $target(utilization_slack)}] \
-  [format "%.1f%% of %.0f um2 (target %.0f%% within %.0f points)" $utilization $area $target(utilization) $target(utilization_slack)]
+  [format "%.1f%% of %.0f um2 (target %.0f%% within %.0f points)%s" $utilization $area $target(utilization) $target(utilization_slack) $fill_note]
 
 # MACROS
 # Inside the core, placed and fixed, in the orientation that faces their pins to the logic,
@@ -224,15 +232,35 @@ check routing:layers [expr {$high_wires == 0}] "$high_wires signal shapes above 
 # SCAN CHAINS
 # Lengths count flops, the partitions' segments included at the top. Every segment ends on
 # a latch, a latch stands at every change of clock, and each link is checked in the netlist.
+# The placement's chain file gives a partition's segment one block line, and the partition's
+# own file lists its cells. A chain file traced from a final layout (the hand-off's) lists
+# them under the partition's name instead, and each such run is read as one block element
+# that carries its flop count, its last kind and its cells.
 proc read_chains {path} {
   set chains {}
   set file [open $path]
   while {[gets $file line] >= 0} {
-    if {[string match #* $line] || [llength $line] < 5} {
+    if {[string match #* $line] || [string match "chain *" $line] || [string trim $line] eq ""} {
       continue
     }
-    lassign $line chain position kind name clock
-    dict lappend chains $chain [list $kind $name $clock]
+    switch [llength $line] {
+      5 {lassign $line chain position kind name clock}
+      8 {lassign $line chain position kind name cell clock}
+      default {error "$path: no chain element in line: $line"}
+    }
+    if {![regexp {^([^/]+)/} $name -> part]} {
+      dict lappend chains $chain [list $kind $name $clock]
+      continue
+    }
+    set elements [expr {[dict exists $chains $chain] ? [dict get $chains $chain] : {}}]
+    lassign [lindex $elements end] last_kind last_name - flops - members
+    if {$last_kind ne "block" || $last_name ne $part} {
+      lappend elements [list block $part - 0 {} {}]
+      set flops 0
+      set members {}
+    }
+    lset elements end [list block $part - [expr {$flops + ($kind eq "flop")}] $kind [lappend members $name]]
+    dict set chains $chain $elements
   }
   close $file
   return $chains
@@ -244,19 +272,21 @@ proc find_inst {name} {
   }
   return $inst
 }
-# Buffers that repair put on a link are looked through, so a net is named by the net
-# that drives its first buffer.
-proc source_net {net} {
+# Buffers and inverters that repair put on a link are looked through, so a net is named by
+# the net that drives the first of them. Routing repair leaves inverter pairs on some links,
+# and an odd number of inverters marks the name with a !, so an inverting link breaks.
+proc source_net {net {inverted 0}} {
   if {$net eq "NULL"} {
     return NULL
   }
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[$iterm getIoType] eq "OUTPUT" && [regexp {^(BUF|HB)} [$master getName]]} {
-      return [source_net [[[$iterm getInst] findITerm A] getNet]]
+    if {[$iterm getIoType] eq "OUTPUT" && [regexp {^(BUF|HB|INV|CKINV)} [$master getName]]} {
+      set inverted [expr {$inverted ^ [regexp {^(INV|CKINV)} [$master getName]]}]
+      return [source_net [[[$iterm getInst] findITerm A] getNet] $inverted]
     }
   }
-  return [$net getName]
+  return [expr {$inverted ? "!" : ""}][$net getName]
 }
 proc pin_net {inst pin} {
   set iterm [$inst findITerm $pin]
@@ -270,9 +300,17 @@ proc port_net {name} {
 }
 
 set chains [read_chains $chain_file]
+set segment_ends {}
+dict for {chain elements} $chains {
+  foreach element $elements {
+    if {[lindex $element 0] eq "block" && [llength $element] > 3} {
+      dict lappend segment_ends $chain [lindex $element 4]
+    }
+  }
+}
 set block_lengths {}
-if {$level eq "rglru_top"} {
-  foreach {chain elements} [read_chains [file dirname $place_dir]/../rglru_part/place/chains.txt] {
+if {$level eq "rglru_top" && [dict size $segment_ends] == 0} {
+  foreach {chain elements} [read_chains [file dirname $::env(PLACE_DIR)]/../rglru_part/place/chains.txt] {
     set flops 0
     foreach element $elements {
       if {[lindex $element 0] eq "flop"} {
@@ -281,6 +319,12 @@ if {$level eq "rglru_top"} {
     }
     dict set block_lengths $chain $flops
     check scan:partition_end:$chain [expr {[lindex $elements end 0] eq "latch"}] "partition segment ends on [lindex $elements end 0]"
+  }
+} elseif {$level eq "rglru_top"} {
+  dict for {chain elements} $chains {
+    set ends [expr {[dict exists $segment_ends $chain] ? [dict get $segment_ends $chain] : {}}]
+    check scan:partition_end:$chain [expr {[llength $ends] > 0 && [lsort -unique $ends] eq "latch"}] \
+      "[llength $ends] partition segments end on [join [lsort -unique $ends] {, }]"
   }
 }
 check scan:count [expr {[dict size $chains] == $target(chains)}] "[dict size $chains] chains"
@@ -316,12 +360,12 @@ dict for {chain elements} $chains {
         }
       }
       block {
-        incr length [dict get $block_lengths $chain]
+        incr length [expr {[llength $element] > 3 ? [lindex $element 3] : [dict get $block_lengths $chain]}]
         set inst [find_inst $name]
-        if {[lindex $previous 0] ni {latch block} || [pin_net $inst scan_in\[$chain\]] ne $net} {
+        if {$inst eq "NULL" || [lindex $previous 0] ni {latch block} || [pin_net $inst scan_in\[$chain\]] ne $net} {
           lappend broken "$chain:$name"
         }
-        set net [pin_net $inst scan_out\[$chain\]]
+        set net [expr {$inst eq "NULL" ? "NULL" : [pin_net $inst scan_out\[$chain\]]}]
       }
     }
     set previous $element
@@ -544,8 +588,10 @@ check spares:outputs [expr {[llength $driving] == 0}] "[llength $driving] spare 
 set chained {}
 dict for {chain elements} $chains {
   foreach element $elements {
-    if {[string match spare_* [lindex [split [lindex $element 1] /] end]] && ![dict exists $spares_used [lindex $element 1]]} {
-      lappend chained $chain:[lindex $element 1]
+    foreach name [concat [list [lindex $element 1]] [lindex $element 5]] {
+      if {[string match spare_* [lindex [split $name /] end]] && ![dict exists $spares_used $name]} {
+        lappend chained $chain:$name
+      }
     }
   }
 }
