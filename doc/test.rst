@@ -29,8 +29,10 @@ number of flops therefore returns ``scan_in`` inverted at ``scan_out``.
 Lengths
 -------
 
-The lengths below are those of release 1.3's layouts (run ``rel-1.3-record``). Segments
-within a level differ by one flop at most.
+The lengths below are those of release 1.4's layouts, release 1.3's partitions and its top
+with the change in metal (traced by ``make handoff``). Release 1.3's chains were the same
+but for chain 5, which had 242 top flops and 986 in all. Segments within a level differ by
+one flop at most, and the top's segment of chain 5 by two.
 
 ===========================  =========  =============  =======  =======
 Chains                       Top flops  Partition      Total    Inverts
@@ -38,14 +40,17 @@ Chains                       Top flops  Partition      Total    Inverts
 ===========================  =========  =============  =======  =======
 0, 3, 9, 12, 18              241        186            985      yes
 6, 15, 21                    241        187            989      yes
-1, 5, 7, 11, 14, 16, 20, 22  242        186            986      no
+5                            243        186            987      yes
+1, 7, 11, 14, 16, 20, 22     242        186            986      no
 2, 4, 8, 10, 13, 17, 19, 23  242        187            990      no
 ===========================  =========  =============  =======  =======
 
 The top's count includes the end flop. The longest chain is 0.51% longer than the
-shortest, against the 2% limit (1.52% in release 1.2). The unit holds 23,700 scan flops on
-the chains (5,800 in the top and 4,475 in each partition) and 121 lockup latches. The
-spare flops and latches are on no chain.
+shortest, against the 2% limit (1.52% in release 1.2). The unit holds 23,701 scan flops on
+the chains (5,801 in the top and 4,475 in each partition) and 121 lockup latches. Release
+1.4's refused flag is the spare flop ``spare_23_sdfh_1``, which keeps its name. It sits on
+chain 5 just ahead of ``u_op_sched.op_proto_err``, on the same ``clk`` leaf, so it needs no
+lockup latch. Every other spare flop and latch is on no chain.
 
 Lockup latches
 --------------
@@ -136,7 +141,8 @@ holds IDCODE. ``tdo`` changes on the falling edge of ``tck``.
 ===========  ====  ===========  ============================================================
 Instruction  Code  DR length    Data register
 ===========  ====  ===========  ============================================================
-IDCODE       0001  32           0x2A1F_1001 (0x1A1F_1001 in releases 1.0 and 1.1)
+IDCODE       0001  32           0x3A1F_1001 (0x2A1F_1001 in releases 1.2 and 1.3,
+                                0x1A1F_1001 in releases 1.0 and 1.1)
 MBIST_CTRL   1000  1            Update-DR with 1 starts BIST
 MBIST_STAT   1001  22           bit 0 busy, bit 1 done, bits 21:2 fail flags of the 20 macros
 BYPASS       1111  1            bypass
@@ -168,8 +174,10 @@ after BIST the decay stores must be loaded again and every sequence must start w
 BIST procedure file
 -------------------
 
-The tester's sequence is kept in ``tests/cases/bist/procedure.txt``. Release 1.2 changed
-only its IDCODE line to ``2A1F1001``, which releases 1.0 and 1.1 gave as ``1A1F1001``.
+The tester's sequence of release 1.4 is ``eco/bist_procedure.txt``, a copy of release
+1.3's ``tests/cases/bist/procedure.txt`` with only its IDCODE line changed to
+``3A1F1001``. Releases 1.2 and 1.3 gave it as ``2A1F1001`` and releases 1.0 and 1.1 as
+``1A1F1001``.
 The bench's ``macro_fault`` run and ``bist-sim`` on the routed netlists both read the
 release's file and follow it step by step, so the file is exactly the sequence that passed.
 
@@ -240,7 +248,7 @@ Target               What it checks
 ``bist-sim``         Runs the routed netlists of ``rglru_top`` and its four partitions
                      from X, with every reset at its minimum length and ``test_mode`` and
                      ``scan_en`` low. Through the TAP pins alone it runs the steps of the
-                     BIST procedure file. It passes when IDCODE is 0x2A1F_1001, every
+                     BIST procedure file. It passes when IDCODE is 0x3A1F_1001, every
                      Capture-IR gives 0001, the status read after the wait shows done, not
                      busy and all 20 fail flags 0, and no sampled ``tdo`` bit is unknown.
                      The end of BIST is also taken from the pins, where both ready signals
@@ -281,7 +289,8 @@ Each check was seen to fail on a bad input that is not kept in the repository:
 Results
 -------
 
-On the routed netlists of both levels (the layouts of release 1.1, runs/release_1_1.rst):
+On the routed netlists of release 1.4, release 1.3's partition and the top with the change
+in metal (run ``eco-checks-1``, runs/eco_1_4.rst):
 
 =================================  ===========================================================
 Run                                Result
@@ -289,16 +298,17 @@ Run                                Result
 chain balance                      pass, 985 to 990 flops, 0.51%
 shift, partition (24 chains)       pass, 4,499 elements compared in 8 snapshots, no
                                    ``scan_out`` mismatch
-shift, flat top (24 chains)        pass, 23,806 elements compared in 8 snapshots, no
+shift, flat top (24 chains)        pass, 23,822 elements compared in 8 snapshots, no
                                    ``scan_out`` mismatch
-capture, partition                 pass, 4,475 flops, 2,192 with D and SI different at the
-                                   edge, 1 captured X and was not compared
-capture, flat top                  pass, 23,685 flops, 8,565 partition and 2,379 top flops
-                                   with D and SI different, 1,570 captured X and were not
+capture, partition                 pass, 4,475 flops, 2,163 with D and SI different at the
+                                   edge, none captured X
+capture, flat top                  pass, 23,701 flops, 8,703 partition and 2,955 top flops
+                                   with D and SI different, 70 captured X and were not
                                    compared
-reset, RTL                         pass
+reset, RTL (patched)               pass
 reset, routed netlists             pass
-BIST through the TAP, routed       pass, all 20 flags 0, done 3,231 ns after the start
+BIST through the TAP, routed       pass, IDCODE 0x3A1F_1001, all 20 flags 0, done 3,231 ns
+                                   after the start
 BIST fault run, routed             pass, BIST failed with exactly flags 5 and 10
 =================================  ===========================================================
 
