@@ -4,9 +4,11 @@ Hand-off views
 ``rglru_top`` goes to chip integration as a hard block with its four ``rglru_part``
 partitions built in, and the partition's own views go with it. ``make handoff`` writes the
 files below from the final layouts of both levels into ``build/handoff/rglru_top/`` and
-``build/handoff/rglru_part/``. LEVEL stands for the level's name. None of these files is
-committed. The tester's BIST procedure is ``tests/cases/bist/procedure.txt``
-(doc/test.rst).
+``build/handoff/rglru_part/``. From release 1.4 the top's files come from the metal-only
+change on release 1.3's top (``build/rglru_top_eco``), and the partition's from release
+1.3's partition, which the change leaves alone. LEVEL stands for the level's name. None of
+these files is committed. The tester's BIST procedure of release 1.4 is
+``eco/bist_procedure.txt`` (doc/test.rst).
 
 ==========================  ==========================================  ==============================================
 File                        What it is                                  How it was made
@@ -437,13 +439,35 @@ A spare flop that the change uses is wired as the layout flow wires its own:
 The inputs that a rewired cell leaves unused stay on the tie net, and a logic 1 comes from
 the cluster's ``TIEHIx1``.
 
+Release 1.4 is the first such change (runs/eco_1_4.rst). It used nine spares of the west
+end's clusters 0, 23 and 24: one ``SDFHx1`` for the refused flag, five ``AO32x1``, two
+``NOR2x1`` and one ``INVx1``. An AO32 served as an OR of two nets with its AND3 inputs and
+its AND2 inputs each joined, or as an AND of two nets with its AND2 inputs left on the tie,
+so no ``TIEHIx1`` was needed. The flop joined the ``clk`` leaf ``clknet_leaf_68_clk`` of
+``u_op_sched.op_proto_err`` and entered chain 5 just ahead of it, on the same leaf, so no
+lockup latch was needed. Its ``[frozen]`` table keeps ``ports``, ``base_layers``,
+``placement``, ``pins``, ``pin_order`` and ``outline`` and names M8, V7, V8 and M9 under
+``layers``. Sign-off printed no change under any of them, so ``except`` is empty, and the
+27 rerouted nets count only in the figure ``nets_rerouted``. After the change the top's
+inventory is:
+
+==============  ========  ======  =====  =====  =====  =======  ======  =======  =======  ======  ======
+Region          Clusters  SDFHx1  DLLx1  INVx1  BUFx2  NAND2x1  NOR2x1  AOI22x1  OAI22x1  AO32x1  XOR2x1
+==============  ========  ======  =====  =====  =====  =======  ======  =======  =======  ======  ======
+top, west_end   8         15      8      31     16     16       14      8        8        67      8
+==============  ========  ======  =====  =====  =====  =======  ======  =======  =======  ======  ======
+
+Every other region is as before. The west end can still carry 15 flops and 67 AO32
+selects.
+
 Spare cells in use
 ~~~~~~~~~~~~~~~~~~
 
 The metal-only stage lists the spares that it wired in, one name at the start of each line,
 in ``build/rglru_top_eco/final/rglru_top_spares_used.txt`` (Floorplan and placement,
-section Spare cells in use). ``make handoff SPARES_USED=FILE`` passes the list to the top's
-chain trace and spare inventory, and both are written again when the list changes. The
+section Spare cells in use). ``make handoff`` passes that list to the top's chain trace and
+spare inventory (``SPARES_USED=FILE`` names another), and both are written again when the
+list changes. The
 trace takes a listed flop as a design flop, which must sit on a chain, and still stops on
 any other spare on a chain. The inventory's tables and largest change count free cells
 only, and a section ``IN USE`` gives each listed cell with its type and region. It stops on
