@@ -47,3 +47,19 @@ eco-bench: eco-sources
 	  echo "$${args%% *}: $${verdict:-no verdict}, $$ms ms"; \
 	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
 	done < $(ECO_BENCH_OBJ)/plusargs.txt; echo "all runs: $$total ms"; exit $$status
+
+# PORT TRACES OF RELEASE 1.4 AGAINST RELEASE 1.3
+# Release 1.3's own bench runs (tb/ as released, the plusargs of design.json) run on
+# release 1.3's RTL and on the patched RTL, traced at every pin of the design and compared
+# value by value. A run may differ only from its first DECAY_DATA write during BIST or its
+# first IDCODE read on, both found in the trace. The bench's own verdicts are shown and not
+# judged, since on the patched RTL it expects the old IDCODE.
+PORT_ECO_OUT ?= $(BUILD)/port_trace_eco
+PORT_ECO_RTL ?= $(ECO_SRC)/rtl
+PORT_ECO_JOBS ?= 4
+PORT_ECO_RUNS ?=
+
+.PHONY: port-compare-eco
+port-compare-eco: eco-sources
+	python3 scripts/port_trace/eco_compare.py run --checkout . --eco-rtl $(PORT_ECO_RTL) \
+	  --out $(PORT_ECO_OUT) --jobs $(PORT_ECO_JOBS) $(if $(PORT_ECO_RUNS),--runs $(PORT_ECO_RUNS))
