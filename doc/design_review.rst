@@ -9,7 +9,8 @@ ahead of their drivers, the ring collars' compare, the top's register changes an
 outlines. Only T1 was a fault. The plan of the release 1.2 ECO had one reading as well, by a
 reader who had no part in it (E1 to E5), across ordinary operation, resets and mode
 changes, and the budgets, and so had the plan of release 1.3's new base with spare cells
-and power in the hand-off views (B1 to B5). Rows E1 to E5 name the ECO's configuration
+and power in the hand-off views (B1 to B5), and the plan of release 1.4's metal-only
+change on that base (M1 to M3). Rows E1 to E5 name the ECO's configuration
 and targets of release 1.2, which rebuild from its commit (doc/release.rst). The other changes held in the cases worked through: the
 lanes' control inputs are one register in every cycle, hold after the inverters between
 registers go (worst +6.6 ps at FF before repair), scan shift and capture and the reset
@@ -265,8 +266,9 @@ in tb/README.rst, and make targets are the project's own scripts. A cover marked
      - The change's ``[frozen]`` keeps ``base_layers``, ``placement``, ``pins`` and
        ``outline``, names under ``layers`` only the M8 and M9 mesh, and lists the
        rerouted nets under ``except``.
-     - the hand-off notes' description of a metal-only change; the configuration of the
-       first such change (none yet)
+     - the hand-off notes' description of a metal-only change; release 1.4's
+       configuration, whose ``frozen`` check printed no change under ``layers``, so its
+       ``except`` stays empty (runs/eco_1_4.rst)
    * - B5
      - The lock holds release 1.3's sources, so a checkout of release 1.2, 1.1 or 1.0
        fails ``lock`` and ends in SIGNOFF FAIL however its layouts come out.
@@ -276,3 +278,38 @@ in tb/README.rst, and make targets are the project's own scripts. A cover marked
        run.
      - release 1.2's layouts rebuilt from ``4fe4b28`` with every hash equal to its
        release run's (runs/release_1_3.rst)
+   * - M1
+     - Release 1.4 keeps the used spare flop's name. The chain trace fails on any
+       ``spare_*`` cell on a chain, so no chain file is written and the shift simulation,
+       chain balance and test floor description cannot run. The floorplan check fails its
+       tie, open-output and chain items on every used spare, the inventory counts used
+       spares as free, and the size breakdown drops them from the cones.
+     - serious
+     - The stage writes the list of spares that it used. The chain trace, floorplan
+       check, spare inventory, size breakdown and design figures read it, count a listed
+       cell as a design cell and keep the spare rules for the rest. A stale name fails
+       each.
+     - ``make handoff``, ``make check-floorplan-eco``, ``make chain-balance``,
+       ``make scan-sim``, the spare inventory and ``make design-figures`` on the change's
+       layout; each changed check failed on a used spare left off the list (doc/floorplan.rst,
+       section Spare cells in use)
+   * - M2
+     - If the refusal is gated by a held write (``decay_pending``), a request first seen
+       in the last cycle of ``bist_req`` is not refused in that cycle, is dispatched in the
+       next with ``bist_req`` low, and is stored and answered OKAY.
+     - moderate
+     - The core refuses in any cycle in which it sees the write request with ``bist_req``
+       high, the first cycle included. The sweep covers the cycles around the fall of
+       ``bist_req`` as well as its rise.
+     - the bench patch's sweeps around the rise and the fall of ``bist_req`` at RTL and in
+       sign-off's gate simulation of the change's netlists; the fault that refuses a held
+       write only fails the fall sweep (tb/README.rst)
+   * - M3
+     - March C- leaves every word at 0, so a refused write stored during the drain, or a
+       write answered OKAY and dropped, reads the same as a correct outcome after BIST.
+     - moderate
+     - Writes that meet a BIST start aim at a preloaded decay word that March reaches
+       last, ``rst_n`` ends the run before March reaches it, and the word is read back
+       through the lanes and compared with its preloaded value.
+     - the bench patch's BIST-start cases; the fault that stores a refused write fails
+       the read-back (tb/README.rst)

@@ -191,3 +191,24 @@ command = "make bist-sim BIST_VCD=0"
 says = "bist pass: BIST FAIL"
 needs = ["build/rglru_part/final/rglru_part.v", "build/rglru_top_eco/final/rglru_top.v"]
 release = true
+
+# Faults of the refusal: each patch plants one in the RTL patch or in the RTL that it
+# patches, and the bench of the patched copy must fail the check that targets it
+# (tb/README.rst, release 1.4).
+[[fault]]
+patch = "tests/faults/eco_no_refusal.patch"
+command = "make eco-bench ECO_THREADS=8"
+says = "over the bound of 20 with BIST"
+release = true
+
+[[fault]]
+patch = "tests/faults/eco_refused_stored.patch"
+command = "make eco-bench ECO_THREADS=8"
+says = "refused with ERROR and stored"
+release = true
+
+[[fault]]
+patch = "tests/faults/eco_pending_only.patch"
+command = "make eco-bench ECO_THREADS=8"
+says = "a write first seen in a cycle of bist_req high was taken"
+release = true
