@@ -124,7 +124,7 @@ doc/floorplan_top.png: $(ECO_FINAL)/rglru_top.def
 # SIGNOFF_FLAGS=--release runs the release bars.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: gds-part abstract-part gds-top gds-eco
+signoff: gds-part abstract-part gds-top eco-top gds-eco
 	@status=0; \
 	$(MAKE) -j 4 handoff-layout || status=1; \
 	$(SIGNOFF) run signoff/rglru_part.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rglru_part || status=1; \
