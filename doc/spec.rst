@@ -355,7 +355,9 @@ The unit was planned at about 119,000 placed instances: 26,000 in each partition
 top, 166,182 in all, and the plan was corrected to that. Release 1.1 took area out at equal
 function, timing and limits (Area recovery, below) and placed 140,069 in all, 15.7% fewer.
 Release 1.3 places 30,376 in each partition and 20,587 at the top, 142,091 in all, of which
-1,546 are spare cells (247 a partition and 558 at the top). ``LANES`` stays at 2. One lane
+1,546 are spare cells (247 a partition and 558 at the top). Release 1.4 keeps every one of
+those instances and wires nine of the top's spares into its logic, so 1,537 remain spares.
+``LANES`` stays at 2. One lane
 would bring a partition to about 16,500 cells, but the unit would lose four of its 20
 macros and could no longer take a token of a 2,048-channel layer every 256 cycles.
 
@@ -495,8 +497,10 @@ total                             864             247
 Top
 ~~~
 
-Synthesized cells by unit. The eight ring macros (22,015.1 um2) belong to ``kv_ring``
-and are not counted, nor are the four partitions.
+Synthesized cells by unit, of release 1.3's netlist, whose cell names release 1.4's
+layout keeps. The eight ring macros (22,015.1 um2) belong to ``kv_ring`` and are not
+counted, nor are the four partitions. The placed instances are those of release 1.4's
+layout, with the nine spares in use apart from the free ones.
 
 =============  ====================================  ======  =========  =====  ======  ========  ======
 Unit           Part                                   Cells  Registers  Logic  Shared  Area um2   Share
@@ -535,7 +539,8 @@ logic rebuilt by timing repair          6       0.6
 clock tree                            328      57.5
 port buffers                        1,196      84.5
 scan lockups                           25       5.7
-spare cells                           558      67.0
+spare cells in use                      9       1.2
+spare cells                           549      65.8
 placed instances                   20,587
 sign-off placement figure          20,587
 not counted: taps and end caps      4,662

@@ -673,16 +673,24 @@ def read_spares_used(path):
     return frozenset(words[0] for words in lines if words and not words[0].startswith("#"))
 
 
+# Figures of the synthesized netlist, which a layout's own report does not override.
+SYNTH_FIGURES = {"synth_cells", "logic_cells", "registers"}
+
+
 def run_level(level, args, cells):
+    # A metal-only change is judged by a run of its own, whose layout keeps the cell names of
+    # the base's netlist, so the synthesized netlist and the layout may come from two reports.
     report = json.loads(Path(args.report[level]).read_text())
-    figures = report["figures"]
-    judged = {Path(path).resolve(): digest for path, digest in report["inputs"].items()}
-    for path in (args.netlist[level], args.def_file[level]):
+    layout_report = json.loads(Path(args.layout_report[level] or args.report[level]).read_text())
+    for path, judging in ((args.netlist[level], report), (args.def_file[level], layout_report)):
+        judged = {Path(name).resolve(): digest for name, digest in judging["inputs"].items()}
         recorded = judged.get(Path(path).resolve())
         if recorded is None:
             raise SizeError(f"{level}: sign-off's report has no input {path}")
         if sha256(path) != recorded:
             raise SizeError(f"{level}: {path} is not the file that sign-off judged")
+    figures = dict(report["figures"])
+    figures.update({name: value for name, value in layout_report["figures"].items() if name not in SYNTH_FIGURES})
     netlist = Netlist(args.netlist[level])
     if netlist.module != level:
         raise SizeError(f"{args.netlist[level]}: module {netlist.module}, {level} expected")
@@ -715,6 +723,7 @@ def main():
         parser.add_argument(f"--part-{option}", required=True)
         parser.add_argument(f"--top-{option}", required=True)
     parser.add_argument("--top-spares-used", help="file of the top's spare cells that a metal-only change wired in")
+    parser.add_argument("--top-layout-report", help="sign-off report of the top's layout, if not --top-report's")
     parser.add_argument("--out", required=True)
     parser.add_argument("--doc", help="fail unless this document holds every table as generated")
     args = parser.parse_args()
@@ -722,6 +731,7 @@ def main():
     args.netlist = {"rglru_part": args.part_netlist, "rglru_top": args.top_netlist}
     args.def_file = {"rglru_part": args.part_def, "rglru_top": args.top_def}
     args.report = {"rglru_part": args.part_report, "rglru_top": args.top_report}
+    args.layout_report = {"rglru_part": None, "rglru_top": args.top_layout_report}
     args.final = {"rglru_part": args.part_final, "rglru_top": args.top_final}
 
     try:
