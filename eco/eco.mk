@@ -25,23 +25,21 @@ eco-sources:
 	@$(call eco_copy,$(ECO_SRC),$(ECO_RTL_PATCH) $(ECO_BENCH_PATCHES))
 
 # BENCH IN VERILATOR
-# eco-bench builds the patched sources and runs the runs of designs/rglru_top_eco.json as
-# sign-off does, each with its time. ECO_BENCH_SRC names another patched copy, such as one
-# with a planted fault.
+# eco-bench builds the patched sources and runs the runs of designs/rglru_top_eco.json from
+# the project's root with their plusargs, as sign-off does, each with its time.
 ECO_THREADS ?= 4
-ECO_BENCH_SRC ?= $(ECO_SRC)
 ECO_BENCH_OBJ ?= $(ECO_DIR)/bench_obj
 ECO_DESIGN := designs/rglru_top_eco.json
 ECO_VERILATOR := verilator --binary --timing -j $(ECO_THREADS) -Wno-fatal --top-module rglru_tb -f tb/bench.f
 
 eco-bench: eco-sources
 	@mkdir -p $(ECO_BENCH_OBJ)
-	@cd $(ECO_BENCH_SRC) && $(ECO_VERILATOR) --Mdir $(abspath $(ECO_BENCH_OBJ)) > $(abspath $(ECO_BENCH_OBJ))/build.log 2>&1 \
+	@cd $(ECO_SRC) && $(ECO_VERILATOR) --Mdir $(abspath $(ECO_BENCH_OBJ)) > $(abspath $(ECO_BENCH_OBJ))/build.log 2>&1 \
 	  || { tail -20 $(ECO_BENCH_OBJ)/build.log; exit 1; }
 	@python3 -c 'import json; print("\n".join(json.load(open("$(ECO_DESIGN)"))["bench"]["plusargs"]))' > $(ECO_BENCH_OBJ)/plusargs.txt
 	@set -f; status=0; total=0; index=0; while IFS= read -r args; do \
 	  index=$$((index + 1)); start=$$(date +%s%N); \
-	  ( cd $(ECO_BENCH_SRC) && $(abspath $(ECO_BENCH_OBJ))/Vrglru_tb $$args +period_ns=1.25 ) > $(ECO_BENCH_OBJ)/run_$$index.log 2>&1; \
+	  $(ECO_BENCH_OBJ)/Vrglru_tb $$args +period_ns=1.25 > $(ECO_BENCH_OBJ)/run_$$index.log 2>&1; \
 	  ms=$$(( ($$(date +%s%N) - start) / 1000000 )); total=$$((total + ms)); \
 	  verdict=$$(grep -m 1 -E "^BENCH (PASS|FAIL)" $(ECO_BENCH_OBJ)/run_$$index.log | cut -c1-200); \
 	  echo "$${args%% *}: $${verdict:-no verdict}, $$ms ms"; \
