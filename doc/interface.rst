@@ -256,11 +256,12 @@ gets an ERROR response and stores nothing.
 
 While BIST is busy the core refuses decay writes (release 1.4). BIST is busy from the
 start's arrival in the core, through the drain before March C- and the run itself, until
-done rises (bit 0 of the BIST register, which the fabric reads through a synchronizer). A
-write that the core has not sent and that it sees in any ``clk`` cycle in which BIST is
+done rises. The fabric sees it as busy, bit 0 of the BIST register, through a synchronizer.
+A write that the core has not sent and that it sees in any ``clk`` cycle in which BIST is
 busy, the first cycle in which it sees the request included, is acknowledged at once
-without being sent to the store, and the acknowledge carries a refused flag. The fabric answers ERROR, DECAY_ADDR does not
-advance, and nothing is stored, exactly as for a write cut short by ``rst_n`` (see Resets).
+without being sent to the store, and the acknowledge carries a refused flag. The fabric
+answers ERROR, DECAY_ADDR does not advance, and nothing is stored, exactly as for a write
+cut short by ``rst_n`` (see Resets).
 As after such a write, a DECAY_DATA read returns the refused word, and a NaN or infinity in
 it sets ``decay_special``. In releases 1.0 to 1.3 the core sent no decay write while BIST
 was busy, so the write's data phase lasted through the drain and the whole March C- run,

@@ -314,8 +314,8 @@ edge falls on the ``hclk`` edge that raises the request and misses it, and with 
 the acknowledge then rises on an ``hclk`` edge and misses it too.
 
 * A clear is taken in s1 (m = 0): 10 cycles in every phase, BIST and its drain included.
-* A write first seen with ``bist_req`` high is refused in s1 (m = 0): 11 cycles, ERROR, in every
-  phase.
+* A write first seen with ``bist_req`` high is refused in s1 (m = 0): 11 cycles, ERROR,
+  in every phase.
 * A write with nothing in the scheduler is captured in s1 and sent in s2, once
   ``decay_pending`` is set (m = 1): 10 cycles, or 11 with phi = 1.25 ns.
 * A write behind operands at full rate waits for the drain, m <= 17: at most 19 cycles, 18
