@@ -30,3 +30,19 @@ rglru_top,setup_slack_ns,0.134984
 rglru_top,synth_cells,15235
 rglru_top,timed_endpoints,60268
 rglru_top,wire_length_um,522824
+rglru_top_eco,bench_cycles_per_token,256
+rglru_top_eco,bench_decode_cycles_per_token,256
+rglru_top_eco,bench_window_cycles_per_token,8
+rglru_top_eco,cell_area_um2,3609.07
+rglru_top_eco,core_area_um2,46140.5
+rglru_top_eco,die_area_um2,111538
+rglru_top_eco,excepted_endpoints,600
+rglru_top_eco,exceptions,22
+rglru_top_eco,hold_slack_ns,0.007436
+rglru_top_eco,max_delays_ns,13.75
+rglru_top_eco,period_ns,1.25
+rglru_top_eco,power_mw,187.993
+rglru_top_eco,setup_slack_ns,0.134984
+rglru_top_eco,synth_cells,15287
+rglru_top_eco,timed_endpoints,60276
+rglru_top_eco,wire_length_um,523236
