@@ -47,7 +47,8 @@ File                        What it is                                  How it w
 
 Unless a section says otherwise, the figures in these notes come from the hand-off that
 ``make signoff`` wrote in run ``rel-1.3-record`` (commit ``7f27e64``), on the signed-off
-layouts of release 1.3.
+layouts of release 1.3. Release 1.4's run ``rel-1.4-record`` wrote the partition's files
+byte for byte as those, and the top's LEF and pin table are release 1.3's too.
 
 Building the views
 ------------------
@@ -193,6 +194,12 @@ Level           Corner    Dynamic (mW)  Energy (pJ)   Leakage (mW)
 ``rglru_top``   typical   185.09        115.68        2.896
 ``rglru_top``   fast      202.62        126.64        2.768
 ==============  ========  ============  ============  ============
+
+Release 1.4's top views are written from the change's layout and sign-off (run
+``rel-1.4-record``). They hold 175.51, 185.10 and 202.62 mW of dynamic power (109.69,
+115.69 and 126.64 pJ) and the same leakage as above at SS, TT and FF, and the round trip
+gave 0.00% for each partition instance and for the top. The partition's views are release
+1.3's.
 
 Our TT run gave the partition 0.4580 mW of leakage, as sign-off did (0.4580 mW). FF runs at
 0 C and SS at 100 C in the kit's libraries, so FF leaks less than TT, and SS about twice as

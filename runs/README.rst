@@ -523,3 +523,91 @@ not sign-off figures. Records of the runs are in the files named in the last col
      - 4 x 30,376 + 20,587 = 142,091
      - layouts and views byte for byte as in rel-1.3-record
      - release_1_3.rst
+   * - eco-1
+     - rglru_top_eco
+     - metal-only stage on release 1.3's final top (make eco-top): 9 spares wired in, 27 nets routed again, 0 router violations; netlist equal to the patched RTL's at every register
+     - +138.4 (flow estimate, SS)
+     - 0
+     - +9.5 (flow estimate, FF)
+     - n/a
+     - 0
+     - 20,587 (no cell added, moved or resized)
+     - as release 1.3
+     - eco_1_4.rst
+   * - try-eco-1
+     - rglru_top_eco
+     - sign-off --only frozen,equiv,rtl,structure: all pass, no exception
+     - not run
+     - not run
+     - not run
+     - n/a
+     - not run
+     - 27 nets rerouted
+     - as release 1.3
+     - eco_1_4.rst
+   * - try-eco-2
+     - rglru_top_eco
+     - sign-off --only crossings,slack,electrical,clocks,placement,routing,antenna: all pass
+     - +135.0 (sign-off, SS)
+     - 0
+     - +7.4 (sign-off, FF)
+     - n/a
+     - 0
+     - 20,587
+     - as release 1.3
+     - eco_1_4.rst
+   * - try-eco-3
+     - rglru_top_eco
+     - sign-off of the layout, power, drop, DRC and LVS groups: all pass, goals failed for want of the frozen figures in that run
+     - not run
+     - not run
+     - not run
+     - n/a
+     - 0
+     - 20,587
+     - 187.99 mW, 1.724% VSS
+     - eco_1_4.rst
+   * - eco-checks-1
+     - both
+     - project checks on the change's layout: scan, capture, reset, BIST and its fault run, flat timing, design figures, hold classes, floorplan check, all pass
+     - flat +41.3
+     - 0
+     - flat +6.0
+     - n/a
+     - n/a
+     - chains 985 to 990
+     - 56.5% band
+     - eco_1_4.rst
+   * - port-compare-1.4
+     - rglru_top
+     - release 1.3's twelve bench runs on both RTLs: 8 equal, 4 differ only after an IDCODE read
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - port_compare_1_4.rst
+   * - ci-rehearsal-14-1
+     - both
+     - .ci/run on a clean clone of 188fc15: 6 of 7 steps, the change's bench failed macro_fault on the released procedure
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - eco_1_4.rst
+   * - rel-1.4-record
+     - all three
+     - make signoff with the record from an empty build (0769d9a, the change's design file from 652c875): SIGNOFF PASS for rglru_part, rglru_top and rglru_top_eco, every project check passing
+     - +47.1 partition, +135.0 top and change (sign-off, SS); flat +41.3
+     - 0
+     - +6.0 partition, +7.4 top and change (sign-off, FF); flat +6.0
+     - not read
+     - 0
+     - 4 x 30,376 + 20,587 = 142,091
+     - release 1.3's layouts byte for byte; change as eco-1
+     - eco_1_4.rst
