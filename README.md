@@ -11,31 +11,33 @@ controller and an IEEE 1149.1 TAP, and places four identical hardened partitions
 
 ![Routed top level](doc/layout.png)
 
-The picture is the routed top of release 1.3 without its supply nets (`make
+The picture is the routed top of release 1.4 without its supply nets (`make
 doc/layout.png`): the ring's four macro pairs along the north edge with the signal routing
 of the band around them, and the four partitions as abstracts in a row along the south
-edge. doc/floorplan.rst shows both levels' placed cells.
+edge. It is release 1.3's top with the change in metal. doc/floorplan.rst shows both
+levels' placed cells.
 
-**Release 1.3 is the signed-off release.** It builds both levels again in every layer from
-release 1.2's RTL, which is now the mainline (write-one-to-clear status bits, IDCODE
-0x2A1F_1001, the decay request held through a fabric reset), with spare cells in the base
-layers for a later change in metal only: 13 clusters in each partition and 26 at the top,
-every register within 25 um of one, and the top's west end able to carry a change of
-release 1.2's size. The hand-off timing models carry leakage at each corner and the
-workload's power on the clock pin. The release run, `make signoff SIGNOFF_FLAGS=--release
-THREADS=6` on a clean checkout of `0b33cdd` (run `release-6`, 80 minutes), gave SIGNOFF
-PASS for `rglru_part` and `rglru_top` with the project's five faults caught and the record
-within 2%, and every project check passed. Its layouts and views are byte for byte those of
-the recording run, `make signoff SIGNOFF_FLAGS=--record THREADS=6` on `7f27e64` (run
-`rel-1.3-record`), whose size breakdown failed on the spares and the old tables until both
-were brought to release 1.3 (runs/release_1_3.rst). The commits after `0b33cdd` change
-documents and run records only.
+**Release 1.4 is the release of this commit, recorded by run `rel-1.4-record`; the release
+run's verdict is given in doc/release.rst.** Release 1.4 refuses a DECAY_DATA write that the
+core sees while BIST is busy, its drain included, with ERROR at once, where release 1.3 held
+the AHB data phase through the whole BIST run (about 1,300 `hclk` cycles). A DECAY_DATA
+write now takes at most 19 `hclk` cycles without BIST and 20 with it, and the TAP IDCODE is
+0x3A1F_1001. The change is made in metal only on release 1.3's routed top: nine spare cells
+of the west end (one scan flop for the refused flag, five AO32, two NOR2 and an inverter)
+take the logical difference, 27 nets are routed again, and no cell is added, removed, moved
+or resized (runs/eco_1_4.rst). Release 1.3's RTL, bench, flow scripts and layouts stay as
+released: `eco/rtl.patch` and `eco/bench.patch` are applied to a copy, and
+`flow/rglru_top/eco_spares.tcl` is the metal-only stage. The recording run, `make signoff
+SIGNOFF_FLAGS=--record THREADS=6` from an empty build (98 minutes), gave SIGNOFF PASS for
+`rglru_part`, release 1.3's `rglru_top` and the change, `rglru_top_eco`, and every project
+check passed on the change's layout, which is the hand-off. Release 1.3's layouts rebuilt
+byte for byte as in its release run `release-6`.
 
-Earlier releases keep their layouts: each rebuilds its DEF and GDS byte for byte from its
-own commit, and its sign-off verdict rests on its recorded release run, because the lock now
-holds release 1.3's sources and fails an older checkout. Release 1.2 (`4fe4b28`) was rebuilt
-for this release with every layout hash equal to its release run's. Release 1.1 rebuilds
-from `9b9e3b7` and release 1.0 from `1e70b69` (doc/release.rst).
+Earlier releases keep their layouts. Release 1.3 rebuilds and signs off from `0b33cdd`,
+whose sources the lock still holds, and its layouts rebuild byte for byte from this commit
+too. Releases 1.2 (`4fe4b28`), 1.1 (`9b9e3b7`) and 1.0 (`1e70b69`) rebuild their DEF and
+GDS from their own commits, and their verdicts rest on their recorded release runs, because
+the lock fails an older checkout (doc/release.rst).
 
 Known issue of releases 1.0 and 1.1, fixed from 1.2 on: with `test_mode` high, an `hresetn`
 asserted one `hclk` after a DECAY_DATA request rises lets the core store a word of zeros
@@ -43,10 +45,10 @@ at partition 0, channel 0 instead of the master's word (tb/README.rst).
 
 ## Targets and measured results
 
-Release 1.3, from run `rel-1.3-record` (runs/README.rst), whose layouts the release run
-`release-6` rebuilt byte for byte and signed off with the same figures. Sign-off figures are
-the `signoff` command's. The macros have typical-only timing views,
-so paths and power through them are estimates.
+Release 1.4, from run `rel-1.4-record` (runs/README.rst). The top's figures are those of the
+change's layout (`rglru_top_eco`), the partition's those of release 1.3, unchanged. Sign-off
+figures are the `signoff` command's. The macros have typical-only timing views, so paths
+and power through them are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -54,13 +56,15 @@ so paths and power through them are estimates.
 | Flat timing across the levels | every mode, both corners | setup +41.3 ps (SS), hold +6.0 ps (FF), no violation | `make flat-timing` |
 | Throughput, 2,048-channel prefill | 256 cycles a token | 256 | bench `workload` |
 | Window stream | 8 cycles a token | 8 | bench `workload` |
-| Instances | about 119,000 (the requirements' estimate) | 142,091 (4 x 30,376 + 20,587), 140,545 without the 1,546 spare cells | sign-off `placement`, `make design-figures` |
+| DECAY_DATA data phase | no bound in the requirements; the specification's 19 `hclk` without BIST, 20 with it | at most 12 and 11 in every bench write | bench (patched) |
+| Instances | about 119,000 (the requirements' estimate) | 142,091 (4 x 30,376 + 20,587), 140,554 without the 1,537 free spare cells | sign-off `placement`, `make design-figures` |
 | Partition cells (synthesis) | at most 52,000 | 28,508 | sign-off `size` |
-| Top cells (synthesis) | at most 30,000 | 15,234 | sign-off `size` |
+| Top cells (synthesis) | at most 30,000 | 15,287 (the patched RTL) | sign-off `size` |
+| Metal-only change | no cell added, removed, moved or resized; nets rerouted within the derived 42 | 0, 0, 0, 0; 27 nets | sign-off `frozen`, `goals` |
 | Partition utilization | 56% | 56.4% routed, 56.2% without spares | `make design-figures` |
-| Top band utilization | 56% | 56.5% routed, 56.4% without spares | `make design-figures` |
+| Top band utilization | 56% | 56.5% routed, 56.4% without free spares | `make design-figures` |
 | Partition outline | about 2:1, pins north | 85.32 x 169.56 um (14,466.9 um2, 1.99:1) | sign-off `goals` |
-| Top outline | about 1.3:1, channels at most 10 um | 376.92 x 295.92 um (111,538.2 um2, 1.27:1) | sign-off `goals`, `make check-floorplan-top` |
+| Top outline | about 1.3:1, channels at most 10 um | 376.92 x 295.92 um (111,538.2 um2, 1.27:1) | sign-off `goals`, `make check-floorplan-eco` |
 | SLVT share | at most 32% | 12.0% partition, 1.0% top | `make design-figures` |
 | Hold buffers | under 10% of cell area in every mode | partition 1.52%, top 2.70% at most | `make design-figures`, `make hold-classes` |
 | Scan chains | 24, within 2% | 24, 985 to 990 flops (0.51%) | `make chain-balance` |
@@ -68,33 +72,34 @@ so paths and power through them are estimates.
 | Static IR drop | 0.4% partition, 2.0% top, 3% summed at 1.25 x peak | partition 0.149% VDD, 0.168% VSS; top 1.651% VDD, 1.724% VSS; summed 2.25% VDD, 2.37% VSS | sign-off `ir`, `make ir-sum` |
 | Power on the workload | (no limit) | 27.22 mW partition, 187.99 mW top | sign-off `power` |
 | Power in the timing views | within 1% of sign-off | 0.00% for each partition instance and the top | `make power-round-trip` |
-| BIST through the TAP on the final netlist | 20 macros pass | 20 of 20 pass on the routed netlists | `make bist-sim` |
-| Spare cells | every register within 25 um, about 1% of cell area | farthest 24.6 um partition, 23.4 um top; 0.64% and 1.86% of routed cell area | `make check-floorplan`, `make check-floorplan-top`, `make design-figures` |
-| Coverage | 90% lines and branches | partition 97.8% and 97.3%; top 98.5% and 95.8% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 control | partition 28 of 30 and 20 of 20; top 30 of 30 and 18 of 20 | sign-off `mutants` |
+| BIST through the TAP on the final netlist | 20 macros pass | 20 of 20 pass on the routed netlists, IDCODE 0x3A1F_1001 | `make bist-sim` |
+| Spare cells | every register within 25 um, about 1% of cell area | 9 in use; free spares 0.64% of routed cell area in the partition, 1.82% at the top | `make check-floorplan-eco`, `make design-figures` |
+| Coverage | 90% lines and branches | partition 97.8% and 97.3%; top 98.5% and 95.8% (patched RTL) | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 control | partition 28 of 30 and 20 of 20; top 30 of 30 and 19 of 20 | sign-off `mutants` |
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification (`doc/spec.rst`), interface (`doc/interface.rst`), arithmetic and error
-  bounds (`doc/arithmetic.rst`), floorplan with the spare cells (`doc/floorplan.rst`), test
-  floor description (`doc/test.rst`), integration notes (`doc/integration.rst`), hand-off
-  notes with the spare inventory, a metal-only change and power in the views
-  (`doc/handoff.rst`), the review table with rows B1 to B5 (`doc/design_review.rst`) and
-  the release notes (`doc/release.rst`).
-- Full RTL at `LANES` = 2 with release 1.2's function, the reference model and the
-  top-level testbench of 12 runs, one of them with faulty macros (tb/README.rst).
-- Per-mode constraints of both levels (func, bist, shift, capture).
-- Both levels from synthesis through floorplan, power grid, spare cells, scan, placement,
-  clock tree, routing, the top's hold ECO, fill and GDS.
-- The project's own checks, all run by `make signoff`: scan shift, capture, chain balance,
-  four-state reset, BIST through the TAP with its fault run, flat timing, the design
-  figures with and without spares, hold buffers by class, the drop summed over the levels,
-  the power round trip, the hand-off views and the size breakdown.
+- Release 1.4's function: the specification (`doc/spec.rst`, section Refused decay writes),
+  the interface with the outcome where a write meets a BIST start or end or a reset and the
+  data-phase bounds (`doc/interface.rst`), the integration notes, the review rows M1 to M3
+  (`doc/design_review.rst`) and the release notes (`doc/release.rst`).
+- `eco/`: the RTL patch, the bench patch with the new cases and three faults it catches
+  (tb/README.rst), and the BIST procedure's copy with the new IDCODE; `make
+  port-compare-eco` (release 1.3's runs equal at every pin but after an IDCODE read).
+- The metal-only stage on release 1.3's top, with the logical difference checked before
+  and after it, its sign-off configuration (`signoff/rglru_top_eco.toml`) with a frozen
+  table that needed no exception, and the project's checks reading the list of spares in
+  use (review M1).
+- Release 1.3's base as before: full RTL at `LANES` = 2, the reference model and the
+  top-level testbench of 12 runs, per-mode constraints, both levels from synthesis through
+  floorplan, power grid, spare cells, scan, placement, clock tree, routing, the top's hold
+  ECO, fill and GDS, and the project's own checks, all run by `make signoff`.
 - `make handoff`: GDS, LEF, Liberty with power for SS, TT and FF, netlists, SPEF,
   stand-alone SDC for each mode, the chain description, the pin list and the spare
-  inventory of both levels (doc/handoff.rst), and the tester's BIST procedure.
+  inventory after the change (doc/handoff.rst), and the tester's BIST procedure
+  (`eco/bist_procedure.txt`).
 
 Open (`signoff/pending`):
 
@@ -103,15 +108,17 @@ Open (`signoff/pending`):
   true outputs, which needs more inverters, and release 1.2's IDCODE adds two cells. Its
   area (27.8 um2) is below release 1.0's (doc/spec.rst, section Size).
 
-Known weaknesses, not limits (doc/release.rst, tb/README.rst):
+Known weaknesses, not limits (doc/release.rst, tb/README.rst, runs/eco_1_4.rst):
 
-- The top's spare cells take 1.97% of its placed cell area against about 1% in the plan,
-  because its band and ring channels are narrow and the west end carries a change of
-  release 1.2's size. The partition needs 13 clusters, not about 25.
+- The bench's `clk` and `hclk` edges never meet, so the worst phases behind the data-phase
+  bounds are derived and not simulated, and no case has a write waiting behind operands
+  when BIST starts.
+- The top's free spare cells take 1.82% of its routed cell area against about 1% in the
+  plan. The partition needs 13 clusters, not about 25.
 - The same-cycle rule (an event in the cycle of its clear leaves the bit set) is given by
   the logic and proved equal to the RTL, but cannot be seen at the pins.
-- Two partition and two top mutants survive (tb/README.rst). Partition 19 is a weakness of
-  the bench: a low bit of a state word that the BF16 results do not show.
+- Two partition mutants and one top mutant survive (tb/README.rst). Partition 19 is a
+  weakness of the bench: a low bit of a state word that the BF16 results do not show.
 - Hold margins at FF are small: +6.0 ps inside the partition (sign-off) and in flat timing.
 - One set of RC rules serves the slow and the fast corner, and the macros have
   typical-only views.
@@ -121,8 +128,7 @@ Known weaknesses, not limits (doc/release.rst, tb/README.rst):
 - The hand-off SDC files are exact for setup at SS and hold at FF only, and the timing
   models carry no clock-crossing bounds.
 - Not run: any check at the chip's level (eight copies, the chip's bumps and tree), a
-  dynamic drop analysis, electromigration, timing in the scan and BIST simulations, and a
-  metal-only change on the spares.
+  dynamic drop analysis, electromigration, and timing in the scan and BIST simulations.
 
 ## Using it
 
@@ -134,7 +140,7 @@ simulation or equivalence tool lives in `tools/`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: what CI runs (`.ci/run` installs packages and calls it) |
-| `make signoff` | every level to GDS, the hand-off views, the sign-off command on both levels, and every project check; `SIGNOFF_FLAGS=--release` for the release bars |
+| `make signoff` | every level to GDS and the metal-only change, the hand-off views, the sign-off command on the partition, release 1.3's top and the change, and every project check; `SIGNOFF_FLAGS=--release` for the release bars |
 | `make synth` | both levels' netlists in `build/LEVEL/synth/` |
 | `make place-part`, `make place-top` | floorplan to placed, scan-stitched database of each level, spare cells included |
 | `make route-part gds-part`, `make route-top gds-top` | clock tree, routing, hold ECO (top), fill and GDS of each level |
@@ -151,24 +157,30 @@ simulation or equivalence tool lives in `tools/`.
 | `make size-breakdown` | cells by unit and the instances that layout adds, against doc/spec.rst |
 | `make check-floorplan`, `make check-floorplan-top` | floorplan, spare-cell and scan targets of the placed levels |
 | `make ir-early` | early static drop of the top's grid |
+| `make eco-sources`, `make eco-bench` | release 1.4's patched copy of the RTL, bench and BIST procedure in `build/eco/src`, and its bench runs |
+| `make synth-eco`, `make eco-top`, `make gds-eco` | the patched RTL's netlist, the metal-only stage on release 1.3's top with its logical-difference checks, and its GDS |
+| `make port-compare-eco` | release 1.3's bench runs on both RTLs, compared at every pin |
+| `make check-floorplan-eco` | floorplan, spare-cell and scan targets of the change's final top |
 
 `build/` is a link to a folder outside the checkout, made by hand, so a clean checkout
-builds from nothing. The whole flow to GDS takes a few minutes. A whole `make signoff` took
-73 minutes in the recording run and 80 in the release run on six threads, most of it in the
-two sign-off runs.
+builds from nothing. The whole flow to GDS takes a few minutes. A whole `make signoff` of
+release 1.4 took 98 minutes on six threads in its recording run, most of it in the three
+sign-off runs.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file (release 1.3, as released) |
+| `eco/` | release 1.4: RTL and bench patches, the BIST procedure's copy, their make rules |
 | `model/` | reference model, table generator, error-bound check, macro models |
 | `tb/` | top-level testbench and unit benches |
 | `tests/` | the tester's BIST procedure and other inputs the project writes, and the sign-off faults |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, spare cells, scan, placement, clock tree, routing, hold ECO and hand-off scripts |
+| `flow/` | floorplan, power grid, spare cells, scan, placement, clock tree, routing, hold ECO, the metal-only stage and hand-off scripts |
 | `scripts/` | CI steps, floorplan check, scan, reset and BIST simulations, flat timing, design figures, hold classes, drop sum, size breakdown, pin map, bump feed points |
-| `signoff/` | sign-off configurations, locked limits and open items |
+| `signoff/` | sign-off configurations (the release 1.4 change in `rglru_top_eco.toml`), locked limits and open items |
+| `designs/` | the design description of release 1.4's patched copy, which its configuration reads |
 | `doc/` | specification and engineering notes |
 | `runs/` | run table and records |
 | `tools/` | make includes and scripts of the team's EDA tools |
