@@ -611,3 +611,14 @@ not sign-off figures. Records of the runs are in the files named in the last col
      - 4 x 30,376 + 20,587 = 142,091
      - release 1.3's layouts byte for byte; change as eco-1
      - eco_1_4.rst
+   * - ci-rehearsal-14-2
+     - both
+     - .ci/run on a clean clone of bd1f3c0 with an empty HOME: 7 of 7 steps pass in 16 minutes, beside the release run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - eco_1_4.rst

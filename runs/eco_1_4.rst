@@ -224,6 +224,14 @@ rglru_top_eco/final/rglru_top.gds          f619682a8b7f5c154a74fe448fd2ba4c5e934
 Every file of the partition's hand-off is release 1.3's byte for byte, and so are the top's
 LEF and pin table, since the change moves no pin and the LEF obstructs every layer it uses.
 
+CI
+--
+
+``.ci/run`` on a clean clone of ``bd1f3c0`` with an empty HOME (run ``ci-rehearsal-14-2``)
+passed 7 of 7 steps in 16 minutes, while the release run held six threads. Its new steps are
+the change's ``lock``, ``design`` and ``bench`` on the patched copy and its early check on
+the patched netlist.
+
 Before and after
 ----------------
 
