@@ -1,6 +1,70 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 changes one behaviour of the AHB-Lite port and the TAP IDCODE, in metal only,
+on release 1.3's routed top. A DECAY_DATA write that the core sees while ``bist_req`` is
+high, the drain before March C- included, is acknowledged at once without being sent to the
+store and answered ERROR, with DECAY_ADDR unmoved and nothing stored, as for a write cut
+short by a core reset. In release 1.3 such a write held the bus through the whole BIST run,
+about 1,300 ``hclk`` cycles. A DECAY_DATA write now takes at most 19 ``hclk`` cycles without
+BIST and 20 with it (interface document, section Decay writes). The IDCODE is 0x3A1F_1001
+(version 3), and the AHB ID register is unchanged.
+
+* Sources. Release 1.3's RTL, bench, models, tables and BIST procedure stay as released.
+  ``eco/rtl.patch`` and ``eco/bench.patch`` are applied to a copy under build/eco/src by
+  ``make eco-sources``, and ``eco/bist_procedure.txt`` is the procedure's copy with the new
+  IDCODE.
+* Layout. ``flow/rglru_top/eco_spares.tcl`` draws the logical difference (four changed
+  registers and the new refused flag) into nine spare cells of the top's west end, one
+  ``SDFHx1``, five ``AO32x1``, two ``NOR2x1`` and one ``INVx1``, and routes 27 nets again.
+  No cell is added, removed, moved or resized, the fill stays, and the top's LEF is release
+  1.3's byte for byte. The partitions, their abstracts and the ring macros are untouched.
+* Sign-off. ``signoff/rglru_top_eco.toml`` includes the locked top limits, keeps release
+  1.3's ports, base layers, placement, pins, pin order, outline and M8 and M9 mesh under
+  ``[frozen]`` with no exception, and bounds the change to no cell added, removed, moved or
+  resized and at most 42 rerouted nets. ``make signoff`` signs off the partition, release
+  1.3's top and the change, and runs the project's checks on the change's layout, which is
+  the hand-off.
+* The project's checks read the list of spares in use and count a listed cell as a design
+  cell (review M1).
+
+Release 1.4 is signed off. The release run was ``make signoff SIGNOFF_FLAGS=--release
+THREADS=6`` on a clean checkout of commit ``bd1f3c0`` (run ``release-7``, 117 minutes):
+SIGNOFF PASS for ``rglru_part``, ``rglru_top`` and ``rglru_top_eco``, the change's seven
+faults caught (the four of the project's checks and the three of the refusal), the record
+within 2% of the recording run, and every project check passing on the change's layout. Its
+layouts and views are byte for byte those of the recording run, ``make signoff
+SIGNOFF_FLAGS=--record THREADS=6`` from an empty build (run ``rel-1.4-record``, 98 minutes),
+which passed the same (runs/eco_1_4.rst). The figures are release 1.3's, as the change shows
+in none of them at the precision given, with the top's IDCODE, its spares and its bench
+coverage and mutants as below.
+
+=================================  ==============================  ===============================
+Figure                             Release 1.3                     Release 1.4
+=================================  ==============================  ===============================
+free spare cells, top              558                             549 (9 in use)
+west end's spares                  16 flops, 72 AO32               15 flops, 67 AO32
+top mutants, control               18 of 20                        19 of 20
+cells added, removed, moved        (new base)                      0, 0, 0, 0; 27 nets rerouted
+and resized
+IDCODE                             0x2A1F_1001                     0x3A1F_1001
+=================================  ==============================  ===============================
+
+Known weaknesses beyond release 1.3's: the bench's ``clk`` and ``hclk`` edges never meet, so
+the worst phases behind the data-phase bounds are derived and not simulated, and no case has
+a write waiting behind operands when BIST starts (tb/README.rst).
+
+Rebuilding releases. Release 1.3's layouts and views rebuild byte for byte from this
+release's commit, since its flow is unchanged. Release 1.3 itself rebuilds and signs off
+with ``make signoff`` from ``0b33cdd``, whose sources the lock still holds. Release 1.2
+rebuilds with ``make gds-part abstract-part gds-top gds-eco`` from ``4fe4b28``, release 1.1
+with ``make signoff`` from ``9b9e3b7`` and release 1.0 from ``1e70b69``. Releases 1.2 to 1.0
+fail the ``lock`` check at their own commits, so their verdicts rest on their recorded
+release runs.
+
 Release 1.3
 -----------
 

@@ -622,3 +622,14 @@ not sign-off figures. Records of the runs are in the files named in the last col
      - n/a
      - n/a
      - eco_1_4.rst
+   * - release-7
+     - all three
+     - make signoff with the release bars from a clean checkout (bd1f3c0): SIGNOFF PASS for rglru_part, rglru_top and rglru_top_eco, faults 1 of 1 and 7 of 7, record 17 of 17, 18 of 18 and 18 of 18, every project check passing
+     - +47.1 partition, +135.0 top and change (sign-off, SS); flat +41.3
+     - 0
+     - +6.0 partition, +7.4 top and change (sign-off, FF); flat +6.0
+     - not read
+     - 0
+     - 4 x 30,376 + 20,587 = 142,091
+     - layouts and views byte for byte as in rel-1.4-record
+     - eco_1_4.rst

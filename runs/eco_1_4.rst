@@ -224,6 +224,25 @@ rglru_top_eco/final/rglru_top.gds          f619682a8b7f5c154a74fe448fd2ba4c5e934
 Every file of the partition's hand-off is release 1.3's byte for byte, and so are the top's
 LEF and pin table, since the change moves no pin and the LEF obstructs every layer it uses.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=6`` on a clean checkout of ``bd1f3c0`` (run
+``release-7``, 117 minutes)::
+
+   SIGNOFF PASS rglru_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS rglru_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  faults       7 of 7 items passed, 1262 s
+   SIGNOFF PASS rglru_top_eco: 32 passed; not applicable: antenna, rebuilt
+
+The record held 17 of 17, 18 of 18 and 18 of 18 figures within 2%, and every project check
+passed as in the recording run (floorplan check 78 items, BIST 20 of 20 with IDCODE
+0x3A1F_1001, the fault run with exactly flags 5 and 10, summed drop 2.25% VDD and 2.37%
+VSS, size breakdown). The partition's and both tops' DEF and GDS, the partition's abstract
+and power views, and the top's hand-off LEF and typical Liberty are byte for byte those of
+``rel-1.4-record``. Release 1.3's top keeps no faults of its own, since the project's
+checks judge the hand-off, which is the change's layout, so its run lists none.
+
 CI
 --
 

@@ -17,8 +17,7 @@ of the band around them, and the four partitions as abstracts in a row along the
 edge. It is release 1.3's top with the change in metal. doc/floorplan.rst shows both
 levels' placed cells.
 
-**Release 1.4 is the release of this commit, recorded by run `rel-1.4-record`; the release
-run's verdict is given in doc/release.rst.** Release 1.4 refuses a DECAY_DATA write that the
+**Release 1.4 is the signed-off release.** Release 1.4 refuses a DECAY_DATA write that the
 core sees while BIST is busy, its drain included, with ERROR at once, where release 1.3 held
 the AHB data phase through the whole BIST run (about 1,300 `hclk` cycles). A DECAY_DATA
 write now takes at most 19 `hclk` cycles without BIST and 20 with it, and the TAP IDCODE is
@@ -27,11 +26,15 @@ of the west end (one scan flop for the refused flag, five AO32, two NOR2 and an 
 take the logical difference, 27 nets are routed again, and no cell is added, removed, moved
 or resized (runs/eco_1_4.rst). Release 1.3's RTL, bench, flow scripts and layouts stay as
 released: `eco/rtl.patch` and `eco/bench.patch` are applied to a copy, and
-`flow/rglru_top/eco_spares.tcl` is the metal-only stage. The recording run, `make signoff
-SIGNOFF_FLAGS=--record THREADS=6` from an empty build (98 minutes), gave SIGNOFF PASS for
-`rglru_part`, release 1.3's `rglru_top` and the change, `rglru_top_eco`, and every project
-check passed on the change's layout, which is the hand-off. Release 1.3's layouts rebuilt
-byte for byte as in its release run `release-6`.
+`flow/rglru_top/eco_spares.tcl` is the metal-only stage. The release run, `make signoff
+SIGNOFF_FLAGS=--release THREADS=6` on a clean checkout of `bd1f3c0` (run `release-7`, 117
+minutes), gave SIGNOFF PASS for `rglru_part`, release 1.3's `rglru_top` and the change,
+`rglru_top_eco`, with the change's seven faults caught and the record within 2%, and every
+project check passed on the change's layout, which is the hand-off. Its layouts and views
+are byte for byte those of the recording run, `make signoff SIGNOFF_FLAGS=--record
+THREADS=6` from an empty build (run `rel-1.4-record`, 98 minutes), and release 1.3's
+layouts rebuilt byte for byte as in its release run `release-6`. The commits after
+`bd1f3c0` change documents and run records only.
 
 Earlier releases keep their layouts. Release 1.3 rebuilds and signs off from `0b33cdd`,
 whose sources the lock still holds, and its layouts rebuild byte for byte from this commit
@@ -45,7 +48,8 @@ at partition 0, channel 0 instead of the master's word (tb/README.rst).
 
 ## Targets and measured results
 
-Release 1.4, from run `rel-1.4-record` (runs/README.rst). The top's figures are those of the
+Release 1.4, from run `rel-1.4-record` (runs/README.rst), whose layouts the release run
+`release-7` rebuilt byte for byte and signed off with the same figures. The top's figures are those of the
 change's layout (`rglru_top_eco`), the partition's those of release 1.3, unchanged. Sign-off
 figures are the `signoff` command's. The macros have typical-only timing views, so paths
 and power through them are estimates.
