@@ -144,3 +144,6 @@ signoff: gds-part abstract-part gds-top eco-top gds-eco
 
 # RELEASE 1.4
 include eco/eco.mk
+
+# RELEASE 1.5: THE 900 MHZ GRADE
+include grade900/sources.mk tools/synth_900.mk grade900/layout.mk

@@ -1,0 +1,2 @@
+# Shift and capture run on the tester waveform, as in the 800 MHz grade.
+source [file dirname [info script]]/../rglru_part/capture.sdc
