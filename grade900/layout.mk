@@ -52,3 +52,26 @@ route-top-900: place-top-900
 
 gds-top-900: route-top-900 gds-part-900
 	@$(GRADE_MAKE) gds-top
+
+# SETUP SLACK BY CLASS OF PATH
+# Worst slack of each class (state loop stage by stage, front end, macros, ports) on
+# the placed and on the routed levels, at the slow corner in func mode.
+GRADE_CLASSES := $(GRADE_BUILD)/path_classes
+
+# $(1) level, $(2) stage (placed or routed), $(3) database, $(4) parasitics
+define path_classes
+$(GRADE_CLASSES)/$(1)_$(2).txt: FORCE
+	@mkdir -p $$(@D)
+	@cd $$(@D) && env FLOW_DIR=$(GRADE_FLOW) THREADS=4 LEVEL=$(1) STAGE=$(2) DB=$(abspath $(3)) SPEF=$(4) \
+	  SDC=$(CURDIR)/constraints/$(1)_900/func.sdc PART_ABSTRACT=$(abspath $(GRADE_BUILD))/rglru_part/abstract \
+	  OUT=$$(abspath $$@) $$(call run_pnr,$(CURDIR)/scripts/path_classes.tcl,$(1)_$(2).log)
+	@cat $$@
+endef
+
+$(eval $(call path_classes,rglru_part,placed,$(GRADE_BUILD)/rglru_part/place/6_placed.odb,))
+$(eval $(call path_classes,rglru_part,routed,$(GRADE_BUILD)/rglru_part/route/10_final.odb,$(abspath $(GRADE_BUILD))/rglru_part/final/rglru_part.spef))
+$(eval $(call path_classes,rglru_top,placed,$(GRADE_BUILD)/rglru_top/place/6_placed.odb,))
+$(eval $(call path_classes,rglru_top,routed,$(GRADE_BUILD)/rglru_top/route/10_final.odb,$(abspath $(GRADE_BUILD))/rglru_top/final/rglru_top.spef))
+
+.PHONY: path-classes-900
+path-classes-900: $(foreach level,rglru_part rglru_top,$(foreach stage,placed routed,$(GRADE_CLASSES)/$(level)_$(stage).txt))
