@@ -313,3 +313,61 @@ in tb/README.rst, and make targets are the project's own scripts. A cover marked
        through the lanes and compared with its preloaded value.
      - the bench patch's BIST-start cases; the fault that stores a refused write fails
        the read-back (tb/README.rst)
+
+Release 1.5 speed grade
+-----------------------
+
+The plan of the 900 MHz grade was reviewed once in the same way. The reviewer recomputed
+the port margins inside the block (611, 551 and 486 ps at the operand, result and stream
+ports), the scan pins' half-period paths in func mode, the split of the drop between the
+levels (0.3% and 2.1%) and the scaling of the power views, and found no serious fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 26 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The bench, the BIST power run and the design description set ``clk`` at 1.25 ns,
+       so the grade's workload would toggle at 800 MHz rates. Its logic power, power views
+       and summed drop would all be priced about 12% low, and the round trip cannot see
+       it, since both sides use the same activity.
+     - moderate
+     - The grade's bench, BIST and gate-level runs take ``clk`` at 1.111 ns and ``hclk`` at
+       2.5 ns, and the grade's power, views and drop come from them. The bench then also
+       sees the grade's 2.25 to 1 clock ratio.
+     - sign-off ``power`` and ``ir`` of ``rglru_part_900`` and ``rglru_top_900`` at the
+       period of 1.111 ns in their reports; ``make grade-bench``; ``make bist-sim-900``
+   * - S2
+     - A timing patch of the grade that moves logic between stages changes which bits the
+       stage registers hold. Equivalence pairs registers, so it proves the grade's netlist
+       equal to the grade's RTL but never that RTL equal to release 1.4's.
+     - moderate
+     - A port comparison runs release 1.4's twelve runs on both RTLs, equal at every pin
+       but ``tdo`` after an IDCODE read. CI runs the grade's ``lock,design,bench`` and the
+       equivalence of the grade's placed partition.
+     - ``make port-compare-900``, seen to fail on a copy whose results come one cycle late
+       (tb/README.rst)
+   * - S3
+     - Two layouts with one IDCODE: a tester that picks the chain description by IDCODE
+       would shift the 800 MHz chain order into a 900 MHz part and fail good dies.
+     - moderate
+     - The grade keeps version 3 and takes part number 0xA1F2 (IDCODE 0x3A1F_2001) in its
+       own patch. Its BIST procedure and test-floor description expect it, and the notes
+       key each grade's chain files by IDCODE.
+     - the grade's bench IDCODE read, ``make bist-sim-900`` through the TAP, and the port
+       comparison's allowed difference
+   * - S4
+     - Stage registers of neighbouring skew groups sit side by side, so a chain ordered
+       by placement alone would hop between clock groups many times in shift, each hop
+       needing hold buffers at the fast corner.
+     - moderate
+     - Chains are ordered by placement within a skew group before they move to the next.
+       The grade's loop closed without skew groups (runs/grade_900.rst), so no group was
+       built and the chains keep the released ordering.
+     - the grade's run record (the loop's stage slacks and the hold-buffer share in shift);
+       ``make hold-classes-900`` and the grade's chain files

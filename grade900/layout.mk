@@ -75,3 +75,10 @@ $(eval $(call path_classes,rglru_top,routed,$(GRADE_BUILD)/rglru_top/route/10_fi
 
 .PHONY: path-classes-900
 path-classes-900: $(foreach level,rglru_part rglru_top,$(foreach stage,placed routed,$(GRADE_CLASSES)/$(level)_$(stage).txt))
+
+# PICTURE
+# doc/layout_900.png is generated from the grade's routed top by this rule and committed.
+doc/layout_900.png: $(GRADE_BUILD)/rglru_top/final/rglru_top.def
+	env FLOW_DIR=$(GRADE_FLOW) THREADS=4 LEVEL=rglru_top DEF=$< IMAGE=$@ SUPPLY=0 RESOLUTION=0.45 \
+	  PART_ABSTRACT=$(abspath $(GRADE_BUILD))/rglru_part/abstract QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit $(GRADE_FLOW)/common/picture.tcl > $(GRADE_BUILD)/picture.log 2>&1

@@ -633,3 +633,36 @@ not sign-off figures. Records of the runs are in the files named in the last col
      - 4 x 30,376 + 20,587 = 142,091
      - layouts and views byte for byte as in rel-1.4-record
      - eco_1_4.rst
+   * - trial-900
+     - both, 900 MHz
+     - synthesis and placement at 1.111 ns on the 800 MHz outline: 29,499 and 15,392 cells, SLVT 17.5% and 7.3% placed, every loop stage positive (sum +85.2)
+     - -10.6 partition, -6.1 top (placement)
+     - -19.8 partition, -6.1 top
+     - not run
+     - not run
+     - not run
+     - 32,349 partition, 23,642 top
+     - 55.9% partition, 56.1% band
+     - grade_900.rst
+   * - route-900-1
+     - both, 900 MHz
+     - clock tree, routing, the top's hold ECO, fill and GDS with the released flow
+     - +30.3 partition, +64.1 top (flow)
+     - 0
+     - +5.2 partition, +9.9 top (flow)
+     - 14 tracks after repair (top)
+     - 0
+     - 817 and 1,328 hold buffers
+     - 1.34% and 2.74% of cell area in hold buffers
+     - grade_900.rst
+   * - try-part-900-1
+     - rglru_part_900
+     - sign-off of timing, electrical, clocks, constraints, placement, routing, size, equivalence, RTL match, structure and crossings: 15 of 15 pass
+     - +39.3 (sign-off, SS)
+     - 0
+     - +5.0 (sign-off, FF)
+     - n/a
+     - 0
+     - 29,496 synthesized cells
+     - 14,467 um2 die
+     - grade_900.rst

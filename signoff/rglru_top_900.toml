@@ -25,6 +25,8 @@ model = ["model/macros/fakeram7_256x32.v"]
 name = "rglru_part"
 lef = "build/900/rglru_part/abstract/rglru_part.lef"
 gds = "build/900/rglru_part/final/rglru_part.gds"
+# The grade's partition is signed off into the grade's build folder.
+report = "build/900/signoff/rglru_part_900/report.json"
 # The partition's power views: its abstract's timing with leakage and the clock pin's energy.
 # The top's power takes each partition from them in place of the partition's own run.
 lib = { slow = "build/900/rglru_part/views/rglru_part_slow.lib", typical = "build/900/rglru_part/views/rglru_part_typical.lib", fast = "build/900/rglru_part/views/rglru_part_fast.lib" }

@@ -1,0 +1,108 @@
+Release 1.5: the 900 MHz grade
+==============================
+
+The grade is release 1.4's function laid out again in every layer for a core clock of
+1.111 ns at SS, 0.63 V, 100 C. Its RTL is release 1.4's patched copy with the grade's own
+patch, which changes only the IDCODE (0x3A1F_2001), and its outline is the 800 MHz grade's:
+85.32 x 169.56 um for the partition and 376.92 x 295.92 um for the top. The flow is the
+released one, run by a second make over the grade's build folder (``grade900/layout.mk``),
+with the grade's settings laid over the released settings (``flow/rglru_part_900``,
+``flow/rglru_top_900``).
+
+Trial at 900 MHz
+----------------
+
+Run ``trial-900``: ``make synth-900`` and ``make place-part-900 place-top-900`` on the grade's
+constraints, with scan flops, clock gates, spares, OCV and uncertainty at SS, and no setting
+changed but the frozen outline. Synthesis took both levels at 1.111 ns with the released
+script and libraries (LVT with SLVT allowed).
+
+=====================  ==============  ==============  ==============  ==============
+Figure                 part, 800 MHz   part, 900 MHz   top, 800 MHz    top, 900 MHz
+=====================  ==============  ==============  ==============  ==============
+synthesized cells      28,537          29,499          15,299          15,392
+synthesized SLVT       10.5%           17.0%           1.1%            0.5%
+placed instances       31,424          32,349          23,544          23,642
+placed utilization     55.4%           55.9%           56.1% (band)    56.1% (band)
+placed SLVT            11.2%           17.5%           8.0%            7.3%
+placed WNS (ideal)     -11.1 ps        -10.6 ps        +62.4 ps        -6.1 ps
+=====================  ==============  ==============  ==============  ==============
+
+The 800 MHz columns are release 1.3's synthesis and placement, which release 1.4 keeps, as
+its release run ``release-7`` built them, with the synthesized cells of the top taken from
+release 1.4's patched RTL (``make synth-eco``). Synthesis at the shorter period spent the time on SLVT and sizing:
+the partition has 3% more cells and 1.6 times the SLVT share, and the outline still holds
+it at 55.9%.
+
+Setup slack by class at placement (``make path-classes-900``, placement parasitics, ideal
+clocks, func at SS):
+
+============================  ========  =========================================
+Class                         ps        worst path
+============================  ========  =========================================
+state loop stage 1            +5.4      beat control into the multiplier's sums
+state loop stage 2            +28.6     carry-save sums into the product
+state loop stage 3            +22.3     aligned addend into the leading-zero count
+state loop stage 4            +29.0     leading-zero count into the state word
+state loop, sum of 4 stages   +85.2
+gates (sigmoids)              +14.9     sigmoid offset into its output
+decay pipeline                -0.5      square-root offset into the root
+scale pipeline                -10.6     decay significand into the scale product
+state and decay macros        +410 or more
+top: ring macro reads         +301.0    ring macro into its BIST collar
+top: west inputs (500 ps)     +423.0    ``op_x`` into the operand register
+top: result outputs (560 ps)  +261.6    result register to ``res_y``
+top: stream outputs (625 ps)  +223.0    gather register to ``win_data``
+top: scan pins, func          +207.7    ``scan_in`` into the first flop (half period)
+top: partition pins           -6.1      lockup latch into ``u_part0``'s scan pin
+============================  ========  =========================================
+
+The port budgets leave the block 611, 551 and 486 ps of the period at the operand, result
+and stream ports, and the stream port, the tightest, keeps 223 ps of them. Every loop stage
+has positive slack before the tree, and the sum over the four stages is +85 ps, so the
+loop needs no skew between its stages. The two small misses are feed-forward pipelines of
+the front end and a scan hop, which timing repair after the tree closes in the 800 MHz
+grade too (it started its placement at -11.1 ps).
+
+Decisions for the closure run:
+
+- No RTL change. No class of path is short by more than 11 ps at placement, so nothing
+  needs logic moved between stages.
+- No skew groups on the loop's stage registers. Every stage has slack of its own, so a
+  useful-skew offset would only move margin from one stage to another and add shift hops
+  between groups (review row S4).
+- The threshold-voltage plan stays as synthesis chose it: 17.5% SLVT in the partition
+  against about 25% in the plan and 32% in the limits, and 7.3% at the top.
+- Sizing and placement stay the released flow's.
+
+Closure
+-------
+
+Run ``route-900-1``: ``make gds-top-900`` on the trial's databases, the released clock tree,
+routing, hold ECO of the top, fill and GDS. Both levels routed with no DRC violation. The
+flow's own timing after routing:
+
+===================  ==========  ==========  ====================  =============
+Level                setup (ps)  hold (ps)   hold buffers          DRC
+===================  ==========  ==========  ====================  =============
+rglru_part           +30.3       +5.2        817, 1.34% of area    0
+rglru_top            +64.1       +9.9        1,328, 2.74% of area  0
+===================  ==========  ==========  ====================  =============
+
+Setup slack by class on the routed partition: loop stages +88.5, +40.5, +30.3 and +117.5 ps
+(sum +276.8 ps), sigmoids +49.9 ps, decay +37.9 ps and scale +37.3 ps. On the routed top the
+stream outputs keep +239.2 ps, the results +273.6 ps, the west inputs +233.0 ps and the
+scan pins +212.0 ps in func mode.
+
+Run ``try-part-900-1``: ``signoff run signoff/rglru_part_900.toml --only`` timing,
+electrical, clocks, sdc, constrained, exceptions, placement, routing, size, equiv, rtl,
+structure and crossings on that partition. All 15 passed::
+
+   figures: synth_cells=29496 die_area_um2=14467 core_area_um2=13921 cell_area_um2=4689.6
+     wire_length_um=1.3021e+05 period_ns=1.111 setup_slack_ns=0.039265 hold_slack_ns=0.00502
+   setup/func/SS 0.039265 ns (at least 0), g_lane[0].u_lane.u_loop.s2_aligned[0]$_DFF_P_/QN to ...
+   hold/func/FF 0.00502 ns (at least 0), g_lane[0].u_lane.u_front.x_delay.g_stages.stage[8][5]$_DFF_P_/QN to ...
+   min_period/func/SS 0.954 ns (at least 0), g_lane[0].u_lane.u_sram.u_mem/clk
+
+The worst setup path is loop stage 3, +39.3 ps against +47.1 ps at 800 MHz, and the worst
+hold +5.0 ps against +6.0 ps.
