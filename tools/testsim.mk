@@ -4,7 +4,10 @@
 TESTSIM_THREADS ?= 2
 TESTSIM_SIMULATOR = poppy sim --threads $(TESTSIM_THREADS) --build-threads $(TESTSIM_THREADS) \
   --timescale 1ns/1ps -nospecify --seed 1 -f $$files --top $$top $$plusargs
-TESTSIM_RUN = env SIMULATOR='$(TESTSIM_SIMULATOR)' TESTSIM_DIR=$(TESTSIM_DIR) RTL_DIR=$(ECO_SRC)/rtl \
+# The RTL run reads release 1.4's patched copy, which TESTSIM_SOURCES makes.
+TESTSIM_RTL ?= $(ECO_SRC)/rtl
+TESTSIM_SOURCES ?= eco-sources
+TESTSIM_RUN = env SIMULATOR='$(TESTSIM_SIMULATOR)' TESTSIM_DIR=$(TESTSIM_DIR) RTL_DIR=$(TESTSIM_RTL) \
   PART_CHAINS=$(SCAN_PART_CHAINS) TOP_CHAINS=$(SCAN_TOP_CHAINS) \
   PART_PLACED=$(SCAN_PART_NETLIST) TOP_PLACED=$(SCAN_TOP_NETLIST) sh scripts/scan_sim/run.sh
 
@@ -21,7 +24,7 @@ capture-sim:
 	$(TESTSIM_RUN) capture top || status=1; \
 	exit $$status
 
-reset-sim: eco-sources
+reset-sim: $(TESTSIM_SOURCES)
 	@status=0; \
 	$(TESTSIM_RUN) reset rtl || status=1; \
 	$(TESTSIM_RUN) reset netlist || status=1; \
@@ -39,8 +42,8 @@ BIST_RUN = env SIMULATOR='$(TESTSIM_SIMULATOR)' TESTSIM_DIR=$(TESTSIM_DIR) VCD=$
   sh scripts/bist_sim/run.sh
 
 .PHONY: bist-sim bist-sim-fault
-bist-sim: eco-sources
+bist-sim: $(TESTSIM_SOURCES)
 	@$(BIST_RUN) pass
 
-bist-sim-fault: eco-sources
+bist-sim-fault: $(TESTSIM_SOURCES)
 	@$(BIST_RUN) fault
