@@ -2,7 +2,7 @@ BUILD ?= build
 THREADS ?= 8
 SIGNOFF ?= signoff
 
-.PHONY: all ci bench signoff-function signoff-function-eco signoff-early clean
+.PHONY: all ci bench signoff-function signoff-function-eco signoff-early signoff-function-900 signoff-early-900 clean
 
 all: place-part
 
@@ -27,6 +27,16 @@ signoff-early: $(PART_PLACE)/6_placed.def $(TOP_NETLIST) $(ECO_SYNTH)/synth.v
 	$(SIGNOFF) run signoff/rglru_part.toml -j $(THREADS) --early $(PART_PLACE)/6_placed.def --out $(BUILD)/signoff/ci_part_early
 	$(SIGNOFF) run signoff/rglru_top.toml -j $(THREADS) --early $(TOP_NETLIST) --out $(BUILD)/signoff/ci_top_early
 	$(SIGNOFF) run signoff/rglru_top_eco.toml -j $(THREADS) --early $(ECO_SYNTH)/synth.v --out $(BUILD)/signoff/ci_top_eco_early
+
+# The 900 MHz grade's function group reads the grade's copy of the RTL and bench, and its
+# early check the placed partition and the synthesized top of the grade.
+signoff-function-900: grade-sources
+	$(SIGNOFF) run signoff/rglru_top_900.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci_top_900_function
+	$(SIGNOFF) run signoff/rglru_part_900.toml -j $(THREADS) --only lock,design --out $(BUILD)/signoff/ci_part_900_function
+
+signoff-early-900: place-part-900 synth-900
+	$(SIGNOFF) run signoff/rglru_part_900.toml -j $(THREADS) --early $(GRADE_BUILD)/rglru_part/place/6_placed.def --out $(BUILD)/signoff/ci_part_900_early
+	$(SIGNOFF) run signoff/rglru_top_900.toml -j $(THREADS) --early $(GRADE_SYNTH)/rglru_top/synth.v --out $(BUILD)/signoff/ci_top_900_early
 
 clean:
 	rm -rf $(BUILD)/*
@@ -73,11 +83,11 @@ bist-power:
 	@test -f $(BIST_VCD_FILE) || { echo "$(BIST_VCD_FILE) is missing: make bist-sim first"; exit 1; }
 	mkdir -p $(BIST_POWER)
 	env FLOW_DIR=$(FLOW_DIR) THREADS=2 LEVEL=rglru_part DEF=$(PART_FINAL_DIR)/rglru_part.def \
-	  SPEF=$(PART_FINAL_DIR)/rglru_part.spef SDC=constraints/rglru_part/bist.sdc \
+	  SPEF=$(PART_FINAL_DIR)/rglru_part.spef SDC=$(CONSTRAINTS_rglru_part)/bist.sdc \
 	  SCOPE=bist_tb/dut/u_part0 VCD=$(BIST_VCD_FILE) OUT=$(BIST_POWER)/rglru_part.txt \
 	  openroad -no_splash -exit scripts/bist_power.tcl > $(BIST_POWER)/rglru_part.log 2>&1 & \
 	env FLOW_DIR=$(FLOW_DIR) THREADS=2 LEVEL=rglru_top DEF=$(TOP_FINAL_DIR)/rglru_top.def \
-	  SPEF=$(TOP_FINAL_DIR)/rglru_top.spef SDC=constraints/rglru_top/bist.sdc \
+	  SPEF=$(TOP_FINAL_DIR)/rglru_top.spef SDC=$(CONSTRAINTS_rglru_top)/bist.sdc \
 	  PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) \
 	  SCOPE=bist_tb/dut VCD=$(BIST_VCD_FILE) OUT=$(BIST_POWER)/rglru_top.txt \
 	  openroad -no_splash -exit scripts/bist_power.tcl > $(BIST_POWER)/rglru_top.log 2>&1; \
@@ -85,8 +95,8 @@ bist-power:
 	cat $(BIST_POWER)/rglru_part.txt $(BIST_POWER)/rglru_top.txt > $(BIST_POWER)/bist.txt
 
 ir-sum: bist-power
-	python3 scripts/ir_sum.py --part $(BUILD)/signoff/rglru_part/report.json \
-	  --top $(BUILD)/signoff/rglru_top_eco/report.json --bist $(BIST_POWER)/bist.txt
+	python3 scripts/ir_sum.py --part $(HANDOFF_PART_SIGNOFF)/report.json \
+	  --top $(HANDOFF_TOP_SIGNOFF)/report.json --bist $(BIST_POWER)/bist.txt
 
 # README PICTURE
 # doc/layout.png is generated from the routed top of the hand-off (release 1.4's change on
@@ -113,9 +123,10 @@ doc/floorplan_top.png: $(ECO_FINAL)/rglru_top.def
 	convert $(BUILD)/floorplan_top_full.png -resize 50% -colors 64 $@
 
 # SIGN-OFF OF EVERY LEVEL
-# The partition runs first, because the top's levels check reads its verdict. The top's
-# feed points are written again from the floorplan's bumps, so a changed grid shows up
-# as a change of signoff/rglru_top.sources.toml. Release 1.3's top is signed off as it
+# The 800 MHz grade signs off first and the 900 MHz grade after it (grade900/signoff.mk),
+# each with its own build folder and hand-off. The partition runs first, because the
+# top's levels check reads its verdict. The top's feed points are written again from the
+# floorplan's bumps, so a changed grid shows up as a change of signoff/rglru_top.sources.toml. Release 1.3's top is signed off as it
 # stands, and then release 1.4's metal-only change on it, which is the hand-off. The
 # hand-off's layout files come first, since the scan checks and the release's faults read
 # the chain files that they trace. The partition's power views stand between the
@@ -140,10 +151,12 @@ signoff: gds-part abstract-part gds-top eco-top gds-eco
 	$(MAKE) ir-sum || status=1; \
 	$(MAKE) -k -j 4 flat-timing design-figures hold-classes || status=1; \
 	$(MAKE) size-breakdown || status=1; \
+	$(MAKE) signoff-900 || status=1; \
 	exit $$status
 
 # RELEASE 1.4
 include eco/eco.mk
 
 # RELEASE 1.5: THE 900 MHZ GRADE
-include grade900/sources.mk tools/synth_900.mk grade900/layout.mk
+include grade900/sources.mk tools/synth_900.mk grade900/layout.mk tools/equiv_900.mk
+include grade900/checks.mk grade900/signoff.mk

@@ -497,6 +497,47 @@ A spare flop inverts like every other, so chain 0 of that copy reads ``inverts n
 that also named ``spare_99_sdfh_0`` stopped both. With an empty list both files of each
 level came out byte for byte as in release 1.3's hand-off.
 
+The 900 MHz grade
+-----------------
+
+Release 1.5 adds a second speed grade at 900 MHz, a new layout of both levels with release
+1.4's function and IDCODE 0x3A1F_2001. Its hand-off goes to ``build/900/handoff/`` with the
+same files, names and checks as above, written by the grade's second make from the grade's
+own layouts. The ``-900`` targets run in the same order as for the 800 MHz grade:
+``make handoff-layout-900`` before the partition's sign-off, ``make part-power-views-900``
+between the two sign-offs, and ``make top-power-views-900``, ``make handoff-900`` and
+``make power-round-trip-900`` after the top's.
+
+=====================  ====================================  ====================================
+Input                  800 MHz grade                         900 MHz grade
+=====================  ====================================  ====================================
+partition layout       ``build/rglru_part``                  ``build/900/rglru_part``
+top layout             ``build/rglru_top_eco``, release      ``build/900/rglru_top``, with no
+                       1.4's change in metal                 change in metal
+spare cells in use     the change's list (9 cells)           none
+mode files             ``constraints/LEVEL``                 ``constraints/LEVEL_900``
+partition sign-off     ``build/signoff/rglru_part``          ``build/900/signoff/rglru_part_900``
+top sign-off           ``build/signoff/rglru_top_eco``       ``build/900/signoff/rglru_top_900``
+power views' clock     800 MHz                               900 MHz
+=====================  ====================================  ====================================
+
+The rules take each of these from a variable whose default is the 800 MHz grade's
+(``HANDOFF_TOP_DIR``, ``HANDOFF_PART_SIGNOFF``, ``HANDOFF_TOP_SIGNOFF``,
+``CONSTRAINTS_rglru_part``, ``CONSTRAINTS_rglru_top`` and ``POWER_CLOCK_MHZ``), and
+``grade900/checks.mk`` sets them for the grade's second make.
+
+The grade's mode files give ``clk`` a period of 1.111 ns in func and bist and source the
+800 MHz grade's clock, port and exception files, so the flattened SDC of each mode holds
+the grade's clock with the shared port delays. ``hclk`` (2.5 ns), ``tck`` (20 ns) and the
+tester's 10 ns waveform in shift and capture are those of the 800 MHz grade. The energy on
+``clk`` in the grade's Liberty views is the workload's dynamic power at 900 MHz divided by
+1.8e9 transitions a second, and the round trip prices the views at 900 MHz against the
+grade's sign-off power. As for the 800 MHz grade, ``POWER_CHECK_SCALE=2`` must make it fail.
+
+The two grades' views must not be mixed, because the grades differ in timing, power and
+chain order. The test floor keys the chain files and the BIST procedure by IDCODE (Scan
+chains and memory BIST document, section Files by IDCODE).
+
 What is not covered
 -------------------
 

@@ -397,6 +397,32 @@ Keep-outs
 * We ask for a halo of 1.08 um around the die with no chip rows in it, the same halo that the
   top keeps around its partitions. That arrangement passed DRC in the top's sign-off.
 
+The 900 MHz grade
+-----------------
+
+Release 1.5 is a second grade of the same block for chips whose core clock runs at
+900 MHz. It has the same module, ports, pin positions, outline, bump sites and supply mesh,
+so a chip can take either grade's views into the same place. The grades must not be mixed
+within one copy, because their layouts, timing views, power views and chain files differ.
+
+==========================  ================================  ================================
+View or figure              800 MHz grade (release 1.4)       900 MHz grade (release 1.5)
+==========================  ================================  ================================
+hand-off folder             ``build/handoff/``                ``build/900/handoff/``
+``clk`` in func and bist    1.25 ns                           1.111 ns
+``hclk``, ``tck``           2.5 ns, 20 ns                     2.5 ns, 20 ns
+IDCODE                      0x3A1F_1001                       0x3A1F_2001
+power views                 workload at 800 MHz over 1.6 GHz  workload at 900 MHz over 1.8 GHz
+==========================  ================================  ================================
+
+The port budgets of the table above are times outside the block and stay the same in ps,
+because the neighbours' clock to output and the wires do not get faster with the bin. Inside
+the block the grade therefore keeps 611 ps of the period at ``op_*`` and ``kv_*``, 551 ps at
+``res_*`` and 486 ps at ``win_*``. ``rst_n`` is bounded to one core period (1111 ps) and the
+scan pins keep half of it (555 ps) in func and bist. Shift and capture use the tester's
+10 ns waveform in both grades. The grade's own figures (latencies, power, drop) are in the
+run record of the grade (runs/grade_900.rst) and the README.
+
 What was not checked at the chip's level
 ----------------------------------------
 

@@ -141,7 +141,8 @@ holds IDCODE. ``tdo`` changes on the falling edge of ``tck``.
 ===========  ====  ===========  ============================================================
 Instruction  Code  DR length    Data register
 ===========  ====  ===========  ============================================================
-IDCODE       0001  32           0x3A1F_1001 (0x2A1F_1001 in releases 1.2 and 1.3,
+IDCODE       0001  32           0x3A1F_1001 (0x3A1F_2001 in the 900 MHz grade,
+                                0x2A1F_1001 in releases 1.2 and 1.3,
                                 0x1A1F_1001 in releases 1.0 and 1.1)
 MBIST_CTRL   1000  1            Update-DR with 1 starts BIST
 MBIST_STAT   1001  22           bit 0 busy, bit 1 done, bits 21:2 fail flags of the 20 macros
@@ -170,6 +171,9 @@ macros at once at the core clock of 800 MHz. The procedure is:
 The same status can be read over AHB at offset 0x020. March C- leaves every word at 0, so
 after BIST the decay stores must be loaded again and every sequence must start with
 ``op_clear``.
+
+The 900 MHz grade runs the same procedure with ``clk`` at 900 MHz. BIST takes the same
+number of ``clk`` cycles, so the wait of step 4 holds at both speeds.
 
 BIST procedure file
 -------------------
@@ -209,6 +213,25 @@ MBIST_CTRL, waits 250 ``tck`` cycles (5 us) and reads MBIST_STAT once. A good pa
 netlists BIST ends 2,585 ``clk`` cycles (3.23 us) after the Update-DR of MBIST_CTRL, and the
 status is read 5.74 us after it, so the wait leaves a margin of about 1.5 times the BIST run
 at 800 MHz.
+
+Files by IDCODE
+~~~~~~~~~~~~~~~
+
+Each speed grade has a layout of its own, whose chains hold the flops in another order and
+with other lengths, and an IDCODE of its own. The test floor must take the chain files and
+the BIST procedure of the IDCODE that the part reads:
+
+=============  ========  =======  ==================================================  ================================
+IDCODE         Grade     Release  Chain files                                         BIST procedure
+=============  ========  =======  ==================================================  ================================
+0x3A1F_1001    800 MHz   1.4      ``build/handoff/LEVEL/LEVEL_chains.txt``            ``eco/bist_procedure.txt``
+0x3A1F_2001    900 MHz   1.5      ``build/900/handoff/LEVEL/LEVEL_chains.txt``        ``grade900/bist_procedure.txt``
+=============  ========  =======  ==================================================  ================================
+
+The two procedures differ only in the IDCODE line and a comment, so a part run with the
+other grade's procedure fails the IDCODE step before BIST starts. The grade's sources carry
+its procedure as ``build/900/src/tests/cases/bist/procedure.txt``, which the grade's bench
+and ``make bist-sim-900`` read.
 
 Checks
 ------
@@ -267,6 +290,14 @@ with ``SCAN_PART_CHAINS``, ``SCAN_TOP_CHAINS``, ``SCAN_PART_NETLIST``,
 ``SCAN_TOP_NETLIST``, ``BIST_PART_NETLIST`` and ``BIST_TOP_NETLIST``, and the BIST runs
 to another procedure file with ``BIST_PROCEDURE``. A run also fails when the simulator
 exits with an error, which includes an assertion of the design that fires.
+
+Every check has a ``-900`` target (``make chain-balance-900`` and so on) that runs it on the
+900 MHz grade's routed netlists under ``build/900``, with the grade's chain files from
+``build/900/handoff``, its RTL copy in ``build/900/src/rtl`` and its BIST procedure. The
+reset and BIST runs then drive ``clk`` at 1.111 ns, which the simulation scripts take from
+``CLK_PERIOD_NS``, so that the BIST activity is that of the faster clock. ``hclk`` and
+``tck`` keep 2.5 ns and 20 ns, and shift and capture keep the tester's waveform. The results
+go to ``build/900/testsim``.
 
 Each check was seen to fail on a bad input that is not kept in the repository:
 

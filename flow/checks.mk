@@ -7,6 +7,8 @@ CHECK_PART_ABSTRACT ?= $(BUILD)/rglru_part/abstract
 CHECK_TOP_ROUTE ?= $(ECO_ROUTE)
 CHECK_TOP_FINAL ?= $(ECO_FINAL)
 CHECK_MODES ?= func bist shift capture
+CONSTRAINTS_rglru_part ?= constraints/rglru_part
+CONSTRAINTS_rglru_top ?= constraints/rglru_top
 FIGURES_DIR ?= $(BUILD)/figures
 STA := sta -no_splash -exit
 
@@ -75,7 +77,7 @@ $(FIGURE_PARTS)/$(1)_hold_%.txt: FORCE | $(2)/10_final.odb $(3)/$(1).spef
 	@mkdir -p $$(@D)
 	@rm -f $$@
 	@echo "design figures: $(1) hold buffers in $$*"
-	-@env $$(FIGURE_ENV) LEVEL=$(1) FIGURE=hold MODE=$$* SDC=$(CURDIR)/constraints/$(1)/$$*.sdc \
+	-@env $$(FIGURE_ENV) LEVEL=$(1) FIGURE=hold MODE=$$* SDC=$(CURDIR)/$(CONSTRAINTS_$(1))/$$*.sdc \
 	  ROUTE_DIR=$(2) SPEF=$(3)/$(1).spef OUT=$$@ \
 	  $$(call run_pnr,scripts/design_figures.tcl,$$(@:.txt=.log))
 endef
@@ -88,11 +90,24 @@ $(FIGURE_PARTS)/rglru_top_ports_%.txt: FORCE | $(FLAT_INPUTS)
 	@rm -f $@
 	@echo "design figures: port registers at the $* corner"
 	-@env $(FLAT_ENV) LEVEL=rglru_top FIGURE=ports CORNER=$* PORT_SKEW_LIMIT=$(FIGURES_PORT_SKEW_LIMIT) \
-	  SDC=$(CURDIR)/constraints/rglru_top/func.sdc OUT=$@ \
+	  SDC=$(CURDIR)/$(CONSTRAINTS_rglru_top)/func.sdc OUT=$@ \
 	  $(STA) scripts/design_figures.tcl > $(@:.txt=.log) 2>&1
 
-PART_FIGURES := $(addprefix $(FIGURE_PARTS)/rglru_part_,area.txt $(CHECK_MODES:%=hold_%.txt))
-TOP_FIGURES := $(addprefix $(FIGURE_PARTS)/rglru_top_,area.txt $(CHECK_MODES:%=hold_%.txt) ports_slow.txt ports_fast.txt)
+# Clock-only cells that drive data and no clock pin, from the final netlists. The count
+# runs only when FIGURES_CLOCK_CELL_LIMIT gives it a limit.
+FIGURES_CLOCK_CELL_LIMIT ?=
+CLOCK_CELL_FIGURE := $(if $(FIGURES_CLOCK_CELL_LIMIT),clock_cells.txt)
+
+$(FIGURE_PARTS)/%_clock_cells.txt: FORCE | $(FLAT_INPUTS)
+	@mkdir -p $(@D)
+	@rm -f $@
+	@echo "design figures: $* clock cells on data paths"
+	-@env $(FLAT_ENV) LEVEL=$* FIGURE=clock_cells CLOCK_CELL_LIMIT=$(FIGURES_CLOCK_CELL_LIMIT) OUT=$@ \
+	  $(STA) scripts/design_figures.tcl > $(@:.txt=.log) 2>&1
+
+PART_FIGURES := $(addprefix $(FIGURE_PARTS)/rglru_part_,area.txt $(CHECK_MODES:%=hold_%.txt) $(CLOCK_CELL_FIGURE))
+TOP_FIGURES := $(addprefix $(FIGURE_PARTS)/rglru_top_,area.txt $(CHECK_MODES:%=hold_%.txt) ports_slow.txt ports_fast.txt \
+  $(CLOCK_CELL_FIGURE))
 
 design-figures: $(PART_FIGURES) $(TOP_FIGURES)
 	@for level in rglru_part rglru_top; do \
@@ -115,7 +130,7 @@ $(HOLD_CLASS_DIR)/%.txt: FORCE | $(CHECK_TOP_ROUTE)/10_final.odb $(CHECK_TOP_FIN
 	@echo "hold buffers by class: $*"
 	-@env FLOW_DIR=$(FLOW_DIR) THREADS=1 PART_ABSTRACT=$(abspath $(CHECK_PART_ABSTRACT)) LEVEL=rglru_top \
 	  MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) \
-	  SDC=$(CURDIR)/constraints/rglru_top/$(firstword $(subst _, ,$*)).sdc \
+	  SDC=$(CURDIR)/$(CONSTRAINTS_rglru_top)/$(firstword $(subst _, ,$*)).sdc \
 	  DB=$(CHECK_TOP_ROUTE)/10_final.odb SPEF=$(CHECK_TOP_FINAL)/rglru_top.spef OUT=$@ \
 	  $(call run_pnr,scripts/hold_classes.tcl,$(@:.txt=.log))
 

@@ -16,11 +16,19 @@ SDC_HELPER := /opt/signoff/sdc.tcl
 
 handoff_dir_rglru_part := $(BUILD)/rglru_part
 # The top's hand-off is release 1.4's metal-only change of release 1.3's top.
-handoff_dir_rglru_top := $(ECO_TOP)
+# HANDOFF_TOP_DIR can name another layout folder, and HANDOFF_TOP_MAKE the targets that
+# make it.
+HANDOFF_TOP_DIR ?= $(ECO_TOP)
+HANDOFF_TOP_MAKE ?= eco-top gds-eco
+handoff_dir_rglru_top := $(HANDOFF_TOP_DIR)
 handoff_spares_used_rglru_top = $(SPARES_USED_FILE)
 
 # $(1) level
 handoff_finals = $(handoff_dir_$(1))/route/10_final.odb $(addprefix $(handoff_dir_$(1))/final/$(1).,def v spef gds)
+
+# $(1) level. A grade's mode files source the shared files of the level's own folder, so
+# both folders count.
+level_constraints = $(sort $(wildcard constraints/$(1)/*.sdc $(CONSTRAINTS_$(1))/*.sdc))
 
 # $(1) checksum file, $(2) inputs. As content_sum, with a temporary file of each run's own,
 # since the scan checks may read the same sums from another make at the same time.
@@ -51,9 +59,9 @@ $(HANDOFF_WORK)/rglru_part/final.sum: FORCE
 	@$(call handoff_sum,$@,$(call handoff_finals,rglru_part) $(PART_ABSTRACT_FILES))
 
 $(HANDOFF_WORK)/rglru_top/final.sum: FORCE
-	@$(call require_files,$(call handoff_finals,rglru_top) $(PART_ABSTRACT_FILES),make eco-top gds-eco first)
-	@$(call require_gds,rglru_top,gds-eco)
-	@grep -E ' $(PART_ABSTRACT)/rglru_part(\.lef|_[a-z]+\.lib)$$' $(ECO_ROUTE)/10_final.sum | sha256sum --quiet --check - 2> /dev/null \
+	@$(call require_files,$(call handoff_finals,rglru_top) $(PART_ABSTRACT_FILES),make $(HANDOFF_TOP_MAKE) first)
+	@$(call require_gds,rglru_top,$(lastword $(HANDOFF_TOP_MAKE)))
+	@grep -E ' $(PART_ABSTRACT)/rglru_part(\.lef|_[a-z]+\.lib)$$' $(handoff_dir_rglru_top)/route/10_final.sum | sha256sum --quiet --check - 2> /dev/null \
 	  || { echo "handoff: the top's final layout was not made with the current $(PART_ABSTRACT)"; exit 1; }
 	@$(call handoff_sum,$@,$(call handoff_finals,rglru_top) $(PART_ABSTRACT_FILES))
 
@@ -86,9 +94,9 @@ $(HANDOFF)/$(1)/$(1)_spares.txt: $(HANDOFF_WORK)/$(1)/final.sum $(HANDOFF_SCRIPT
 # two sessions are merged into one file.
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),
 $(HANDOFF_WORK)/$(1)/sdc_$(mode)_$(corner).json: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).spef \
-  $(HANDOFF_WORK)/$(1)/final.sum $(HANDOFF_SCRIPTS)/sdc_resolve.tcl $(wildcard constraints/$(1)/*.sdc) $(SDC_HELPER)
+  $(HANDOFF_WORK)/$(1)/final.sum $(HANDOFF_SCRIPTS)/sdc_resolve.tcl $(call level_constraints,$(1)) $(SDC_HELPER)
 	env FLOW_DIR=$(FLOW_DIR) THREADS=1 LEVEL=$(1) CORNER=$(corner) PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) \
-	  NETLIST=$(HANDOFF)/$(1)/$(1).v SPEF=$(HANDOFF)/$(1)/$(1).spef SDC=constraints/$(1)/$(mode).sdc OUT=$$@ \
+	  NETLIST=$(HANDOFF)/$(1)/$(1).v SPEF=$(HANDOFF)/$(1)/$(1).spef SDC=$(CONSTRAINTS_$(1))/$(mode).sdc OUT=$$@ \
 	  openroad -no_splash -exit $(HANDOFF_SCRIPTS)/sdc_resolve.tcl > $$(basename $$@).log 2>&1 \
 	  || { tail -n 20 $$(basename $$@).log; exit 1; }
 ))
@@ -161,8 +169,8 @@ $(TOP_HANDOFF)/rglru_top.lef $(TOP_TIMING_VIEWS) $(TOP_HANDOFF)/rglru_top.v $(TO
 	for corner in $(CORNERS); do \
 	  first=$$([ $$corner = slow ] && echo 1 || echo 0); \
 	  ( cd $(HANDOFF_WORK)/rglru_top && env FLOW_DIR=$(FLOW_DIR) THREADS=1 LEVEL=rglru_top CORNER=$$corner \
-	    SDC_FOR_VIEWS=1 SDC=$(abspath $(TOP_SDC)) DB=$(abspath $(ECO_ROUTE))/10_final.odb \
-	    SPEF=$(abspath $(ECO_FINAL))/rglru_top.spef OUT_DIR=$(abspath $(TOP_HANDOFF)) \
+	    SDC_FOR_VIEWS=1 SDC=$(abspath $(TOP_SDC)) DB=$(abspath $(handoff_dir_rglru_top))/route/10_final.odb \
+	    SPEF=$(abspath $(handoff_dir_rglru_top))/final/rglru_top.spef OUT_DIR=$(abspath $(TOP_HANDOFF)) \
 	    PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) WRITE_MODEL=1 WRITE_LEF=$$first WRITE_NETLISTS=$$first \
 	    $(call run_pnr,$(HANDOFF_SCRIPTS)/views.tcl,views_$$corner.log) ) || exit 1; \
 	  mv $(TOP_HANDOFF)/rglru_top_$$corner.lib $(TOP_HANDOFF)/rglru_top_$$corner.sram_ports $(HANDOFF_WORK)/rglru_top/; \
@@ -188,10 +196,12 @@ TOP_POWER_VIEWS := $(foreach corner,$(CORNERS),$(TOP_HANDOFF)/rglru_top_$(corner
 .PHONY: part-power-views top-power-views power-round-trip
 
 # The top's power comes from the hand-off's layout and its sign-off.
+HANDOFF_PART_SIGNOFF ?= $(BUILD)/signoff/rglru_part
+HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/rglru_top_eco
 power_final_rglru_part := $(BUILD)/rglru_part/final
-power_final_rglru_top := $(ECO_FINAL)
-power_signoff_rglru_part := $(BUILD)/signoff/rglru_part
-power_signoff_rglru_top := $(BUILD)/signoff/rglru_top_eco
+power_final_rglru_top := $(handoff_dir_rglru_top)/final
+power_signoff_rglru_part := $(HANDOFF_PART_SIGNOFF)
+power_signoff_rglru_top := $(HANDOFF_TOP_SIGNOFF)
 
 $(BUILD)/signoff/%/report.json $(BUILD)/signoff/%/activity/activity.tcl:
 	@echo "power views: $@ is missing, sign $* off first"; exit 1
@@ -199,10 +209,10 @@ $(BUILD)/signoff/%/report.json $(BUILD)/signoff/%/activity/activity.tcl:
 # $(1) level, $(2) folder of the runs, $(3) further inputs, $(4) further environment
 define corner_power
 $(2)/power_%.txt: $(power_final_$(1))/$(1).v $(power_final_$(1))/$(1).spef $(power_signoff_$(1))/activity/activity.tcl \
-  $(HANDOFF_SCRIPTS)/corner_power.tcl $(wildcard constraints/$(1)/*.sdc) $(3)
+  $(HANDOFF_SCRIPTS)/corner_power.tcl $(call level_constraints,$(1)) $(3)
 	@mkdir -p $(2)
 	env FLOW_DIR=$(FLOW_DIR) THREADS=1 LEVEL=$(1) CORNER=$$* NETLIST=$(power_final_$(1))/$(1).v \
-	  SPEF=$(power_final_$(1))/$(1).spef SDC=constraints/$(1)/func.sdc \
+	  SPEF=$(power_final_$(1))/$(1).spef SDC=$(CONSTRAINTS_$(1))/func.sdc \
 	  ACTIVITY=$(power_signoff_$(1))/activity/activity.tcl OUT=$$@ $(4) \
 	  sta -no_splash -exit $(HANDOFF_SCRIPTS)/corner_power.tcl > $(2)/power_$$*.log 2>&1 \
 	  || { tail -n 20 $(2)/power_$$*.log; exit 1; }
@@ -217,7 +227,7 @@ power_views = python3 $(HANDOFF_SCRIPTS)/power_views.py --level $(1) --report $(
 $(eval $(call corner_power,rglru_part,$(PART_VIEWS)))
 
 $(PART_POWER_VIEWS) $(PART_VIEWS)/power.txt &: $(foreach corner,$(CORNERS),$(PART_ABSTRACT)/rglru_part_$(corner).lib \
-  $(PART_VIEWS)/power_$(corner).txt) $(BUILD)/signoff/rglru_part/report.json $(BUILD)/rglru_part/final/rglru_part.def \
+  $(PART_VIEWS)/power_$(corner).txt) $(power_signoff_rglru_part)/report.json $(BUILD)/rglru_part/final/rglru_part.def \
   $(HANDOFF_SCRIPTS)/power_views.py
 	$(call power_views,rglru_part,$(PART_VIEWS),$(PART_ABSTRACT),$(PART_VIEWS),$(PART_VIEWS)/power.txt,1)
 
@@ -266,7 +276,7 @@ endif
 $(POWER_CHECK)/rglru_part.txt: $(POWER_CHECK_PART_VIEW) FORCE
 	@mkdir -p $(@D)
 	@rm -f $@
-	-env $(call POWER_CHECK_ENV,rglru_part) MACROS=fakeram7_256x256 VIEW=$< NETLIST=$(ECO_FINAL)/rglru_top.v \
+	-env $(call POWER_CHECK_ENV,rglru_part) MACROS=fakeram7_256x256 VIEW=$< NETLIST=$(power_final_rglru_top)/rglru_top.v \
 	  TOP=rglru_top INSTANCES='u_part*' SDC=$(TOP_SDC) OUT=$@ \
 	  sta -no_splash -exit $(HANDOFF_SCRIPTS)/power_round_trip.tcl > $(@:.txt=.log) 2>&1
 

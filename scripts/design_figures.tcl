@@ -320,6 +320,53 @@ if {$figure eq "area"} {
   row "unread partition pins" [llength $unloaded]
   puts "unread partition pins: $unloaded"
 
+} elseif {$figure eq "clock_cells"} {
+  # CLOCK CELLS ON DATA PATHS
+  # The kit's clock-only masters are the CKINVDC inverters and the ICG clock gates. One
+  # counts when its output reaches a register or macro data pin or an output port and no
+  # pin that the libraries mark as a clock. The top is read flat, so a path into the
+  # partitions ends on their registers, and only the top's own cells count.
+  set macro_masters {fakeram_256x128 fakeram7_256x32 fakeram7_256x256}
+  set block_views {}
+  read_libraries slow
+  read_verilog $::env(PART_NETLIST)
+  if {$level eq "rglru_top"} {
+    read_verilog $::env(TOP_NETLIST)
+  }
+  link_design $level
+
+  set clock_masters {CK* ICG*}
+  set candidates 0
+  set on_data {}
+  foreach pattern $clock_masters {
+    foreach cell [get_cells * -filter "ref_name =~ $pattern"] {
+      incr candidates
+      set outputs [get_pins -of_objects $cell -filter "direction == output"]
+      set clocked 0
+      foreach pin [get_fanout -from $outputs -flat] {
+        if {![$pin is_top_level_port] && [get_property $pin is_clock]} {
+          set clocked 1
+          break
+        }
+      }
+      if {!$clocked && [llength [get_fanout -from $outputs -flat -endpoints_only]]} {
+        lappend on_data "[get_full_name $cell] [get_property $cell ref_name]"
+      }
+    }
+  }
+  foreach cell $on_data {
+    puts "clock cell on a data path: $cell"
+  }
+
+  set count [llength $on_data]
+  set value [format "%d of %d clock-only cells" $count $candidates]
+  set limit $::env(CLOCK_CELL_LIMIT)
+  if {$limit eq ""} {
+    row "clock cells on data paths" $value
+  } else {
+    row "clock cells on data paths" $value $limit [expr {$count <= $limit ? "pass" : "FAIL"}]
+  }
+
 } else {
   error "unknown figure $figure"
 }

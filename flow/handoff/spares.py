@@ -21,7 +21,12 @@ PAIR_MACRO = re.compile(r"g_pair\\?\[(\d+)\\?\].*g_macro\\?\[(\d+)\\?\]")
 
 
 def setting(path, name):
-    match = re.search(rf"^set {name} (\{{[^}}]*\}}|\S+)", open(path).read(), re.M)
+    text = open(path).read()
+    match = re.search(rf"^set {name} (\{{[^}}]*\}}|\S+)", text, re.M)
+    # A grade's settings source the released settings beside them and override a few.
+    sourced = re.search(r"^source \[file dirname \[info script\]\]/(\S+)", text, re.M)
+    if not match and sourced:
+        return setting(Path(path).parent / sourced.group(1), name)
     if not match:
         sys.exit(f"spares: no {name} in {path}")
     return match.group(1).strip("{}").split()
