@@ -60,7 +60,9 @@
    "build/900/src/tb/rglru_tb.sv"
   ],
   "inc": [],
-  "data": [],
+  "data": [
+   "build/900/src/tests/cases/bist/procedure.txt"
+  ],
   "seconds": 40,
   "instance": "dut.u_part0",
   "plusargs": [
