@@ -217,9 +217,10 @@ class Watch:
             self.tap_reset()
 
 
-def compare(ref_path, new_path, ports, idcode_ir):
-    port_set = set(ports)
-    wanted = port_set | {BIST_REQ}
+def compare(ref_path, new_path, ports, idcode_ir, apart=(), labels=SIDES):
+    """Ports in apart are compared on their own, each with its first difference under "apart"."""
+    port_set = set(ports) - set(apart)
+    wanted = set(ports) | {BIST_REQ}
     ref = Vcd(ref_path, wanted)
     new = Vcd(new_path, wanted)
     for vcd in (ref, new):
@@ -231,6 +232,7 @@ def compare(ref_path, new_path, ports, idcode_ir):
     watches = [Watch(idcode_ir), Watch(idcode_ir)]
     clk_cycles = 0
     first = None
+    first_apart = {port: None for port in apart}
     streams = [ref.steps(), new.steps()]
     heads = [next(stream, None) for stream in streams]
     while heads[0] is not None or heads[1] is not None:
@@ -265,18 +267,26 @@ def compare(ref_path, new_path, ports, idcode_ir):
                 first = {
                     "time_ps": time,
                     "clk_cycle": clk_cycles,
-                    "ports": [{"port": port, SIDES[0]: show(pins[0].get(port, "?"), widths[port]),
-                               SIDES[1]: show(pins[1].get(port, "?"), widths[port])} for port in differ],
+                    "ports": [{"port": port, labels[0]: show(pins[0].get(port, "?"), widths[port]),
+                               labels[1]: show(pins[1].get(port, "?"), widths[port])} for port in differ],
                 }
+        for port in apart:
+            if first_apart[port] is None and port in touched and pins[0].get(port) != pins[1].get(port):
+                first_apart[port] = {"time_ps": time, "clk_cycle": clk_cycles,
+                                     labels[0]: show(pins[0].get(port, "?"), widths[port]),
+                                     labels[1]: show(pins[1].get(port, "?"), widths[port])}
     if ref.last_time is None or new.last_time is None:
         raise TraceError("a trace holds no time step")
-    return {
+    result = {
         "end_ps": [ref.last_time, new.last_time],
         "clk_cycles": clk_cycles,
         "first_difference": first,
         "bist_writes": [watch.bist_writes for watch in watches],
         "idcode_reads": [watch.idcode_reads for watch in watches],
     }
+    if apart:
+        result["apart"] = first_apart
+    return result
 
 
 # JUDGEMENT OF ONE RUN
@@ -391,15 +401,15 @@ def verdict(log):
     return None
 
 
-def simulate(tree, obj, out, name, plusargs):
+def simulate(tree, obj, out, name, plusargs, cwd=None, period_ns="1.25"):
     vcd = os.path.join(out, f"{name}.vcd")
     log = os.path.join(out, f"{name}.log")
     if os.path.exists(vcd):
         os.remove(vcd)
     with open(log, "w") as stream:
         try:
-            subprocess.run([os.path.join(obj, "Vtrace_top")] + plusargs.split() + ["+period_ns=1.25", f"+trace={vcd}"],
-                           cwd=tree, stdout=stream, stderr=subprocess.STDOUT, timeout=RUN_TIMEOUT_S)
+            subprocess.run([os.path.join(obj, "Vtrace_top")] + plusargs.split() + [f"+period_ns={period_ns}", f"+trace={vcd}"],
+                           cwd=cwd or tree, stdout=stream, stderr=subprocess.STDOUT, timeout=RUN_TIMEOUT_S)
         except subprocess.TimeoutExpired:
             raise TraceError(f"{name} on {os.path.basename(out)}: no end after {RUN_TIMEOUT_S} s, log {log}")
     result = verdict(log)
