@@ -43,6 +43,9 @@ files=$out/files.f
 
 top=bist_tb
 plusargs=+procedure=$procedure
+if [ -n "${CLK_PERIOD_NS:-}" ]; then
+  plusargs="$plusargs +clk_period_ns=$CLK_PERIOD_NS"
+fi
 if [ "$mode" = fault ]; then
   plusargs="$plusargs $fault_plusargs"
 elif [ "${VCD:-0}" = 1 ]; then

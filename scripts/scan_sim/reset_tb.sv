@@ -3,7 +3,6 @@
 
 module reset_tb;
 
-  localparam real CLK_PERIOD = 1.25;
   localparam real HCLK_PERIOD = 2.5;
   localparam real TCK_PERIOD = 20.0;
   localparam real HCLK_PHASE = 0.37;  // hclk is asynchronous to clk
@@ -63,7 +62,20 @@ module reset_tb;
   rglru_top dut (.*);
 
   // CLOCKS
-  always #(CLK_PERIOD / 2) clk = !clk;
+  real clk_period;  // ns, from +clk_period_ns
+
+  // The first half of the period is rounded down to the picosecond and the second takes the
+  // rest, so that a period such as 1.111 ns is kept exactly.
+  initial begin
+    real half;
+    if (!$value$plusargs("clk_period_ns=%f", clk_period))
+      clk_period = 1.25;
+    half = $floor(clk_period * 500.0) / 1000.0;
+    forever begin
+      #(half) clk = !clk;
+      #(clk_period - half) clk = !clk;
+    end
+  end
   initial begin
     #(HCLK_PHASE);
     forever #(HCLK_PERIOD / 2) hclk = !hclk;

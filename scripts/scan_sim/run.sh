@@ -28,6 +28,9 @@ plusargs=+patterns=$out
 if [ "$check" = reset ]; then
   top=reset_tb
   plusargs=""
+  if [ -n "${CLK_PERIOD_NS:-}" ]; then
+    plusargs="+clk_period_ns=$CLK_PERIOD_NS"
+  fi
 else
   for input in "$PART_CHAINS" "$TOP_CHAINS"; do
     if [ ! -f "$input" ]; then
