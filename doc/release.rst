@@ -1,6 +1,33 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 adds a second speed grade of the unit for chips whose core clock runs at
+900 MHz at the slow corner (SS, 0.63 V, 100 C). It is a new layout of both levels in every
+layer with release 1.4's function. The 800 MHz grade stays as released: its sources,
+scripts, configurations and layouts are those of release 1.4, and they rebuild byte for
+byte from this release's commits.
+
+* Sources. The grade's RTL is release 1.4's patched copy with ``grade900/rtl.patch`` on
+  top, which changes only the IDCODE to 0x3A1F_2001 (version 3, part number 0xA1F2), so
+  that a tester tells the grades apart. ``grade900/bench.patch`` expects that IDCODE and
+  keeps a period such as 1.111 ns exact in the bench's clock. ``make grade-sources`` writes
+  the copy to ``build/900/src``. No timing patch of the RTL was needed.
+* Constraints. ``constraints/rglru_part_900`` and ``constraints/rglru_top_900`` set ``clk``
+  to 1.111 ns in func and bist and share every other file with the 800 MHz grade. The port
+  budgets stay in ps, which leaves the block 611, 551 and 486 ps at the operand, result and
+  stream ports.
+* Layout. The released flow runs in a second make over ``build/900`` with the grade's
+  settings laid over the released ones: the 800 MHz outline of both levels, and clock
+  inverters barred from timing repair. Synthesis at 1.111 ns closed the state loop without
+  skew groups or an RTL change (runs/grade_900.rst).
+* Sign-off. ``signoff/rglru_part_900.toml`` and ``signoff/rglru_top_900.toml`` include the
+  grade's locked limits. ``make signoff`` signs off the 800 MHz grade as before and then
+  the grade's levels, with the project's checks on the grade's hand-off in
+  ``build/900/handoff``.
+
 Release 1.4
 -----------
 

@@ -29,6 +29,7 @@ step early make signoff-early THREADS=$threads
 step floorplan make check-floorplan THREADS=6
 step function-900 make signoff-function-900 THREADS=$threads
 step place-900 make place-part-900 THREADS=6
+step floorplan-900 make check-floorplan-900 THREADS=6
 step equivalence-900 make equiv-900 THREADS=$threads
 step early-900 make signoff-early-900 THREADS=$threads
 

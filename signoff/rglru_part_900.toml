@@ -79,3 +79,13 @@ reason = "the partition has no clock gate or reset bypass of its own; the port k
 [[retimed]]
 registers = ["g_lane*", "res_*", "u_beat_ctrl*", "valid_d2"]
 reason = "synthesis numbers the unpacked arrays of the beat control pipeline, the delay lines and the state word rings differently from the RTL reader, and merges result and valid registers with equal ones; the placed netlist is proved equal to the RTL by the equivalence step (make equiv)"
+
+# FAULTS OF THE PROJECT'S OWN CHECKS
+# A bad input planted in a copy, with the check that must catch it, at a release only.
+[[fault]]
+name = "swapped_partition_scan_flops"
+build = "python3 tests/faults/chain_file.py swap build/900/handoff/rglru_part/rglru_part_chains.txt 5 10"
+command = "make scan-sim-900"
+says = "shift part: SCAN SHIFT FAIL"
+needs = ["build/900/handoff/rglru_top/rglru_top_chains.txt", "build/900/handoff/rglru_part/rglru_part_chains.txt", "build/900/rglru_part/final/rglru_part.v", "build/900/rglru_top/final/rglru_top.v"]
+release = true

@@ -126,3 +126,36 @@ scheme = "other"
 from = ["scan_lockup_*"]
 to = ["u_part0.scan_in"]
 reason = "scan path from the top's segments into the first partition; it carries data only in shift mode, where clk and hclk come from one tester waveform"
+
+# FAULTS OF THE PROJECT'S OWN CHECKS
+# Each plants a bad input in a copy and runs the grade's check that must catch it, at a
+# release only. The RTL patches apply to the mainline, under the grade's patches.
+[[fault]]
+name = "unbalanced_chains"
+build = "python3 tests/faults/chain_file.py drop build/900/handoff/rglru_top/rglru_top_chains.txt 0 40"
+command = "make chain-balance-900"
+says = "CHAIN BALANCE FAIL"
+needs = ["build/900/handoff/rglru_top/rglru_top_chains.txt", "build/900/handoff/rglru_part/rglru_part_chains.txt"]
+release = true
+
+[[fault]]
+name = "swapped_scan_flops"
+build = "python3 tests/faults/chain_file.py swap build/900/handoff/rglru_top/rglru_top_chains.txt 3 20"
+command = "make scan-sim-900"
+says = "shift top: SCAN SHIFT FAIL"
+needs = ["build/900/handoff/rglru_top/rglru_top_chains.txt", "build/900/handoff/rglru_part/rglru_part_chains.txt", "build/900/rglru_part/final/rglru_part.v", "build/900/rglru_top/final/rglru_top.v"]
+release = true
+
+[[fault]]
+patch = "tests/faults/ring_head_reset.patch"
+command = "make reset-sim-900"
+says = "reset rtl: RESET X CHECK FAIL"
+needs = ["build/900/rglru_part/final/rglru_part.v", "build/900/rglru_top/final/rglru_top.v"]
+release = true
+
+[[fault]]
+patch = "tests/faults/stuck_state_bit.patch"
+command = "make bist-sim-900 BIST_VCD=0"
+says = "bist pass: BIST FAIL"
+needs = ["build/900/rglru_part/final/rglru_part.v", "build/900/rglru_top/final/rglru_top.v"]
+release = true
