@@ -106,3 +106,44 @@ structure and crossings on that partition. All 15 passed::
 
 The worst setup path is loop stage 3, +39.3 ps against +47.1 ps at 800 MHz, and the worst
 hold +5.0 ps against +6.0 ps.
+
+Runs ``signoff-part-900-1`` and ``signoff-top-900-1``: whole sign-off of both levels on
+``route-900-1``. Every check of either level passed except ``record``, which had no row for
+the grade yet, and at the top ``levels``, which reads the partition's verdict::
+
+   SIGNOFF FAIL rglru_part_900 (not signed off): 28 passed; failed: record
+   SIGNOFF FAIL rglru_top_900 (not signed off): 28 passed; failed: levels, record
+
+=====================================  ====================  ====================
+Figure                                 rglru_part_900        rglru_top_900
+=====================================  ====================  ====================
+setup slack, worst mode (SS)           +39.3 ps              +57.0 ps
+hold slack, worst mode (FF)            +5.0 ps               +6.6 ps
+power on the workload (TT, 900 MHz)    30.40 mW              210.40 mW
+static drop, VDD and VSS               0.168%, 0.195%        1.694%, 1.939%
+mutants, all and control               28 of 30, 20 of 20    30 of 30, 19 of 20
+coverage, lines and branches           97.8%, 97.3%          98.5%, 95.8%
+=====================================  ====================  ====================
+
+The project's checks on the same layouts all passed but the design figures, whose new count
+of clock-only cells on data paths read 2 in the partition against a limit of 0: two
+``CKINVDCx16_ASAP7_75t_SL`` driving AND3 gates of data paths. They are not in the
+synthesized or the placed netlist and first appear after the clock-tree stage, so timing
+repair there sized two data-path inverters into clock inverters. The released flow bars no
+clock cell from repair, and release 1.4's own top holds three such cells
+(``rebuffer18356`` to ``rebuffer18358``), which its figures do not count.
+
+Fix, run ``route-900-2``: the grade's settings add ``*CKINVDC*_ASAP7*`` to the list of cells
+that placement and repair may not use, at both levels. The count is then 0 at both levels,
+and the flow's timing moved little:
+
+===================  ==========  ==========  ====================  =============
+Level                setup (ps)  hold (ps)   hold buffers          DRC
+===================  ==========  ==========  ====================  =============
+rglru_part           +32.0       +5.6        937, 1.53% of area    0
+rglru_top            +90.7       +10.1       1,557, 3.28% of area  0
+===================  ==========  ==========  ====================  =============
+
+The capture simulation of ``route-900-1`` compared 22,099 of the top's 23,701 captured bits,
+since 1,602 flops captured an unknown value, against 70 in release 1.4. The run passes, as
+no compared bit mismatched, but the cause of the larger number was not looked into.

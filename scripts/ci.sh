@@ -8,13 +8,14 @@ step() {
     name=$1
     shift
     echo "=== $name"
+    start=$(date +%s)
     if "$@"; then
         passed=$((passed + 1))
-        echo "=== $name: pass"
+        echo "=== $name: pass, $(($(date +%s) - start)) s"
     else
         failed=$((failed + 1))
         failures="$failures $name"
-        echo "=== $name: FAIL"
+        echo "=== $name: FAIL, $(($(date +%s) - start)) s"
     fi
 }
 
