@@ -147,3 +147,39 @@ rglru_top            +90.7       +10.1       1,557, 3.28% of area  0
 The capture simulation of ``route-900-1`` compared 22,099 of the top's 23,701 captured bits,
 since 1,602 flops captured an unknown value, against 70 in release 1.4. The run passes, as
 no compared bit mismatched, but the cause of the larger number was not looked into.
+
+The 800 MHz grade
+-----------------
+
+The grade changes no file that the 800 MHz grade's layouts are built from. Two builds from
+empty folders showed it: ``make gds-part abstract-part gds-top eco-top gds-eco`` on a clean
+clone of ``8ee6a07`` (run ``check-800-1``) and the recording run below, on ``8155fcd``. Both
+gave every layout and view of ``release-7`` byte for byte:
+
+=========================================  ==================
+File                                       SHA-256, first 16
+=========================================  ==================
+rglru_part/final/rglru_part.def            6679e75b8a414e84
+rglru_part/final/rglru_part.gds            dcee617ff3e5e1ae
+rglru_part/abstract/rglru_part.lef         86b914b8326ac131
+rglru_part/abstract, slow Liberty          6b040f38d24ee5ff
+rglru_part/abstract, typical Liberty       2e1c06d4dfd652bd
+rglru_part/abstract, fast Liberty          1ba9cf797a6b3b4f
+rglru_part/views, typical Liberty          6b12f7dc5fde32b5
+rglru_top/final/rglru_top.def              29b25183110bef69
+rglru_top/final/rglru_top.gds              8b27021d78926a9b
+rglru_top_eco/final/rglru_top.def          aec28ac6db1863b3
+rglru_top_eco/final/rglru_top.gds          f619682a8b7f5c15
+=========================================  ==================
+
+The full hashes are those of release 1.4's record (runs/eco_1_4.rst, section Recording run).
+
+CI
+--
+
+Run ``ci-rehearsal-15-1``: ``.ci/run`` on a clean clone of ``8155fcd`` with an empty HOME,
+beside the recording run. All 12 steps passed in 22 minutes: release 1.4's seven and the
+grade's function group (its top's lock, design and bench and its partition's lock and
+design), placement of the grade's partition, its floorplan check, its equivalence and the
+early checks of its placed partition and synthesized top. The steps' own times were not
+printed then; ``scripts/ci.sh`` prints them since.

@@ -165,6 +165,14 @@ simulation or equivalence tool lives in `tools/`.
 | `make synth-eco`, `make eco-top`, `make gds-eco` | the patched RTL's netlist, the metal-only stage on release 1.3's top with its logical-difference checks, and its GDS |
 | `make port-compare-eco` | release 1.3's bench runs on both RTLs, compared at every pin |
 | `make check-floorplan-eco` | floorplan, spare-cell and scan targets of the change's final top |
+| `make grade-sources`, `make grade-bench` | the 900 MHz grade's copy of the RTL, bench and BIST procedure in `build/900/src`, and its bench runs at 1.111 ns |
+| `make synth-900`, `make place-part-900 place-top-900`, `make gds-part-900 gds-top-900` | the grade's netlists, placement and GDS in `build/900`, by the released flow with the grade's settings |
+| `make signoff-900` | the grade's part of `make signoff`: sign-off of `rglru_part_900` and `rglru_top_900`, the grade's hand-off in `build/900/handoff` and every project check on it |
+| `make CHECK-900` | each project check above on the grade (`scan-sim-900`, `bist-sim-900`, `ir-sum-900` and so on) |
+| `make path-classes-900` | the grade's worst setup slack by class of path, placed and routed |
+| `make equiv-900` | equivalence of the grade's placed partition against the grade's RTL |
+| `make port-compare-900`, `make port-compare-900-fault` | release 1.4's bench runs on release 1.4's RTL and the grade's, compared at every pin, and the same on a copy with late results, which must fail |
+| `make clock-cells-fault-900` | the count of clock cells on data paths on a copy of the grade's top with one swapped inverter, which must fail |
 
 `build/` is a link to a folder outside the checkout, made by hand, so a clean checkout
 builds from nothing. The whole flow to GDS takes a few minutes. A whole `make signoff` of
@@ -180,11 +188,12 @@ sign-off runs.
 | `model/` | reference model, table generator, error-bound check, macro models |
 | `tb/` | top-level testbench and unit benches |
 | `tests/` | the tester's BIST procedure and other inputs the project writes, and the sign-off faults |
-| `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, spare cells, scan, placement, clock tree, routing, hold ECO, the metal-only stage and hand-off scripts |
+| `constraints/` | SDC by level and mode, the grade's in `LEVEL_900/` |
+| `flow/` | floorplan, power grid, spare cells, scan, placement, clock tree, routing, hold ECO, the metal-only stage and hand-off scripts; the grade's settings in `LEVEL_900/` |
 | `scripts/` | CI steps, floorplan check, scan, reset and BIST simulations, flat timing, design figures, hold classes, drop sum, size breakdown, pin map, bump feed points |
-| `signoff/` | sign-off configurations (the release 1.4 change in `rglru_top_eco.toml`), locked limits and open items |
-| `designs/` | the design description of release 1.4's patched copy, which its configuration reads |
+| `signoff/` | sign-off configurations (the release 1.4 change in `rglru_top_eco.toml`, the 900 MHz grade in `*_900.toml`), locked limits and open items |
+| `designs/` | the design descriptions of release 1.4's patched copy and of the 900 MHz grade, which their configurations read |
+| `grade900/` | release 1.5: the 900 MHz grade's RTL and bench patches, BIST procedure and make rules |
 | `doc/` | specification and engineering notes |
 | `runs/` | run table and records |
 | `tools/` | make includes and scripts of the team's EDA tools |
