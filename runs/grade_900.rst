@@ -145,8 +145,31 @@ rglru_top            +90.7       +10.1       1,557, 3.28% of area  0
 ===================  ==========  ==========  ====================  =============
 
 The capture simulation of ``route-900-1`` compared 22,099 of the top's 23,701 captured bits,
-since 1,602 flops captured an unknown value, against 70 in release 1.4. The run passes, as
-no compared bit mismatched, but the cause of the larger number was not looked into.
+since 1,602 flops captured an unknown value, against 70 in release 1.4. No compared bit
+mismatched.
+
+Run ``capture-x-1`` looked for the cause on the layouts of ``route-900-2``, whose capture
+run leaves 808 flops unknown. They are the read registers behind the macros: 256 bits of
+``gather_out`` in each of two ring pairs and 6 in a third, 128 bits of ``read_word`` in each
+lane of ``u_part3``, 32 bits of its ``decay_q``, one collar fail flag, and
+``u_mbist_ctrl.u_start_sync.meta``. Each register loads the macro's read data when its
+enable flop (``read_done``, ``valid_d1`` or ``read_hold``) holds 1, and the macro models
+read an unknown word after a cycle without a chip enable. The random scan load sets those
+enable flops, so the count is a sum of whole registers that follows the seed and the chain
+order. The same netlists and chains gave:
+
+====  ======  ====  ======  ====  ======  ====  ======
+seed  X       seed  X       seed  X       seed  X
+====  ======  ====  ======  ====  ======  ====  ======
+1     808     3     1,320   5     321     7     1,092
+2     301     4     295     6     521     8     1
+====  ======  ====  ======  ====  ======  ====  ======
+
+The one flop left at seed 8 is the BIST start synchronizer's first stage, fed from the
+``tck`` domain, whose flops are on no chain. Every run passed with no mismatch. The count
+is therefore no figure to compare between grades, and the check does not tell an unknown
+read register from any other unknown capture. This is listed as a weakness of the check
+and the check is unchanged, because it is the 800 MHz grade's as released.
 
 The 800 MHz grade
 -----------------
@@ -183,3 +206,27 @@ grade's function group (its top's lock, design and bench and its partition's loc
 design), placement of the grade's partition, its floorplan check, its equivalence and the
 early checks of its placed partition and synthesized top. The steps' own times were not
 printed then; ``scripts/ci.sh`` prints them since.
+
+Faults of the grade's configurations
+------------------------------------
+
+Sign-off plants the grade's five project faults only in a release run. Run ``faults-900-1``
+planted each by hand ahead of it, in a clone of ``d2aa6bb`` with a copy of the recording
+run's build, and ran the fault's command:
+
+=============================  =====================================  ==========================
+Fault                          command                                printed
+=============================  =====================================  ==========================
+swapped_partition_scan_flops   ``make scan-sim-900``                  shift part: SCAN SHIFT FAIL
+unbalanced_chains              ``make chain-balance-900``             CHAIN BALANCE FAIL
+swapped_scan_flops             ``make scan-sim-900``                  shift top: SCAN SHIFT FAIL
+ring_head_reset.patch          ``make reset-sim-900``                 reset rtl: RESET X CHECK FAIL
+stuck_state_bit.patch          ``make bist-sim-900 BIST_VCD=0``       bist pass: BIST FAIL
+=============================  =====================================  ==========================
+
+Each command exited with an error. On the clean files the same commands pass in the
+recording run ``rec-1.5-900``. One trap came
+out of it: the top's chain file is made from the partition's, so a partition chain file
+newer than the top's makes the hand-off write the top's again from it, and a second fault
+planted in the same copy read the first one's chain. Sign-off plants each fault in a copy
+of its own, which this does not touch.

@@ -14,6 +14,21 @@ rglru_part,setup_slack_ns,0.047088
 rglru_part,synth_cells,28534
 rglru_part,timed_endpoints,37360
 rglru_part,wire_length_um,132038
+rglru_part_900,bench_cycles_per_token,256
+rglru_part_900,bench_decode_cycles_per_token,256
+rglru_part_900,bench_window_cycles_per_token,8
+rglru_part_900,cell_area_um2,4722.4
+rglru_part_900,core_area_um2,13921
+rglru_part_900,die_area_um2,14466.9
+rglru_part_900,excepted_endpoints,0
+rglru_part_900,exceptions,8
+rglru_part_900,hold_slack_ns,0.005465
+rglru_part_900,period_ns,1.111
+rglru_part_900,power_mw,30.3672
+rglru_part_900,setup_slack_ns,0.040494
+rglru_part_900,synth_cells,29496
+rglru_part_900,timed_endpoints,37360
+rglru_part_900,wire_length_um,129187
 rglru_top,bench_cycles_per_token,256
 rglru_top,bench_decode_cycles_per_token,256
 rglru_top,bench_window_cycles_per_token,8
@@ -30,6 +45,22 @@ rglru_top,setup_slack_ns,0.134984
 rglru_top,synth_cells,15235
 rglru_top,timed_endpoints,60268
 rglru_top,wire_length_um,522824
+rglru_top_900,bench_cycles_per_token,256
+rglru_top_900,bench_decode_cycles_per_token,256
+rglru_top_900,bench_window_cycles_per_token,8
+rglru_top_900,cell_area_um2,3689.43
+rglru_top_900,core_area_um2,46140.5
+rglru_top_900,die_area_um2,111538
+rglru_top_900,excepted_endpoints,600
+rglru_top_900,exceptions,22
+rglru_top_900,hold_slack_ns,0.00797
+rglru_top_900,max_delays_ns,13.611
+rglru_top_900,period_ns,1.111
+rglru_top_900,power_mw,210.104
+rglru_top_900,setup_slack_ns,0.092219
+rglru_top_900,synth_cells,15380
+rglru_top_900,timed_endpoints,60276
+rglru_top_900,wire_length_um,526807
 rglru_top_eco,bench_cycles_per_token,256
 rglru_top_eco,bench_decode_cycles_per_token,256
 rglru_top_eco,bench_window_cycles_per_token,8
