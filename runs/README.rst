@@ -666,3 +666,102 @@ not sign-off figures. Records of the runs are in the files named in the last col
      - 29,496 synthesized cells
      - 14,467 um2 die
      - grade_900.rst
+   * - signoff-part-900-1
+     - rglru_part_900
+     - whole sign-off on route-900-1: every check but record (no row yet) passes
+     - +39.3 (sign-off, SS)
+     - 0
+     - +5.0 (sign-off, FF)
+     - n/a
+     - 0
+     - 29,496 synthesized cells
+     - 14,467 um2 die
+     - grade_900.rst
+   * - signoff-top-900-1
+     - rglru_top_900
+     - whole sign-off on route-900-1: every check but record and levels passes; the design figures find 2 clock inverters on data paths in the partition
+     - +57.0 (sign-off, SS)
+     - 0
+     - +6.6 (sign-off, FF)
+     - n/a
+     - 0
+     - 15,392 synthesized cells
+     - 111,538 um2 die
+     - grade_900.rst
+   * - route-900-2
+     - both, 900 MHz
+     - route-900-1 with clock inverters barred from placement and repair: 0 clock cells on data paths
+     - +32.0 partition, +90.7 top (flow)
+     - 0
+     - +5.6 partition, +10.1 top (flow)
+     - n/a
+     - 0
+     - 937 and 1,557 hold buffers
+     - 1.53% and 3.28% of cell area in hold buffers
+     - grade_900.rst
+   * - check-800-1
+     - both, 800 MHz
+     - the 800 MHz grade's layouts rebuilt from empty on 8ee6a07: every DEF, GDS and view equal to release-7's
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - grade_900.rst
+   * - ci-rehearsal-15-1
+     - CI
+     - .ci/run on a clean clone of 8155fcd with an empty HOME: 12 of 12 steps pass in 22 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - grade_900.rst
+   * - capture-x-1
+     - rglru_top_900
+     - the capture run's unknown captures traced to macro read registers whose enables the random load sets: 1 to 1,320 over seeds 1 to 8, no mismatch
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 808 of 23,701 flops unknown at seed 1
+     - n/a
+     - grade_900.rst
+   * - faults-900-1
+     - both, 900 MHz
+     - the grade's five project faults planted by hand: each caught with its message
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - grade_900.rst
+   * - rec-1.5-900
+     - both, 900 MHz
+     - make signoff-900 with --record on d2aa6bb from an empty build, 70 minutes: SIGNOFF PASS at both levels, every project check passes
+     - +40.5 partition, +92.2 top (sign-off, SS); flat +33.2
+     - 0
+     - +5.5 partition, +8.0 top (sign-off, FF); flat +5.6
+     - n/a
+     - 0
+     - 148,133 instances (4 x 31,624 + 21,637)
+     - 57.1% partition, 56.7% band
+     - grade_900.rst
+   * - ci-rehearsal-16-1
+     - CI
+     - .ci/run on a clean clone of e632686 with an empty HOME, beside the release run: 12 of 12 steps pass in 25 minutes, the grade's five in 393 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - grade_900.rst

@@ -207,6 +207,27 @@ design), placement of the grade's partition, its floorplan check, its equivalenc
 early checks of its placed partition and synthesized top. The steps' own times were not
 printed then; ``scripts/ci.sh`` prints them since.
 
+Run ``ci-rehearsal-16-1``: the same on a clean clone of ``e632686``, while the release run
+used six threads beside it. All 12 steps passed in 25 minutes:
+
+==================  ======  ==================  ======
+Step                s       Step                s
+==================  ======  ==================  ======
+function            643     function-900        120
+function-eco        94      place-900           36
+place               34      floorplan-900       2
+equivalence         28      equivalence-900     26
+synth-top           11      early-900           209
+early               305
+floorplan           5
+==================  ======  ==================  ======
+
+The grade's steps take 393 s, 6.5 minutes, and the early runs of sign-off (about 75 to 140
+s each, five in all) and the function step's bench, coverage and mutants are most of the
+rest. The grade's bench runs in CI through sign-off's ``bench`` check, which builds it in
+its own way, and takes 120 s with the grade's lock and design checks. An earlier rehearsal with the machine otherwise idle
+(``ci-rehearsal-15-1``) took 22 minutes for the same steps. No step was dropped.
+
 Faults of the grade's configurations
 ------------------------------------
 
@@ -230,3 +251,40 @@ out of it: the top's chain file is made from the partition's, so a partition cha
 newer than the top's makes the hand-off write the top's again from it, and a second fault
 planted in the same copy read the first one's chain. Sign-off plants each fault in a copy
 of its own, which this does not touch.
+
+Recording run
+-------------
+
+Run ``rec-1.5-900``: ``make signoff-900 SIGNOFF_FLAGS=--record THREADS=8`` on ``d2aa6bb``
+from an empty build, 70 minutes. It rebuilt the grade from synthesis, signed off both
+levels and ran every project check on the grade's hand-off. Its layouts are those of
+``route-900-2``, whose inputs it did not change. The 800 MHz grade's rows of
+runs/signoff.csv stay as release 1.4 recorded them, since its layouts did not move::
+
+   SIGNOFF PASS rglru_part_900: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rglru_top_900: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   longest 990, shortest 985, spread 0.51 % (limit 2 %)
+   shift top: SCAN SHIFT PASS, simulator exit status 0
+   capture top: SCAN CAPTURE PASS, simulator exit status 0
+   reset netlist: RESET X CHECK PASS, simulator exit status 0
+   IDCODE 3a1f2001, expected 3a1f2001
+   bist pass: BIST PASS, simulator exit status 0, 96 s
+   CLOCK CELL FAULT DETECTED, _17255_
+   rail    partition %    top %      at peak x 1.25 %  limit %
+   VDD           0.214    1.619                 2.292      3.0
+   VSS           0.280    1.895                 2.718      3.0
+
+The partition's VSS drop, 0.280% against a limit of 0.3%, has the least margin of any
+figure. Both rails' worst points lie at (35.9, 132.6 um), beside ``clkbuf_2_0_0_clk`` of
+the clock tree, and the grade's partition draws 11.6% more power than the 800 MHz one
+through the same grid.
+
+Skew groups and shift hops
+--------------------------
+
+The grade has no skew groups (decisions above), so the chains are ordered by placement as
+in the 800 MHz grade, and no chain crosses from one clock group to another: 0 shift hops and
+no hold buffers for them (review row S4). Hold buffers on shift paths take 1.52% of the
+partition's cell area and 3.10% of the top's (``make design-figures-900``), and the class
+"scan: flop to next SI" holds 309 buffers at the top, 0.54% of its cell area
+(``make hold-classes-900``).

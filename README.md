@@ -36,6 +36,16 @@ THREADS=6` from an empty build (run `rel-1.4-record`, 98 minutes), and release 1
 layouts rebuilt byte for byte as in its release run `release-6`. The commits after
 `bd1f3c0` change documents and run records only.
 
+**Release 1.5 adds a 900 MHz grade** for chips whose core clock runs at 900 MHz at SS,
+0.63 V, 100 C. It is release 1.4's function laid out again in every layer at a `clk` of
+1.111 ns, on the same outlines, with the IDCODE 0x3A1F_2001 so that a tester tells the
+grades apart. Synthesis at the shorter period closed the state loop with slack in each of
+its four stages, so the grade needed no RTL change, no skew groups and no new threshold-
+voltage plan (runs/grade_900.rst). Its sign-off configurations are `rglru_part_900` and
+`rglru_top_900`, its make rules are in `grade900/`, and it builds in `build/900`. The 800 MHz
+grade is untouched: its layouts and views rebuild byte for byte as in `release-7`.
+RELEASE_RUN_PLACEHOLDER
+
 Earlier releases keep their layouts. Release 1.3 rebuilds and signs off from `0b33cdd`,
 whose sources the lock still holds, and its layouts rebuild byte for byte from this commit
 too. Releases 1.2 (`4fe4b28`), 1.1 (`9b9e3b7`) and 1.0 (`1e70b69`) rebuild their DEF and
@@ -81,10 +91,48 @@ and power through them are estimates.
 | Coverage | 90% lines and branches | partition 97.8% and 97.3%; top 98.5% and 95.8% (patched RTL) | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 control | partition 28 of 30 and 20 of 20; top 30 of 30 and 19 of 20 | sign-off `mutants` |
 
+### The 900 MHz grade (release 1.5)
+
+From run `rec-1.5-900`, `make signoff-900 SIGNOFF_FLAGS=--record THREADS=8` on `d2aa6bb`
+from an empty build (70 minutes), unless a row names another run. Sign-off figures are the
+`signoff` command's for `rglru_part_900` and `rglru_top_900`. The grade's checks are the
+800 MHz grade's make targets with `-900` appended.
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Core clock 900 MHz, SS 0.63 V 100 C | every mode, both corners | partition setup +40.5 ps, hold +5.5 ps; top setup +92.2 ps, hold +8.0 ps | sign-off `slack` |
+| Flat timing across the levels | every mode, both corners | setup +33.2 ps (SS), hold +5.6 ps (FF), no violation | `make flat-timing-900` |
+| Port budgets inside the block | 611, 551 and 486 ps at operand, result and stream ports | slack +268.7, +240.1 and +218.3 ps (func, SS) | `make path-classes-900` |
+| Throughput and window stream | 256 and 8 cycles a token | 256 and 8 | bench `workload` at 1.111 ns |
+| Function against release 1.4 | every pin equal but `tdo` after an IDCODE read | 8 of 12 runs equal, 4 differ only on `tdo` from the first IDCODE read | `make port-compare-900` (runs/grade_900.rst) |
+| Instances | about 119,000 | 148,133 (4 x 31,624 + 21,637) | sign-off `placement` |
+| Cells (synthesis) | at most 52,000 partition, 30,000 top | 29,496 and 15,380 | sign-off `size` |
+| Utilization | 56% | partition 57.1%, top band 56.7% (routed) | `make design-figures-900` |
+| Outlines | the 800 MHz grade's | 85.32 x 169.56 um and 376.92 x 295.92 um | sign-off `goals` |
+| SLVT share | at most 32% | 14.2% partition, 1.6% top | `make design-figures-900` |
+| Hold buffers | under 10% of cell area in every mode | partition 1.52%, top 3.10% at most | `make design-figures-900` |
+| Shift hops between skew groups | record them | none: the grade has no skew groups | runs/grade_900.rst |
+| Clock cells on data paths | 0 | 0 at both levels; 1 found in the fault copy | `make design-figures-900`, `make clock-cells-fault-900` |
+| Scan chains | 24, within 2% | 24, 985 to 990 flops (0.51%); 24 of 24 shift | `make chain-balance-900 scan-sim-900` |
+| Static IR drop | 0.3% partition, 2.1% top, 3% summed at 1.25 x peak | partition 0.214% VDD, 0.280% VSS; top 1.619%, 1.895%; summed 2.292%, 2.718% | sign-off `ir`, `make ir-sum-900` |
+| Power on the workload at 900 MHz | (no limit) | 30.37 mW partition, 210.10 mW top | sign-off `power` |
+| Power in the timing views | within 1% of sign-off | +0.01% each partition instance, 0.00% top | `make power-round-trip-900` |
+| BIST through the TAP at 1.111 ns | 20 macros pass, IDCODE 0x3A1F_2001 | 20 of 20, IDCODE 0x3A1F_2001 | `make bist-sim-900` |
+| Reset | no control output unknown | pass on the grade's RTL and netlists | `make reset-sim-900` |
+| Coverage | 90% lines and branches | partition 97.8% and 97.3%; top 98.5% and 95.8% | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 control | partition 28 of 30 and 20 of 20; top 30 of 30 and 19 of 20 | sign-off `mutants` |
+
 ## What is closed and what is open
 
 Closed:
 
+- Release 1.5, the 900 MHz grade: the grade's RTL and bench patches (IDCODE 0x3A1F_2001,
+  exact clock periods), its BIST procedure, constraints at 1.111 ns, both levels to GDS by
+  the released flow with clock inverters barred from timing repair, its sign-off
+  configurations and hand-off in `build/900/handoff`, the port comparison against release
+  1.4, the count of clock cells on data paths with its fault copy, CI steps for the grade,
+  the review rows S1 to S4 (`doc/design_review.rst`) and the run record
+  (runs/grade_900.rst).
 - Release 1.4's function: the specification (`doc/spec.rst`, section Refused decay writes),
   the interface with the outcome where a write meets a BIST start or end or a reset and the
   data-phase bounds (`doc/interface.rst`), the integration notes, the review rows M1 to M3
@@ -112,7 +160,8 @@ Open (`signoff/pending`):
   true outputs, which needs more inverters, and release 1.2's IDCODE adds two cells. Its
   area (27.8 um2) is below release 1.0's (doc/spec.rst, section Size).
 
-Known weaknesses, not limits (doc/release.rst, tb/README.rst, runs/eco_1_4.rst):
+Known weaknesses, not limits (doc/release.rst, tb/README.rst, runs/eco_1_4.rst,
+runs/grade_900.rst):
 
 - The bench's `clk` and `hclk` edges never meet, so the worst phases behind the data-phase
   bounds are derived and not simulated, and no case has a write waiting behind operands
@@ -131,6 +180,15 @@ Known weaknesses, not limits (doc/release.rst, tb/README.rst, runs/eco_1_4.rst):
   (doc/handoff.rst).
 - The hand-off SDC files are exact for setup at SS and hold at FF only, and the timing
   models carry no clock-crossing bounds.
+- The 900 MHz partition's VSS drop, 0.280% against 0.3%, has the least margin of any limit
+  of either grade.
+- The capture simulation's count of unknown captures follows the random load: the enables
+  of the macros' read registers decide it (808 of 23,701 flops in the grade's top at seed
+  1, between 1 and 1,320 over eight seeds). The check does not tell those registers from
+  any other unknown capture.
+- Release 1.4's bench stops at its first IDCODE check on the grade's RTL, so four of the
+  twelve runs of `make port-compare-900` are compared only up to that point. `make
+  port-compare-900-full` compares them to the end with the grade's own bench.
 - Not run: any check at the chip's level (eight copies, the chip's bumps and tree), a
   dynamic drop analysis, electromigration, and timing in the scan and BIST simulations.
 
