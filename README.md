@@ -44,7 +44,9 @@ its four stages, so the grade needed no RTL change, no skew groups and no new th
 voltage plan (runs/grade_900.rst). Its sign-off configurations are `rglru_part_900` and
 `rglru_top_900`, its make rules are in `grade900/`, and it builds in `build/900`. The 800 MHz
 grade is untouched: its layouts and views rebuild byte for byte as in `release-7`.
-RELEASE_RUN_PLACEHOLDER
+The grade's recording run, `rec-1.5-900` on `d2aa6bb`, gave SIGNOFF PASS for both its
+levels with every project check passing on its hand-off. Its release run had not finished
+when this was written, so release 1.4 stays the signed-off release until it passes.
 
 Earlier releases keep their layouts. Release 1.3 rebuilds and signs off from `0b33cdd`,
 whose sources the lock still holds, and its layouts rebuild byte for byte from this commit
