@@ -27,6 +27,38 @@ byte from this release's commits.
   grade's locked limits. ``make signoff`` signs off the 800 MHz grade as before and then
   the grade's levels, with the project's checks on the grade's hand-off in
   ``build/900/handoff``.
+* Hand-off. ``build/900/handoff`` holds the grade's GDS, LEF, Liberty with the workload's
+  power at 900 MHz, netlists, SPEF, SDC for each mode, the chain description, the BIST
+  procedure and the spare inventory. The test-floor notes key chain files and procedure by
+  IDCODE (doc/test.rst).
+
+The grade's figures below come from its recording run, ``make signoff-900
+SIGNOFF_FLAGS=--record THREADS=8`` on ``d2aa6bb`` from an empty build (run ``rec-1.5-900``,
+70 minutes), which gave SIGNOFF PASS for ``rglru_part_900`` and ``rglru_top_900`` and passed
+every project check on the grade's hand-off. The 800 MHz grade's are release 1.4's.
+
+=================================  ==============================  ===============================
+Figure                             800 MHz grade                   900 MHz grade
+=================================  ==============================  ===============================
+setup, every mode, SS              +47.1 ps partition,             +40.5 ps partition,
+                                   +135.0 ps top                   +92.2 ps top
+hold, every mode, FF               +6.0 ps partition, +7.4 ps top  +5.5 ps partition, +8.0 ps top
+flat timing, every mode            setup +41.3 ps, hold +6.0 ps    setup +33.2 ps, hold +5.6 ps
+power on the workload              27.22 mW partition,             30.37 mW partition,
+                                   187.99 mW top                   210.10 mW top
+static drop at 1.25 x peak         2.25% VDD, 2.37% VSS            2.29% VDD, 2.72% VSS
+SLVT share                         12.0% partition, 1.0% top       14.2% partition, 1.6% top
+hold buffers, worst mode           1.52% partition, 2.70% top      1.52% partition, 3.10% top
+placed instances                   142,091 (4 x 30,376 + 20,587)   148,133 (4 x 31,624 + 21,637)
+=================================  ==============================  ===============================
+
+Known weaknesses of the grade, beyond release 1.4's:
+
+* The partition's VSS drop is 0.280% against a limit of 0.3%.
+* Four runs of the port comparison stop at the first IDCODE check unless the ``-full``
+  target is run.
+* The grade's project faults are planted only by a release run, and were planted by hand
+  before it (runs/grade_900.rst).
 
 Release 1.4
 -----------

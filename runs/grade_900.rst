@@ -279,6 +279,49 @@ figure. Both rails' worst points lie at (35.9, 132.6 um), beside ``clkbuf_2_0_0_
 the clock tree, and the grade's partition draws 11.6% more power than the 800 MHz one
 through the same grid.
 
+Against the 800 MHz grade
+-------------------------
+
+The 800 MHz column is ``release-8``'s, whose 800 MHz layouts are ``release-7``'s byte for
+byte (the top is release 1.4's change), and the 900 MHz column is ``rec-1.5-900``'s. Slack is
+sign-off's at SS for setup and FF for hold, flat timing is ``make flat-timing`` across both
+levels, and func and bist, like shift and capture, time the same paths.
+
+==========================================  ============================  ============================
+Figure                                      800 MHz                       900 MHz
+==========================================  ============================  ============================
+``clk`` period                              1.250 ns                      1.111 ns
+partition setup, func and bist              +47.1 ps                      +40.5 ps
+partition setup, shift and capture          +4,614.7 ps                   +4,613.8 ps
+partition hold, every mode                  +6.0 ps                       +5.5 ps
+top setup, func and bist                    +135.0 ps                     +92.2 ps
+top setup, shift and capture                +4,229.2 ps                   +4,189.6 ps
+top hold, every mode                        +7.4 ps                       +8.0 ps
+flat setup, func and bist                   +41.3 ps                      +33.2 ps
+flat setup, shift and capture               +4,236.1 ps                   +4,196.2 ps
+flat hold, every mode                       +6.0 ps                       +5.6 ps
+power on the workload, partition            27.22 mW                      30.37 mW
+power on the workload, top                  187.99 mW                     210.10 mW
+static drop, partition (VDD, VSS)           0.149%, 0.168%                0.214%, 0.280%
+static drop, top (VDD, VSS)                 1.651%, 1.724%                1.619%, 1.895%
+summed drop at 1.25 x peak (VDD, VSS)       2.251%, 2.365%                2.292%, 2.718%
+SLVT share of cells                         12.0% partition, 1.0% top     14.2% partition, 1.6% top
+hold buffers, func and bist                 1.52% partition, 2.61% top    1.52% partition, 3.03% top
+hold buffers, shift and capture             1.52% partition, 2.70% top    1.52% partition, 3.10% top
+scan chains                                 24, 985 to 990 flops          24, 985 to 990 flops
+utilization, routed                         56.4% partition, 56.5% band   57.1% partition, 56.7% band
+cells (sign-off ``size``)                   28,508 partition, 15,287 top  29,467 partition, 15,379 top
+placed instances                            142,091                       148,133
+                                            (4 x 30,376 + 20,587)         (4 x 31,624 + 21,637)
+==========================================  ============================  ============================
+
+The grade's 11% shorter period cost the partition 6.6 ps of its worst setup slack and 3%
+more cells at synthesis, which went into SLVT and sizing. The top lost 43 ps of setup and
+keeps 92 ps. Its hold buffers on hold paths in func rose from 1,230 to 1,439, and 1,072 of
+the grade's come from its input ports (``make hold-classes-900``). Power rose with the
+clock, and the partition's drop with it, which stays under its limit with the least margin
+of any figure.
+
 Skew groups and shift hops
 --------------------------
 

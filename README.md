@@ -108,7 +108,7 @@ from an empty build (70 minutes), unless a row names another run. Sign-off figur
 | Throughput and window stream | 256 and 8 cycles a token | 256 and 8 | bench `workload` at 1.111 ns |
 | Function against release 1.4 | every pin equal but `tdo` after an IDCODE read | 8 of 12 runs equal, 4 differ only on `tdo` from the first IDCODE read | `make port-compare-900` (runs/grade_900.rst) |
 | Instances | about 119,000 | 148,133 (4 x 31,624 + 21,637) | sign-off `placement` |
-| Cells (synthesis) | at most 52,000 partition, 30,000 top | 29,496 and 15,380 | sign-off `size` |
+| Cells (synthesis) | at most 52,000 partition, 30,000 top | 29,467 and 15,379 | sign-off `size` |
 | Utilization | 56% | partition 57.1%, top band 56.7% (routed) | `make design-figures-900` |
 | Outlines | the 800 MHz grade's | 85.32 x 169.56 um and 376.92 x 295.92 um | sign-off `goals` |
 | SLVT share | at most 32% | 14.2% partition, 1.6% top | `make design-figures-900` |
