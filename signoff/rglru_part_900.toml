@@ -82,10 +82,12 @@ reason = "synthesis numbers the unpacked arrays of the beat control pipeline, th
 
 # FAULTS OF THE PROJECT'S OWN CHECKS
 # A bad input planted in a copy, with the check that must catch it, at a release only.
+# The chain checks first confirm that the hand-off comes from the final layouts, which a
+# fault's copy of a build over 3 GB leaves out unless they are named under needs.
 [[fault]]
 name = "swapped_partition_scan_flops"
 build = "python3 tests/faults/chain_file.py swap build/900/handoff/rglru_part/rglru_part_chains.txt 5 10"
 command = "make scan-sim-900"
 says = "shift part: SCAN SHIFT FAIL"
-needs = ["build/900/handoff/rglru_top/rglru_top_chains.txt", "build/900/handoff/rglru_part/rglru_part_chains.txt", "build/900/rglru_part/final/rglru_part.v", "build/900/rglru_top/final/rglru_top.v"]
+needs = ["build/900/handoff/rglru_top/rglru_top_chains.txt", "build/900/handoff/rglru_part/rglru_part_chains.txt", "build/900/rglru_part/final/rglru_part.v", "build/900/rglru_top/final/rglru_top.v", "build/900/rglru_part/route/10_final.odb", "build/900/rglru_part/final/rglru_part.def", "build/900/rglru_part/final/rglru_part.spef", "build/900/rglru_part/final/rglru_part.gds", "build/900/rglru_top/route/10_final.odb", "build/900/rglru_top/final/rglru_top.def", "build/900/rglru_top/final/rglru_top.spef", "build/900/rglru_top/final/rglru_top.gds"]
 release = true

@@ -130,12 +130,14 @@ reason = "scan path from the top's segments into the first partition; it carries
 # FAULTS OF THE PROJECT'S OWN CHECKS
 # Each plants a bad input in a copy and runs the grade's check that must catch it, at a
 # release only. The RTL patches apply to the mainline, under the grade's patches.
+# The chain checks first confirm that the hand-off comes from the final layouts, which a
+# fault's copy of a build over 3 GB leaves out unless they are named under needs.
 [[fault]]
 name = "unbalanced_chains"
 build = "python3 tests/faults/chain_file.py drop build/900/handoff/rglru_top/rglru_top_chains.txt 0 40"
 command = "make chain-balance-900"
 says = "CHAIN BALANCE FAIL"
-needs = ["build/900/handoff/rglru_top/rglru_top_chains.txt", "build/900/handoff/rglru_part/rglru_part_chains.txt"]
+needs = ["build/900/handoff/rglru_top/rglru_top_chains.txt", "build/900/handoff/rglru_part/rglru_part_chains.txt", "build/900/rglru_part/final/rglru_part.v", "build/900/rglru_top/final/rglru_top.v", "build/900/rglru_part/route/10_final.odb", "build/900/rglru_part/final/rglru_part.def", "build/900/rglru_part/final/rglru_part.spef", "build/900/rglru_part/final/rglru_part.gds", "build/900/rglru_top/route/10_final.odb", "build/900/rglru_top/final/rglru_top.def", "build/900/rglru_top/final/rglru_top.spef", "build/900/rglru_top/final/rglru_top.gds"]
 release = true
 
 [[fault]]
@@ -143,7 +145,7 @@ name = "swapped_scan_flops"
 build = "python3 tests/faults/chain_file.py swap build/900/handoff/rglru_top/rglru_top_chains.txt 3 20"
 command = "make scan-sim-900"
 says = "shift top: SCAN SHIFT FAIL"
-needs = ["build/900/handoff/rglru_top/rglru_top_chains.txt", "build/900/handoff/rglru_part/rglru_part_chains.txt", "build/900/rglru_part/final/rglru_part.v", "build/900/rglru_top/final/rglru_top.v"]
+needs = ["build/900/handoff/rglru_top/rglru_top_chains.txt", "build/900/handoff/rglru_part/rglru_part_chains.txt", "build/900/rglru_part/final/rglru_part.v", "build/900/rglru_top/final/rglru_top.v", "build/900/rglru_part/route/10_final.odb", "build/900/rglru_part/final/rglru_part.def", "build/900/rglru_part/final/rglru_part.spef", "build/900/rglru_part/final/rglru_part.gds", "build/900/rglru_top/route/10_final.odb", "build/900/rglru_top/final/rglru_top.def", "build/900/rglru_top/final/rglru_top.spef", "build/900/rglru_top/final/rglru_top.gds"]
 release = true
 
 [[fault]]
