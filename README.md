@@ -44,6 +44,12 @@ its four stages, so the grade needed no RTL change, no skew groups and no new th
 voltage plan (runs/grade_900.rst). Its sign-off configurations are `rglru_part_900` and
 `rglru_top_900`, its make rules are in `grade900/`, and it builds in `build/900`. The 800 MHz
 grade is untouched: its layouts and views rebuild byte for byte as in `release-7`.
+
+![Routed top of the 900 MHz grade](doc/layout_900.png)
+
+The grade's routed top (`make doc/layout_900.png`, from run `rec-1.5-900`) has the 800 MHz
+grade's floorplan: ring macros along the north edge and the four partitions' abstracts
+along the south edge.
 The grade's recording run, `rec-1.5-900` on `d2aa6bb`, gave SIGNOFF PASS for both its
 levels with every project check passing on its hand-off. Its release run had not finished
 when this was written, so release 1.4 stays the signed-off release until it passes.
