@@ -32,7 +32,14 @@ byte from this release's commits.
   procedure and the spare inventory. The test-floor notes key chain files and procedure by
   IDCODE (doc/test.rst).
 
-The grade's figures below come from its recording run, ``make signoff-900
+Release 1.5 is signed off. ``make signoff SIGNOFF_FLAGS=--release THREADS=6`` on a clean
+checkout of ``e632686`` (run ``release-8``) gave SIGNOFF PASS for the 800 MHz levels with
+every check of their hand-off and layouts equal to release 1.4's, and stopped at a fault of
+the grade's partition whose copy of the build lacked the final layouts. With those named in
+the grade's faults, ``make signoff-900 SIGNOFF_FLAGS=--release THREADS=8`` at ``6683b15`` in
+the same checkout and build (run ``release-8-900``) gave SIGNOFF PASS for ``rglru_part_900``
+and ``rglru_top_900`` and passed every project check on the grade's hand-off
+(runs/grade_900.rst). The grade's figures below come from its recording run, ``make signoff-900
 SIGNOFF_FLAGS=--record THREADS=8`` on ``d2aa6bb`` from an empty build (run ``rec-1.5-900``,
 70 minutes), which gave SIGNOFF PASS for ``rglru_part_900`` and ``rglru_top_900`` and passed
 every project check on the grade's hand-off. The 800 MHz grade's are release 1.4's.

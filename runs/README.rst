@@ -765,3 +765,25 @@ not sign-off figures. Records of the runs are in the files named in the last col
      - n/a
      - n/a
      - grade_900.rst
+   * - release-8
+     - all levels, both grades
+     - make signoff with --release on a clean checkout of e632686: SIGNOFF PASS for rglru_part, rglru_top and rglru_top_eco with every 800 MHz check, layouts equal to release-7's; rglru_part_900 failed its first chain fault (copies of a 12 GB build lacked the final layouts), run stopped
+     - +47.1 partition, +135.0 top (sign-off, SS)
+     - 0
+     - +6.0 partition, +7.4 top (sign-off, FF)
+     - n/a
+     - 0
+     - 142,091 instances (800 MHz)
+     - 56.4% partition, 56.5% band
+     - grade_900.rst
+   * - release-8-900
+     - both, 900 MHz
+     - make signoff-900 with --release in release-8's checkout at 6683b15 and its build, the top's part rerun by hand after a leftover process held its folder: SIGNOFF PASS for rglru_part_900 and rglru_top_900, all faults caught, every project check passes
+     - +40.5 partition, +92.2 top (sign-off, SS); flat +33.2
+     - 0
+     - +5.5 partition, +8.0 top (sign-off, FF); flat +5.6
+     - n/a
+     - 0
+     - 148,133 instances (4 x 31,624 + 21,637)
+     - 57.1% partition, 56.7% band
+     - grade_900.rst

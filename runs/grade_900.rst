@@ -331,3 +331,77 @@ no hold buffers for them (review row S4). Hold buffers on shift paths take 1.52%
 partition's cell area and 3.10% of the top's (``make design-figures-900``), and the class
 "scan: flop to next SI" holds 309 buffers at the top, 0.54% of its cell area
 (``make hold-classes-900``).
+
+Release run
+-----------
+
+Run ``release-8``: ``make signoff SIGNOFF_FLAGS=--release THREADS=6`` on a clean checkout of
+``e632686`` beside the lock, from an empty build. The 800 MHz grade signed off as in
+``release-7``, and every project check of its hand-off passed, the size breakdown included::
+
+   SIGNOFF PASS rglru_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS rglru_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS rglru_top_eco: 32 passed; not applicable: antenna, rebuilt
+   PASS  faults       7 of 7 items passed, 1726 s
+   PASS  record       18 of 18 items passed, 0 s
+
+Its 800 MHz layouts and views are those of ``release-7`` byte for byte: the eleven hashes
+of the table above all matched. The grade's layouts matched ``rec-1.5-900``'s as well
+(``rglru_part.def`` aebf6a47d5841166, ``rglru_part.gds`` fb775008349e4984,
+``rglru_top.def`` a260c240c6df527b and ``rglru_top.gds`` 43b725d1583d879e, SHA-256 first
+16, with the partition's LEF and views).
+
+The grade's partition then failed one item, in the first fault that runs a chain check::
+
+   ERROR faults       0 of 1 items passed, 0 s
+        error swapped_partition_scan_flops: the command fails without the fault: make[3]: ***
+        [flow/handoff.mk:55: build/900/handoff/work/rglru_part/final.sum] Error 1
+        note: the project is over 3 GB, so its copies lack 255 built files of over 1 MB
+   SIGNOFF FAIL rglru_part_900 (not signed off): 29 passed; failed: faults
+
+With both grades built, the build holds 12 GB, and sign-off copies a built file of over
+1 MB into a fault's copy only when the fault names it. The chain checks first make sure
+that the hand-off's chain files come from the final layouts, which the copy lacked, so the
+clean copy failed before the fault was planted. The hand-planted faults of ``faults-900-1``
+and the record run had the whole 1.7 GB build in each copy and did not show it. The run was
+stopped there, since the top's two chain faults would have failed the same way.
+
+Fix: the three chain faults of the grade also name the final DEF, GDS, SPEF and database of
+both levels under needs (``6683b15``). A copy of the recording run's build without its files
+over 1 MB, with each fault's needs added, passed each of the five faults' commands clean,
+and the three chain faults' commands failed once their faults were planted.
+
+Run ``release-8-900``: ``make signoff-900 SIGNOFF_FLAGS=--release THREADS=8`` in the same
+checkout, brought to ``6683b15``, and the same build, so that the grade's faults run with
+the 12 GB build. Nothing was rebuilt, since no input of a layout had changed. The partition
+signed off::
+
+   PASS  faults       1 of 1 items passed, 66 s
+        note: the project is over 3 GB, so its copies lack 249 built files of over 1 MB
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rglru_part_900: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The top's sign-off was then refused (``another run is using .../rglru_top_900``). Stopping
+``release-8`` had ended its make but not the shell of the sign-off recipe, which had gone on
+to start the top's sign-off of ``e632686``. Every process of both runs was stopped, and the
+rest of the recipe, from the partition's power views on, was run as written in the same
+checkout and build (``release-8-900``, second part)::
+
+   SIGNOFF PASS rglru_top_900: 31 passed; not applicable: frozen, antenna, rebuilt
+   PASS  faults       4 of 4 items passed, 86 s
+   PASS  record       18 of 18 items passed, 0 s
+   POWER ROUND TRIP PASS
+   CHAIN BALANCE PASS
+   shift top: SCAN SHIFT PASS, simulator exit status 0
+   capture top: SCAN CAPTURE PASS, simulator exit status 0
+   reset netlist: RESET X CHECK PASS, simulator exit status 0
+   bist pass: BIST PASS, simulator exit status 0, 96 s
+   BIST FAULT DETECTED, flags 5 10
+   CLOCK CELL FAULT DETECTED, _17255_
+   PASS ir_sum
+
+The second part took 51 minutes and ended with exit status 0. Every figure equals
+``rec-1.5-900``'s, flat timing included. So both grades are signed off: the 800 MHz levels
+in ``release-8`` on ``e632686`` and the grade's in ``release-8-900`` on ``6683b15``, whose
+only change to a file that sign-off reads was the faults' needs. No single ``make signoff``
+has yet run both grades to the end at a release.

@@ -17,7 +17,7 @@ of the band around them, and the four partitions as abstracts in a row along the
 edge. It is release 1.3's top with the change in metal. doc/floorplan.rst shows both
 levels' placed cells.
 
-**Release 1.4 is the signed-off release.** Release 1.4 refuses a DECAY_DATA write that the
+**Release 1.4 is the signed-off 800 MHz release.** It refuses a DECAY_DATA write that the
 core sees while BIST is busy, its drain included, with ERROR at once, where release 1.3 held
 the AHB data phase through the whole BIST run (about 1,300 `hclk` cycles). A DECAY_DATA
 write now takes at most 19 `hclk` cycles without BIST and 20 with it, and the TAP IDCODE is
@@ -50,9 +50,16 @@ grade is untouched: its layouts and views rebuild byte for byte as in `release-7
 The grade's routed top (`make doc/layout_900.png`, from run `rec-1.5-900`) has the 800 MHz
 grade's floorplan: ring macros along the north edge and the four partitions' abstracts
 along the south edge.
-The grade's recording run, `rec-1.5-900` on `d2aa6bb`, gave SIGNOFF PASS for both its
-levels with every project check passing on its hand-off. Its release run had not finished
-when this was written, so release 1.4 stays the signed-off release until it passes.
+**Release 1.5 is signed off**, in two release runs on clean checkouts. `make signoff
+SIGNOFF_FLAGS=--release THREADS=6` on `e632686` (run `release-8`) gave SIGNOFF PASS for
+`rglru_part`, `rglru_top` and `rglru_top_eco` with every 800 MHz check passing and the
+layouts equal to `release-7`'s, then failed the grade's partition on one fault whose copy of
+the 12 GB build lacked the final layouts. With those named in the faults (`6683b15`), `make
+signoff-900 SIGNOFF_FLAGS=--release THREADS=8` in the same checkout and build (run
+`release-8-900`) gave SIGNOFF PASS for `rglru_part_900` and `rglru_top_900`, all five faults
+caught and every project check passing on the grade's hand-off (runs/grade_900.rst). The
+grade's recording run is `rec-1.5-900` on `d2aa6bb`, and the release run's figures equal
+it. The commits after `6683b15` change documents and run records only.
 
 Earlier releases keep their layouts. Release 1.3 rebuilds and signs off from `0b33cdd`,
 whose sources the lock still holds, and its layouts rebuild byte for byte from this commit
@@ -66,8 +73,9 @@ at partition 0, channel 0 instead of the master's word (tb/README.rst).
 
 ## Targets and measured results
 
-Release 1.4, from run `rel-1.4-record` (runs/README.rst), whose layouts the release run
-`release-7` rebuilt byte for byte and signed off with the same figures. The top's figures are those of the
+Release 1.4, from run `rel-1.4-record` on `0769d9a` and `652c875` (runs/eco_1_4.rst),
+whose layouts the release runs `release-7` on `bd1f3c0` and `release-8` on `e632686`
+rebuilt byte for byte and signed off with the same figures. The top's figures are those of the
 change's layout (`rglru_top_eco`), the partition's those of release 1.3, unchanged. Sign-off
 figures are the `signoff` command's. The macros have typical-only timing views, so paths
 and power through them are estimates.
@@ -102,7 +110,8 @@ and power through them are estimates.
 ### The 900 MHz grade (release 1.5)
 
 From run `rec-1.5-900`, `make signoff-900 SIGNOFF_FLAGS=--record THREADS=8` on `d2aa6bb`
-from an empty build (70 minutes), unless a row names another run. Sign-off figures are the
+from an empty build (70 minutes), unless a row names another run. The release run
+`release-8-900` on `6683b15` gave the same figures. Sign-off figures are the
 `signoff` command's for `rglru_part_900` and `rglru_top_900`. The grade's checks are the
 800 MHz grade's make targets with `-900` appended.
 
