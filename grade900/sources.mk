@@ -1,11 +1,13 @@
 # 900 MHZ GRADE SOURCES
 # The grade's RTL, bench, models and BIST procedure are release 1.4's patched copy with the
-# grade's own patches on top: the mainline, eco/rtl.patch and grade900/rtl.patch for the RTL,
-# eco/bench.patch and grade900/bench.patch for the bench, and the grade's procedure.
+# grade's own patches on top, then release 1.6's repairs: the mainline, eco/rtl.patch,
+# grade900/rtl.patch and repair/rtl.patch for the RTL, eco/bench.patch, grade900/bench.patch
+# and repair/bench.patch for the bench, the grade's IDCODE of release 1.6 and its procedure.
 GRADE_BUILD := $(BUILD)/900
 GRADE_SRC := $(GRADE_BUILD)/src
-GRADE_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch) grade900/rtl.patch $(wildcard grade900/bench.patch)
-GRADE_PROCEDURE := grade900/bist_procedure.txt
+GRADE_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch) grade900/rtl.patch $(wildcard grade900/bench.patch) \
+  $(REPAIR_COMMON) repair/idcode_900.patch
+GRADE_PROCEDURE := repair/bist_procedure_900.txt
 
 .PHONY: grade-sources
 
