@@ -1,5 +1,8 @@
 # SYNTHESIS
-SYNTH_RTL_DIR ?= rtl
+# The partition is synthesized from the mainline RTL, which no release has changed, and
+# the top from release 1.6's patched copy (repair/sources.mk).
+SYNTH_RTL_DIR_rglru_part ?= rtl
+SYNTH_RTL_DIR_rglru_top ?= $(REPAIR_SRC)/rtl
 SYNTH_LEVELS = rglru_part rglru_top
 SYNTH_THREADS ?= $(THREADS)
 
@@ -28,7 +31,7 @@ synth_packages = $(wildcard $(1)/rglru_pkg.sv $(1)/rglru_tables_pkg.sv)
 # One module per file, named as the file. A line that begins with the name of
 # another file's module is taken as an instance of it, and the walk stops at a
 # black box. synth_rtl_in takes the RTL folder as a second argument.
-synth_rtl = $(call synth_rtl_in,$(1),$(SYNTH_RTL_DIR))
+synth_rtl = $(call synth_rtl_in,$(1),$(SYNTH_RTL_DIR_$(1)))
 synth_rtl_in = $(call synth_packages,$(2)) ${shell \
   todo=$(2)/$(1).sv; seen=; \
   while [ -n "$$todo" ]; do \
@@ -51,7 +54,7 @@ synth_rtl_in = $(call synth_packages,$(2)) ${shell \
 .PRECIOUS: $(BUILD)/%/synth/inputs.sha256
 synth: $(foreach level,$(SYNTH_LEVELS),$(BUILD)/$(level)/synth/synth.v)
 
-synth-inputs:
+synth-inputs: repair-sources
 
 # A level is built again only when the content of an input changes. The stamp
 # is rewritten only when the sums differ, so its date follows the content.

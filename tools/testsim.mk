@@ -4,9 +4,9 @@
 TESTSIM_THREADS ?= 2
 TESTSIM_SIMULATOR = poppy sim --threads $(TESTSIM_THREADS) --build-threads $(TESTSIM_THREADS) \
   --timescale 1ns/1ps -nospecify --seed 1 -f $$files --top $$top $$plusargs
-# The RTL run reads release 1.4's patched copy, which TESTSIM_SOURCES makes.
-TESTSIM_RTL ?= $(ECO_SRC)/rtl
-TESTSIM_SOURCES ?= eco-sources
+# The RTL run reads release 1.6's patched copy, which TESTSIM_SOURCES makes.
+TESTSIM_RTL ?= $(REPAIR_SRC)/rtl
+TESTSIM_SOURCES ?= repair-sources
 TESTSIM_RUN = env SIMULATOR='$(TESTSIM_SIMULATOR)' TESTSIM_DIR=$(TESTSIM_DIR) RTL_DIR=$(TESTSIM_RTL) \
   PART_CHAINS=$(SCAN_PART_CHAINS) TOP_CHAINS=$(SCAN_TOP_CHAINS) \
   PART_PLACED=$(SCAN_PART_NETLIST) TOP_PLACED=$(SCAN_TOP_NETLIST) sh scripts/scan_sim/run.sh
@@ -34,8 +34,8 @@ reset-sim: $(TESTSIM_SOURCES)
 # Both runs follow the tester's procedure file. bist-sim-fault gives two macros a stuck read
 # bit through their models and passes when BIST reports exactly them.
 BIST_PART_NETLIST ?= $(BUILD)/rglru_part/final/rglru_part.v
-BIST_TOP_NETLIST ?= $(ECO_FINAL)/rglru_top.v
-BIST_PROCEDURE ?= $(abspath $(ECO_SRC))/tests/cases/bist/procedure.txt
+BIST_TOP_NETLIST ?= $(TOP_FINAL)/rglru_top.v
+BIST_PROCEDURE ?= $(abspath $(REPAIR_SRC))/tests/cases/bist/procedure.txt
 BIST_VCD ?= 1
 BIST_RUN = env SIMULATOR='$(TESTSIM_SIMULATOR)' TESTSIM_DIR=$(TESTSIM_DIR) VCD=$(BIST_VCD) \
   BIST_PROCEDURE=$(BIST_PROCEDURE) PART_NETLIST=$(BIST_PART_NETLIST) TOP_NETLIST=$(BIST_TOP_NETLIST) \
