@@ -15,18 +15,19 @@ ci:
 	sh scripts/ci.sh
 
 # SIGN-OFF GROUPS USED BY CI
-signoff-function:
+# The top's configuration reads release 1.6's patched copy of the RTL and bench.
+signoff-function: repair-sources
 	$(SIGNOFF) run signoff/rglru_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top_function
 	$(SIGNOFF) run signoff/rglru_part.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_part_function
 
-# The release 1.4 configuration reads the patched copy of the RTL and bench.
+# Release 1.4's configuration reads its patched copy of the RTL and bench. Neither CI nor
+# make signoff runs it from release 1.6 on.
 signoff-function-eco: eco-sources
 	$(SIGNOFF) run signoff/rglru_top_eco.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci_top_eco_function
 
-signoff-early: $(PART_PLACE)/6_placed.def $(TOP_NETLIST) $(ECO_SYNTH)/synth.v
+signoff-early: $(PART_PLACE)/6_placed.def $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/rglru_part.toml -j $(THREADS) --early $(PART_PLACE)/6_placed.def --out $(BUILD)/signoff/ci_part_early
 	$(SIGNOFF) run signoff/rglru_top.toml -j $(THREADS) --early $(TOP_NETLIST) --out $(BUILD)/signoff/ci_top_early
-	$(SIGNOFF) run signoff/rglru_top_eco.toml -j $(THREADS) --early $(ECO_SYNTH)/synth.v --out $(BUILD)/signoff/ci_top_eco_early
 
 # The 900 MHz grade's function group reads the grade's copy of the RTL and bench, and its
 # early check the placed partition and the synthesized top of the grade.
@@ -60,7 +61,7 @@ TESTSIM_DIR := $(BUILD)/testsim
 SCAN_PART_CHAINS ?= $(BUILD)/handoff/rglru_part/rglru_part_chains.txt
 SCAN_TOP_CHAINS ?= $(BUILD)/handoff/rglru_top/rglru_top_chains.txt
 SCAN_PART_NETLIST ?= $(BUILD)/rglru_part/final/rglru_part.v
-SCAN_TOP_NETLIST ?= $(ECO_FINAL)/rglru_top.v
+SCAN_TOP_NETLIST ?= $(BUILD)/rglru_top/final/rglru_top.v
 
 .PHONY: chain-balance
 chain-balance:
@@ -76,7 +77,7 @@ include flow/handoff.mk
 BIST_POWER := $(BUILD)/bist_power
 BIST_VCD_FILE := $(TESTSIM_DIR)/bist/bist.vcd
 PART_FINAL_DIR := $(BUILD)/rglru_part/final
-TOP_FINAL_DIR := $(ECO_FINAL)
+TOP_FINAL_DIR := $(TOP_FINAL)
 
 .PHONY: bist-power ir-sum
 bist-power:
@@ -99,9 +100,8 @@ ir-sum: bist-power
 	  --top $(HANDOFF_TOP_SIGNOFF)/report.json --bist $(BIST_POWER)/bist.txt
 
 # README PICTURE
-# doc/layout.png is generated from the routed top of the hand-off (release 1.4's change on
-# release 1.3's top) by this rule and committed.
-doc/layout.png: $(ECO_FINAL)/rglru_top.def
+# doc/layout.png is generated from the routed top of the hand-off by this rule and committed.
+doc/layout.png: $(TOP_FINAL)/rglru_top.def
 	env FLOW_DIR=$(FLOW_DIR) THREADS=4 LEVEL=rglru_top DEF=$< IMAGE=$@ SUPPLY=0 RESOLUTION=0.45 \
 	  PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit $(FLOW_DIR)/common/picture.tcl > $(BUILD)/readme_picture.log 2>&1
@@ -116,7 +116,7 @@ doc/floorplan_part.png: $(BUILD)/rglru_part/final/rglru_part.def
 	  openroad -no_splash -exit $(FLOW_DIR)/common/picture.tcl > $(BUILD)/floorplan_part_picture.log 2>&1
 	convert $(BUILD)/floorplan_part_full.png -resize 50% -colors 64 $@
 
-doc/floorplan_top.png: $(ECO_FINAL)/rglru_top.def
+doc/floorplan_top.png: $(TOP_FINAL)/rglru_top.def
 	env FLOW_DIR=$(FLOW_DIR) THREADS=4 LEVEL=rglru_top DEF=$< IMAGE=$(BUILD)/floorplan_top_full.png \
 	  SUPPLY=0 CELLS=1 RESOLUTION=0.2 PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit $(FLOW_DIR)/common/picture.tcl > $(BUILD)/floorplan_top_picture.log 2>&1
@@ -126,28 +126,27 @@ doc/floorplan_top.png: $(ECO_FINAL)/rglru_top.def
 # The 800 MHz grade signs off first and the 900 MHz grade after it (grade900/signoff.mk),
 # each with its own build folder and hand-off. The partition runs first, because the
 # top's levels check reads its verdict. The top's feed points are written again from the
-# floorplan's bumps, so a changed grid shows up as a change of signoff/rglru_top.sources.toml. Release 1.3's top is signed off as it
-# stands, and then release 1.4's metal-only change on it, which is the hand-off. The
-# hand-off's layout files come first, since the scan checks and the release's faults read
-# the chain files that they trace. The partition's power views stand between the
-# partition's and the tops' sign-offs, because the tops' read them, and the hand-off top's
-# views, the rest of the hand-off and the power round trip follow its sign-off.
+# floorplan's bumps, so a changed grid shows up as a change of
+# signoff/rglru_top.sources.toml. The hand-off's layout files come first, since the scan
+# checks and the release's faults read the chain files that they trace. The partition's
+# power views stand between the partition's and the top's sign-offs, because the top's
+# reads them, and the top's views, the rest of the hand-off and the power round trip
+# follow its sign-off. Release 1.3's top and release 1.4's metal-only change on it are no
+# longer built: release 1.6's top is a new layout of the repaired RTL.
 # SIGNOFF_FLAGS=--release runs the release bars.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: gds-part abstract-part gds-top eco-top gds-eco
+signoff: gds-part abstract-part gds-top repair-sources
 	@status=0; \
 	$(MAKE) -j 4 handoff-layout || status=1; \
 	$(SIGNOFF) run signoff/rglru_part.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rglru_part || status=1; \
 	$(MAKE) -j 3 part-power-views || status=1; \
 	python3 scripts/bump_sources.py $(BUILD)/rglru_top/floorplan signoff/rglru_top.sources.toml || status=1; \
 	$(SIGNOFF) run signoff/rglru_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rglru_top || status=1; \
-	$(MAKE) eco-sources || status=1; \
-	$(SIGNOFF) run signoff/rglru_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rglru_top_eco || status=1; \
 	$(MAKE) -j 3 top-power-views || status=1; \
 	$(MAKE) -j 4 handoff || status=1; \
 	$(MAKE) -j 2 power-round-trip || status=1; \
-	$(MAKE) -k chain-balance check-floorplan-eco scan-sim capture-sim reset-sim bist-sim bist-sim-fault || status=1; \
+	$(MAKE) -k chain-balance check-floorplan-top scan-sim capture-sim reset-sim bist-sim bist-sim-fault || status=1; \
 	$(MAKE) ir-sum || status=1; \
 	$(MAKE) -k -j 4 flat-timing design-figures hold-classes || status=1; \
 	$(MAKE) size-breakdown || status=1; \
@@ -156,6 +155,9 @@ signoff: gds-part abstract-part gds-top eco-top gds-eco
 
 # RELEASE 1.4
 include eco/eco.mk
+
+# RELEASE 1.6: RESET AND TAP REPAIRS
+include repair/sources.mk
 
 # RELEASE 1.5: THE 900 MHZ GRADE
 include grade900/sources.mk tools/synth_900.mk grade900/layout.mk tools/equiv_900.mk

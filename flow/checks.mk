@@ -4,8 +4,8 @@
 CHECK_PART_ROUTE ?= $(BUILD)/rglru_part/route
 CHECK_PART_FINAL ?= $(BUILD)/rglru_part/final
 CHECK_PART_ABSTRACT ?= $(BUILD)/rglru_part/abstract
-CHECK_TOP_ROUTE ?= $(ECO_ROUTE)
-CHECK_TOP_FINAL ?= $(ECO_FINAL)
+CHECK_TOP_ROUTE ?= $(TOP_ROUTE)
+CHECK_TOP_FINAL ?= $(TOP_FINAL)
 CHECK_MODES ?= func bist shift capture
 CONSTRAINTS_rglru_part ?= constraints/rglru_part
 CONSTRAINTS_rglru_top ?= constraints/rglru_top

@@ -5,11 +5,9 @@ FLOW_DIR := $(CURDIR)/flow
 # Placement results depend on the thread count, so it is fixed.
 PLACE_THREADS := 6
 # A file of the top's spare cells that a metal-only change wired in, one name a line. The
-# project's checks count them as design cells. It is the list of release 1.4's change,
-# whose layout is the top's hand-off. Empty means none, as in the partition and in release
-# 1.3's own placement. The partition's runs set it empty, since make passes a command-line
-# value to every recipe.
-SPARES_USED ?= $(ECO_SPARES_USED)
+# project's checks count them as design cells. Empty means none: release 1.6's tops are new
+# layouts, so no spare is in use. Release 1.4's change set it to its own list.
+SPARES_USED ?=
 SPARES_USED_FILE = $(if $(SPARES_USED),$(abspath $(SPARES_USED)))
 
 PART_NETLIST ?= $(BUILD)/rglru_part/synth/synth.v

@@ -15,11 +15,10 @@ SDC_HELPER := /opt/signoff/sdc.tcl
 .PHONY: handoff handoff-layout handoff-check
 
 handoff_dir_rglru_part := $(BUILD)/rglru_part
-# The top's hand-off is release 1.4's metal-only change of release 1.3's top.
-# HANDOFF_TOP_DIR can name another layout folder, and HANDOFF_TOP_MAKE the targets that
-# make it.
-HANDOFF_TOP_DIR ?= $(ECO_TOP)
-HANDOFF_TOP_MAKE ?= eco-top gds-eco
+# The top's hand-off is release 1.6's routed top. HANDOFF_TOP_DIR can name another layout
+# folder, and HANDOFF_TOP_MAKE the targets that make it.
+HANDOFF_TOP_DIR ?= $(BUILD)/rglru_top
+HANDOFF_TOP_MAKE ?= gds-top
 handoff_dir_rglru_top := $(HANDOFF_TOP_DIR)
 handoff_spares_used_rglru_top = $(SPARES_USED_FILE)
 
@@ -197,7 +196,7 @@ TOP_POWER_VIEWS := $(foreach corner,$(CORNERS),$(TOP_HANDOFF)/rglru_top_$(corner
 
 # The top's power comes from the hand-off's layout and its sign-off.
 HANDOFF_PART_SIGNOFF ?= $(BUILD)/signoff/rglru_part
-HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/rglru_top_eco
+HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/rglru_top
 power_final_rglru_part := $(BUILD)/rglru_part/final
 power_final_rglru_top := $(handoff_dir_rglru_top)/final
 power_signoff_rglru_part := $(HANDOFF_PART_SIGNOFF)

@@ -22,7 +22,6 @@ step() {
 threads=${THREADS:-8}
 
 step function make signoff-function THREADS=$threads
-step function-eco make signoff-function-eco THREADS=$threads
 step place make place-part THREADS=6
 step equivalence make equiv THREADS=$threads
 step synth-top make synth THREADS=$threads

@@ -1,5 +1,5 @@
 include = ["signoff/rglru_top.limits.toml", "signoff/rglru_top.sources.toml"]
-design = "design.json"
+design = "designs/rglru_top.json"
 patience = 3
 
 [files]
@@ -80,13 +80,19 @@ reason = "AHB-Lite's SEQ and NONSEQ transfers are served alike, so only htrans[1
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["part_bist_fail_q", "u_ahb_regs.decay_req", "u_kv_ring.bist_fail", "u_kv_ring.kv_proto_err", "u_mbist_ctrl.bist_req", "u_mbist_ctrl.done", "u_op_sched.decay_taken", "u_op_sched.fp_special", "u_op_sched.op_proto_err", "u_tap_ctrl.bist_start_toggle"]
-reason = "status flags, the BIST start toggle and both halves of the decay handshake, each bit through a two-flop rglru_sync in the receiving domain; the BIST fail flags are read only while done is set, when they are stable"
+from = ["part_bist_fail_q", "u_ahb_regs.decay_req", "u_kv_ring.bist_fail", "u_kv_ring.kv_proto_err", "u_mbist_ctrl.bist_req", "u_mbist_ctrl.done", "u_op_sched.decay_taken", "u_op_sched.fp_special", "u_op_sched.op_proto_err", "u_tap_ctrl.bist_start"]
+reason = "status flags, the BIST start and both halves of the decay handshake, each bit through a two-flop rglru_sync in the receiving domain; the BIST fail flags are read only while done is set, when they are stable"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_regs.decay_cmd", "u_ahb_regs.decay_mask", "u_ahb_regs.request_addr", "u_ahb_regs.decay_data_q"]
 reason = "command, clear mask, decay address and word of a request: fabric registers without reset that load only while request and acknowledge are both low, so they are held from the request's rise until the acknowledge falls; the core reads them only while its synchronized request is high (the sample registers, the clear of the three sticky bits and the acknowledge with its ready)"
+
+# Release 1.4's refused flag, a register of its own in a new layout.
+[[crossing]]
+scheme = "qualified"
+from = ["u_op_sched.decay_refused"]
+reason = "the refused flag of a decay write, a core register without reset beside the acknowledge: it loads only while the acknowledge is low, so it holds from the acknowledge's rise until its fall; the fabric reads it only while its synchronized acknowledge is high (the abort set term of DECAY_WAIT_ACK)"
 
 # In shift and capture test_mode bypasses the synchronizers, so those modes get an entry of
 # their own ahead of the functional one.
@@ -98,9 +104,16 @@ reason = "in test mode the tester drives the resets directly through the synchro
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "hresetn"]
+from = ["rst_n"]
 modes = ["func", "bist"]
-reason = "reset pins into their three-stage synchronizers (u_core_reset, u_fabric_reset)"
+reason = "the core's reset pin into its three-stage synchronizer (u_core_reset)"
+
+# hresetn has no synchronizer from release 1.6 on.
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+modes = ["func", "bist"]
+reason = "AHB-Lite asserts HRESETn asynchronously and releases it on an hclk edge, so the pin is timed as an AHB-Lite input with its hold check: it forces hreadyout high from its fall, resets the fabric registers at the next hclk edge, and the request and the registers that outlive the reset load only while it is high"
 
 [[crossing]]
 scheme = "reset"
@@ -110,10 +123,45 @@ reason = "the core's synchronized reset, read by the fabric as the core-in-reset
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "IEEE 1149.1 TRST* clears the TAP controller and instruction register asynchronously and the BIST start toggle on tck; tck is parked while trst_n rises"
+reason = "IEEE 1149.1 TRST* clears the TAP controller, the instruction register and the BIST start asynchronously; tck is parked while trst_n rises"
 
 [[crossing]]
 scheme = "other"
 from = ["scan_lockup_*"]
 to = ["u_part0.scan_in"]
 reason = "scan path from the top's segments into the first partition; it carries data only in shift mode, where clk and hclk come from one tester waveform"
+
+# FAULTS OF THE PROJECT'S OWN CHECKS
+# Each plants a bad input in a copy and runs the check that must catch it, at a release
+# only. The RTL patches apply to the mainline, under the release's patches.
+# The chain checks first confirm that the hand-off comes from the final layouts, which a
+# fault's copy of a build over 3 GB leaves out unless they are named under needs.
+[[fault]]
+name = "unbalanced_chains"
+build = "python3 tests/faults/chain_file.py drop build/handoff/rglru_top/rglru_top_chains.txt 0 40"
+command = "make chain-balance"
+says = "CHAIN BALANCE FAIL"
+needs = ["build/handoff/rglru_top/rglru_top_chains.txt", "build/handoff/rglru_part/rglru_part_chains.txt", "build/rglru_part/final/rglru_part.v", "build/rglru_top/final/rglru_top.v", "build/rglru_part/route/10_final.odb", "build/rglru_part/final/rglru_part.def", "build/rglru_part/final/rglru_part.spef", "build/rglru_part/final/rglru_part.gds", "build/rglru_top/route/10_final.odb", "build/rglru_top/final/rglru_top.def", "build/rglru_top/final/rglru_top.spef", "build/rglru_top/final/rglru_top.gds"]
+release = true
+
+[[fault]]
+name = "swapped_scan_flops"
+build = "python3 tests/faults/chain_file.py swap build/handoff/rglru_top/rglru_top_chains.txt 3 20"
+command = "make scan-sim"
+says = "shift top: SCAN SHIFT FAIL"
+needs = ["build/handoff/rglru_top/rglru_top_chains.txt", "build/handoff/rglru_part/rglru_part_chains.txt", "build/rglru_part/final/rglru_part.v", "build/rglru_top/final/rglru_top.v", "build/rglru_part/route/10_final.odb", "build/rglru_part/final/rglru_part.def", "build/rglru_part/final/rglru_part.spef", "build/rglru_part/final/rglru_part.gds", "build/rglru_top/route/10_final.odb", "build/rglru_top/final/rglru_top.def", "build/rglru_top/final/rglru_top.spef", "build/rglru_top/final/rglru_top.gds"]
+release = true
+
+[[fault]]
+patch = "tests/faults/ring_head_reset.patch"
+command = "make reset-sim"
+says = "reset rtl: RESET X CHECK FAIL"
+needs = ["build/rglru_part/final/rglru_part.v", "build/rglru_top/final/rglru_top.v"]
+release = true
+
+[[fault]]
+patch = "tests/faults/stuck_state_bit.patch"
+command = "make bist-sim BIST_VCD=0"
+says = "bist pass: BIST FAIL"
+needs = ["build/rglru_part/final/rglru_part.v", "build/rglru_top/final/rglru_top.v"]
+release = true

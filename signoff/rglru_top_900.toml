@@ -83,8 +83,8 @@ reason = "AHB-Lite's SEQ and NONSEQ transfers are served alike, so only htrans[1
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["part_bist_fail_q", "u_ahb_regs.decay_req", "u_kv_ring.bist_fail", "u_kv_ring.kv_proto_err", "u_mbist_ctrl.bist_req", "u_mbist_ctrl.done", "u_op_sched.decay_taken", "u_op_sched.fp_special", "u_op_sched.op_proto_err", "u_tap_ctrl.bist_start_toggle"]
-reason = "status flags, the BIST start toggle and both halves of the decay handshake, each bit through a two-flop rglru_sync in the receiving domain; the BIST fail flags are read only while done is set, when they are stable"
+from = ["part_bist_fail_q", "u_ahb_regs.decay_req", "u_kv_ring.bist_fail", "u_kv_ring.kv_proto_err", "u_mbist_ctrl.bist_req", "u_mbist_ctrl.done", "u_op_sched.decay_taken", "u_op_sched.fp_special", "u_op_sched.op_proto_err", "u_tap_ctrl.bist_start"]
+reason = "status flags, the BIST start and both halves of the decay handshake, each bit through a two-flop rglru_sync in the receiving domain; the BIST fail flags are read only while done is set, when they are stable"
 
 [[crossing]]
 scheme = "qualified"
@@ -107,9 +107,16 @@ reason = "in test mode the tester drives the resets directly through the synchro
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "hresetn"]
+from = ["rst_n"]
 modes = ["func", "bist"]
-reason = "reset pins into their three-stage synchronizers (u_core_reset, u_fabric_reset)"
+reason = "the core's reset pin into its three-stage synchronizer (u_core_reset)"
+
+# hresetn has no synchronizer from release 1.6 on.
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+modes = ["func", "bist"]
+reason = "AHB-Lite asserts HRESETn asynchronously and releases it on an hclk edge, so the pin is timed as an AHB-Lite input with its hold check: it forces hreadyout high from its fall, resets the fabric registers at the next hclk edge, and the request and the registers that outlive the reset load only while it is high"
 
 [[crossing]]
 scheme = "reset"
@@ -119,7 +126,7 @@ reason = "the core's synchronized reset, read by the fabric as the core-in-reset
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "IEEE 1149.1 TRST* clears the TAP controller and instruction register asynchronously and the BIST start toggle on tck; tck is parked while trst_n rises"
+reason = "IEEE 1149.1 TRST* clears the TAP controller, the instruction register and the BIST start asynchronously; tck is parked while trst_n rises"
 
 [[crossing]]
 scheme = "other"

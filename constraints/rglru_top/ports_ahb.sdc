@@ -4,7 +4,10 @@ if {$tester_clocks} {
 } else {
   set ahb_budget 1125
 }
-set ahb_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hready hwdata*}]
+# AHB-Lite releases hresetn on an hclk edge. The pin resets the fabric logic and
+# forces hreadyout high with no synchronizer, so it keeps the bus budget and its
+# hold check like the other inputs.
+set ahb_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hready hwdata* hresetn}]
 set ahb_outputs [get_ports {hrdata* hreadyout hresp}]
 set fabric_edge [at_mean_arrival hclk]
 

@@ -1,11 +1,10 @@
-# CORE AND FABRIC RESETS
+# CORE RESET
+# hresetn is an AHB-Lite input (ports_ahb.sdc).
 if {$tester_clocks} {
-  # The synchronizers are bypassed under test_mode and the tester drives both
-  # pins on its own waveform, so they are timed like any other input.
+  # The synchronizer is bypassed under test_mode and the tester drives the pin
+  # on its own waveform, so it is timed like any other input.
   set_input_delay {*}[at_mean_arrival clk] -max [expr {$clk_period / 2.0}] [get_ports rst_n]
   set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
-  set_input_delay {*}[at_mean_arrival hclk] -max [expr {$hclk_period / 2.0}] [get_ports hresetn]
-  set_input_delay {*}[at_mean_arrival hclk] -min 0 [get_ports hresetn]
 } else {
   # rst_n is asserted asynchronously and only reaches the first stage of its
   # synchronizer. The zero input delay only names its clock, and the wire is
@@ -14,13 +13,6 @@ if {$tester_clocks} {
   set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
   # Hold is meaningless for an asynchronous pin.
   set_false_path -hold -from [get_ports rst_n]
-
-  # hresetn is asserted asynchronously and only reaches the first stage of its
-  # synchronizer, bounded to one fabric period like rst_n.
-  set_input_delay {*}[at_mean_arrival hclk] 0 [get_ports hresetn]
-  set_max_delay $hclk_period -ignore_clock_latency -from [get_ports hresetn]
-  # Hold is meaningless for an asynchronous pin.
-  set_false_path -hold -from [get_ports hresetn]
 }
 
 # TAP RESET
