@@ -125,7 +125,7 @@ clear (no NaN)                               +0                         i x, rou
 g_r or g_i = +inf, -inf                      r or i is 1 or 0           as below
 g_r <= -16 (r = 0)                           1.0                        +-0 (s = 0)
 L = +-0, subnormal, or L > 0 (incl. +inf)    1.0                        +-0 (s = 0)
-L = -inf, or q >= 128                        +0                         s = 1, u = i x rounded from 17 bits
+L = -inf (also with r = 0), or q >= 128      +0                         s = 1, u = i x rounded from 17 bits
 a below 2^-126                               +0
 x = +-0 or subnormal                                                    zero with the sign of x
 x = +-inf                                                               +-inf, NaN if i = 0 or (no clear) s = 0

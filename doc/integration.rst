@@ -281,9 +281,13 @@ chain at its root brings its registers to the arrival of the ``clk`` registers.
 Resets
 ------
 
-``rst_n`` and ``hresetn`` may be asserted and released at any time. Each passes through a
-three-stage synchronizer in its own domain for assertion as well as release, so its clock
-must run for the whole minimum length. No order between the resets is required.
+``rst_n`` may be asserted and released at any time. It passes through a three-stage
+synchronizer on ``clk`` for assertion as well as release, so ``clk`` must run for the whole
+minimum length. ``hresetn`` follows AHB-Lite. It may be asserted at any time and must be
+released on an ``hclk`` edge, because it reaches the fabric logic with no synchronizer and
+is timed as an AHB-Lite input (see Port budgets). ``hclk`` must run while it is low, since
+the fabric registers are reset at an ``hclk`` edge. No order between the resets is
+required.
 
 ========  ==============  ==================================================================
 Reset     Minimum         At the block
@@ -291,24 +295,27 @@ Reset     Minimum         At the block
 rst_n     16 clk cycles   top's core logic in reset within three ``clk`` cycles and the
                           partitions through a registered reset after it, ``op_ready``
                           and ``kv_ready`` low one cycle before, memory contents kept
-hresetn   8 hclk cycles   AHB registers in reset within three ``hclk`` cycles,
-                          ``hreadyout`` high while the pin is low and low for three cycles
-                          after the release
-trst_n    1 tck cycle     TAP controller and instruction register reset directly, with no
-                          synchronizer
+hresetn   8 hclk cycles   AHB registers in reset at the first ``hclk`` edge at which the
+                          pin is low, ``hreadyout`` high from the fall and throughout the
+                          reset, transfers taken from the first cycle after the release
+trst_n    1 tck cycle     TAP controller, instruction register and BIST start reset
+                          directly, with no synchronizer
 ========  ==============  ==================================================================
 
 The minimum lengths and what each reset does alone are given in the Interface document,
 section Resets. ``make reset-sim`` ran the routed netlists from X with exactly these lengths,
 together and each alone, and saw no unknown output.
 
-* At power-up ``tck`` must run while ``trst_n`` is low, because the TAP's BIST start toggle
-  is cleared on a ``tck`` edge. ``tck`` must then be parked while ``trst_n`` rises, because
-  that release is not timed against ``tck``.
-* A BIST start made while ``rst_n`` is asserted, or in the first three ``clk`` cycles after
-  the core leaves reset, is not taken.
-* With ``test_mode`` high the synchronizers are bypassed and ``rst_n`` and ``hresetn`` reset
-  the logic directly, as the tester uses them in shift and capture.
+* ``tck`` may be parked while ``trst_n`` is low, at power-up too, and must be parked while
+  ``trst_n`` rises, because that release is not timed against ``tck``.
+* Only an Update-DR of MBIST_CTRL with 1 starts BIST. The core takes only a rise of the
+  TAP's start, which ``trst_n`` clears asynchronously, so neither ``trst_n`` nor a TMS reset
+  nor a power-up value can start it. A start made while ``rst_n`` is asserted, or in the
+  first three ``clk`` cycles after the core leaves reset, is not taken.
+* With ``test_mode`` high the synchronizer of ``rst_n`` is bypassed and the pin resets the
+  core logic directly, as the tester uses it in shift and capture. ``hresetn`` reaches the
+  fabric logic directly in every mode, and ``test_mode`` stops it from forcing
+  ``hreadyout`` high.
 
 Port budgets
 ------------
@@ -326,16 +333,18 @@ Ports                             Clock   func, bist (ps)      shift, capture (p
 ``op_*``, ``kv_*``                clk     500                  5000
 ``res_*``                         clk     560                  5000
 ``win_*``                         clk     625                  5000
-AHB-Lite                          hclk    1125                 5000
+AHB-Lite, ``hresetn``             hclk    1125                 5000
 ``scan_*``, ``test_mode``         clk     625                  5000
 ``tms``, ``tdi``, ``tdo``         tck     10000                10000
 ``rst_n``                         clk     1250, asynchronous   5000
-``hresetn``                       hclk    2500, asynchronous   5000
 ``trst_n``                        tck     10000, asynchronous  10000, asynchronous
 ================================  ======  ===================  ===================
 
-``tdo`` counts from the falling edge of ``tck``. In func and bist the resets are bounded
-from the pin to the first synchronizer stage, with no hold check.
+``tdo`` counts from the falling edge of ``tck``. In func and bist ``rst_n`` is bounded from
+the pin to the first stage of its synchronizer and ``trst_n`` to the TAP's flops, with no
+hold check on either. ``hresetn`` is an AHB-Lite input with a hold check in every mode. In
+func and bist it also reaches ``hreadyout`` through one gate, so that path spends both AHB
+budgets and keeps 2,500 - 1,125 - 1,125 - 35 = 215 ps inside the block.
 
 Sign-off drove every input, clock pins included, from a ``BUFx2_ASAP7_75t_L`` at the pin and
 loaded every output with 5 fF. The chip must drive each input from a cell at least that
@@ -359,17 +368,17 @@ on the same edges. Both must be 0 in func and bist. ``test_mode`` is 1 in shift 
 and ``scan_en`` is 1 in shift and falls for exactly one capture pulse.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, and every copy returns the
-same IDCODE (0x3A1F_1001 from release 1.4, 0x2A1F_1001 in releases 1.2 and 1.3). ``tdi``
-and ``tms`` are sampled on the rising edge of ``tck``, and ``tdo`` changes on the falling
-edge. ``tdo`` is always driven (0 outside Shift-IR and Shift-DR) and has no enable, so
-copies can be chained ``tdo`` to ``tdi`` but their ``tdo`` pins must never share a wire.
-``trst_n`` is held low in shift and capture, since the TAP's flops are off the chains.
+same IDCODE (0x4A1F_1001, or 0x4A1F_2001 in the 900 MHz grade). ``tdi`` and ``tms`` are
+sampled on the rising edge of ``tck``, and ``tdo`` changes on the falling edge. ``tdo`` is
+always driven (0 outside Shift-IR and Shift-DR) and has no enable, so copies can be chained
+``tdo`` to ``tdi`` but their ``tdo`` pins must never share a wire. ``trst_n`` is held low in
+shift and capture, since the TAP's flops, the BIST start included, are off the chains.
 
 Memory BIST runs March C- on the block's 20 macros at the core clock of 800 MHz, with
 ``test_mode`` and ``scan_en`` at 0 and ``rst_n`` high.
 
 * Start. Load MBIST_CTRL (1000) into the instruction register, shift a 1 into its data
-  register and pass Update-DR. BIST can only be started through the TAP.
+  register and pass Update-DR. Nothing else starts BIST (see Resets).
 * Status. MBIST_STAT (1001) gives busy, done and the 20 fail flags in 22 bits, and the AHB
   register at offset 0x020 gives the same (bit 0 busy, bit 1 done, bits 27:8 fail flags).
 * Duration. About 2,600 ``clk`` cycles, and done came 3,980 ns after the start in
@@ -406,12 +415,12 @@ so a chip can take either grade's views into the same place. The grades must not
 within one copy, because their layouts, timing views, power views and chain files differ.
 
 ==========================  ================================  ================================
-View or figure              800 MHz grade (release 1.4)       900 MHz grade (release 1.5)
+View or figure              800 MHz grade                     900 MHz grade
 ==========================  ================================  ================================
 hand-off folder             ``build/handoff/``                ``build/900/handoff/``
 ``clk`` in func and bist    1.25 ns                           1.111 ns
 ``hclk``, ``tck``           2.5 ns, 20 ns                     2.5 ns, 20 ns
-IDCODE                      0x3A1F_1001                       0x3A1F_2001
+IDCODE                      0x4A1F_1001                       0x4A1F_2001
 power views                 workload at 800 MHz over 1.6 GHz  workload at 900 MHz over 1.8 GHz
 ==========================  ================================  ================================
 

@@ -15,7 +15,7 @@ Port               Dir    Width   Clock   Use
 clk                in     1               core clock, 800 MHz
 rst_n              in     1               core reset, active low
 hclk               in     1               fabric clock, 400 MHz
-hresetn            in     1               fabric reset, active low
+hresetn            in     1       hclk    fabric reset, active low, released on an hclk edge
 op_valid           in     1       clk     operand beat offered
 op_ready           out    1       clk     operand beat accepted when valid and ready
 op_seq             in     2       clk     resident sequence
@@ -51,6 +51,8 @@ scan_out           out    24      clk     chain outputs
 =================  =====  ======  ======  ===================================================
 
 Results and the window stream have no backpressure. The receivers take every beat.
+``op_valid`` and ``kv_valid`` may fall before their beat is accepted. A beat is taken only
+at a ``clk`` edge at which valid and ready are both high.
 
 Operand runs
 ------------
@@ -96,7 +98,7 @@ L <= 0) from the decay store:
 * s = sqrt(-expm1(2 log a))
 * u = s (i x)
 * h = a h + u, one FP32 fused multiply-add rounded to nearest even
-* with ``op_first`` and ``op_clear``, h = i x
+* with ``op_first`` and ``op_clear``, h = i x (+0 when i x is zero)
 * y = h rounded to BF16, nearest even
 
 The approximations and their error bounds are given in the specification's arithmetic
@@ -133,8 +135,8 @@ gives no result, changes no state and sets the sticky ``op_proto_err`` status bi
 * A beat without ``op_first`` whose sequence or group differs from the open run's, or whose
   position is not the one after the previous beat's.
 
-A beat with ``op_first`` and k = 0 always opens a new run. If a run was still open, that
-run is abandoned (its state is not written back) and ``op_proto_err`` is set.
+A beat with ``op_first`` and k = 0 that breaks no rule above opens a new run. If a run was
+still open, that run is abandoned (its state is not written back) and ``op_proto_err`` is set.
 
 Ring commands
 -------------
@@ -152,16 +154,26 @@ The ring holds 256 tokens. Chunks 0 to 3 are the token's 128 FP8 keys and chunks
 its 128 FP8 values. After chunk 7 the token is complete, the head advances and the fill
 count rises by one, to at most 256. A write into a full ring replaces the oldest token.
 
-A sweep streams the tokens present when it is accepted, oldest first, as 8 beats of 256
-bits each (chunk m in beat m). ``win_first`` marks the sweep's first beat and ``win_last``
-its last. A sweep takes 8 cycles a token.
+Commands take effect in the order in which they are accepted. The port holds up to three
+of them (a pin register and a two-entry skid buffer), and ``kv_ready`` is low while it is
+full.
 
-* SWEEP and RESTART are only accepted at a token boundary (chunk counter at 0). One that
-  arrives in the middle of a token is accepted and discarded and sets ``kv_proto_err``, so
-  the port never blocks the rest of the token.
+A sweep streams the tokens present when it takes effect, oldest first, as 8 beats of 256
+bits each (chunk m in beat m). ``win_first`` marks the sweep's first beat and ``win_last``
+its last. A sweep takes 8 cycles a token. Its first beat leaves 9 cycles after acceptance,
+counted as the operand latency is, when no command waits ahead of it in the port.
+
+* A SWEEP or RESTART that arrives while a sweep is streaming is accepted and waits in the
+  port, with the commands behind it, until the last read of that sweep. A waiting SWEEP then
+  sends its first beat in the cycle after the last beat of the previous sweep, and a waiting
+  RESTART empties the window at that last read.
+* SWEEP and RESTART take effect only at a token boundary (chunk counter at 0). One that
+  reaches the head of the port in the middle of a token is discarded and sets
+  ``kv_proto_err``, so the port never blocks the rest of the token.
 * A SWEEP of an empty window is discarded and sets ``kv_proto_err``.
-* A SWEEP or RESTART that arrives while a sweep is streaming waits (``kv_ready`` low) until
-  the last read of that sweep.
+* A discarded command sets ``kv_proto_err`` when it reaches the head of the port, which can
+  be hundreds of cycles after it was accepted. A STATUS clear made in between is then
+  followed by the bit being set again.
 * WRITE during a sweep is allowed. A chunk whose macro is being read by the sweep in that
   cycle waits one cycle. A write into a slot that the sweep has not read yet waits until
   the sweep has read that slot, so a sweep streams exactly the tokens present at its
@@ -171,7 +183,8 @@ AHB-Lite registers
 ------------------
 
 Only 32-bit accesses (``hsize`` = 2) are supported. Any other size gets an ERROR response
-and changes nothing. Unmapped addresses read as 0 and ignore writes.
+and changes nothing. Unmapped addresses read as 0 and ignore writes. Writes to ID and BIST
+are ignored and answered OKAY.
 
 =======  ==========  =====  =====  ================================================================
 Offset   Name        Type   Reset  Contents
@@ -184,8 +197,8 @@ Offset   Name        Type   Reset  Contents
 0x014    DECAY_DATA  RW     0      decay word of partition p, lane 2p in bits 15:0 and lane 2p+1
                                    in bits 31:16; a write stores the word and then increments
                                    DECAY_ADDR (wrapping at 1,024), or is refused with ERROR
-                                   while BIST is busy (release 1.4); a read returns the last word
-                                   written
+                                   while BIST is busy or the core is in reset; a read returns the
+                                   last word written
 0x020    BIST        RO     0      bit 0 busy, bit 1 done, bits 27:8 fail flags of the 20 macros
 =======  ==========  =====  =====  ================================================================
 
@@ -235,11 +248,12 @@ Where requests meet, the outcome is:
 * The first STATUS write after ``rst_n`` or ``hresetn`` ends behaves as any other, once the
   port accepts it (see Resets).
 
-A repeated clear is harmless. The fabric's copy of bits 0 to 3 comes through a two-flop
-synchronizer that ``hresetn`` clears, so a STATUS read whose data phase falls in the first
-two ``hclk`` cycles after the fabric logic leaves reset returns 0 in bits 0 to 3, whatever
-the core holds (as in releases 1.0 and 1.1). A STATUS read made after those two cycles
-tells the master whether a clear cut short by ``hresetn`` was applied.
+A repeated clear is harmless. The fabric's copies of bits 0 to 3 and of the BIST register
+come through two-flop synchronizers that ``hresetn`` does not clear. A STATUS or BIST read
+right after ``hresetn`` therefore returns what the core held two to three ``hclk`` cycles
+before, as any other read does, and the fabric never acts on a copy that the reset has
+cleared. A STATUS read after ``hresetn`` tells the master whether a clear cut short by the
+reset was applied.
 
 Decay writes
 ~~~~~~~~~~~~
@@ -252,22 +266,22 @@ low), lets every beat accepted before the request leave the scheduler, and then 
 word to the decay store. A beat accepted after the write's acknowledge therefore reads the
 new value, and a beat accepted before it reads the old value. The write is answered OKAY and
 DECAY_ADDR advances by one. A write to DECAY_DATA while the fabric sees the core in reset
-gets an ERROR response and stores nothing.
+gets an ERROR response and changes nothing, DECAY_DATA and ``decay_special`` included.
 
-While BIST is busy the core refuses decay writes (release 1.4). BIST is busy from the
-start's arrival in the core, through the drain before March C- and the run itself, until
-done rises. The fabric sees it as busy, bit 0 of the BIST register, through a synchronizer.
-A write that the core has not sent and that it sees in any ``clk`` cycle in which BIST is
-busy, the first cycle in which it sees the request included, is acknowledged at once
-without being sent to the store, and the acknowledge carries a refused flag. The fabric
-answers ERROR, DECAY_ADDR does not advance, and nothing is stored, exactly as for a write
-cut short by ``rst_n`` (see Resets).
-As after such a write, a DECAY_DATA read returns the refused word, and a NaN or infinity in
-it sets ``decay_special``. In releases 1.0 to 1.3 the core sent no decay write while BIST
+The core refuses decay writes while BIST is busy and while it is in reset. BIST is busy
+from the start's arrival in the core, through the drain before March C- and the run itself,
+until done rises. The fabric sees busy (bit 0 of the BIST register) and the core's reset
+(STATUS bit 0) through synchronizers, so it can send a write after either has begun. A
+write that the core has not sent and that it sees in any ``clk`` cycle in which BIST is
+busy or the core is in reset, the first cycle in which it sees the request included, is
+acknowledged at once without being sent to the store, and the acknowledge carries a refused
+flag. The fabric answers ERROR, DECAY_ADDR does not advance, and nothing is stored. A
+DECAY_DATA read then returns the refused word, and a NaN or infinity in it sets
+``decay_special``. In releases 1.0 to 1.3 the core sent no decay write while BIST
 was busy, so the write's data phase lasted through the drain and the whole March C- run,
 about 2,600 ``clk`` or 1,300 ``hclk`` cycles, and held the bus that long, since AHB-Lite has
-no split or retry. A STATUS clear is not refused: the core takes it in any state, BIST and
-its drain included.
+no split or retry. A STATUS clear is not refused. The core takes it in any state, BIST, its
+drain and its own reset included.
 
 Where a decay write meets BIST or a reset, the outcome is decided in the core. Unless
 ``hresetn`` drops the transfer, a write that the core has sent to the store is answered OKAY,
@@ -283,11 +297,12 @@ and a write that it has refused is never stored and is answered ERROR:
   waits for the operands accepted since, is stored at the address that DECAY_ADDR holds
   (refused writes have not moved it), is answered OKAY and advances DECAY_ADDR. March C- has
   left every word that the master has not written since at 0.
-* If ``rst_n`` is asserted while a write waits for the core, the write ends with ERROR and
-  nothing is stored. A refused write whose acknowledge is up completes its handshake and
-  ends with ERROR, whatever ``rst_n`` does, since neither the acknowledge nor the refused
-  flag is reset with the core. ``rst_n`` also ends BIST, so a write first seen after the
-  core leaves reset is taken as any other.
+* If ``rst_n`` is asserted while a write waits for the core, the core refuses it in its
+  first cycle in reset, and the write ends with ERROR and nothing stored. A write that the
+  core has already sent to the store completes and is answered OKAY. A refused write whose
+  acknowledge is up completes its handshake and ends with ERROR, whatever ``rst_n`` does,
+  since neither the acknowledge nor the refused flag is reset with the core. ``rst_n`` also
+  ends BIST, so a write first seen after the core leaves reset is taken as any other.
 * If ``hresetn`` is asserted during a write's handshake, the transfer is dropped. The core
   stores the word once if it sent it before it saw the request fall, and otherwise not at
   all, and it never stores a refused write. The fabric raises no new request until the old
@@ -321,13 +336,14 @@ TAP
 ---
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. ``trst_n`` resets the
-controller to Test-Logic-Reset and the instruction register to IDCODE, asynchronously.
+controller to Test-Logic-Reset and the instruction register to IDCODE and clears the BIST
+start, asynchronously.
 
 ===========  ====  ======  ==================================================================
 Instruction  Code  Length  Data register
 ===========  ====  ======  ==================================================================
-IDCODE       0001  32      0x3A1F_1001 (release 1.4; 0x2A1F_1001 in releases 1.2 and 1.3;
-                           0x1A1F_1001 in releases 1.0 and 1.1)
+IDCODE       0001  32      0x4A1F_1001, or 0x4A1F_2001 in the 900 MHz grade (0x3A1F_1001
+                           and 0x3A1F_2001 in releases 1.4 and 1.5)
 MBIST_CTRL   1000  1       Update-DR with 1 starts BIST
 MBIST_STAT   1001  22      bit 0 busy, bit 1 done, bits 21:2 fail flags of the 20 macros
 BYPASS       1111  1       bypass
@@ -340,8 +356,11 @@ edge of ``tck`` in Shift-IR and Shift-DR.
 Memory BIST
 -----------
 
-A start from MBIST_CTRL runs March C- on all 20 macros at once at the core clock. A start is
-ignored while ``rst_n`` is asserted or while BIST is busy.
+A start from MBIST_CTRL runs March C- on all 20 macros at once at the core clock. The TAP
+drives its start high for the one ``tck`` cycle after an Update-DR of MBIST_CTRL with 1, and
+the core takes only a rise of it, through a two-flop synchronizer. A start is ignored while
+``rst_n`` is asserted, in the first three ``clk`` cycles after the core leaves reset and
+while BIST is busy.
 
 On a start the scheduler stops accepting operands and ring commands (``op_ready`` and
 ``kv_ready`` low), lets every beat, write-back, decay write already sent to the store, ring
@@ -366,38 +385,43 @@ Reset       Min length    Effect of this reset alone
 rst_n       16 clk        core and partitions: runs, ring pointers, BIST, sticky core status;
                           ``op_ready`` and ``kv_ready`` fall one cycle before the logic behind
                           them is reset; results and stream stop; memory contents are kept
-hresetn     8 hclk        AHB registers and the fabric side of the decay handshake; a decay
-                          write or clear in flight is either completed by the core or not
-                          taken, never taken twice
-trst_n      1 tck         TAP controller and instruction register, asynchronously
+hresetn     8 hclk        AHB registers and the fabric side of the decay handshake, directly
+                          from the pin; a decay write or clear in flight is either completed
+                          by the core or not taken, never taken twice
+trst_n      1 tck         TAP controller, instruction register and BIST start, asynchronously
 ==========  ============  =====================================================================
 
-Both ``rst_n`` and ``hresetn`` are asserted and released through synchronizers of three
-stages in their own domain. With ``test_mode`` high the synchronizers are bypassed and the
-pins reset the logic directly. The first transfer after a reset may be offered in the
-first cycle after the port's ready is seen high.
+``rst_n`` is asserted asynchronously and reaches the core through a synchronizer of three
+stages on ``clk``, which synchronizes its assertion as well as its release. With
+``test_mode`` high the synchronizer is bypassed and the pin resets the core logic directly.
+``hresetn`` has no synchronizer. AHB-Lite asserts it asynchronously and releases it on an
+``hclk`` edge, and the block times it as an AHB-Lite input. The fabric logic is reset at the
+first ``hclk`` edge at which the pin is low and leaves reset at the first edge after the
+release. The first transfer after a reset may be offered in the first cycle after the port's
+ready is seen high.
 
-* ``hreadyout`` is high while ``hresetn`` is low, as AHB-Lite asks. From the release of
-  ``hresetn`` until the fabric logic leaves reset three ``hclk`` cycles later it is low, so a
-  transfer offered in the first cycle after the release is held in its address phase.
-* What the core samples with a request (command, mask, decay word and address) is held
-  from the request's rise until the acknowledge has fallen, whatever ``hresetn`` does in
-  between. A decay write cut short by ``hresetn`` therefore stores the master's word at the
-  master's address, or nothing. Releases 1.0 and 1.1 reset these registers with
-  ``hresetn``, and could store a word of zeros at partition 0, channel 0 (see the release
-  notes).
-* A DECAY_DATA write that the core has taken completes its handshake even if ``rst_n``
-  is asserted right after, and the word is stored. The core takes no decay write in the
-  cycle before its logic is reset. If ``rst_n`` is asserted while a write waits for the
-  core, the write ends with ERROR, DECAY_ADDR does not advance, and nothing is stored.
-  A write whose acknowledge and the core's reset reach the fabric clock in the same cycle is
-  answered as the acknowledge says: OKAY if the core took the write, ERROR if it refused it.
-* A BIST start made through the TAP while ``rst_n`` is asserted, or in the first three
-  ``clk`` cycles after the core leaves reset, is not taken.
-* The TAP's BIST start toggle is cleared only by ``trst_n``, never by a TMS reset into
-  Test-Logic-Reset, so a TMS reset never starts BIST. With ``tck`` parked through a
-  power-up ``trst_n`` the toggle is unknown until ``tck`` runs, so ``tck`` must run while
-  ``trst_n`` is low at power-up.
+* ``hreadyout`` is high from the fall of ``hresetn`` and throughout the reset, and the port
+  takes an address phase from the first cycle after ``hresetn`` rises, with any AHB-Lite
+  interconnect.
+* What the core samples with a request (command, mask, decay word and address) loads only
+  while ``hresetn`` is high, and is held from the request's rise until the acknowledge has
+  fallen, whatever ``hresetn`` does in between. Nothing that the bus drives after the fall of
+  ``hresetn`` starts a request or changes these registers, so a DECAY_DATA write or a STATUS
+  clear whose first data-phase cycle ends after the fall sends nothing. If the fall comes
+  after that edge, the handshake decides the outcome. A decay write is stored once, with the
+  master's word at the master's address, or not at all, and a clear is applied once or not
+  at all. A fall inside the setup and hold window of that edge can be seen at that edge by
+  some registers and at the next by others, as with any reset asserted asynchronously.
+* A DECAY_DATA write that the core has sent to the store completes its handshake even if
+  ``rst_n`` is asserted right after, and the word is stored. The core sends no decay write
+  in the cycle before its logic is reset, and it refuses a write that it sees while in reset
+  (see Decay writes). The response to a write always follows the acknowledge and its
+  refused flag.
+* ``trst_n`` clears the BIST start asynchronously and the core reacts to a rise of it
+  alone, so an Update-DR of MBIST_CTRL with 1 is the one way to start BIST. Neither ``trst_n`` (with ``tck``
+  running or parked, at power-up or later) nor a TMS reset into Test-Logic-Reset nor any
+  power-up value can start it. No order between the resets is required, and ``tck`` may be
+  parked.
 
 Memory BIST takes the macros only when nothing is in flight, a decay write already sent to
 the store included. A DECAY_DATA write that the core sees while BIST is busy, during the
