@@ -134,9 +134,16 @@ doc/floorplan_top.png: $(TOP_FINAL)/rglru_top.def
 # follow its sign-off. Release 1.3's top and release 1.4's metal-only change on it are no
 # longer built: release 1.6's top is a new layout of the repaired RTL.
 # SIGNOFF_FLAGS=--release runs the release bars.
+# make signoff-800 runs the 800 MHz grade's part alone.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
-signoff: gds-part abstract-part gds-top repair-sources
+.PHONY: signoff signoff-800
+signoff:
+	@status=0; \
+	$(MAKE) signoff-800 || status=1; \
+	$(MAKE) signoff-900 || status=1; \
+	exit $$status
+
+signoff-800: gds-part abstract-part gds-top repair-sources
 	@status=0; \
 	$(MAKE) -j 4 handoff-layout || status=1; \
 	$(SIGNOFF) run signoff/rglru_part.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rglru_part || status=1; \
@@ -150,7 +157,6 @@ signoff: gds-part abstract-part gds-top repair-sources
 	$(MAKE) ir-sum || status=1; \
 	$(MAKE) -k -j 4 flat-timing design-figures hold-classes || status=1; \
 	$(MAKE) size-breakdown || status=1; \
-	$(MAKE) signoff-900 || status=1; \
 	exit $$status
 
 # RELEASE 1.4

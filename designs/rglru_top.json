@@ -98,7 +98,9 @@
    "+test=protocol",
    "+test=resets",
    "+test=reset_len",
-   "+test=macro_fault +procedure=build/repair/src/tests/cases/bist/procedure.txt +stuck_macro=g_pair[1].u_pair.g_macro[1],u_part2.g_lane[0],u_part1.u_decay +stuck_addr=37,70,141 +stuck_bit=201,54,6 +stuck_value=1,0,1"
+   "+test=macro_fault +procedure=build/repair/src/tests/cases/bist/procedure.txt +stuck_macro=g_pair[1].u_pair.g_macro[1],u_part2.g_lane[0],u_part1.u_decay +stuck_addr=37,70,141 +stuck_bit=201,54,6 +stuck_value=1,0,1",
+   "+test=tap_start",
+   "+test=fabric_edges"
   ],
   "timescale": "1ns/1ps"
  },
