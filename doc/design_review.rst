@@ -371,3 +371,55 @@ levels (0.3% and 2.1%) and the scaling of the power views, and found no serious 
        built and the chains keep the released ordering.
      - the grade's run record (the loop's stage slacks and the hold-buffer share in shift);
        ``make hold-classes-900`` and the grade's chain files
+
+Release 1.6 reset and TAP repairs
+---------------------------------
+
+The repaired RTL and its constraints were reviewed once in the same way, against the rules
+that the repairs restate: only an Update-DR starts BIST, nothing that the bus drives after
+the fall of ``hresetn`` reaches the core, the first transfer after ``hresetn`` is taken,
+and an ERROR answer never goes with a stored word. The reviewer timed the routed top's
+paths from ``hresetn`` and ``hwdata`` at SS and FF and simulated the TAP cases. The
+first-transfer cases, ``hreadyout`` from the fall (103 ps of the 215 ps inside the block)
+and the core's refusal in reset gave no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 26 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - With the request raised at the end of the first data-phase cycle, a fall of
+       ``hresetn`` about 135 to 210 ps before that edge at SS (70 to 115 ps at FF) reached
+       the request flop after the edge, through 165 to 215 ps of logic, while the master's
+       zeroed ``hwdata`` had already reached the data registers through 111 to 174 ps. The
+       core then stored a word of zeros, and a cut STATUS clear could clear bits that the
+       master did not write.
+     - serious
+     - The request rises one cycle later, from REQUEST_HOLD, and only with the pin still
+       high, so it always goes with registers that loaded a whole ``hclk`` period before
+       the fall. The data phase ends in the cycle in which the released acknowledge is
+       seen, which keeps every data-phase bound.
+     - ``fabric_edges`` (falls up to 4.95 ns send nothing, later ones store the master's
+       word) at RTL and in sign-off's gate simulation; the bench's data-phase bounds
+   * - T2
+     - A TMS reset from Shift-DR or Pause-DR with MBIST_CTRL loaded and a 1 shifted in
+       passes Update-DR and started BIST. The same follows a power-up with ``trst_n``
+       held high, which no document forbade.
+     - serious
+     - The start also needs TMS low in Update-DR, as on the way to Run-Test/Idle, which
+       every step of the BIST procedure takes. The integration notes require ``trst_n``
+       asserted at power-up.
+     - ``tap_start`` case 5 (a TMS reset from Pause-DR); the BIST procedure through the
+       TAP in ``make bist-sim``
+   * - T3
+     - A start that rises in the second or third ``clk`` cycle after the core leaves reset
+       is taken, where the documents said the first three cycles ignore one.
+     - minor
+     - The documents now say what the logic does: a start that is already high at the
+       core's first edge out of reset only loads the reference, and a later rise is taken.
+     - none by a bench run; the interface's Memory BIST section

@@ -306,12 +306,16 @@ The minimum lengths and what each reset does alone are given in the Interface do
 section Resets. ``make reset-sim`` ran the routed netlists from X with exactly these lengths,
 together and each alone, and saw no unknown output.
 
-* ``tck`` may be parked while ``trst_n`` is low, at power-up too, and must be parked while
-  ``trst_n`` rises, because that release is not timed against ``tck``.
-* Only an Update-DR of MBIST_CTRL with 1 starts BIST. The core takes only a rise of the
-  TAP's start, which ``trst_n`` clears asynchronously, so neither ``trst_n`` nor a TMS reset
-  nor a power-up value can start it. A start made while ``rst_n`` is asserted, or in the
-  first three ``clk`` cycles after the core leaves reset, is not taken.
+* ``trst_n`` must be asserted at power-up, since the TAP has no power-on reset. ``tck`` may
+  be parked while ``trst_n`` is low, at power-up too, and must be parked while ``trst_n``
+  rises, because that release is not timed against ``tck``.
+* Only an Update-DR of MBIST_CTRL with 1 that goes on to Run-Test/Idle starts BIST. The
+  core takes only a rise of the TAP's start, which ``trst_n`` clears asynchronously, so
+  neither ``trst_n`` nor a TMS reset nor a power-up value can start it. A start that rises
+  while the core is in reset is not taken.
+* The master's bus outputs must not change more than one ``hclk`` period before the fall of
+  ``hresetn`` reaches the block. Within that, a transfer cut by ``hresetn`` never sends the
+  core a word or a clear that the master did not write.
 * With ``test_mode`` high the synchronizer of ``rst_n`` is bypassed and the pin resets the
   core logic directly, as the tester uses it in shift and capture. ``hresetn`` reaches the
   fabric logic directly in every mode, and ``test_mode`` stops it from forcing
@@ -378,7 +382,7 @@ Memory BIST runs March C- on the block's 20 macros at the core clock of 800 MHz,
 ``test_mode`` and ``scan_en`` at 0 and ``rst_n`` high.
 
 * Start. Load MBIST_CTRL (1000) into the instruction register, shift a 1 into its data
-  register and pass Update-DR. Nothing else starts BIST (see Resets).
+  register and pass Update-DR to Run-Test/Idle. Nothing else starts BIST (see Resets).
 * Status. MBIST_STAT (1001) gives busy, done and the 20 fail flags in 22 bits, and the AHB
   register at offset 0x020 gives the same (bit 0 busy, bit 1 done, bits 27:8 fail flags).
 * Duration. About 2,600 ``clk`` cycles, and done came 3,980 ns after the start in

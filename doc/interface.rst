@@ -356,11 +356,12 @@ edge of ``tck`` in Shift-IR and Shift-DR.
 Memory BIST
 -----------
 
-A start from MBIST_CTRL runs March C- on all 20 macros at once at the core clock. The TAP
-drives its start high for the one ``tck`` cycle after an Update-DR of MBIST_CTRL with 1, and
-the core takes only a rise of it, through a two-flop synchronizer. A start is ignored while
-``rst_n`` is asserted, in the first three ``clk`` cycles after the core leaves reset and
-while BIST is busy.
+A start from MBIST_CTRL runs March C- on all 20 macros at once at the core clock. An
+Update-DR of MBIST_CTRL with 1 that goes on to Run-Test/Idle starts BIST. The TAP then
+drives its start high for one ``tck`` cycle, and the core takes only a rise of it, through a
+two-flop synchronizer. A start that rises while the core is in reset, or before the core's
+first ``clk`` edge out of reset, is ignored, and so is one made while BIST is busy. A TMS
+reset that passes Update-DR (from Shift-DR, for example) starts nothing.
 
 On a start the scheduler stops accepting operands and ring commands (``op_ready`` and
 ``kv_ready`` low), lets every beat, write-back, decay write already sent to the store, ring
@@ -406,22 +407,26 @@ ready is seen high.
 * What the core samples with a request (command, mask, decay word and address) loads only
   while ``hresetn`` is high, and is held from the request's rise until the acknowledge has
   fallen, whatever ``hresetn`` does in between. Nothing that the bus drives after the fall of
-  ``hresetn`` starts a request or changes these registers, so a DECAY_DATA write or a STATUS
-  clear whose first data-phase cycle ends after the fall sends nothing. If the fall comes
-  after that edge, the handshake decides the outcome. A decay write is stored once, with the
-  master's word at the master's address, or not at all, and a clear is applied once or not
-  at all. A fall inside the setup and hold window of that edge can be seen at that edge by
-  some registers and at the next by others, as with any reset asserted asynchronously.
+  ``hresetn`` starts a request or changes these registers. The request rises one ``hclk``
+  cycle after the registers load, at the end of the second data-phase cycle, and only if
+  ``hresetn`` is still high at that edge. A DECAY_DATA write or a STATUS clear whose second
+  data-phase cycle ends after the fall therefore sends nothing, whatever the path delays of
+  ``hresetn`` and ``hwdata`` inside the block. If the fall comes after that edge, the
+  handshake decides the outcome. A decay write is stored once, with the master's word at the
+  master's address, or not at all, and a clear is applied once or not at all. This holds as
+  long as the master's bus outputs change no more than one ``hclk`` period before the fall
+  of ``hresetn`` reaches the block.
 * A DECAY_DATA write that the core has sent to the store completes its handshake even if
   ``rst_n`` is asserted right after, and the word is stored. The core sends no decay write
   in the cycle before its logic is reset, and it refuses a write that it sees while in reset
   (see Decay writes). The response to a write always follows the acknowledge and its
   refused flag.
 * ``trst_n`` clears the BIST start asynchronously and the core reacts to a rise of it
-  alone, so an Update-DR of MBIST_CTRL with 1 is the one way to start BIST. Neither ``trst_n`` (with ``tck``
-  running or parked, at power-up or later) nor a TMS reset into Test-Logic-Reset nor any
-  power-up value can start it. No order between the resets is required, and ``tck`` may be
-  parked.
+  alone, so an Update-DR of MBIST_CTRL with 1 followed by Run-Test/Idle is the one way to
+  start BIST. Neither ``trst_n`` (with ``tck`` running or parked, at power-up or later) nor
+  a TMS reset nor the flops' power-up values can start it, provided that ``trst_n`` is
+  asserted at power-up, as IEEE 1149.1 expects where there is no power-on reset. No order
+  between the resets is required, and ``tck`` may be parked.
 
 Memory BIST takes the macros only when nothing is in flight, a decay write already sent to
 the store included. A DECAY_DATA write that the core sees while BIST is busy, during the

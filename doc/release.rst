@@ -1,6 +1,43 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Release 1.6 repairs the top's reset and TAP logic in both grades and lays the top out again
+in every layer at 800 MHz and at 900 MHz. The partitions are unchanged: their layouts are
+release 1.3's (800 MHz) and release 1.5's (900 MHz), and they rebuild byte for byte.
+
+* BIST start. The TAP's start is now a pulse of one ``tck`` cycle after an Update-DR of
+  MBIST_CTRL with 1 that goes on to Run-Test/Idle, cleared asynchronously by ``trst_n``, and
+  the core takes only its rise. In releases 1.0 to 1.5 it was a toggle that ``trst_n``
+  cleared on a ``tck`` edge, and the core took any change as a start: ``trst_n`` with
+  ``tck`` running after one BIST run, or at power-up after ``rst_n`` where the toggle came
+  up at 1, started March C- and erased every decay word, state and the window. ``tck`` no
+  longer has to run while ``trst_n`` is low.
+* Fabric reset. ``hresetn`` no longer goes through a synchronizer. The pin resets the fabric
+  registers at the next ``hclk`` edge and releases them at the first edge after its
+  synchronous release, so the first transfer after the reset is taken with any
+  interconnect (releases 1.0 to 1.5 answered it OKAY and dropped it unless the interconnect
+  routed this slave's ready). ``hreadyout`` is high from the fall (it was low for four edges).
+  The request rises one cycle after the request registers load and only if the pin is still
+  high, and the data phase ends one cycle sooner, so a fall in the first data-phase cycle no
+  longer stores a word of zeros and the data-phase bounds are unchanged.
+* Status copies and core reset. The fabric's copies of STATUS bits 0 to 3 and of the BIST
+  register are no longer cleared by ``hresetn``, and the core refuses a decay write that it
+  sees in reset. A write answered ERROR after ``hresetn`` while ``rst_n`` was being released
+  could be stored before.
+* Constraints. ``hresetn`` is an AHB-Lite input with its hold check instead of an
+  asynchronous pin with a 2,500 ps bound.
+* IDCODE. Version 4 in both grades, 0x4A1F_1001 and 0x4A1F_2001, since the new layouts have
+  new chains. The test-floor notes key chain files and procedures by IDCODE (doc/test.rst).
+* Sources. ``repair/rtl.patch`` and ``repair/bench.patch`` apply to release 1.4's patched
+  copy in both grades, after the grade's patches in the 900 MHz one, and the IDCODE patch of
+  each grade follows. Release 1.3's top and release 1.4's metal-only change on it leave the
+  build: ``signoff/rglru_top.toml`` now signs off release 1.6's 800 MHz top, and
+  ``rglru_top_eco.toml``, ``flow/rglru_top/eco_*`` and the release 1.4 faults run at
+  ``c4fecea``.
+
 Release 1.5
 -----------
 

@@ -130,21 +130,32 @@ Crossings:
   high.
 * Core status and BIST status go to ``hclk`` and ``tck`` through two-flop synchronizers.
   The fail flags are read only while done is set, when they are stable.
-* The BIST start goes from ``tck`` to ``clk`` as a toggle through a two-flop synchronizer.
+* The BIST start goes from ``tck`` to ``clk`` through a two-flop synchronizer. The TAP
+  holds it high for one ``tck`` cycle (16 ``clk`` cycles at 800 MHz and 18 at 900 MHz),
+  and the core takes only its rise.
 
 Resets
 ------
 
-``rst_n`` and ``hresetn`` are active low. Each goes through a three-stage synchronizer in
-its own domain, which synchronizes assertion as well as release, so every register of the
-domain enters and leaves reset on the same edge. The second stage drops the ready outputs
-one cycle before the third stage resets the logic, so no port accepts a transfer while
-the logic behind it is in reset. With ``test_mode`` high the synchronizers are bypassed.
-Partitions take a registered synchronous reset from the top. ASAP7's scan flops have no
-asynchronous reset, so every other register has a synchronous reset or none. ``trst_n``
-resets the TAP controller and instruction register asynchronously, as IEEE 1149.1 requires,
-and those flops stay off the scan chains. Every clock gate is held open while its domain's
-reset is asserted.
+``rst_n`` and ``hresetn`` are active low. ``rst_n`` goes through a three-stage synchronizer
+on ``clk``, which synchronizes assertion as well as release, so every register of the core
+enters and leaves reset on the same edge. The second stage drops the ready outputs one
+cycle before the third stage resets the logic, so no port accepts a transfer while the
+logic behind it is in reset. With ``test_mode`` high the synchronizer is bypassed.
+Partitions take a registered synchronous reset from the top.
+
+``hresetn`` has no synchronizer. AHB-Lite asserts HRESETn asynchronously and releases it on
+an ``hclk`` edge, so the pin is timed as an AHB-Lite input and is the synchronous reset of
+the fabric registers. They leave reset at the first ``hclk`` edge after the release, which
+is the edge that samples the master's first address phase, and are reset at the first edge
+at which the pin is low. In between, ``hreadyout`` is forced high by the pin itself, and the
+request registers and the request load only while the pin is high, so nothing that the bus
+drives after the fall reaches the core.
+
+ASAP7's scan flops have no asynchronous reset, so every register but the TAP's has a
+synchronous reset or none. ``trst_n`` resets the TAP controller, the instruction register
+and the BIST start asynchronously, as IEEE 1149.1 requires, and those flops stay off the
+scan chains. Every clock gate is held open while its domain's reset is asserted.
 
 Each reset's minimum length and its effect alone are given in the interface document.
 The core reset must cover its three synchronizer stages, the register to the partitions,
@@ -219,8 +230,7 @@ The interface document settles each of these:
 Status clearing and the decay request
 -------------------------------------
 
-STATUS bits 1 to 4 are write-one-to-clear, and the TAP IDCODE is 0x2A1F_1001 (version
-field 2; release 1.4 makes it 0x3A1F_1001, below). The registers that the core samples
+STATUS bits 1 to 4 are write-one-to-clear. The registers that the core samples
 with a decay request are held from the request's rise until the acknowledge falls,
 whatever the fabric reset does in between, so a fabric reset during a request can never
 turn it into a write that the master did not make. The interface document gives the
@@ -243,8 +253,6 @@ Register                        Role
 ``op_sched.fp_special``         cleared by the core's clear
 ``kv_ring.kv_proto_err``        cleared by the core's clear
 ``op_sched.decay_taken``        acknowledges a clear in the first cycle it is seen
-``tap_ctrl`` data register      captures IDCODE 0x2A1F_1001 (0x3A1F_1001 from
-                                release 1.4)
 ==============================  =====================================================
 
 The clear reaches each sticky bit through its own feedback: the bit's set logic is left as
@@ -274,9 +282,8 @@ Register                        Role
 ``op_sched.decay_taken``        the acknowledge, raised at once in any cycle in
                                 which a waiting write is seen with ``bist_req``
                                 high, as for a clear
-``ahb_regs.abort``              set by a refused acknowledge as by a core reset, so
-                                the write ends with ERROR and DECAY_ADDR stays
-``tap_ctrl`` data register      captures IDCODE 0x3A1F_1001 (version field 3)
+``ahb_regs.abort``              set by a refused acknowledge, so the write ends
+                                with ERROR and DECAY_ADDR stays
 ==============================  =====================================================
 
 The flag needs no synchronizer of its own. It loads only while the acknowledge is low, so
@@ -295,7 +302,8 @@ sampled high. Both synchronizers of the handshake have two flops, ``clk`` is 1.2
 ``hclk`` 2.5 ns, and the clocks are asynchronous, so each crossing adds up to one cycle of
 its destination clock. The terms are:
 
-* one ``hclk`` cycle in DECAY_LOAD (or CLEAR_LOAD), at whose end the request rises;
+* two ``hclk`` cycles, DECAY_LOAD (or CLEAR_LOAD) and REQUEST_HOLD, at whose end the
+  request rises;
 * phi, from that edge to the first ``clk`` edge that samples the request, with
   0 < phi <= 1.25 ns, and one more ``clk`` edge to the synchronizer's output; the core
   first sees the request in the cycle after it, s1;
@@ -305,8 +313,9 @@ its destination clock. The terms are:
   synchronizer's output and one to DECAY_WAIT_RELEASE, where the request falls;
 * phi and two ``clk`` edges for the fall: the acknowledge falls phi after the next ``hclk``
   edge, and in every phase the edge after that samples it;
-* one edge to the synchronizer's output, one to IDLE (or ERROR_FIRST), and the cycle in
-  which ``hreadyout`` is sampled high, with one more for ERROR_SECOND.
+* one edge to the synchronizer's output, and the cycle after it, in which the released
+  acknowledge is seen and ``hreadyout`` is sampled high, with one more for ERROR_SECOND
+  (the release cycle is then the first cycle of the ERROR response).
 
 A write answered OKAY then takes N = 9 + floor((2.5 ns + phi + 1.25 ns * m) / 2.5 ns)
 cycles, and one answered ERROR N + 1. The longest N comes with phi = 1.25 ns: a ``clk``
@@ -346,6 +355,67 @@ cycle more than the drain can take. A clear or a refusal in s1 raises the acknow
 most 3.75 ns after the request, one ``clk`` period before the edge that would add a cycle.
 Without BIST a DECAY_DATA write holds the bus for at most 19 ``hclk`` cycles, and with BIST
 for at most 20, against about 1,300 in release 1.3.
+
+Resets and the BIST start (release 1.6)
+---------------------------------------
+
+Release 1.6 is a new layout of the top in both grades, with the reset and TAP logic below.
+The partitions and their layouts are release 1.3's (800 MHz) and release 1.5's (900 MHz).
+The interface document gives the behaviour at the pins (sections Decay writes, Memory BIST
+and Resets). The registers and gates involved are:
+
+==============================  =====================================================
+Register or gate                Role
+==============================  =====================================================
+``tap_ctrl.bist_start``         high for the one ``tck`` cycle after an Update-DR of
+                                MBIST_CTRL with 1 that goes on to Run-Test/Idle,
+                                cleared at once by ``trst_n``
+``mbist_ctrl`` start detector   a rise of the synchronized start, once three settle
+                                cycles after the core's reset have loaded its
+                                reference
+``ahb_regs`` REQUEST_HOLD       the cycle between the request registers' load and
+                                the request, which rises only if ``hresetn`` is
+                                still high
+``ahb_regs.hreadyout``          high in the cycle in which the released acknowledge
+                                is seen, which ends the data phase a cycle earlier
+``ahb_regs`` registers          reset by the ``hresetn`` pin at the next ``hclk`` edge
+``ahb_regs.load_request``       the request registers load only with the pin high
+``ahb_regs`` status copies      two-flop synchronizers that ``hresetn`` does not clear
+``op_sched.decay_taken``        also acknowledges, as refused, a write seen in reset
+``rglru_top.hreadyout``         forced high while the pin is low, outside test mode
+``tap_ctrl`` data register      captures IDCODE 0x4A1F_1001, or 0x4A1F_2001 in the
+                                900 MHz grade (version field 4)
+==============================  =====================================================
+
+A level that stays high for a whole ``tck`` period is seen by the core's synchronizer at
+16 or 18 ``clk`` edges, so no start can be missed, and a start that ``trst_n`` cuts short
+was made by an Update-DR. The start's flop is cleared asynchronously, so it is known from
+the first moment of a power-up ``trst_n`` whether ``tck`` runs or not, and a clear is a fall
+that the core ignores. The start also needs TMS low in Update-DR, so a TMS reset that passes
+Update-DR starts nothing. The core's synchronizer is held at 0 in reset, and the settle
+cycles load the reference from it, so a start that is already high at the core's first
+edge out of reset only loads the reference. A start that rises later is taken.
+
+The ``hresetn`` pin reaches the fabric registers and one gate before ``hreadyout``. Both are
+timed as AHB-Lite paths (1,125 ps outside the block at each end, with hold), which leaves the
+pin-to-``hreadyout`` path 2,500 - 1,125 - 1,125 - 35 = 215 ps inside the block. The release
+is synchronous, so every fabric register leaves reset at the same edge. The fall is not, and
+inside the block it reaches each register after a path delay of its own, which can be
+longer than that of the master's ``hwdata`` (a fall about 0.2 ns before the edge that ends
+the first data-phase cycle could otherwise raise the request over a word of zeros). The
+request registers therefore load at the end of the first data-phase cycle, and the request
+rises one cycle later from REQUEST_HOLD, only if the pin is still high at that edge. A
+request then always goes with registers that loaded a whole ``hclk`` period before the fall,
+while the master still drove its word. The data phase ends in the cycle in which the
+released acknowledge is seen instead of the cycle after it, so the handshake's length is
+unchanged.
+
+A decay write that the fabric sends while the core is in reset, because its copy of STATUS
+bit 0 lags the core by its synchronizer, is refused by the core in its first cycle of reset
+or of seeing the request, as a write during BIST is. The fabric therefore waits for the
+acknowledge of every request and answers as its refused flag says, and no ERROR answer goes
+with a stored word. The changes add no cycle to any handshake, so the data-phase bounds above
+stand.
 
 Size
 ----

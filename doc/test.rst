@@ -117,10 +117,10 @@ the period as its budget.
 =============  ======  ==========  ====================================================
 Pin            Shift   Capture     Note
 =============  ======  ==========  ====================================================
-test_mode      1       1           bypasses the reset synchronizers
+test_mode      1       1           bypasses the core's reset synchronizer
 scan_en        1       0           low for exactly one capture pulse
 rst_n          1       1           with ``test_mode`` high it resets the core directly
-hresetn        1       1           with ``test_mode`` high it resets the fabric directly
+hresetn        1       1           resets the fabric directly, in every mode
 trst_n         0       0           holds the TAP, whose flops are off the chains
 scan_in        data    don't care  changed in the low phase of ``clk``
 scan_out       data    data        changes after the rising edge of ``clk``
@@ -135,15 +135,15 @@ TAP
 ---
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. ``trst_n`` resets the
-controller and the instruction register asynchronously, and the instruction register then
-holds IDCODE. ``tdo`` changes on the falling edge of ``tck``.
+controller, the instruction register and the BIST start asynchronously, and the instruction
+register then holds IDCODE. Only an Update-DR of MBIST_CTRL with 1 that goes on to
+Run-Test/Idle starts BIST, so a TAP reset by ``trst_n`` or by TMS, with ``tck`` running or
+parked, leaves the core alone. ``tdo`` changes on the falling edge of ``tck``.
 
 ===========  ====  ===========  ============================================================
 Instruction  Code  DR length    Data register
 ===========  ====  ===========  ============================================================
-IDCODE       0001  32           0x3A1F_1001 (0x3A1F_2001 in the 900 MHz grade,
-                                0x2A1F_1001 in releases 1.2 and 1.3,
-                                0x1A1F_1001 in releases 1.0 and 1.1)
+IDCODE       0001  32           0x4A1F_1001 (0x4A1F_2001 in the 900 MHz grade)
 MBIST_CTRL   1000  1            Update-DR with 1 starts BIST
 MBIST_STAT   1001  22           bit 0 busy, bit 1 done, bits 21:2 fail flags of the 20 macros
 BYPASS       1111  1            bypass
@@ -160,7 +160,7 @@ macros at once at the core clock of 800 MHz. The procedure is:
    because a start is ignored while it is asserted.
 2. Reset the TAP with ``trst_n`` or five ``tck`` cycles with ``tms`` high.
 3. Load MBIST_CTRL (1000) into the instruction register, shift a 1 into its data
-   register and pass Update-DR. The unit stops accepting operands and ring commands,
+   register and pass Update-DR to Run-Test/Idle. The unit stops accepting operands and ring commands,
    lets the traffic in flight finish, and then starts.
 4. Wait at least 2,600 ``clk`` cycles in Run-Test/Idle, then load MBIST_STAT (1001) and
    read its 22 bits. Done (bit 1) must be set and busy (bit 0) clear.
@@ -178,10 +178,10 @@ number of ``clk`` cycles, so the wait of step 4 holds at both speeds.
 BIST procedure file
 -------------------
 
-The tester's sequence of release 1.4 is ``eco/bist_procedure.txt``, a copy of release
-1.3's ``tests/cases/bist/procedure.txt`` with only its IDCODE line changed to
-``3A1F1001``. Releases 1.2 and 1.3 gave it as ``2A1F1001`` and releases 1.0 and 1.1 as
-``1A1F1001``.
+The tester's sequence of release 1.6 is ``repair/bist_procedure.txt`` for the 800 MHz grade
+and ``repair/bist_procedure_900.txt`` for the 900 MHz grade, copies of release 1.3's
+``tests/cases/bist/procedure.txt`` with only the IDCODE line (``4A1F1001`` and ``4A1F2001``)
+and, in the grade's, the clock of the comment changed.
 The bench's ``macro_fault`` run and ``bist-sim`` on the routed netlists both read the
 release's file and follow it step by step, so the file is exactly the sequence that passed.
 
@@ -217,16 +217,19 @@ at 800 MHz.
 Files by IDCODE
 ~~~~~~~~~~~~~~~
 
-Each speed grade has a layout of its own, whose chains hold the flops in another order and
-with other lengths, and an IDCODE of its own. The test floor must take the chain files and
-the BIST procedure of the IDCODE that the part reads:
+Each speed grade and each top layout has chains of its own, which hold the flops in another
+order and with other lengths, and an IDCODE of its own. The test floor must take the chain
+files and the BIST procedure of the IDCODE that the part reads. Parts of releases 1.4 and
+1.5 keep the hand-off of those releases, which commit ``c4fecea`` builds:
 
-=============  ========  =======  ==================================================  ================================
+=============  ========  =======  ==================================================  ==================================
 IDCODE         Grade     Release  Chain files                                         BIST procedure
-=============  ========  =======  ==================================================  ================================
-0x3A1F_1001    800 MHz   1.4      ``build/handoff/LEVEL/LEVEL_chains.txt``            ``eco/bist_procedure.txt``
-0x3A1F_2001    900 MHz   1.5      ``build/900/handoff/LEVEL/LEVEL_chains.txt``        ``grade900/bist_procedure.txt``
-=============  ========  =======  ==================================================  ================================
+=============  ========  =======  ==================================================  ==================================
+0x4A1F_1001    800 MHz   1.6      ``build/handoff/LEVEL/LEVEL_chains.txt``            ``repair/bist_procedure.txt``
+0x4A1F_2001    900 MHz   1.6      ``build/900/handoff/LEVEL/LEVEL_chains.txt``        ``repair/bist_procedure_900.txt``
+0x3A1F_1001    800 MHz   1.4      the same paths at ``c4fecea``                       ``eco/bist_procedure.txt``
+0x3A1F_2001    900 MHz   1.5      the same paths at ``c4fecea``                       ``grade900/bist_procedure.txt``
+=============  ========  =======  ==================================================  ==================================
 
 The two procedures differ only in the IDCODE line and a comment, so a part run with the
 other grade's procedure fails the IDCODE step before BIST starts. The grade's sources carry
@@ -271,7 +274,7 @@ Target               What it checks
 ``bist-sim``         Runs the routed netlists of ``rglru_top`` and its four partitions
                      from X, with every reset at its minimum length and ``test_mode`` and
                      ``scan_en`` low. Through the TAP pins alone it runs the steps of the
-                     BIST procedure file. It passes when IDCODE is 0x3A1F_1001, every
+                     BIST procedure file. It passes when IDCODE is the procedure's, every
                      Capture-IR gives 0001, the status read after the wait shows done, not
                      busy and all 20 fail flags 0, and no sampled ``tdo`` bit is unknown.
                      The end of BIST is also taken from the pins, where both ready signals
