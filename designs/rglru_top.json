@@ -92,15 +92,13 @@
    "+test=gaps",
    "+test=hazard",
    "+test=ring",
-   "+test=ahb",
-   "+test=bist",
+   "+test=ahb +then=core_refusal",
+   "+test=bist +then=tap_start",
    "+test=fp",
    "+test=protocol",
-   "+test=resets",
+   "+test=resets +then=fabric_edges",
    "+test=reset_len",
-   "+test=macro_fault +procedure=build/repair/src/tests/cases/bist/procedure.txt +stuck_macro=g_pair[1].u_pair.g_macro[1],u_part2.g_lane[0],u_part1.u_decay +stuck_addr=37,70,141 +stuck_bit=201,54,6 +stuck_value=1,0,1",
-   "+test=tap_start",
-   "+test=fabric_edges"
+   "+test=macro_fault +procedure=build/repair/src/tests/cases/bist/procedure.txt +stuck_macro=g_pair[1].u_pair.g_macro[1],u_part2.g_lane[0],u_part1.u_decay +stuck_addr=37,70,141 +stuck_bit=201,54,6 +stuck_value=1,0,1"
   ],
   "timescale": "1ns/1ps"
  },
