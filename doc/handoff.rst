@@ -4,11 +4,11 @@ Hand-off views
 ``rglru_top`` goes to chip integration as a hard block with its four ``rglru_part``
 partitions built in, and the partition's own views go with it. ``make handoff`` writes the
 files below from the final layouts of both levels into ``build/handoff/rglru_top/`` and
-``build/handoff/rglru_part/``. From release 1.4 the top's files come from the metal-only
-change on release 1.3's top (``build/rglru_top_eco``), and the partition's from release
-1.3's partition, which the change leaves alone. LEVEL stands for the level's name. None of
-these files is committed. The tester's BIST procedure of release 1.4 is
-``eco/bist_procedure.txt`` (doc/test.rst).
+``build/handoff/rglru_part/``. In release 1.6 the top's files come from the top's new
+layout (``build/rglru_top``), and the partition's from release 1.3's partition, which
+release 1.6 leaves alone. LEVEL stands for the level's name. None of these files is
+committed. The tester's BIST procedure of release 1.6 is ``repair/bist_procedure.txt``
+(doc/test.rst).
 
 ==========================  ==========================================  ==============================================
 File                        What it is                                  How it was made
@@ -500,8 +500,8 @@ level came out byte for byte as in release 1.3's hand-off.
 The 900 MHz grade
 -----------------
 
-Release 1.5 adds a second speed grade at 900 MHz, a new layout of both levels with release
-1.4's function and IDCODE 0x3A1F_2001. Its hand-off goes to ``build/900/handoff/`` with the
+The 900 MHz grade is a layout of both levels of its own, with IDCODE 0x4A1F_2001 in release
+1.6. Its hand-off goes to ``build/900/handoff/`` with the
 same files, names and checks as above, written by the grade's second make from the grade's
 own layouts. The ``-900`` targets run in the same order as for the 800 MHz grade:
 ``make handoff-layout-900`` before the partition's sign-off, ``make part-power-views-900``
@@ -512,12 +512,11 @@ between the two sign-offs, and ``make top-power-views-900``, ``make handoff-900`
 Input                  800 MHz grade                         900 MHz grade
 =====================  ====================================  ====================================
 partition layout       ``build/rglru_part``                  ``build/900/rglru_part``
-top layout             ``build/rglru_top_eco``, release      ``build/900/rglru_top``, with no
-                       1.4's change in metal                 change in metal
-spare cells in use     the change's list (9 cells)           none
+top layout             ``build/rglru_top``                   ``build/900/rglru_top``
+spare cells in use     none                                  none
 mode files             ``constraints/LEVEL``                 ``constraints/LEVEL_900``
 partition sign-off     ``build/signoff/rglru_part``          ``build/900/signoff/rglru_part_900``
-top sign-off           ``build/signoff/rglru_top_eco``       ``build/900/signoff/rglru_top_900``
+top sign-off           ``build/signoff/rglru_top``           ``build/900/signoff/rglru_top_900``
 power views' clock     800 MHz                               900 MHz
 =====================  ====================================  ====================================
 
