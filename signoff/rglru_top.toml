@@ -61,6 +61,14 @@ modes = ["func", "bist"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
+# FABRIC RESET
+# hresetn is released on an hclk edge, as AHB-Lite does, and is timed as an AHB-Lite input
+# with the bus's budget. The locked port table names the bus's other pins only.
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func", "bist"]
+input_ns = [0.0, 1.125]
+
 # STRUCTURE
 [[allow]]
 what = "latch"
