@@ -427,6 +427,8 @@ function, timing and limits (Area recovery, below) and placed 140,069 in all, 15
 Release 1.3 places 30,376 in each partition and 20,587 at the top, 142,091 in all, of which
 1,546 are spare cells (247 a partition and 558 at the top). Release 1.4 keeps every one of
 those instances and wires nine of the top's spares into its logic, so 1,537 remain spares.
+Release 1.6 lays the top out again: 20,852 instances, 558 of them free spares, and 142,356 in
+all with the partitions of release 1.3.
 ``LANES`` stays at 2. One lane
 would bring a partition to about 16,500 cells, but the unit would lose four of its 20
 macros and could no longer take a token of a 2,048-channel layer every 256 cycles.
@@ -567,33 +569,33 @@ total                             864             247
 Top
 ~~~
 
-Synthesized cells by unit, of release 1.3's netlist, whose cell names release 1.4's
-layout keeps. The eight ring macros (22,015.1 um2) belong to ``kv_ring`` and are not
-counted, nor are the four partitions. The placed instances are those of release 1.4's
-layout, with the nine spares in use apart from the free ones.
+Synthesized cells by unit, of release 1.6's netlist. The eight ring macros (22,015.1 um2)
+belong to ``kv_ring`` and are not counted, nor are the four partitions. The placed
+instances are those of release 1.6's layout (run ``rec-1.6``, ``make size-breakdown``), in
+which no spare cell is in use.
 
 =============  ====================================  ======  =========  =====  ======  ========  ======
 Unit           Part                                   Cells  Registers  Logic  Shared  Area um2   Share
 =============  ====================================  ======  =========  =====  ======  ========  ======
-op_sched       pin register and ready                   820        400    420       8     176.3    5.4%
-op_sched       skid buffer                            2,190        796  1,394     174     388.6   14.4%
+op_sched       pin register and ready                   821        400    421       7     176.3    5.4%
+op_sched       skid buffer                            2,201        796  1,405     182     389.4   14.5%
 op_sched       run tracking, phase and hazards          166         79     87       4      32.1    1.1%
-op_sched       dispatch and distribution              1,173      1,050    123      46     314.0    7.7%
-op_sched       decay writes and quiesce                 157         53    104      27      24.7    1.0%
-op_sched       all                                    4,506      2,378  2,128     259     935.8   29.6%
+op_sched       dispatch and distribution              1,174      1,050    124      47     314.1    7.7%
+op_sched       decay writes and quiesce                 170         54    116      38      25.5    1.1%
+op_sched       all                                    4,532      2,379  2,153     278     937.4   29.8%
 res_merge      result registers                         289        139    150       0      47.6    1.9%
-kv_ring        pin register and skid buffer           1,896        779  1,117      49     361.8   12.4%
-kv_ring        pairs (command and gather registers)   4,040      2,160  1,880       8     824.0   26.5%
-kv_ring        pointers, sweep and stream flags         521         65    456      15      49.5    3.4%
-kv_ring        BIST bus, collars and macro inputs     2,915         45  2,870       1     271.7   19.1%
-kv_ring        all                                    9,372      3,049  6,323      73   1,507.1   61.5%
-ahb_regs       register port and decay handshake        327         69    258      22      44.2    2.1%
-mbist_ctrl     March C- controller                      176         37    139       0      23.6    1.2%
-mbist_ctrl     partition BIST bus registers             149         64     85      21      23.5    1.0%
-mbist_ctrl     all                                      325        101    224      21      47.1    2.1%
-tap_ctrl       TAP controller and registers             201         46    155       1      27.8    1.3%
-synchronizers  reset and status synchronizers           215        108    107       5      38.7    1.4%
-total                                                15,235      5,890  9,345     381   2,648.2  100.0%
+kv_ring        pin register and skid buffer           1,890        779  1,111      45     361.4   12.4%
+kv_ring        pairs (command and gather registers)   4,041      2,160  1,881       8     824.0   26.6%
+kv_ring        pointers, sweep and stream flags         519         65    454      14      49.6    3.4%
+kv_ring        BIST bus, collars and macro inputs     2,923         45  2,878       3     272.1   19.2%
+kv_ring        all                                    9,373      3,049  6,324      70   1,507.1   61.7%
+ahb_regs       register port and decay handshake        311         69    242      15      43.5    2.0%
+mbist_ctrl     March C- controller                      179         37    142       0      23.8    1.2%
+mbist_ctrl     partition BIST bus registers             141         64     77      13      23.1    0.9%
+mbist_ctrl     all                                      320        101    219      13      46.9    2.1%
+tap_ctrl       TAP controller and registers             194         46    148       0      27.4    1.3%
+synchronizers  reset and status synchronizers           179        105     74       1      33.9    1.2%
+total                                                15,198      5,888  9,310     377   2,643.8  100.0%
 =============  ====================================  ======  =========  =====  ======  ========  ======
 
 Placed instances by kind:
@@ -601,22 +603,21 @@ Placed instances by kind:
 ==============================  =========  ========
 Kind                            Instances  Area um2
 ==============================  =========  ========
-synthesized cells                  15,235
-removed or merged by layout           -12
-hold buffers                        1,277      98.0
-repair buffers                      1,974     193.1
-logic rebuilt by timing repair          6       0.6
-clock tree                            328      57.5
-port buffers                        1,196      84.5
+synthesized cells                  15,198
+removed or merged by layout           -30
+hold buffers                        1,555     120.6
+repair buffers                      1,987     217.2
+logic rebuilt by timing repair         19       2.2
+clock tree                            344      61.8
+port buffers                        1,196      86.3
 scan lockups                           25       5.7
-spare cells in use                      9       1.2
-spare cells                           549      65.8
-placed instances                   20,587
-sign-off placement figure          20,587
+spare cells                           558      67.0
+placed instances                   20,852
+sign-off placement figure          20,852
 not counted: taps and end caps      4,662
 not counted: macros                     8
 not counted: partitions                 4
-not counted: fill and decap        70,291
+not counted: fill and decap        70,117
 ==============================  =========  ========
 
 Hold and repair buffers by unit, from the final netlist:
@@ -624,15 +625,15 @@ Hold and repair buffers by unit, from the final netlist:
 =============  ============  ==============
 Unit           Hold buffers  Repair buffers
 =============  ============  ==============
-op_sched                428             603
-res_merge                 0              95
-kv_ring                 369             887
-ahb_regs                 60               3
-mbist_ctrl                0              40
-tap_ctrl                  0               3
-synchronizers            39              51
-scan path               381             292
-total                 1,277           1,974
+op_sched                410             473
+res_merge                 0             154
+kv_ring                 715             977
+ahb_regs                 64              11
+mbist_ctrl                0              45
+tap_ctrl                  0               2
+synchronizers            51              55
+scan path               315             270
+total                 1,555           1,987
 =============  ============  ==============
 
 Departures from the estimates

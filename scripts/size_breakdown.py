@@ -55,7 +55,7 @@ UNITS = {
             r"^u_op_sched\.(dispatch_\w+|part_\w+|reset_stage)\b",
             r"^u_part\d/(op_\w+|cfg_\w+|rst_n)$"]),
         ("op_sched", "decay writes and quiesce", [
-            r"^u_op_sched\.(decay_(pending|taken|addr_q|data_q)|quiet|idle_count)\b"]),
+            r"^u_op_sched\.(decay_(pending|taken|refused|addr_q|data_q)|quiet|idle_count)\b"]),
         ("res_merge", "result registers", [r"^u_res_merge\.", r"^res_(valid|seq|chan|y)\b"]),
         ("kv_ring", "pin register and skid buffer", [
             r"^u_kv_ring\.(pin_\w+|head_\w+|tail_\w+|ready_q|ready_pin)\b", r"^kv_ready$"]),
