@@ -9,8 +9,9 @@ window stream leave on the east edge, and the clocks, resets, AHB-Lite port, TAP
 pins stand on the north edge. The south edge has no pins.
 
 The figures come from the layouts of release 1.3, their sign-off at both levels and the
-project checks on them (run ``rel-1.3-record``, runs/release_1_3.rst). Each table names its source, so a later layout changes only the
-tables. The views the chip reads (GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode
+project checks on them (run ``rel-1.3-record``, runs/release_1_3.rst), unless a table names
+another source. Release 1.6's top is a new layout with the same outline, pins and floorplan
+(runs/release_1_6.rst). The views the chip reads (GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode
 and the scan chain description) are written by ``make handoff`` into ``build/handoff/`` and
 are listed in the hand-off notes.
 
@@ -303,8 +304,9 @@ trst_n    1 tck cycle     TAP controller, instruction register and BIST start re
 ========  ==============  ==================================================================
 
 The minimum lengths and what each reset does alone are given in the Interface document,
-section Resets. ``make reset-sim`` ran the routed netlists from X with exactly these lengths,
-together and each alone, and saw no unknown output.
+section Resets. ``make reset-sim`` ran release 1.6's routed netlists of both grades from X
+with exactly these lengths, together and each alone, and saw no unknown output (runs
+``rec-1.6`` and ``rec-1.6-900``).
 
 * ``trst_n`` must be asserted at power-up, since the TAP has no power-on reset. ``tck`` may
   be parked while ``trst_n`` is low, at power-up too, and must be parked while ``trst_n``

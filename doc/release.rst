@@ -38,6 +38,14 @@ release 1.3's (800 MHz) and release 1.5's (900 MHz), and they rebuild byte for b
   ``rglru_top_eco.toml``, ``flow/rglru_top/eco_*`` and the release 1.4 faults run at
   ``c4fecea``.
 
+Release 1.6 is not signed off at 800 MHz. Its recording runs from empty builds, ``rec-1.6``
+and ``rec-1.6-900`` (runs/release_1_6.rst), gave SIGNOFF PASS for ``rglru_part``,
+``rglru_part_900`` and ``rglru_top_900``, and SIGNOFF FAIL for ``rglru_top`` on its static
+VSS drop alone: 2.062% against the top's 2.0%, at one short row beside ring pair 0 by the
+north edge, where release 1.4's top gave 1.724%. Every other check of that top passed, the
+summed drop is 2.79% of 3%, and the project's checks passed on both grades' hand-offs. The
+miss stands in ``signoff/pending``. No release run of release 1.6 has been made.
+
 Release 1.5
 -----------
 

@@ -787,3 +787,80 @@ not sign-off figures. Records of the runs are in the files named in the last col
      - 148,133 instances (4 x 31,624 + 21,637)
      - 57.1% partition, 56.7% band
      - grade_900.rst
+   * - repair-1
+     - top, both grades
+     - synthesis to GDS of the first repair (e661194) by the released flow; partitions rebuilt byte for byte; a working sign-off of the 800 MHz top passed every layout and timing check and failed the bench on resets, whose check the bench patch had not yet changed
+     - +61.6 (800), +62.4 (900), flow timing
+     - 0
+     - +10.0 (800), +7.7 (900)
+     - n/a
+     - 0
+     - 15,234 and 15,242 cells (synthesis)
+     - n/a
+     - release_1_6.rst
+   * - repair-2
+     - top, both grades
+     - synthesis to GDS of 19c0550 (REQUEST_HOLD, TMS term), after review rows T1 to T3; working sign-off of the 800 MHz top failed design on 14 bench runs, at most 12
+     - +34.3 (800, hresetn to hreadyout), +57.0 (900), flow timing
+     - 0
+     - +9.9 (800), +9.8 (900)
+     - n/a
+     - 0
+     - 15,210 and 15,179 cells (synthesis)
+     - n/a
+     - release_1_6.rst
+   * - ci-rehearsal-17-1
+     - CI
+     - .ci/run on a clean clone of adf5aeb with an empty HOME: function, place, equivalence, synth-top and floorplan pass; early fails on the top's sdc item for hresetn, which no timing.port entry named; run stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_6.rst
+   * - rec-1.6-900-1
+     - both, 900 MHz
+     - make signoff-900 with --record on fc427c6 from an empty build: rglru_part_900 failed bench and coverage on bist at seed 1 (a random decay word that the probe could not tell from zeros); run stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_6.rst
+   * - ci-rehearsal-17-2
+     - CI
+     - .ci/run on a clean clone of a2e8adb with an empty HOME, beside both recording runs: 11 of 11 steps pass in 1,574 s (function 800 s, early 252 s, early-900 256 s)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_6.rst
+   * - rec-1.6
+     - both, 800 MHz
+     - make signoff-800 with --record from an empty build, partition at fc427c6 and the recipe from the top's sign-off at a2e8adb: SIGNOFF PASS rglru_part; SIGNOFF FAIL rglru_top on ir drop/VSS 2.062% (limit 2.0%), 28 checks passed; project checks pass
+     - +47.1 partition, +84.8 top (sign-off, SS); flat +41.3
+     - 0
+     - +6.0 partition, +8.8 top (sign-off, FF); flat +6.0
+     - n/a
+     - 0
+     - 15,197 top cells (synthesis)
+     - n/a
+     - release_1_6.rst
+   * - rec-1.6-900
+     - both, 900 MHz
+     - make signoff-900 with --record from an empty build at adf5aeb, the checkout at a2e8adb before the top's sign-off: SIGNOFF PASS rglru_part_900 (28 checks) and rglru_top_900 (29 checks)
+     - +40.5 partition, +90.4 top (sign-off, SS)
+     - 0
+     - +5.5 partition, +7.4 top (sign-off, FF)
+     - n/a
+     - 0
+     - 15,166 top cells (synthesis)
+     - n/a
+     - release_1_6.rst
