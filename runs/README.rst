@@ -855,7 +855,7 @@ not sign-off figures. Records of the runs are in the files named in the last col
      - release_1_6.rst
    * - rec-1.6-900
      - both, 900 MHz
-     - make signoff-900 with --record from an empty build at adf5aeb, the checkout at a2e8adb before the top's sign-off: SIGNOFF PASS rglru_part_900 (28 checks) and rglru_top_900 (29 checks)
+     - make signoff-900 with --record from an empty build at adf5aeb, the checkout at a2e8adb before the top's sign-off: SIGNOFF PASS rglru_part_900 (28 checks) and rglru_top_900 (29 checks), every project check passes, exit 0 after 96 minutes
      - +40.5 partition, +90.4 top (sign-off, SS)
      - 0
      - +5.5 partition, +7.4 top (sign-off, FF)

@@ -143,7 +143,7 @@ power on the workload, top          188.16 mW                         210.13 mW
 top cells (sign-off ``size``)       15,197                            15,166
 coverage, top                       98.7% lines, 96.0% branches       98.7% lines, 96.0% branches
 mutants, top                        30 of 30, control 19 of 20        30 of 30, control 19 of 20
-flat timing                         +41.3 ps setup, +6.0 ps hold      FLATS900
+flat timing                         +41.3 ps setup, +6.0 ps hold      +33.2 ps setup, +5.6 ps hold
 scan, reset, BIST through the TAP   pass, IDCODE 4a1f1001             pass, IDCODE 4a1f2001
 BIST fault run                      caught, flags 5 and 10            caught, flags 5 and 10
 ==================================  ================================  ================================

@@ -24,7 +24,7 @@ rglru_part_900,excepted_endpoints,0
 rglru_part_900,exceptions,8
 rglru_part_900,hold_slack_ns,0.005465
 rglru_part_900,period_ns,1.111
-rglru_part_900,power_mw,30.3672
+rglru_part_900,power_mw,30.3658
 rglru_part_900,setup_slack_ns,0.040494
 rglru_part_900,synth_cells,29496
 rglru_part_900,timed_endpoints,37360
@@ -48,19 +48,19 @@ rglru_top,wire_length_um,526190
 rglru_top_900,bench_cycles_per_token,256
 rglru_top_900,bench_decode_cycles_per_token,256
 rglru_top_900,bench_window_cycles_per_token,8
-rglru_top_900,cell_area_um2,3689.43
+rglru_top_900,cell_area_um2,3671.23
 rglru_top_900,core_area_um2,46140.5
 rglru_top_900,die_area_um2,111538
-rglru_top_900,excepted_endpoints,600
-rglru_top_900,exceptions,22
-rglru_top_900,hold_slack_ns,0.00797
-rglru_top_900,max_delays_ns,13.611
+rglru_top_900,excepted_endpoints,588
+rglru_top_900,exceptions,20
+rglru_top_900,hold_slack_ns,0.007409
+rglru_top_900,max_delays_ns,11.111
 rglru_top_900,period_ns,1.111
-rglru_top_900,power_mw,210.104
-rglru_top_900,setup_slack_ns,0.092219
-rglru_top_900,synth_cells,15380
-rglru_top_900,timed_endpoints,60276
-rglru_top_900,wire_length_um,526807
+rglru_top_900,power_mw,210.131
+rglru_top_900,setup_slack_ns,0.090421
+rglru_top_900,synth_cells,15167
+rglru_top_900,timed_endpoints,60254
+rglru_top_900,wire_length_um,524500
 rglru_top_eco,bench_cycles_per_token,256
 rglru_top_eco,bench_decode_cycles_per_token,256
 rglru_top_eco,bench_window_cycles_per_token,8
