@@ -227,8 +227,8 @@ simulation or equivalence tool lives in `tools/`.
 
 `build/` is a link to a folder outside the checkout, made by hand, so a clean checkout
 builds from nothing. The whole flow to GDS takes a few minutes. In release 1.6's recording
-runs, side by side on six threads each, `make signoff-900` took 96 minutes and the 800 MHz
-grade's recipe about as long, most of it in the four sign-off runs.
+runs, side by side on six threads each, `make signoff-900` took 96 minutes, and the 800 MHz
+grade's recipe 57 minutes from its top's sign-off on, most of it in the sign-off runs.
 
 ## Layout of the repository
 
