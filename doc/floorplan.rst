@@ -216,12 +216,13 @@ and the partitions stand as their abstracts in the row below.
 Power grid
 ----------
 
-The partition has M1 and M2 followpins, M5 straps (0.12 um on a 5.4 um pitch) and M6 straps
+The partition has M1 and M2 followpins, M5 straps (0.12 um on a 2.7 um pitch) and M6 straps
 (0.288 um on a 5.4 um pitch) over the whole core, macros included. Its supply pins are the
 M6 straps. The macros' M4 supply rails are reached by vias from the M5 straps that cross
 them.
 
-The top repeats the rails, M5 and M6 over the band and adds:
+The top repeats the rails, the M5 straps on the same 2.7 um pitch and the M6 straps over the
+band, and adds:
 
 * M7 straps of 0.544 um on a 10.8 um pitch across the whole die, landing on the
   partitions' M6 pins (M6 to M7 cuts at a 0.078 um pitch).
@@ -240,6 +241,13 @@ column, the mesh itself spread each bump's current, and sign-off read 2.70% on V
 3.10% on VSS, worst at the north edge between bump rows. Five pairs a bump pitch cut the
 mesh's sheet resistance by five, and sign-off then read 1.35% and 1.59% on the same
 layout otherwise (runs/top_signoff.rst).
+
+A rail reaches M5 only where a strap crosses it, through a single cut at each of V2 to V4
+(about 46 ohm at sign-off's resistances), so the M5 pitch sets how far a cell's current runs
+along its 18 nm rail. A ring channel row is 9.9 um long and meets at least three straps of
+each net. The 900 MHz grade's top keeps a 5.4 um pitch, with which it was signed off, so
+each of its channel rows meets one or two straps of each net, and its worst drop is at the
+east end of a row in pair 0's channel (release 1.6 run record, section Recording runs).
 
 The early drop analysis (``make ir-early``) prices the ring at 6 mW a macro, each
 partition at 9.5 mW of macros plus its cells, and the top's cells at an activity of 0.2,

@@ -37,7 +37,9 @@ set pin_size {0.024 0.288}          ;# width, depth into the die
 
 # POWER GRID
 set rail_width 0.018
-set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+# A rail reaches M5 through one cut at each level, so the band's straps take the
+# partition's 2.7 um pitch. At 5.4 um a row of a ring channel could meet a single VSS strap.
+set m5_strap {width 0.12 spacing 0.072 pitch 2.7 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set m7_strap {width 0.544 spacing 0.2 pitch 10.8 offset 2.0}
 set supply_volts 0.70               ;# typical corner, where the analysis prices power
