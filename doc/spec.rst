@@ -427,7 +427,7 @@ function, timing and limits (Area recovery, below) and placed 140,069 in all, 15
 Release 1.3 places 30,376 in each partition and 20,587 at the top, 142,091 in all, of which
 1,546 are spare cells (247 a partition and 558 at the top). Release 1.4 keeps every one of
 those instances and wires nine of the top's spares into its logic, so 1,537 remain spares.
-Release 1.6 lays the top out again: 20,852 instances, 558 of them free spares, and 142,356 in
+Release 1.6 lays the top out again: 20,745 instances, 558 of them free spares, and 142,249 in
 all with the partitions of release 1.3.
 ``LANES`` stays at 2. One lane
 would bring a partition to about 16,500 cells, but the unit would lose four of its 20
@@ -604,20 +604,20 @@ Placed instances by kind:
 Kind                            Instances  Area um2
 ==============================  =========  ========
 synthesized cells                  15,198
-removed or merged by layout           -30
-hold buffers                        1,555     120.6
-repair buffers                      1,987     217.2
-logic rebuilt by timing repair         19       2.2
-clock tree                            344      61.8
-port buffers                        1,196      86.3
+removed or merged by layout           -21
+hold buffers                        1,383     104.8
+repair buffers                      2,064     214.3
+logic rebuilt by timing repair         12       1.2
+clock tree                            330      60.2
+port buffers                        1,196      85.8
 scan lockups                           25       5.7
 spare cells                           558      67.0
-placed instances                   20,852
-sign-off placement figure          20,852
+placed instances                   20,745
+sign-off placement figure          20,745
 not counted: taps and end caps      4,662
 not counted: macros                     8
 not counted: partitions                 4
-not counted: fill and decap        70,117
+not counted: fill and decap        70,574
 ==============================  =========  ========
 
 Hold and repair buffers by unit, from the final netlist:
@@ -625,15 +625,15 @@ Hold and repair buffers by unit, from the final netlist:
 =============  ============  ==============
 Unit           Hold buffers  Repair buffers
 =============  ============  ==============
-op_sched                410             473
-res_merge                 0             154
-kv_ring                 715             977
-ahb_regs                 64              11
-mbist_ctrl                0              45
-tap_ctrl                  0               2
-synchronizers            51              55
-scan path               315             270
-total                 1,555           1,987
+op_sched                436             458
+res_merge                 0             179
+kv_ring                 453             933
+ahb_regs                 44              12
+mbist_ctrl                0              56
+tap_ctrl                  1               2
+synchronizers            52              56
+scan path               397             368
+total                 1,383           2,064
 =============  ============  ==============
 
 Departures from the estimates

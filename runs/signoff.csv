@@ -32,19 +32,19 @@ rglru_part_900,wire_length_um,129187
 rglru_top,bench_cycles_per_token,256
 rglru_top,bench_decode_cycles_per_token,256
 rglru_top,bench_window_cycles_per_token,8
-rglru_top,cell_area_um2,3652.74
+rglru_top,cell_area_um2,3630.08
 rglru_top,core_area_um2,46140.5
 rglru_top,die_area_um2,111538
 rglru_top,excepted_endpoints,588
 rglru_top,exceptions,20
-rglru_top,hold_slack_ns,0.008758
+rglru_top,hold_slack_ns,0.006926
 rglru_top,max_delays_ns,11.25
 rglru_top,period_ns,1.25
-rglru_top,power_mw,188.162
-rglru_top,setup_slack_ns,0.084776
+rglru_top,power_mw,188.133
+rglru_top,setup_slack_ns,0.050334
 rglru_top,synth_cells,15198
 rglru_top,timed_endpoints,60254
-rglru_top,wire_length_um,526190
+rglru_top,wire_length_um,524978
 rglru_top_900,bench_cycles_per_token,256
 rglru_top_900,bench_decode_cycles_per_token,256
 rglru_top_900,bench_window_cycles_per_token,8
