@@ -864,3 +864,25 @@ not sign-off figures. Records of the runs are in the files named in the last col
      - 15,166 top cells (synthesis)
      - n/a
      - release_1_6.rst
+   * - grid-1
+     - top, 800 MHz
+     - band M5 straps on a 2.7 um pitch (b20b982), top laid out again by the released flow in the working build; sign-off of ir, slack and corners alone: VSS 1.346%, VDD 1.129% (2.0%); the 900 MHz top's DEF rebuilt unchanged with its 5.4 um pitch
+     - +50.3 (sign-off, SS), +3.1 flow timing (hresetn to hreadyout)
+     - 0
+     - +6.9 (sign-off, FF)
+     - 3
+     - 0
+     - 20,745 instances
+     - 3,630 cells
+     - release_1_6.rst
+   * - rec-1.6-top
+     - top, 800 MHz
+     - the top's sign-off with --record on grid-1's layout at b20b982, then the grade's project checks (hand-off, power views and round trip, chains, floorplan, scan, capture, reset and BIST simulations, ir-sum, flat timing, design figures, hold classes, size breakdown): SIGNOFF PASS rglru_top (29 checks); size-breakdown failed on the specification's top tables, which were taken from the run (b037561), and then passed
+     - +50.3 (sign-off, SS); flat +41.3
+     - 0
+     - +6.9 (sign-off, FF); flat +6.0
+     - 3
+     - 0
+     - 142,249 instances (4 x 30,376 + 20,745)
+     - 56.4% partition, 56.6% band
+     - release_1_6.rst

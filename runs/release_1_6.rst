@@ -148,19 +148,71 @@ scan, reset, BIST through the TAP   pass, IDCODE 4a1f1001             pass, IDCO
 BIST fault run                      caught, flags 5 and 10            caught, flags 5 and 10
 ==================================  ================================  ================================
 
-The 800 MHz top's VSS drop peaks at seven cells at the east end of one short row at
-y = 291.06 um, between ring pair 0's second macro and the die's north edge: that macro's
-clock buffer, the clock leaf buffer ``clkbuf_leaf_98_clk`` and three write-data flops of pair
-1, 14.4 mV. Release 1.4's top, with the same grid, gave 1.724%, and the first layout of the
-repair passed ``ir``, so the new placement put high-activity cells on a rail stub that the
-grid feeds from far away. The 900 MHz top has its worst point in the same place (1.956% of
-2.1%). The miss stands in ``signoff/pending``. A fix needs the grid or the placement at that
-row end and a new layout of the top, which this release has not made.
+The 800 MHz top's VSS drop peaked at seven cells at the east end of one row of ring pair 0's
+channel at y = 291.06 um, by the die's north edge: that pair's second macro's clock buffer,
+the clock leaf buffer ``clkbuf_leaf_98_clk`` and three write-data flops of pair 1, 14.4 mV.
+The 900 MHz top had its worst point in the same place (1.956% of 2.1%). Section Top grid
+gives the cause and the fix.
 
 The 800 MHz run's ``make size-breakdown`` failed once, because the script's units did not
 name ``u_op_sched.decay_refused``, which release 1.4 held in a spare flop. With the pattern
 and the specification's top tables taken from the run (``4a77164``) it passed in the same
 checkout and build.
+
+Top grid
+--------
+
+Sign-off's voltage map of rec-1.6's top (``ir/VSS.voltage.csv``, worst cell of each 10 um
+square) rose along every ring channel from about 5 mV at the band to 9 to 12 mV at the north
+edge, where the macros' current meets the edge of the bump grid, and stood 3 mV higher
+again at the east end of pair 0's channel rows. The band's M5 straps had a 5.4 um pitch.
+Pair 0's channel rows run from x = 77.11 to 87.05 um, and the VSS straps at 76.92 and
+87.72 um fall just outside them, so each row met one VSS strap, at 82.32 um. The other
+three channels met two. A rail reaches M5 through one cut at each of V2, V3 and V4 (17.2,
+17.2 and 11.8 ohm at sign-off), so the cells at the east end of a pair 0 row were fed
+through one such stack and 4.7 um of 18 nm rail.
+
+A trial outside the flow rebuilt only the grid of rec-1.6's routed top and ran the router's
+drop analysis with sign-off's instance powers. Moving the 5.4 um straps so that every
+channel met two of each net lowered the worst VSS point by 0.4 mV, and the hot spot moved to
+pair 1. A 2.7 um pitch, the partition's own, removed the step at the row ends and lowered
+the worst point by 4.4 mV on VSS and 2.5 mV on VDD. The trial's script is not in the tree,
+and its figures, which feed the bumps at points, sat 0.8 mV above sign-off's on VSS.
+
+The band's M5 straps now have the partition's 2.7 um pitch (``b20b982``), so every channel
+row meets at least three straps of each net. The 900 MHz grade keeps the 5.4 um pitch in
+its own settings, and its top's DEF rebuilt byte for byte (SHA-256 aae18ffeb489ea28). The
+800 MHz top was laid out again by the released flow with the new grid, and the top's sign-off
+with ``--record`` and the grade's project checks were run on it in the working build (run
+``rec-1.6-top``, at ``b20b982``):
+
+==================================  ==============================  ==============================
+Figure                              rec-1.6 (5.4 um)                rec-1.6-top (2.7 um)
+==================================  ==============================  ==============================
+verdict, top                        SIGNOFF FAIL on ``ir``          SIGNOFF PASS, 29 checks
+static drop, top                    1.657% VDD, 2.062% VSS          1.129% VDD, 1.346% VSS
+worst point                         pair 0 channel, (86.5, 291.1)   ``clkbuf_7_15__f_clk``, (246.6, 294.3)
+summed drop at 1.25 x peak          2.258% VDD, 2.788% VSS          1.598% VDD, 1.893% VSS
+setup, SS (sign-off)                +84.8 ps                        +50.3 ps (``hresetn`` to ``hreadyout``)
+hold, FF (sign-off)                 +8.8 ps                         +6.9 ps
+power on the workload               188.16 mW                       188.13 mW
+placed instances, top               20,852                          20,745
+hold buffers, top                   1,555 (3.28% at most)           1,383 (2.88% at most)
+SLVT, top                           1.3%                            3.8%
+wire length, top                    526,190 um                      524,978 um
+global route overflow               12                              3
+M5 tracks used at global route      6.87%                           6.76%
+flat timing                         +41.3 ps setup, +6.0 ps hold    +41.3 ps setup, +6.0 ps hold
+coverage, mutants                   98.7%, 96.0%; 30/30, 19/20      98.7%, 96.0%; 30/30, 19/20
+==================================  ==============================  ==============================
+
+The worst setup path is now the pin-to-pin path from ``hresetn`` to ``hreadyout``, at
++50.3 ps of the 215 ps inside the block. Its input has two hold buffers (65 ps at SS), which
+the input's hold check asks for. Every project check of the grade passed on the new layout:
+chains 985 to 990 flops, scan shift and capture, the reset check and BIST through the TAP
+(IDCODE 4a1f1001, flags 5 and 10 on the fault run), the power round trip (0.00%), the
+floorplan check and the flat timing. ``make size-breakdown`` failed once on the
+specification's top tables, which were then taken from the new layout (``b037561``).
 
 Not run
 -------
