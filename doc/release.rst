@@ -37,45 +37,32 @@ release 1.3's (800 MHz) and release 1.5's (900 MHz), and they rebuild byte for b
   build: ``signoff/rglru_top.toml`` now signs off release 1.6's 800 MHz top, and
   ``rglru_top_eco.toml``, ``flow/rglru_top/eco_*`` and the release 1.4 faults run at
   ``c4fecea``.
+* Top grid. The 800 MHz top's band has its M5 straps on the partition's 2.7 um pitch
+  instead of 5.4 um, so that every row of a ring channel meets at least three straps of
+  each net. The 900 MHz grade keeps 5.4 um.
 
-Release 1.6 is not signed off at 800 MHz. Its recording runs from empty builds, ``rec-1.6``
-and ``rec-1.6-900`` (runs/release_1_6.rst), gave SIGNOFF PASS for ``rglru_part``,
-``rglru_part_900`` and ``rglru_top_900``, and SIGNOFF FAIL for ``rglru_top`` on its static
-VSS drop alone: 2.062% against the top's 2.0%, at one short row beside ring pair 0 by the
-north edge, where release 1.4's top gave 1.724%. Every other check of that top passed, the
-summed drop is 2.79% of 3%, and the project's checks passed on both grades' hand-offs. The
-miss stands in ``signoff/pending``. No release run of release 1.6 has been made.
+Release 1.6 is signed off. ``make signoff SIGNOFF_FLAGS=--release THREADS=6`` on a clean
+checkout of ``b037561`` with an empty build (run ``release-9``, runs/release_1_6.rst) gave
+SIGNOFF PASS for ``rglru_part``, ``rglru_top``, ``rglru_part_900`` and ``rglru_top_900``,
+with every fault caught, the record within its bounds and every project check passing on
+both grades' hand-offs. The first 800 MHz top of the release, on the 5.4 um grid, had missed
+the top's VSS drop limit (2.062% against 2.0%, run ``rec-1.6``).
 
-Release 1.5
------------
-
-Release 1.5 adds a second speed grade of the unit for chips whose core clock runs at
-900 MHz at the slow corner (SS, 0.63 V, 100 C). It is a new layout of both levels in every
-layer with release 1.4's function. The 800 MHz grade stays as released: its sources,
-scripts, configurations and layouts are those of release 1.4, and they rebuild byte for
-byte from this release's commits.
-
-* Sources. The grade's RTL is release 1.4's patched copy with ``grade900/rtl.patch`` on
-  top, which changes only the IDCODE to 0x3A1F_2001 (version 3, part number 0xA1F2), so
-  that a tester tells the grades apart. ``grade900/bench.patch`` expects that IDCODE and
-  keeps a period such as 1.111 ns exact in the bench's clock. ``make grade-sources`` writes
-  the copy to ``build/900/src``. No timing patch of the RTL was needed.
-* Constraints. ``constraints/rglru_part_900`` and ``constraints/rglru_top_900`` set ``clk``
-  to 1.111 ns in func and bist and share every other file with the 800 MHz grade. The port
-  budgets stay in ps, which leaves the block 611, 551 and 486 ps at the operand, result and
-  stream ports.
-* Layout. The released flow runs in a second make over ``build/900`` with the grade's
-  settings laid over the released ones: the 800 MHz outline of both levels, and clock
-  inverters barred from timing repair. Synthesis at 1.111 ns closed the state loop without
-  skew groups or an RTL change (runs/grade_900.rst).
-* Sign-off. ``signoff/rglru_part_900.toml`` and ``signoff/rglru_top_900.toml`` include the
-  grade's locked limits. ``make signoff`` signs off the 800 MHz grade as before and then
-  the grade's levels, with the project's checks on the grade's hand-off in
-  ``build/900/handoff``.
-* Hand-off. ``build/900/handoff`` holds the grade's GDS, LEF, Liberty with the workload's
-  power at 900 MHz, netlists, SPEF, SDC for each mode, the chain description, the BIST
-  procedure and the spare inventory. The test-floor notes key chain files and procedure by
-  IDCODE (doc/test.rst).
+=================================  ==============================  ===============================
+Figure                             800 MHz grade                   900 MHz grade
+=================================  ==============================  ===============================
+setup, every mode, SS              +47.1 ps partition,             +40.5 ps partition,
+                                   +50.3 ps top                    +90.4 ps top
+hold, every mode, FF               +6.0 ps partition, +6.9 ps top  +5.5 ps partition, +7.4 ps top
+flat timing, every mode            setup +41.3 ps, hold +6.0 ps    setup +33.2 ps, hold +5.6 ps
+power on the workload              27.22 mW partition,             30.37 mW partition,
+                                   188.13 mW top                   210.13 mW top
+static drop, top                   1.129% VDD, 1.346% VSS          1.828% VDD, 1.956% VSS
+summed drop at 1.25 x peak         1.598% VDD, 1.893% VSS          2.553% VDD, 2.794% VSS
+SLVT share                         12.0% partition, 3.8% top       14.2% partition, 2.3% top
+hold buffers, worst mode           1.52% partition, 2.88% top      1.52% partition, 2.99% top
+placed instances                   142,249 (4 x 30,376 + 20,745)   147,613 (4 x 31,624 + 21,117)
+=================================  ==============================  ===============================
 
 Release 1.5 is signed off. ``make signoff SIGNOFF_FLAGS=--release THREADS=6`` on a clean
 checkout of ``e632686`` (run ``release-8``) gave SIGNOFF PASS for the 800 MHz levels with

@@ -886,3 +886,25 @@ not sign-off figures. Records of the runs are in the files named in the last col
      - 142,249 instances (4 x 30,376 + 20,745)
      - 56.4% partition, 56.6% band
      - release_1_6.rst
+   * - ci-rehearsal-18
+     - CI
+     - .ci/run on a clean clone of 6753214 with an empty HOME, beside the release run: 11 of 11 steps pass in 1,469 s (function 658 s, early 250 s, early-900 285 s); a first attempt with the whole environment cleared found no kit and is not counted
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_6.rst
+   * - release-9
+     - all levels, both grades
+     - make signoff with --release on a clean checkout of b037561 from an empty build: SIGNOFF PASS for rglru_part, rglru_top, rglru_part_900 and rglru_top_900 with every fault caught and the record in bounds, every project check passes, layouts byte for byte as rec-1.6-top and rec-1.6-900, exit 0 after 10,199 s
+     - +47.1 partition, +50.3 top (800); +40.5 and +90.4 (900) (sign-off, SS)
+     - 0
+     - +6.0 partition, +6.9 top (800); +5.5 and +7.4 (900) (sign-off, FF)
+     - 3 (800 top)
+     - 0
+     - 142,249 (800) and 147,613 (900) instances
+     - 56.4% partition, 56.6% band (800)
+     - release_1_6.rst

@@ -214,9 +214,47 @@ chains 985 to 990 flops, scan shift and capture, the reset check and BIST throug
 floorplan check and the flat timing. ``make size-breakdown`` failed once on the
 specification's top tables, which were then taken from the new layout (``b037561``).
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=6`` ran on a clean checkout of ``b037561``
+with an empty build (run ``release-9``):
+
+==================  ==============================================================
+Level               Verdict
+==================  ==============================================================
+``rglru_part``      SIGNOFF PASS, 30 checks, its fault caught, record in bounds
+``rglru_top``       SIGNOFF PASS, 31 checks, 4 faults caught, record 18 of 18
+``rglru_part_900``  SIGNOFF PASS, 30 checks, its fault caught, record in bounds
+``rglru_top_900``   SIGNOFF PASS, 31 checks, 4 faults caught, record in bounds
+==================  ==============================================================
+
+Every project check passed on both grades' hand-offs, and the 900 MHz grade's figures equal
+rec-1.6-900's (top setup +90.4 ps, hold +7.4 ps, 210.13 mW, drop 1.828% VDD and 1.956% VSS).
+The run ended with exit 0 after 10,199 s. The layouts
+rebuilt byte for byte (SHA-256, first 16 digits):
+
+=====================  ===========================  ===========================
+Layout                 DEF                          GDS
+=====================  ===========================  ===========================
+``rglru_part``         6679e75b8a414e84             dcee617ff3e5e1ae
+``rglru_top``          62c1602143c5ed86             5ad6b327215bf691
+``rglru_part_900``     aebf6a47d5841166             fb775008349e4984
+``rglru_top_900``      aae18ffeb489ea28             d26fd836e1738ca2
+=====================  ===========================  ===========================
+
+The 800 MHz top equals the layout that ``rec-1.6-top`` signed off and recorded, and the
+900 MHz top equals the one laid out from the same RTL before the grid change. The 800 MHz
+grade's recipe took 81 minutes from the empty build, and the 900 MHz grade's 89 minutes.
+
+CI was rehearsed beside the release run on a clean clone of ``6753214``. The first attempt
+cleared the whole environment, not HOME alone, so synthesis found no kit and every layout
+step failed. With HOME emptied alone (run ``ci-rehearsal-18``) 11 of 11 steps passed in
+1,469 s (function 658 s, early 250 s, early-900 285 s).
+
 Not run
 -------
 
-* No release run (``SIGNOFF_FLAGS=--release``) of release 1.6 has been made, so the
-  release's faults were not planted.
 * The race that REQUEST_HOLD removes is not visible in a zero-delay simulation.
+* The 900 MHz top was not laid out on the 2.7 um grid, so its worst drop stays 1.956% VSS
+  against 2.1% at the east end of a row in pair 0's channel.

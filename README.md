@@ -30,19 +30,21 @@ flow; the partitions are release 1.3's and release 1.5's and rebuild byte for by
 change is `repair/rtl.patch`, `repair/bench.patch` and the grades' IDCODE patches on release
 1.4's patched copy (repair/sources.mk), and the record is runs/release_1_6.rst.
 
-**Release 1.6 is not signed off yet at 800 MHz.** Its recording run `rec-1.6` gave SIGNOFF
-PASS for `rglru_part` and SIGNOFF FAIL for `rglru_top` on one item alone: the top's VSS drop
-at 1.25 times peak is 2.062% against the top's 2.0%, at seven cells at the end of one short
-row beside ring pair 0 by the north edge (VDD 1.657%, summed 2.79% of 3%). Every other check
-of the top passed (28 checks), and so did every project check of the grade's hand-off, with
-`make size-breakdown` passing after its unit pattern and the specification's tables were
-brought up to the new netlist (`4a77164`). The miss stands in `signoff/pending`. The 900 MHz
-grade's recording run `rec-1.6-900` gave SIGNOFF PASS for `rglru_part_900` and
-`rglru_top_900`, and every project check on the grade's hand-off passed. No release run
-(`SIGNOFF_FLAGS=--release`) of release 1.6 has been made, so its faults have not been
-planted and its record has not been compared. The figures below come from these two runs;
-the commits after `4a77164` change documents, pictures and run records only. CI (`.ci/run` on a clean clone of `a2e8adb` with an empty HOME, run
-`ci-rehearsal-17-2`) passed 11 of 11 steps in 26 minutes beside both recording runs.
+The 800 MHz top's band grid has its M5 straps on the partition's 2.7 um pitch (`b20b982`).
+With the released 5.4 um pitch, the top laid out from the repaired RTL missed the top's
+2.0% VSS drop (2.062%) at the end of a ring channel row that met a single VSS strap
+(runs/release_1_6.rst, section Top grid). The 900 MHz grade keeps its 5.4 um pitch, and its
+top's layout did not change.
+
+**Release 1.6 is signed off at both grades.** The release run `release-9` (`make signoff
+SIGNOFF_FLAGS=--release THREADS=6` on a clean checkout of `b037561` with an empty build)
+gave SIGNOFF PASS for `rglru_part`, `rglru_top`, `rglru_part_900` and `rglru_top_900`, with
+every fault planted and caught, the record within its bounds and every project check
+passing on both grades' hand-offs. Its 800 MHz top is byte for byte the layout that run
+`rec-1.6-top` recorded, and its partitions and 900 MHz top are those of the earlier runs of
+the release. CI (`.ci/run` on a clean clone of `6753214` with an empty HOME, run
+`ci-rehearsal-18`) passed 11 of 11 steps in 25 minutes beside the release run. The commits
+after `b037561` change documents, pictures and run records only.
 
 ![Routed top of the 900 MHz grade](doc/layout_900.png)
 
@@ -60,25 +62,21 @@ older checkout (doc/release.rst).
 
 ## Targets and measured results
 
-Release 1.6, from its recording runs on empty builds in clean checkouts, side by side:
-`rec-1.6` (`make signoff-800 SIGNOFF_FLAGS=--record THREADS=6`, the partition at `fc427c6`
-and the rest of the recipe from the top's sign-off at `a2e8adb`) and `rec-1.6-900` (`make
-signoff-900 SIGNOFF_FLAGS=--record THREADS=6`, at `adf5aeb` with the checkout moved to
-`a2e8adb` before the top's sign-off), runs/release_1_6.rst. Sign-off figures are the
-`signoff` command's. The macros have typical-only timing views, so paths and power through
-them are estimates. The partitions are byte for byte those of releases 1.3 and 1.5, and
-their figures are unchanged.
+Release 1.6, from its release run `release-9` (runs/release_1_6.rst). Sign-off figures are
+the `signoff` command's. The macros have typical-only timing views, so paths and power
+through them are estimates. The partitions are byte for byte those of releases 1.3 and 1.5,
+and their figures are unchanged.
 
 | Target | Required | 800 MHz grade | 900 MHz grade | Run |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | every mode, both corners | partition setup +47.1 ps, hold +6.0 ps; top setup +84.8 ps, hold +8.8 ps | partition setup +40.5 ps, hold +5.5 ps; top top setup +90.4 ps, hold +7.4 ps | sign-off `slack` |
-| Static IR drop at 1.25 x peak | partition 0.4% and top 2.0% (800), 0.3% and 2.1% (900) | partition 0.149% VDD, 0.168% VSS; top 1.657% VDD, **2.062% VSS (over, open)** | partition 0.214% VDD, 0.280% VSS; top 1.828% VDD, 1.956% VSS | sign-off `ir` |
-| Summed drop | 3% | 2.258% VDD, 2.788% VSS | 2.553% VDD, 2.794% VSS | `make ir-sum`, `make ir-sum-900` |
+| Core clock, SS 0.63 V 100 C | every mode, both corners | partition setup +47.1 ps, hold +6.0 ps; top setup +50.3 ps, hold +6.9 ps | partition setup +40.5 ps, hold +5.5 ps; top setup +90.4 ps, hold +7.4 ps | sign-off `slack` |
+| Static IR drop at 1.25 x peak | partition 0.4% and top 2.0% (800), 0.3% and 2.1% (900) | partition 0.149% VDD, 0.168% VSS; top 1.129% VDD, 1.346% VSS | partition 0.214% VDD, 0.280% VSS; top 1.828% VDD, 1.956% VSS | sign-off `ir` |
+| Summed drop | 3% | 1.598% VDD, 1.893% VSS | 2.553% VDD, 2.794% VSS | `make ir-sum`, `make ir-sum-900` |
 | Flat timing across the levels | every mode, both corners | setup +41.3 ps (SS), hold +6.0 ps (FF), no violation | setup +33.2 ps (SS), hold +5.6 ps (FF), no violation | `make flat-timing`, `make flat-timing-900` |
 | Throughput, window stream | 256 and 8 cycles a token | 256 and 8 | 256 and 8 | bench `workload` |
 | DECAY_DATA data phase | the specification's 19 `hclk` without BIST, 20 with it, 11 and 2 refused, 10 for a clear | every bench write within its bound | every bench write within its bound | bench |
 | Cells (synthesis) | at most 52,000 partition, 30,000 top | 28,508 and 15,197 | 29,467 and 15,166 | sign-off `size` |
-| Power on the workload | (no limit) | 27.22 mW partition, 188.16 mW top | 30.37 mW partition, 210.13 mW top | sign-off `power` |
+| Power on the workload | (no limit) | 27.22 mW partition, 188.13 mW top | 30.37 mW partition, 210.13 mW top | sign-off `power` |
 | Power in the timing views | within 1% of sign-off | 0.00% each partition instance and the top | +0.01% each partition instance, 0.00% top | `make power-round-trip` |
 | Scan chains | 24, within 2% | 24, 985 to 990 flops | 24, 985 to 990 flops | `make chain-balance` |
 | Shift and capture simulation | every chain | 24 of 24 shift and capture, partition and flat top | 24 of 24 shift and capture, partition and flat top | `make scan-sim capture-sim` |
@@ -86,7 +84,7 @@ their figures are unchanged.
 | BIST through the TAP on the final netlist | 20 macros pass | 20 of 20 pass, IDCODE 0x4A1F_1001, done 3,231 ns after the start | 20 of 20 pass, IDCODE 0x4A1F_2001 | `make bist-sim` |
 | Coverage | 90% lines and branches | partition 97.8% and 97.3%; top 98.7% and 96.0% | partition 97.8% and 97.3%; top 98.7% and 96.0% | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 control | partition 28 of 30 and 20 of 20; top 30 of 30 and 19 of 20 | partition 28 of 30 and 20 of 20; top 30 of 30 and 19 of 20 | sign-off `mutants` |
-| Instances, utilization, SLVT, hold buffers | about 119,000; 56%; at most 32%; under 10% | 142,356 instances (4 x 30,376 + 20,852); utilization 56.4% partition, 56.6% band; SLVT 12.0% and 1.3%; hold buffers 1.52% and 3.28% at most | 147,613 instances (4 x 31,624 + 21,117); utilization 57.1% partition, 56.7% band; SLVT 14.2% and 2.3%; hold buffers 1.52% and 2.99% at most; clock cells on data paths 0 | `make design-figures` |
+| Instances, utilization, SLVT, hold buffers | about 119,000; 56%; at most 32%; under 10% | 142,249 instances (4 x 30,376 + 20,745); utilization 56.4% partition, 56.6% band; SLVT 12.0% and 3.8%; hold buffers 1.52% and 2.88% at most | 147,613 instances (4 x 31,624 + 21,117); utilization 57.1% partition, 56.7% band; SLVT 14.2% and 2.3%; hold buffers 1.52% and 2.99% at most; clock cells on data paths 0 | `make design-figures` |
 
 The outlines, pins, layers and channels are release 1.3's at both grades (sign-off `goals`,
 `make check-floorplan-top`). Release 1.4's and 1.5's own tables are in doc/release.rst.
@@ -103,6 +101,8 @@ Closed:
   AHB-Lite input, new layouts of both tops, the specification's section Resets and the BIST
   start, the interface, integration and test notes, the review rows T1 to T3
   (`doc/design_review.rst`) and the run record (runs/release_1_6.rst).
+- The 800 MHz top's VSS drop: the band's M5 straps on the partition's 2.7 um pitch, a new
+  top layout, and the pending row removed (runs/release_1_6.rst, section Top grid).
 - The interface and arithmetic notes on the ring port's command order and sweep latency,
   the sign of h on a clear beat, r = 0 with L = -inf, writes to ID and BIST, a valid that
   falls before acceptance, and a beat with `op_first` and `op_last` on k = 0.
@@ -161,7 +161,9 @@ runs/grade_900.rst):
 - The hand-off SDC files are exact for setup at SS and hold at FF only, and the timing
   models carry no clock-crossing bounds.
 - The 900 MHz partition's VSS drop, 0.280% against 0.3%, has the least margin of any limit
-  of either grade.
+  of either grade. The 900 MHz top keeps the 5.4 um M5 pitch, and its worst drop, 1.956%
+  VSS against 2.1%, is at the east end of a row in ring pair 0's channel, where the
+  800 MHz top missed its limit with the same grid.
 - The capture simulation's count of unknown captures follows the random load: the enables
   of the macros' read registers decide it (808 of 23,701 flops in the grade's top at seed
   1, between 1 and 1,320 over eight seeds). The check does not tell those registers from
@@ -226,9 +228,9 @@ simulation or equivalence tool lives in `tools/`.
 | `make clock-cells-fault-900` | the count of clock cells on data paths on a copy of the grade's top with one swapped inverter, which must fail |
 
 `build/` is a link to a folder outside the checkout, made by hand, so a clean checkout
-builds from nothing. The whole flow to GDS takes a few minutes. In release 1.6's recording
-runs, side by side on six threads each, `make signoff-900` took 96 minutes, and the 800 MHz
-grade's recipe 57 minutes from its top's sign-off on, most of it in the sign-off runs.
+builds from nothing. The whole flow to GDS takes a few minutes. In release 1.6's release run
+on six threads, `make signoff` took 170 minutes from an empty build, 81 for the 800 MHz grade
+and 89 for the 900 MHz grade, most of it in the sign-off runs.
 
 ## Layout of the repository
 
